@@ -1,0 +1,683 @@
+Interface
+=========
+
+The unit ``eci`` serves the 32 host-facing ports of the switch. Port p is
+lane p mod 4 of slice p div 4. For every port it keeps the number of packets
+outstanding to each of 1,024 destinations, averages the delay that the
+acknowledgments of each destination report, and paces requests to a
+destination that the unit has flagged as congested. Every other request is
+granted. This chapter gives everything that is visible at the ports and
+registers. The internal structure is in :doc:`plan`.
+
+Times are in cycles of ``clk`` unless a port of ``egr_clk`` is named. A
+transfer on a valid/ready interface happens on each rising edge of its clock
+at which valid and ready are both high. A sender holds valid and data until
+the transfer. Ready may depend on nothing that the sender drives in the same
+cycle.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``BUCKETS``
+     - 8 (4 to 12)
+     - token buckets per port, and entries of the class table
+   * - ``S``
+     - 43
+     - scan chains of the unit
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 800 MHz
+   * - ``egr_clk``
+     - 1
+     - in
+     -
+     - egress clock, 750 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``egr_rst_n``
+     - 1
+     - in
+     - async
+     - egress reset, active low
+   * - ``req_valid``
+     - 32
+     - in
+     - clk
+     - request valid, bit p for port p
+   * - ``req_data``
+     - 1024
+     - in
+     - clk
+     - request word, bits ``[32p+31:32p]``
+   * - ``req_ready``
+     - 32
+     - out
+     - clk
+     - request ready
+   * - ``gnt_valid``
+     - 32
+     - out
+     - clk
+     - answer valid, one cycle per answer, no ready
+   * - ``gnt_pace``
+     - 32
+     - out
+     - clk
+     - 1 for pace, 0 for grant
+   * - ``gnt_dest``
+     - 320
+     - out
+     - clk
+     - destination of the answer, bits ``[10p+9:10p]``
+   * - ``gnt_stamp``
+     - 512
+     - out
+     - clk
+     - send stamp, bits ``[16p+15:16p]``
+   * - ``ack_valid``
+     - 32
+     - in
+     - egr_clk
+     - acknowledgment valid
+   * - ``ack_data``
+     - 1024
+     - in
+     - egr_clk
+     - acknowledgment word, bits ``[32p+31:32p]``
+   * - ``ack_ready``
+     - 32
+     - out
+     - egr_clk
+     - acknowledgment ready
+   * - ``cfg_valid``, ``cfg_data[31:0]``
+     - 33
+     - in
+     - clk
+     - configuration stream
+   * - ``cfg_ready``
+     - 1
+     - out
+     - clk
+     - configuration ready
+   * - ``rsp_valid``, ``rsp_data[31:0]``
+     - 33
+     - out
+     - clk
+     - response stream
+   * - ``rsp_ready``
+     - 1
+     - in
+     - clk
+     - response ready
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable, 0 in function mode
+   * - ``scan_in``
+     - S
+     - in
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - S
+     - out
+     -
+     - scan chain outputs
+
+Outputs whose valid is low carry no meaning, except that they are never
+unknown once reset has acted.
+
+Words
+~~~~~
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[9:0]``
+     - destination
+   * - ``[12:10]``
+     - traffic class (0 to 7)
+   * - ``[26:13]``
+     - length in bytes (0 to 16,383)
+   * - ``[31:27]``
+     - reserved, ignored
+
+.. list-table:: Acknowledgment word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[9:0]``
+     - destination
+   * - ``[25:10]``
+     - echoed send stamp
+   * - ``[31:26]``
+     - packet count (0 to 63)
+
+Injection
+---------
+
+Each request gets exactly one answer on ``gnt_valid`` of its port, in the
+order of the requests of that port. The answer carries the request's
+destination and, for a grant, the send stamp. For a pace ``gnt_stamp`` is
+the stamp counter in the same way, and the scheduler ignores it.
+
+The decision for a request of traffic class ``tc`` to destination ``D``:
+
+1. The throttle class ``c`` of ``D`` is looked up (0 when ``D`` is not
+   flagged, else ``k+1`` for class table entry ``k``).
+2. If ``c`` is 0, or bit ``tc`` of ``PACE_MASK`` is 0, the request is
+   granted.
+3. Otherwise bucket ``c-1`` of the port decides. The request is paced when
+   the integer part of the bucket is less than the length, and granted
+   otherwise.
+
+A grant adds 1 to the port's count of ``D``, which saturates at 255. A pace
+changes no count and no bucket.
+
+Buckets
+~~~~~~~
+
+Each port has ``BUCKETS`` buckets of 24 bits, in bytes with 8 fraction bits.
+Bucket ``k`` uses the registers ``RATE[k]`` (bytes per cycle, 8.8 fixed
+point) and ``BURST[k]`` (bytes), which all 32 ports share. In every cycle
+each bucket becomes ``min(tokens + RATE[k] - taken, BURST[k] * 256)``, where
+``taken`` is ``length * 256`` for a grant that the bucket decided in that
+cycle and 0 otherwise. The decision reads the value before the update of its
+own cycle. Reset fills every bucket to ``BURST[k] * 256`` of the reset value.
+A broadcast that gives class ``k+1`` to a destination that entry ``k`` of the
+slice did not hold before fills bucket ``k`` of the slice's four ports to
+``BURST[k] * 256`` in the cycle in which it is applied (see Class changes).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``req_valid`` held high and no acknowledgment waiting, a port accepts a
+request on every cycle. A request accepted on edge ``t`` is answered on edge
+``t+3`` (``gnt_valid`` is high in the cycle after edge ``t+3``) when its lane
+has no acknowledgment waiting, and on ``t+4`` at most when it alternates with
+one. The bench figure ``grant_latency_cycles`` is the largest such distance
+seen in the sustained workload, and its limit is 5.
+
+A lane handles one event per cycle: an injection or the application of one
+acknowledgment. When both are waiting, the lane takes the kind it did not
+take in its previous cycle, so each gets half of the cycles. A slice
+therefore applies four events per cycle, 3.2 G events/s at 800 MHz; the
+bench figure ``slice_gevents_per_s`` measures this with both kinds offered on
+every port.
+
+Acknowledgments
+---------------
+
+An acknowledgment transfer on ``egr_clk`` enters the port's FIFO (8
+entries). The lane applies it in its turn: the count of ``D`` becomes
+``max(count - n, 0)`` for the packet count ``n``. It gives a delay sample
+``(stamp_now - stamp) mod 65536``, where ``stamp_now`` is the slice's stamp
+counter in the cycle that computes the new count.
+
+The stamp counter of each slice counts ``clk`` cycles from 0 after reset and
+wraps at 65,536. A grant carries the counter's value of the cycle that
+decides the new count, so an acknowledgment that returns through the same
+slice after ``T`` cycles gives a sample of ``T``. Grants of the four ports of
+a slice that are decided in one cycle carry the same stamp.
+
+Delay averages
+~~~~~~~~~~~~~~
+
+Each slice keeps one 16-bit average per destination, over the acknowledgments
+of its four ports. In each cycle it samples at most one applied
+acknowledgment, taking the lanes that offer one in round-robin order from the
+lane after the one last taken. Acknowledgments that are not sampled still
+change their counts. A sample ``x`` changes the average ``a`` of ``D`` to::
+
+    a' = a - (a >> SHIFT) + (x >> SHIFT)
+
+in unsigned arithmetic. The result never exceeds 65,535, so no bit is lost.
+Two samples of one destination in consecutive cycles are applied in order,
+the second to the result of the first.
+
+Verdict
+~~~~~~~
+
+Each sample is compared with the slice's limits together with the count
+that its acknowledgment left in its own lane. The slice keeps a local copy
+of the class table (``BUCKETS`` entries of destination and class) with an
+own bit for each entry, set by a broadcast that names this slice. For a
+sample of ``D`` with average ``a`` and count ``n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Request
+   * - ``a >= AVG_ON`` and ``n >= COUNT_ON``, and ``D`` is not in the local
+       table or is there without the own bit
+     - flag ``D``
+   * - ``D`` is in the local table with the own bit, and ``a < AVG_OFF``
+     - release ``D``, and clear the own bit when the release is sent
+   * - ``D`` is in the local table with the own bit, ``a >= AVG_OFF``, and the
+       entry's renewal is due
+     - flag ``D`` (renewal)
+
+The renewal of every entry becomes due once in each ``RENEW`` period, so an
+owner whose samples of ``D`` stay at or above ``AVG_OFF`` renews the lease at
+least once per period whatever its counts are. Software keeps ``RENEW`` at
+most half of ``LEASE``.
+
+A slice holds one request at a time, and sends it in its slot toward the top.
+A new request that finds the slot register full is dropped and counted in
+``FLAG_DROPS``. The next sample of the same destination repeats it.
+
+Class table
+~~~~~~~~~~~
+
+The top keeps ``BUCKETS`` entries of valid, destination, slice mask and lease.
+It takes one request per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Action
+     - Broadcast
+   * - flag ``D`` from slice s, entry k holds ``D``
+     - set mask bit s, restart the lease
+     - ``(D, k+1, s)`` if bit s was clear
+   * - flag ``D`` from slice s, no entry holds ``D``, entry k is the lowest free
+     - entry k takes ``D``, mask = bit s, lease started
+     - ``(D, k+1, s)``
+   * - flag ``D``, no entry holds ``D``, none free
+     - dropped, ``FLAG_FULL`` counts it
+     - none
+   * - release ``D`` from slice s, entry k holds ``D``
+     - clear mask bit s; an empty mask frees the entry
+     - ``(D, 0, s)`` if freed
+   * - release of a destination that no entry holds
+     - none
+     - none
+   * - lease of entry k runs out
+     - entry freed
+     - ``(D, 0, 0)``
+   * - software release of entry k (``CT_RELEASE``)
+     - entry freed if valid
+     - ``(D, 0, 0)``
+
+A lease is ``LEASE`` units of 1,024 cycles. It runs out between
+``(LEASE-1)*1024 + 1`` and ``LEASE*1024`` cycles after it was last started.
+At most one broadcast leaves the table per cycle. A broadcast for a request
+goes first. A lease that runs out, or a software release, waits for a cycle
+without one; a flag of that destination in the meantime restarts the lease
+and the entry stays.
+
+Class changes
+~~~~~~~~~~~~~
+
+Every slice receives every broadcast, in the order in which the table sent
+them, some cycles after the table and at a different cycle in each slice. A
+broadcast ``(D, c, s)`` writes class ``c`` for ``D`` into the slice's four
+throttle tables and updates its local table: with ``c > 0``, entry ``c-1``
+takes ``D`` (the own bit is set when s is this slice, and kept when the entry
+already held ``D``); with ``c = 0``, the entry that holds ``D`` is cleared.
+An injection whose decision is made in the cycle after the broadcast reaches
+the slice uses the new class. An injection decided earlier uses the old one.
+At the ports this order is free: a request accepted before the broadcast's
+effect is seen may get either class, and every request accepted 16 cycles or
+more after a class change leaves the table gets the new class.
+
+Events meeting on one resource
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two events of one lane to one destination in consecutive cycles
+     - the second sees the count that the first left (exact)
+   * - two events of one lane to destinations in one count word (same
+       ``D[9:3]``) in consecutive cycles
+     - each sees its own destination's count, unchanged by the other (exact)
+   * - an injection and an acknowledgment waiting on one lane
+     - they alternate, order as stated above; each event sees the count that
+       all earlier events of the lane left
+   * - samples of one destination on consecutive cycles
+     - applied in order, as stated above
+   * - a class broadcast and a lookup of the same destination
+     - as in Class changes; the order within the 16 cycles is free
+   * - flag and release of one entry in one cycle
+     - cannot happen: one request per cycle reaches the table
+   * - flag, lease expiry or software release of one entry
+     - as in Class table; a flag first restarts the lease
+   * - a configuration write during traffic
+     - events decided after the write's response leaves ``rsp_data`` use the
+       new value; earlier ones use either value
+   * - count clear during traffic
+     - see Count clear
+
+Count clear
+~~~~~~~~~~~
+
+Writing 1 to bit 0 of a slice's ``CMD`` register clears every count of that
+slice's four ports. The slice stops selecting events, lets the events already
+selected finish and write their counts, then writes 0 to all 128 words of
+each count table, forgets both bypass results of every lane, and starts
+selecting again. Events selected before the command reaches the slice use and
+keep the old counts until the clear overwrites them; events selected after it
+start from 0. Requests and acknowledgments wait meanwhile in their input
+queues, so ``req_ready`` and ``ack_ready`` may fall. ``STATUS`` bit 0 reads 1
+while the clear runs. It takes 136 cycles at most.
+
+Configuration
+-------------
+
+Configuration arrives as packets on ``cfg_valid``/``cfg_data``. Each packet
+gives one register access and gets one response packet of two words on
+``rsp_valid``/``rsp_data``. One access is in flight at a time: the decoder
+takes no new packet until the previous response has been sent.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:28]``
+     - opcode: 1 read, 2 write, 15 sync; other values are errors
+   * - ``[27:24]``
+     - target: 0 to 7 slice, 8 all slices (write only), 15 top; other values
+       are errors
+   * - ``[23:16]``
+     - register address
+   * - ``[15:0]``
+     - reserved, must be 0
+
+A read packet is the header alone. A write packet is the header and one data
+word. A sync packet is the word ``0xFFFFFFFF`` and is skipped with no
+response. The response is a header word with ``[31:28]`` the opcode, ``[27:24]``
+the target, ``[23:16]`` the address, ``[15:1]`` zero and ``[0]`` the error
+flag, followed by a data word: the register value for a read, and 0 for a
+write or an error.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+A header whose opcode, target, address or reserved bits are not allowed is an
+error. A write header takes its data word in every case, so framing is kept;
+any other erroneous header is one word. An error changes no register, counts
+in ``CFG_ERRORS``, and gets a response with the error flag set and data 0.
+A read of a write-only register, a write of a read-only one, and a read with
+target 8 are errors.
+
+Framing after reset
+~~~~~~~~~~~~~~~~~~~
+
+After a core reset the decoder does not know where a packet starts, because
+the sender was not reset. It discards words until it has seen three sync
+words in a row, and takes the next word that is not a sync word as a header.
+A sender therefore starts with three sync words, after reset and whenever it
+wants to be sure of framing. Before its first response after reset the
+encoder sends three sync words on ``rsp_data``, so the receiver can find the
+frame in the same way.
+
+Registers
+---------
+
+Slice registers (targets 0 to 7; writes also with target 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ``AVG_ON``
+     - RW
+     - 16
+     - 0x1000
+     - average on-limit, cycles
+   * - 0x01
+     - ``AVG_OFF``
+     - RW
+     - 16
+     - 0x0800
+     - average off-limit, cycles
+   * - 0x02
+     - ``COUNT_ON``
+     - RW
+     - 8
+     - 32
+     - count on-limit
+   * - 0x03
+     - ``SHIFT``
+     - RW
+     - 4
+     - 3
+     - shift of the delay average
+   * - 0x04
+     - ``PACE_MASK``
+     - RW
+     - 8
+     - 0xFF
+     - traffic classes subject to pacing
+   * - 0x05
+     - ``RENEW``
+     - RW
+     - 12
+     - 32
+     - renewal period, units of 1,024 cycles; a write of 0 is ignored
+   * - 0x06
+     - ``CMD``
+     - WO
+     - 1
+     -
+     - bit 0: count clear
+   * - 0x07
+     - ``STATUS``
+     - RO
+     - 1
+     - 0
+     - bit 0: count clear running
+   * - 0x10 + k
+     - ``RATE[k]``
+     - RW
+     - 16
+     - 0x0400
+     - refill per cycle, bytes in 8.8 fixed point
+   * - 0x20 + k
+     - ``BURST[k]``
+     - RW
+     - 16
+     - 0x2000
+     - bucket size, bytes
+   * - 0x30
+     - ``EVENTS``
+     - RO
+     - 32
+     - 0
+     - events applied by the four lanes
+   * - 0x31
+     - ``GRANTS``
+     - RO
+     - 32
+     - 0
+     - grants
+   * - 0x32
+     - ``PACES``
+     - RO
+     - 32
+     - 0
+     - paces
+   * - 0x33
+     - ``ACKS``
+     - RO
+     - 32
+     - 0
+     - acknowledgments applied
+   * - 0x34
+     - ``FLAGS_SENT``
+     - RO
+     - 32
+     - 0
+     - flag and release requests sent
+   * - 0x35
+     - ``FLAG_DROPS``
+     - RO
+     - 32
+     - 0
+     - requests dropped at the slot register
+
+``RATE[k]`` and ``BURST[k]`` exist for k below ``BUCKETS``. Counters wrap.
+The value of ``EVENTS`` that a read returns is taken a fixed number of cycles
+after the header's transfer while the configuration path is otherwise idle,
+so the difference of two reads measures the events between their headers.
+
+Top registers (target 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 32
+     - 0xEC100000 + ``BUCKETS``
+     - identification
+   * - 0x01
+     - ``LEASE``
+     - RW
+     - 12
+     - 64
+     - lease, units of 1,024 cycles; a write of 0 is ignored
+   * - 0x02
+     - ``CT_INDEX``
+     - RW
+     - 4
+     - 0
+     - entry that ``CT_ENTRY`` shows
+   * - 0x03
+     - ``CT_ENTRY``
+     - RO
+     - 32
+     -
+     - ``[31]`` valid, ``[29:18]`` lease left, ``[17:10]`` slice mask,
+       ``[9:0]`` destination
+   * - 0x04
+     - ``CT_RELEASE``
+     - WO
+     - 4
+     -
+     - frees the entry written
+   * - 0x05
+     - ``FLAGS``
+     - RO
+     - 32
+     - 0
+     - flag and release requests taken
+   * - 0x06
+     - ``FLAG_FULL``
+     - RO
+     - 32
+     - 0
+     - flags dropped for want of a free entry
+   * - 0x07
+     - ``CASTS``
+     - RO
+     - 32
+     - 0
+     - broadcasts sent
+   * - 0x08
+     - ``CFG_ERRORS``
+     - RO
+     - 32
+     - 0
+     - malformed packets
+
+An address not listed for the target, or a ``CT_INDEX`` at or above
+``BUCKETS`` when ``CT_ENTRY`` is read, is an error.
+
+Resets
+------
+
+``rst_n`` and ``egr_rst_n`` are asserted asynchronously and may be released
+at any time; each must stay low for at least 4 cycles of both clocks. Each is
+synchronized into both clock domains, and all slices see the result on the
+same cycle. While the logic behind a port is in reset the port accepts no
+transfer.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` clears all core state: counts, averages, throttle classes, the
+class table, buckets, registers, counters and the stamp counters.
+
+1. ``req_ready`` and ``cfg_ready`` are low from the 10th ``clk`` edge after
+   ``rst_n`` falls at the latest. Every request accepted before then is
+   answered, within 12 cycles after ``req_ready`` falls, and no answer follows
+   until requests are accepted again. A configuration packet cut by the reset
+   gets no response, and ``rsp_valid`` is low during the reset.
+2. ``ack_ready`` is low from the 10th ``egr_clk`` edge after ``rst_n`` falls
+   at the latest. Acknowledgments held in the FIFOs are discarded.
+3. After ``rst_n`` rises, the slices clear their tables in a sweep of 128
+   cycles. ``cfg_ready`` rises when the sweep ends, at most 150 cycles after
+   ``rst_n`` rises, and the decoder then looks for framing.
+4. ``ack_ready`` rises a few ``egr_clk`` cycles after the sweep ends. For the
+   next 4,096 cycles acknowledgments are accepted and discarded, because they
+   belong to packets granted before the reset, whose counts and stamps are
+   gone.
+5. ``req_ready`` rises 4,096 cycles after the sweep ends, at most 4,250 cycles
+   after ``rst_n`` rises. A request offered then is accepted on that first
+   edge.
+
+Egress reset alone
+~~~~~~~~~~~~~~~~~~
+
+``egr_rst_n`` resets both sides of every acknowledgment FIFO and nothing
+else. ``ack_ready`` is low from the 10th ``egr_clk`` edge after
+``egr_rst_n`` falls at the latest, and rises again at most 40 ``egr_clk``
+cycles after ``egr_rst_n`` rises. Acknowledgments held in a FIFO are lost and
+their counts are not decremented; software restores the counts with the
+count clear. Injections go on throughout.
+
+Scan
+----
+
+With ``scan_en`` high, each ``scan_out`` bit shifts out the chain that
+``scan_in`` of the same index feeds, one bit per edge of the chain's clock.
+Chains ``[5s+3:5s]`` of slice s run on ``clk`` and chain ``5s+4`` on
+``egr_clk``; chains 40 and 41 belong to the top's ``clk`` logic and 42 to its
+``egr_clk`` logic. With ``scan_en`` low, ``scan_out`` carries no meaning.

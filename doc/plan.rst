@@ -1,0 +1,358 @@
+Plan
+====
+
+The unit ``eci`` is one block on ASAP7. It holds eight identical hardened
+slices (``eci_slice``, instances ``u_slice0`` to ``u_slice7``) of four ports
+each, and the shared logic of the top level. The ports, registers and
+behaviour that a user sees are in :doc:`interface`; this chapter gives the
+structure behind them, the clocking and the sizes. The floorplan is in
+:doc:`floorplan`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned instances
+   * - slice
+     - ``eci_slice``
+     - 8
+     - 25,000
+   * - top
+     - ``eci``
+     - 1
+     - 12,000 of its own
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - 35 ps
+     - 8 ps
+   * - ``egr_clk``
+     - 1.333 ns
+     - 10 ns
+     - 40 ps
+     - 8 ps
+
+The clocks are asynchronous. The ``egr_clk`` logic is the write side of each
+acknowledgment FIFO, the egress reset synchronizers and pipelines, and the
+synchronizers that carry core state into the egress domain. The modes are
+``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). Capture uses the
+function mode timing. Setup is timed at SS (0.63 V, 100 C), hold at SS and
+FF, with 5% OCV on cells and nets and 10% on the macros, which have a typical
+view only.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Per slice
+     - Organization
+   * - Count
+     - ``fakeregfile_128x64``
+     - 4, one per lane
+     - word ``D[9:3]``, byte ``D[2:0]``, 8-bit count
+   * - Delay
+     - ``fakeregfile_128x64``
+     - 2
+     - bank ``D[9]``, word ``D[8:2]``, slot ``D[1:0]``, 16-bit average
+   * - Throttle
+     - ``fakeregfile_64x64``
+     - 4, one per lane
+     - word ``D[9:4]``, nibble ``D[3:0]``, 4-bit class
+
+Each macro is used through its wrapper (``eci_ram_128x64``,
+``eci_ram_64x64``) with both clock pins on ``clk``. Every write is masked to
+the field that changes, except the clearing sweeps, which write whole words.
+The project's own model of each macro reads synchronously: the address is
+taken on an edge and the word appears after it. A read and a write of the
+same word on one edge return X for the bits being written and the stored
+value elsewhere, so any use of such data shows in four-state simulation.
+The design never uses it, because each read-modify-write loop has a bypass.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Function
+   * - ``eci_lane``
+     - 4
+     - request queue, event selection, throttle lookup, pacer, count update,
+       answer register
+   * - ``eci_pacer``
+     - 1 per lane
+     - ``BUCKETS`` token buckets of the lane's port
+   * - ``eci_ack_fifo``
+     - 4
+     - acknowledgment FIFO from ``egr_clk`` to ``clk``
+   * - ``eci_delay``
+     - 1
+     - sampler and delay averages
+   * - ``eci_verdict``
+     - 1
+     - limit comparison, local class table, slot register
+   * - ``eci_slice_regs``
+     - 1
+     - slice registers, counters, reset and sweep sequencer
+   * - ``eci_stamp``
+     - 1
+     - 16-bit stamp counter
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - request taken into the two-entry request queue; FIFO head ready
+   * - 1
+     - event selected; throttle read address presented
+   * - 2
+     - class from the throttle word, class bypass, bucket check, decision
+       registered; count read address presented
+   * - 3
+     - count from the count word, count bypass, +1 on a grant (saturating at
+       255) or minus the acknowledged count (floor 0), result registered;
+       answer registered; delay sample computed
+   * - 4
+     - masked write of the count
+
+The count read of an event is taken on the edge that writes the result of the
+event two ahead of it, so the count bypass holds the last two results, with
+their full destinations, and the newer one wins. The throttle table has the
+same two-deep bypass for class writes: a lookup compares its destination with
+the write being presented in its decision cycle and the write taken on the
+edge of its read. The bucket update is a one-cycle loop in stage 2.
+
+Delay pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - D1
+     - sample chosen among the lanes' applied acknowledgments; read address
+       of the bank presented
+   * - D2
+     - slot select, two-deep bypass, carry-save update, new average
+       registered
+   * - D3
+     - masked write of the average; sample, average and count passed to the
+       verdict
+
+The update ``a - (a >> SHIFT) + (x >> SHIFT)`` is one three-input addition,
+``a + ~(a >> SHIFT) + (x >> SHIFT) + 1``, reduced by one row of full adders
+and one 17-bit carry-propagate adder, whose carry-out is dropped. A
+subtraction, shift and addition in series would not fit the cycle (design
+review R9).
+
+Resets
+------
+
+At the top, ``eci_reset`` synchronizes each reset into both clock domains
+with two-flop synchronizers and sends the four results through four pipeline
+flops to every slice, so all slices see them on the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice input
+     - Source
+     - Domain
+   * - ``core_rst_clk_n``
+     - ``rst_n``
+     - clk
+   * - ``core_rst_egr_n``
+     - ``rst_n``
+     - egr_clk
+   * - ``egr_rst_clk_n``
+     - ``egr_rst_n``
+     - clk
+   * - ``egr_rst_egr_n``
+     - ``egr_rst_n``
+     - egr_clk
+
+Every other flop has a synchronous reset, because ASAP7 scan flops have none.
+In the slice, the sequencer in ``eci_slice_regs`` runs the core reset through
+these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Length
+     - Effect
+   * - drain
+     - 12 cycles
+     - ``req_ready`` low, no new event selected but those queued, answers of
+       accepted requests still sent
+   * - clear
+     - while ``core_rst_clk_n`` is low, at least 1 cycle
+     - all core state of the slice reset
+   * - sweep
+     - 128 cycles
+     - every word of the count, throttle and delay tables written with 0
+   * - quiet
+     - 4,096 cycles
+     - acknowledgments taken and discarded, ``req_ready`` low
+   * - run
+     -
+     - normal operation
+
+Each side of an acknowledgment FIFO stops moving its pointer as soon as it
+sees either reset in its own clock, waits 16 cycles, so that the other side
+has seen the reset too, then clears its pointers and synchronizers, and
+leaves reset 16 cycles later or when both resets are released, whichever is
+later. The Gray pointers therefore never jump while the other side reads them
+(design review R1). ``ack_ready`` rises only when the write side is out of
+reset and a synchronizer in the ``egr_clk`` domain shows that the slice is in
+the quiet or run state.
+
+Slice boundary
+--------------
+
+Every slice port is registered inside the slice next to its pin. The top's
+band stages at each slice decode selection, so a slice needs no index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``, ``egr_clk``
+     - 1
+     - in
+     -
+     - clocks
+   * - ``core_rst_clk_n``, ``core_rst_egr_n``, ``egr_rst_clk_n``,
+       ``egr_rst_egr_n``
+     - 1
+     - in
+     - as named
+     - synchronized resets
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - 5
+     - in, out
+     -
+     - chains 0 to 3 on ``clk``, 4 on ``egr_clk``
+   * - ``req_valid``, ``req_data``, ``req_ready``
+     - 4, 128, 4
+     - in, in, out
+     - clk
+     - requests of the slice's four ports
+   * - ``gnt_valid``, ``gnt_pace``, ``gnt_dest``, ``gnt_stamp``
+     - 4, 4, 40, 64
+     - out
+     - clk
+     - answers
+   * - ``ack_valid``, ``ack_data``, ``ack_ready``
+     - 4, 128, 4
+     - in, in, out
+     - egr_clk
+     - acknowledgments
+   * - ``bus_valid``, ``bus_write``, ``bus_addr``, ``bus_wdata``
+     - 1, 1, 8, 32
+     - in
+     - clk
+     - register access for this slice, one cycle
+   * - ``bus_rvalid``, ``bus_rdata``
+     - 1, 32
+     - out
+     - clk
+     - read data, one cycle, a fixed 3 cycles after ``bus_valid``
+   * - ``flag_valid``, ``flag_release``, ``flag_dest``
+     - 1, 1, 10
+     - out
+     - clk
+     - the slot register
+   * - ``flag_taken``
+     - 1
+     - in
+     - clk
+     - the slot register was taken into the stream; empties it
+   * - ``cast_valid``, ``cast_dest``, ``cast_class``, ``cast_own``
+     - 1, 10, 4, 1
+     - in
+     - clk
+     - class broadcast; ``cast_own`` is 1 when it names this slice
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``eci_cfg``
+     - packet decoder, top registers, bus master, response encoder
+   * - ``eci_flag_arb``
+     - end of the flag stream, one request per cycle into the class table
+   * - ``eci_class_table``
+     - ``BUCKETS`` entries of valid, destination, slice mask and lease;
+       allocation and broadcast
+   * - ``eci_reset``
+     - reset synchronizers and reset pipelines
+   * - ``eci_pipe``
+     - band stage at one slice position: flag, broadcast, bus, response and
+       reset flops
+
+Flag stream
+~~~~~~~~~~~
+
+The flag path is one stream of 15 wires (valid, release, destination and a
+3-bit slot owner) that runs along the band from east to west, one stage per
+slice and one slot per cycle. A counter at the east end names the owner of
+each slot in turn. The stage at slice s fills an empty slot that names s with
+the slice's slot register, and returns ``flag_taken`` to the slice. The stream
+delivers at most one request per cycle to ``eci_flag_arb`` at the west end,
+which passes it to the class table. Each slice can send one request every
+eight cycles, and no ready is needed.
+
+Broadcast and bus
+~~~~~~~~~~~~~~~~~
+
+The broadcast (valid, destination, class, slice: 18 wires) runs from west to
+east, one stage per slice, valid only, so every slice sees the broadcasts in
+the table's order. The bus (valid, write, target, address, data: 46 wires)
+runs the same way, and each stage passes an access to its slice when the
+target is that slice, or 8 for a write. The read data returns on a response
+bus of 33 wires that runs from east to west, where each stage ORs its slice's
+data into the stream. Only one access is in flight, so the OR never mixes two
+answers.
