@@ -1,0 +1,7 @@
+# synthesis
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+synth_run = gatesyn tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1
+
+# place and route, and equivalence
+PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
