@@ -1,0 +1,6 @@
+`ifndef ECI_DEFS_VH
+`define ECI_DEFS_VH
+
+`define ECI_BUCKETS 8
+
+`endif
