@@ -1,0 +1,75 @@
+# place and route of the slice eci_slice with laypnr; included by the Makefile
+# stages: floorplan, pdn, pins, scan, place; each reads the database of the one before
+
+PNR_ROOT ?= $(CURDIR)
+PNR_BUILD ?= $(PNR_ROOT)/build/eci_slice
+PNR_NETLIST ?= $(PNR_BUILD)/synth.v
+PNR_SDC ?= $(PNR_ROOT)/constraints/eci_slice_func.sdc
+PNR_KIT ?= build/kit
+PNR_TOOL ?= laypnr
+PNR_IMAGER ?= openroad
+
+pnr_stages := floorplan pdn pins scan place
+pnr_logs := $(PNR_BUILD)/logs
+pnr_stamps := $(PNR_BUILD)/stamps
+pnr_env := PNR_BUILD=$(PNR_BUILD) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_KIT=$(PNR_KIT)
+pnr_common := $(PNR_ROOT)/flow/eci_slice.tcl $(PNR_ROOT)/flow/open_stage.tcl \
+  $(PNR_ROOT)/$(PNR_KIT)/kit.tcl $(PNR_ROOT)/$(PNR_KIT)/layer_rc.tcl $(wildcard $(PNR_ROOT)/$(PNR_KIT)/inputs.sha)
+
+# inputs by stage; the floorplan and placement stages read the constraints
+pnr_inputs_floorplan := $(PNR_NETLIST) $(PNR_SDC)
+pnr_inputs_pdn := $(PNR_BUILD)/floorplan.odb
+pnr_inputs_pins := $(PNR_BUILD)/pdn.odb
+pnr_inputs_scan := $(PNR_BUILD)/pins.odb
+pnr_inputs_place := $(PNR_BUILD)/scan.odb $(PNR_SDC)
+
+# A stage's hash file is rewritten only when the content of its inputs changes, and the
+# stage's database depends on that file, so a new time stamp alone reruns nothing.
+define pnr_stage
+$(pnr_stamps)/$(1).hash: $(PNR_ROOT)/flow/$(1).tcl $(pnr_common) $(pnr_inputs_$(1)) pnr-force
+	@mkdir -p $$(@D)
+	@cat $(PNR_ROOT)/flow/$(1).tcl $(pnr_common) $(pnr_inputs_$(1)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_BUILD)/$(1).odb: $(pnr_stamps)/$(1).hash
+	@mkdir -p $(pnr_logs)
+	@echo "pnr: $(1)"
+	@start=$$$$(date +%s); \
+	cd $(PNR_ROOT) && $(pnr_env) $(PNR_TOOL) -exit flow/$(1).tcl > $(pnr_logs)/$(1).log 2>&1 \
+	  || { rm -f $$@; tail -30 $(pnr_logs)/$(1).log; echo "pnr: $(1) failed, see $(pnr_logs)/$(1).log"; exit 1; }; \
+	echo "pnr: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(pnr_logs)/$(1).log
+endef
+$(foreach stage,$(pnr_stages),$(eval $(call pnr_stage,$(stage))))
+
+$(PNR_BUILD)/place.def: $(PNR_BUILD)/place.odb
+
+# floorplan and scan targets on the placed slice
+$(pnr_stamps)/floorplan_check.hash: $(PNR_ROOT)/checks/floorplan_check.tcl $(PNR_ROOT)/flow/eci_slice.tcl \
+    $(PNR_BUILD)/place.def pnr-force
+	@mkdir -p $(@D)
+	@cat $(filter-out pnr-force,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(pnr_stamps)/floorplan_check.passed: $(pnr_stamps)/floorplan_check.hash
+	@mkdir -p $(pnr_logs)
+	@rm -f $@
+	cd $(PNR_ROOT) && $(pnr_env) $(PNR_TOOL) -exit checks/floorplan_check.tcl > $(pnr_logs)/floorplan_check.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(pnr_logs)/floorplan_check.log | head -40; exit 1; }
+	@grep -E '^(die|utilization|chain)' $(pnr_logs)/floorplan_check.log
+	@touch $@
+
+# picture of the placed slice; the router draws none, so OpenROAD reads its DEF
+$(PNR_BUILD)/place.png: $(PNR_BUILD)/place.def $(PNR_ROOT)/flow/image.tcl
+	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen $(pnr_env) $(PNR_IMAGER) -exit flow/image.tcl \
+	  > $(pnr_logs)/image.log 2>&1 || { tail -20 $(pnr_logs)/image.log; exit 1; }
+
+.PHONY: pnr pnr-force pnr-check pnr-image pnr-clean $(addprefix pnr-,$(pnr_stages))
+pnr-force:
+$(foreach stage,$(pnr_stages),$(eval pnr-$(stage): $(PNR_BUILD)/$(stage).odb))
+pnr-check: $(pnr_stamps)/floorplan_check.passed
+pnr-image: $(PNR_BUILD)/place.png
+pnr: pnr-place pnr-check
+
+pnr-clean:
+	rm -rf $(pnr_stamps) $(pnr_logs) $(PNR_BUILD)/reports $(addprefix $(PNR_BUILD)/,$(addsuffix .odb,$(pnr_stages))) \
+	  $(PNR_BUILD)/place.def $(PNR_BUILD)/place.png
