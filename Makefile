@@ -4,6 +4,8 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/pnr.mk
+include tools/pnr_top.mk
 
 .PHONY: all kit synth synth-slice synth-top FORCE
 all: synth

@@ -280,12 +280,15 @@ sample of ``D`` with average ``a`` and count ``n``:
        table or is there without the own bit
      - flag ``D``
    * - ``D`` is in the local table with the own bit, and ``a < AVG_OFF``
-     - release ``D``, and clear the own bit when the release is sent
+     - release ``D``, and clear the own bit when the release enters the slot
+       register
    * - ``D`` is in the local table with the own bit, ``a >= AVG_OFF``, and the
        entry's renewal is due
      - flag ``D`` (renewal)
 
-The renewal of every entry becomes due once in each ``RENEW`` period, so an
+The average ``a`` is the one that the sample has just produced. A broadcast
+to an entry restarts its lease and so clears its renewal. The renewal of
+every entry becomes due once in each ``RENEW`` period, so an
 owner whose samples of ``D`` stay at or above ``AVG_OFF`` renews the lease at
 least once per period whatever its counts are. Software keeps ``RENEW`` at
 most half of ``LEASE``.
@@ -374,6 +377,9 @@ Events meeting on one resource
      - cannot happen: one request per cycle reaches the table
    * - flag, lease expiry or software release of one entry
      - as in Class table; a flag first restarts the lease
+   * - a broadcast that refills a bucket, and a grant decided by that bucket
+       in the same cycle
+     - the refill wins, and the grant's length is not taken
    * - a configuration write during traffic
      - events decided after the write's response leaves ``rsp_data`` use the
        new value; earlier ones use either value
@@ -391,7 +397,9 @@ selecting again. Events selected before the command reaches the slice use and
 keep the old counts until the clear overwrites them; events selected after it
 start from 0. Requests and acknowledgments wait meanwhile in their input
 queues, so ``req_ready`` and ``ack_ready`` may fall. ``STATUS`` bit 0 reads 1
-while the clear runs. It takes 136 cycles at most.
+while the clear runs. It takes 136 cycles at most. A count clear written
+while the slice is in reset, in its sweep or in its quiet time is ignored,
+because the counts are zero then.
 
 Configuration
 -------------
@@ -427,7 +435,8 @@ Malformed packets
 ~~~~~~~~~~~~~~~~~
 
 A header whose opcode, target, address or reserved bits are not allowed is an
-error. A write header takes its data word in every case, so framing is kept;
+error. A word with opcode 15 that is not all ones is an erroneous header. A
+write's data word may take any value, ``0xFFFFFFFF`` included. A write header takes its data word in every case, so framing is kept;
 any other erroneous header is one word. An error changes no register, counts
 in ``CFG_ERRORS``, and gets a response with the error flag set and data 0.
 A read of a write-only register, a write of a read-only one, and a read with
@@ -555,7 +564,8 @@ Slice registers (targets 0 to 7; writes also with target 8):
      - 0
      - requests dropped at the slot register
 
-``RATE[k]`` and ``BURST[k]`` exist for k below ``BUCKETS``. Counters wrap.
+``RATE[k]`` and ``BURST[k]`` exist for k below ``BUCKETS``. Counters wrap, and a read returns the value of a fixed number of cycles
+before it.
 The value of ``EVENTS`` that a read returns is taken a fixed number of cycles
 after the header's transfer while the configuration path is otherwise idle,
 so the difference of two reads measures the events between their headers.
@@ -628,7 +638,16 @@ Top registers (target 15):
      - malformed packets
 
 An address not listed for the target, or a ``CT_INDEX`` at or above
-``BUCKETS`` when ``CT_ENTRY`` is read, is an error.
+``BUCKETS`` when ``CT_ENTRY`` is read, is an error. ``CT_INDEX`` takes any
+4-bit value. A ``CT_RELEASE`` of an index at or above ``BUCKETS`` is ignored
+and is no error. A software release takes effect as a lease that runs out,
+so ``CT_ENTRY`` can show the entry valid with no lease left for a few cycles
+before it is freed.
+
+The response to a read of a slice register follows its header by a fixed
+number of cycles for each slice (more for slices further east). The response
+to a write, to one slice or to all, is sent once every slice that it
+addresses has applied it.
 
 Resets
 ------

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second time later from the plan and the requirements alone. Each finding
+below gives the failing case, its severity, the fix that the plan and the
+specification took, and the bench run or flow run that covers it. Bench runs
+are the ``+test=`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A reset of one domain moves several bits of a Gray pointer at once
+       (write pointer 13 to 0 with two entries held), so the other side
+       replays entries or overwrites unread ones.
+     - high
+     - Both resets are synchronized into both domains. Each FIFO side freezes
+       its pointer when it sees either reset, clears it 16 cycles later, and
+       ``ack_ready`` waits for the core side's sequencer (:doc:`plan`,
+       Resets).
+     - bench ``core_reset`` and ``egr_reset`` with FIFOs part full; sign-off
+       crossings check
+   * - R2
+     - A slice that never flagged a destination releases it after one high
+       sample lowers its cold average below the off-limit, and every port
+       stops pacing.
+     - high
+     - Each class table entry keeps a slice mask, a release clears only the
+       sender's bit, and a slice releases only destinations it owns.
+     - bench ``incast2``
+   * - R3
+     - 781 packets outstanding read as 13 in an 8-bit count, so the heaviest
+       sender is never flagged.
+     - high
+     - The count saturates at 255 and the count on-limit is an 8-bit
+       register.
+     - bench ``saturate`` (300 outstanding)
+   * - R4
+     - About 200 nets along the band against about 164 usable tracks.
+     - high
+     - One slotted flag stream of 15 wires; the band is sized from its wire
+       count at 75% of its M4 and M6 tracks (:doc:`top_floorplan`).
+     - top global route with no overflow in the band, and its congestion map
+   * - R5
+     - A lease of zero holds an entry for ever, and after ``BUCKETS`` such
+       incasts no destination can be flagged.
+     - medium
+     - Every lease runs out; ``LEASE`` resets to 64 and a write of 0 is
+       ignored. Owners renew at least once per ``RENEW`` period.
+     - bench ``leases`` (eight incasts, then a ninth destination)
+   * - R6
+     - Requests accepted between ``rst_n`` and its arrival at the lanes are
+       cleared without an answer.
+     - medium
+     - ``req_ready`` falls when the reset reaches the slice, and the drain
+       state answers every accepted request before the lanes clear.
+     - bench ``core_reset``
+   * - R7
+     - With the delay pair beside the lane stacks, a cut at mid-height
+       crosses six macros.
+     - medium
+     - The delay pair sits below the stacks of lanes 1 and 2.
+     - floorplan check of macro rows and channels; slice placement density
+       map
+   * - R8
+     - A 92 x 126 um slice at 52% has no room for what routing adds.
+     - medium
+     - The outline allows about 15% growth over the synthesized area and is
+       frozen from the routed first pass; utilization is measured routed.
+     - utilization on the routed slice
+   * - R9
+     - Subtract, shift and add in series after the macro read do not fit the
+       cycle.
+     - medium
+     - One carry-save addition (:doc:`plan`, Delay pipeline).
+     - placed timing report of the delay loop; bench ``backtoback``
+   * - R10
+     - The sign-off cell ceiling is twice the plan.
+     - low
+     - None: it bounds the synthesized netlist only. The outline and
+       utilization bind the real size.
+     - cell count of each synthesis in the run table
+   * - C1
+     - Pacing lowers the count below the on-limit while the average stays
+       above the off-limit, so no renewal is sent, the lease runs out and the
+       destination is freed while still congested.
+     - medium
+     - An owner renews from any sample at or above ``AVG_OFF``, whatever the
+       count (:doc:`interface`, Verdict).
+     - bench ``renewal``
+   * - C2
+     - Port budgets counted from the clock port leave out the insertion
+       delay, and inputs with a minimum delay of 0 need hold delay at every
+       port register.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers, as
+       the sign-off method defines them, and the port registers sit next to
+       their pins.
+     - sign-off clocks and slack checks at both levels
+   * - C3
+     - After ``rst_n`` alone, acknowledgments of packets granted before the
+       reset give false delays against the cleared stamp counter and
+       decrement new counts.
+     - medium
+     - After the sweep, acknowledgments are taken and discarded for 4,096
+       cycles before requests are accepted (:doc:`interface`, Core reset
+       alone).
+     - bench ``core_reset``
+   * - C4
+     - The count clear can be undone by the count bypass or by an event in
+       flight, and has no write slot under load.
+     - medium
+     - The clear stops selection, drains the lane, sweeps the words,
+       forgets both bypass results and resumes (:doc:`interface`, Count
+       clear).
+     - bench ``config`` (count clear during traffic)
+   * - C5
+     - A core reset in the middle of a configuration packet leaves the
+       decoder taking a data word as a header.
+     - medium
+     - After reset the decoder waits for three sync words, and the encoder
+       sends three before its first response (:doc:`interface`, Framing
+       after reset).
+     - bench ``core_reset``

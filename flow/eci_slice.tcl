@@ -1,0 +1,99 @@
+# paths
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set design eci_slice
+set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "$repo_dir/build/$design"}]
+set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "$build_dir/synth.v"}]
+set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "$repo_dir/constraints/${design}_func.sdc"}]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set threads 4
+set_thread_count $threads
+
+# kit: libraries, views, cell lists and wire rc from the kit set-up, whose paths count from the repository
+cd $repo_dir
+set kit_dir [expr {[info exists ::env(PNR_KIT)] ? $::env(PNR_KIT) : "build/kit"}]
+source $kit_dir/kit.tcl
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $kit(tech_lef)
+set cell_lefs $kit(cell_lefs)
+set macro_lefs $kit(macro_lefs)
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+# setup corner: SS, 0.63 V, 100 C
+set slow_libs [concat $kit(lib,SS) $kit(macro_libs)]
+# clock inverters and delay cells serve the clock tree and hold repair only, so setup and
+# electrical repair may not take them
+set dont_use [concat $kit(dont_use) CKINVDC* HB* ICG* DHL* DLL*]
+set rc_script $kit(layer_rc)
+set tap_master $kit(tap_cell)
+set site asap7sc7p5t
+
+# floorplan
+# four lane columns of 463 sites (25.002 um), 437 rows (117.99 um)
+set site_width 0.054
+set row_height 0.270
+set lane_count 4
+set lane_sites 463
+set core_rows 437
+set core_margin 0.54
+set core_width [expr {$lane_count * $lane_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+
+# standard cells, taps and macros over the core on the routed slice; the placed slice is
+# held to it with the growth still to come from hold buffers, the clock tree and repair
+set utilization_target 52.0
+set utilization_tolerance 2.0
+set growth_after_placement 0.08
+
+# macros: stacks below a strip for request and grant logic, delay pair below the stacks;
+# a y origin on a multiple of 2.16 um puts rows and the macros' M4 pins on their tracks
+set macro_y_grid 2.16
+set north_strip 12.0
+set stack_gap 0.96
+set delay_gap 5.28
+set macro_row_halo 0.54
+set pin_channel 3.24
+set tap_distance $kit(tap_distance_um)
+
+# lane and table from the instance name
+set lane_pattern {lane[^0-9]*([0-9])}
+set count_pattern {count}
+set throttle_pattern {throttle}
+set delay_pattern {delay}
+
+# power
+set strap_pitch 5.4
+set supply_pin_layer M6
+
+# pins: north per lane, south per lane, south middle for the band
+set pin_layer_h M4
+set pin_layer_v M5
+set north_lane_ports {req_valid 1 req_data 32 req_ready 1 gnt_valid 1 gnt_pace 1 gnt_dest 10 gnt_stamp 16}
+set south_lane_ports {ack_valid 1 ack_data 32 ack_ready 1}
+set clock_ports {clk egr_clk}
+set band_width 24.0
+
+# scan
+set scan_swap_from {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
+set scan_enable scan_en
+set scan_chains {
+  0 clk 0
+  1 clk 1
+  2 clk 2
+  3 clk 3
+  4 egr_clk 4
+}
+set scan_band 5.4
+
+# a synchronizer's stages by register name
+set sync_first_stage {([./])stage1([^0-9A-Za-z]|$)}
+set sync_second_stage {\1stage2\2}
+
+# placement
+set routing_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set place_seed 1

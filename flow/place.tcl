@@ -1,0 +1,94 @@
+set previous_stage scan
+source [file join [file dirname [info script]] open_stage.tcl]
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+check_constraints $report_dir/check_setup_scan.rpt
+
+# global placement, timing driven
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# electrical repair, setup repair, legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement -random_seed $place_seed
+check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+
+# new buffers on the supplies, every supply pin joined
+global_connect
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/place_grid_$net.rpt
+}
+
+# placed timing at SS with ideal clocks
+estimate_parasitics -placement
+check_constraints $report_dir/check_setup_place.rpt
+set timing_report $report_dir/place_timing.rpt
+report_design_area > $timing_report
+foreach clock $clock_ports {
+  set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach path_end $ends {
+    set tns [expr {$tns + [get_property $path_end slack]}]
+  }
+  set worst [find_timing_paths -path_group $clock -path_delay max]
+  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+  set line [format "%s: wns %.1f ps, tns %.1f ps, %d failing endpoints" $clock $wns $tns [llength $ends]]
+  puts $line
+  set channel [open $timing_report a]
+  puts $channel $line
+  close $channel
+  report_checks -path_group $clock -path_delay max -fields {slew capacitance fanout} -digits 1 >> $timing_report
+}
+
+# the table reads: the worst path from each kind of macro, and the worst that closes its
+# read-modify-write loop at a register whose value is written back
+foreach {table pattern} [list count $count_pattern throttle $throttle_pattern delay $delay_pattern] {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters && [regexp $pattern [$inst getName]]} {
+      lappend macros [$inst getName]
+    }
+  }
+  set read_pins [get_pins -of_objects [get_cells $macros] -filter "direction == output"]
+  set write_pins [get_pins -of_objects [get_cells $macros] -filter "name =~ wdata_in*"]
+  set loop_ends {}
+  foreach register [get_fanin -to $write_pins -startpoints_only -only_cells] {
+    if {[get_property $register is_macro]} {
+      continue
+    }
+    lappend loop_ends [get_pins -of_objects $register -filter "name == D"]
+  }
+  set channel [open $timing_report a]
+  puts $channel "\n$table read"
+  close $channel
+  report_checks -through $read_pins -path_delay max -fields {slew capacitance fanout} -digits 1 >> $timing_report
+  set channel [open $timing_report a]
+  puts $channel "\n$table loop"
+  close $channel
+  if {[llength $loop_ends] > 0} {
+    report_checks -through $read_pins -to $loop_ends -path_delay max -fields {slew capacitance fanout} -digits 1 >> $timing_report
+  } else {
+    set channel [open $timing_report a]
+    puts $channel "no register that takes the read is written back"
+    close $channel
+  }
+}
+report_failing_paths -max_count 200 -file $report_dir/place_failing_paths.json
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
+
+# congestion from a trial global route of a copy
+with_output_to_variable congestion {
+  check_routability -report_file $report_dir/place_congestion_areas.rpt
+}
+puts -nonewline $congestion
+set channel [open $report_dir/place_congestion.rpt w]
+puts -nonewline $channel $congestion
+close $channel
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def

@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] eci.tcl]
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $slice_lef
+read_db $result_dir/floorplan.odb
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and local straps of the band and west block, mesh to M9 over all
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.5 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# slices join the M7 straps from their M6 supply pins; the V6 cuts are spread
+# because the default array breaks the via spacing rule
+define_pdn_grid -macro -cells $slice_cell -name slice -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $result_dir/pdn.odb
+write_def $result_dir/pdn.def

@@ -1,0 +1,36 @@
+include = "signoff/eci.limits.toml"
+design = "designs/eci.json"
+patience = 4
+
+[files]
+synth = "build/eci/synth.v"
+def = "build/eci/final.def"
+gds = "build/eci/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eci_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eci_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "eci_slice"
+lef = "build/eci_slice/views/eci_slice.lef"
+gds = "build/eci_slice/final.gds"
+lib = { slow = "build/eci_slice/views/eci_slice_slow.lib", typical = "build/eci_slice/views/eci_slice_typical.lib", fast = "build/eci_slice/views/eci_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan"
