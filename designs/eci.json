@@ -50,21 +50,34 @@
   "bench": {
     "top": "eci_tb",
     "files": [
-      "tb/eci_ref.sv",
       "tb/eci_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "rtl"
     ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=b2b",
+      "+test=classchg",
+      "+test=incast2",
+      "+test=saturate",
+      "+test=expire",
+      "+test=corerst",
+      "+test=egrrst",
+      "+test=config",
+      "+test=renew"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/eci_ref.sv",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "eci_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/eci.tcl",

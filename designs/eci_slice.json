@@ -60,7 +60,6 @@
       "rtl/eci_class_table.v",
       "rtl/eci_cfg.v",
       "rtl/eci.v",
-      "tb/eci_ref.sv",
       "tb/eci_tb.sv"
     ],
     "inc": [
@@ -71,12 +70,24 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=b2b",
+      "+test=classchg",
+      "+test=incast2",
+      "+test=saturate",
+      "+test=expire",
+      "+test=corerst",
+      "+test=egrrst",
+      "+test=config",
+      "+test=renew"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/eci_ref.sv",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/eci_slice.tcl",

@@ -1,0 +1,1351 @@
+`timescale 1ns/1ps
+`include "eci_ref.sv"
+
+module eci_tb;
+  import eci_ref_pkg::*;
+
+  real period_ns = 1.25;
+  string test = "workload";
+
+  reg clk = 0;
+  reg egr_clk = 0;
+  reg rst_n = 0;
+  reg egr_rst_n = 0;
+  reg [31:0] req_valid = 0;
+  reg [1023:0] req_data = 0;
+  wire [31:0] req_ready, gnt_valid, gnt_pace;
+  wire [319:0] gnt_dest;
+  wire [511:0] gnt_stamp;
+  reg [31:0] ack_valid = 0;
+  reg [1023:0] ack_data = 0;
+  wire [31:0] ack_ready;
+  reg cfg_valid = 0;
+  reg [31:0] cfg_data = 0;
+  wire cfg_ready, rsp_valid;
+  wire [31:0] rsp_data;
+  reg rsp_ready = 1;
+  reg scan_en = 0;
+  reg [42:0] scan_in = 0;
+  wire [42:0] scan_out;
+
+  eci dut (
+    .clk(clk), .egr_clk(egr_clk), .rst_n(rst_n), .egr_rst_n(egr_rst_n),
+    .req_valid(req_valid), .req_data(req_data), .req_ready(req_ready),
+    .gnt_valid(gnt_valid), .gnt_pace(gnt_pace), .gnt_dest(gnt_dest), .gnt_stamp(gnt_stamp),
+    .ack_valid(ack_valid), .ack_data(ack_data), .ack_ready(ack_ready),
+    .cfg_valid(cfg_valid), .cfg_data(cfg_data), .cfg_ready(cfg_ready),
+    .rsp_valid(rsp_valid), .rsp_data(rsp_data), .rsp_ready(rsp_ready),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  eci_ref m = new();
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = 0;
+    end
+  end
+
+  initial begin
+    #0.31;
+    forever begin
+      egr_clk = 1;
+      #0.667;
+      egr_clk = 0;
+      #0.666;
+    end
+  end
+
+  // errors
+  int errors = 0;
+  int trace_port = -1;
+  int seed = 7;
+  int max_errors = 20;
+
+  function automatic void fail(string msg);
+    errors++;
+    $display("ERROR %0d: %s", cyc, msg);
+    if (errors >= max_errors) finish_fail("too many errors");
+  endfunction
+
+  function automatic void finish_fail(string why);
+    $display("%s", why);
+    $display("BENCH FAIL");
+    $error("bench failed");
+    $finish;
+  endfunction
+
+  // state seen by the clk and egr_clk processes
+  longint cyc = 0;
+  longint ecyc = 0;
+
+  reg [31:0] s_req_ready = 0, s_gnt_valid = 0, s_gnt_pace = 0;
+  reg [319:0] s_gnt_dest = 0;
+  reg [511:0] s_gnt_stamp = 0;
+  reg s_cfg_ready = 0, s_rsp_valid = 0;
+  reg [31:0] s_rsp_data = 0;
+  reg [31:0] s_ack_ready = 0;
+
+  // reset phases: 0 run, 1 reset held, 2 waiting for cfg_ready, 3 waiting for req_ready
+  int phase = 1;
+  bit reset_seen = 0;
+  longint judge_from = 1000000;
+  longint rst_fall_at = 0, rst_rise_at = 0, cfg_rise_at = 0, req_rise_at = 0;
+  int fall_edges = 0;
+  longint ready_fall_at[32];
+  bit quiet = 1;
+  int egr_phase = 0;
+  int egr_fall_edges = 0;
+  int egr_rise_edges = 0;
+  longint ack_rise_at = -1;
+  longint cfg_rise_ecyc = 0;
+  bit ack_all_ready = 0;
+  bit ack_first_edge = 0;
+  int ack_first_taken = 0;
+
+  // requests
+  reg [31:0] rq[32][$];
+  reg [31:0] pend_word[32][$];
+  longint pend_at[32][$];
+  reg [31:0] cur_req[32];
+  int gen_prob[32];
+  int gen_lo = 512, gen_hi = 575, gen_hot = -1, gen_hot_prob = 0;
+  int gen_len_lo = 40, gen_len_hi = 1500;
+  int gen_tc_lo = 0, gen_tc_hi = 7;
+  longint accepted[32];
+  longint first_accept[32];
+  longint answers_total = 0;
+  int max_latency = 0;
+  int latency_limit = 4;
+  longint latency_relax_until = 0;
+
+  // grants waiting for an acknowledgment
+  int auto_lo = 512, auto_hi = 1023;
+  reg [25:0] outst[32][$];
+  reg [25:0] held[32][$];
+  reg [25:0] last_grant[32];
+  bit have_last[32];
+
+  // acknowledgments
+  reg [31:0] aq[32][$];
+  bit auto_ack[32];
+  bit dummy_ack[32];
+  bit ack_hold = 0;
+  reg [31:0] cur_ack[32];
+  bit cur_ack_auto[32];
+
+  // configuration
+  reg [31:0] cfg_q[$];
+  longint cfg_sent = 0;
+  longint cfg_time[longint];
+  int cfg_gap_prob = 0;
+  int rsp_stall_prob = 0;
+  reg [31:0] rsp_q[$];
+  longint rsp_time[$];
+  int rsp_sync_left = 3;
+  int cfg_errors_expected = 0;
+
+  longint egr_fall_cyc = 0;
+  bit egr_reset_active = 0;
+  longint egr_accept_during[32];
+
+  function automatic int urange(int lo, int hi);
+    return lo + ($urandom % (hi - lo + 1));
+  endfunction
+
+  function automatic reg [31:0] req_word(int d, int tc, int len);
+    return {5'd0, len[13:0], tc[2:0], d[9:0]};
+  endfunction
+
+  function automatic reg [31:0] ack_word(int d, int stamp, int n);
+    return {n[5:0], stamp[15:0], d[9:0]};
+  endfunction
+
+  // snapshots of the outputs before the next edge
+  always @(negedge clk) begin
+    s_req_ready = req_ready;
+    s_gnt_valid = gnt_valid;
+    s_gnt_pace = gnt_pace;
+    s_gnt_dest = gnt_dest;
+    s_gnt_stamp = gnt_stamp;
+    s_cfg_ready = cfg_ready;
+    s_rsp_valid = rsp_valid;
+    s_rsp_data = rsp_data;
+    if (cyc > judge_from && $isunknown({req_ready, cfg_ready, rsp_valid}))
+      fail($sformatf("unknown ready or valid: req_ready %h cfg_ready %b rsp_valid %b", req_ready, cfg_ready, rsp_valid));
+    reset_checks();
+  end
+
+  always @(negedge egr_clk) begin
+    s_ack_ready = ack_ready;
+    if (cyc > judge_from && $isunknown(ack_ready)) fail($sformatf("unknown ack_ready %h", ack_ready));
+    if (ack_ready === 32'hffffffff && !ack_all_ready) ack_first_edge = 1;
+    ack_all_ready = ack_ready === 32'hffffffff;
+    egr_checks();
+  end
+
+  function automatic void reset_checks();
+    if (phase == 1) begin
+      if (fall_edges >= 10) begin
+        if (req_ready !== 32'h0) fail($sformatf("req_ready %h on edge %0d after rst_n fell", req_ready, fall_edges));
+        if (cfg_ready !== 1'b0) fail($sformatf("cfg_ready high on edge %0d after rst_n fell", fall_edges));
+        if (rsp_valid !== 1'b0) fail("rsp_valid high during the reset");
+      end
+      for (int p = 0; p < 32; p++)
+        if (req_ready[p] === 1'b1) ready_fall_at[p] = -1;
+        else if (ready_fall_at[p] < 0) ready_fall_at[p] = cyc;
+    end else if (phase == 2) begin
+      if (req_ready !== 32'h0) fail("req_ready high before the sweep ended");
+      if (cfg_ready === 1'b1) begin
+        cfg_rise_at = cyc;
+        cfg_rise_ecyc = ecyc;
+        if (cyc - rst_rise_at > 150) fail($sformatf("cfg_ready rose %0d cycles after rst_n", cyc - rst_rise_at));
+        phase = 3;
+      end else if (cyc - rst_rise_at > 160) begin
+        fail("cfg_ready still low 160 cycles after rst_n rose");
+        phase = 3;
+      end
+    end else if (phase == 3) begin
+      if (req_ready !== 32'h0 && req_ready !== 32'hffffffff)
+        fail($sformatf("req_ready rose unevenly: %h", req_ready));
+      if (req_ready === 32'hffffffff) begin
+        req_rise_at = cyc;
+        if (cyc - rst_rise_at > 4250) fail($sformatf("req_ready rose %0d cycles after rst_n", cyc - rst_rise_at));
+        if (cyc - cfg_rise_at < 4096 - 8 || cyc - cfg_rise_at > 4096 + 8)
+          fail($sformatf("req_ready rose %0d cycles after cfg_ready, expected 4096", cyc - cfg_rise_at));
+        phase = 0;
+        quiet = 0;
+      end else if (cyc - rst_rise_at > 4300) begin
+        fail("req_ready still low 4300 cycles after rst_n rose");
+        phase = 0;
+        quiet = 0;
+      end
+    end
+  endfunction
+
+  function automatic void egr_checks();
+    if (phase == 1 && egr_fall_edges >= 10 && ack_ready !== 32'h0)
+      fail($sformatf("ack_ready %h on egr_clk edge %0d after rst_n fell", ack_ready, egr_fall_edges));
+    if (phase == 2 && ack_ready !== 32'h0 && cyc < rst_rise_at + 128)
+      fail($sformatf("ack_ready high %0d cycles after rst_n rose, before the sweep ended", cyc - rst_rise_at));
+    if ((phase == 3 || phase == 0) && ack_rise_at < 0 && reset_seen) begin
+      if (ack_ready === 32'hffffffff) begin
+        ack_rise_at = cyc;
+        if (phase == 3 && ecyc - cfg_rise_ecyc > 40)
+          fail($sformatf("ack_ready rose %0d egr_clk cycles after the sweep", ecyc - cfg_rise_ecyc));
+      end else if (phase == 3 && ecyc - cfg_rise_ecyc > 40) begin
+        fail($sformatf("ack_ready %h 40 egr_clk cycles after the sweep", ack_ready));
+        ack_rise_at = cyc;
+      end
+    end
+    if (egr_phase == 1 && egr_fall_edges >= 10 && ack_ready !== 32'h0)
+      fail($sformatf("ack_ready %h on egr_clk edge %0d after egr_rst_n fell", ack_ready, egr_fall_edges));
+    if (egr_phase == 2) begin
+      if (ack_ready === 32'hffffffff) egr_phase = 0;
+      else if (egr_rise_edges > 40) begin
+        fail($sformatf("ack_ready %h 40 egr_clk cycles after egr_rst_n rose", ack_ready));
+        egr_phase = 0;
+      end
+    end
+  endfunction
+
+  // clk side: transfers, answers and drivers
+  always @(posedge clk) begin
+    reg [31:0] nv;
+    reg [1023:0] nd;
+    cyc++;
+    if (phase == 1) fall_edges++;
+    m.tick(cyc);
+
+    // answers count once the drain of the reset has ended
+    if (cyc > judge_from)
+      for (int p = 0; p < 32; p++)
+        if (s_gnt_valid[p] === 1'b1) check_answer(p, cyc - 1);
+        else if (s_gnt_valid[p] !== 1'b0) fail($sformatf("gnt_valid[%0d] unknown", p));
+
+    // request transfers
+    nv = req_valid;
+    nd = req_data;
+    for (int p = 0; p < 32; p++) begin
+      bit take;
+      take = req_valid[p] && s_req_ready[p] === 1'b1;
+      if (take) begin
+        if (phase >= 2 || (phase == 1 && fall_edges > 10))
+          fail($sformatf("port %0d accepted a request while in reset (phase %0d, ready fell at %0d)", p, phase, ready_fall_at[p]));
+        pend_word[p].push_back(cur_req[p]);
+        pend_at[p].push_back(cyc);
+        accepted[p]++;
+        if (phase == 0 && first_accept[p] < 0) first_accept[p] = cyc;
+        if (egr_reset_active) egr_accept_during[p]++;
+        void'(rq[p].pop_front());
+      end
+      if (!req_valid[p] || take) begin
+        if (rq[p].size() == 0 && gen_prob[p] > 0 && urange(1, 100) <= gen_prob[p]) begin
+          int d;
+          d = urange(gen_lo, gen_hi);
+          if (gen_hot >= 0 && urange(1, 100) <= gen_hot_prob) d = gen_hot;
+          rq[p].push_back(req_word(d, urange(gen_tc_lo, gen_tc_hi), urange(gen_len_lo, gen_len_hi)));
+        end
+        if (rq[p].size() > 0) begin
+          cur_req[p] = rq[p][0];
+          nv[p] = 1;
+          nd[32 * p +: 32] = rq[p][0];
+        end else begin
+          nv[p] = 0;
+        end
+      end
+    end
+    req_valid <= nv;
+    req_data <= nd;
+
+    // configuration words
+    if (cfg_valid && s_cfg_ready === 1'b1) begin
+      cfg_time[cfg_sent] = cyc;
+      cfg_sent++;
+      void'(cfg_q.pop_front());
+    end
+    if (cfg_q.size() > 0 && !(cfg_valid == 0 && cfg_gap_prob > 0 && urange(1, 100) <= cfg_gap_prob)) begin
+      cfg_valid <= 1;
+      cfg_data <= cfg_q[0];
+    end else begin
+      cfg_valid <= 0;
+    end
+
+    // responses
+    if (s_rsp_valid === 1'b1 && rsp_ready && phase != 1) begin
+      if (rsp_sync_left > 0) begin
+        if (s_rsp_data !== 32'hffffffff) fail($sformatf("response word %h where a sync word was due", s_rsp_data));
+        rsp_sync_left--;
+      end else begin
+        rsp_q.push_back(s_rsp_data);
+        rsp_time.push_back(cyc);
+      end
+    end
+    rsp_ready <= !(rsp_stall_prob > 0 && urange(1, 100) <= rsp_stall_prob);
+  end
+
+  function automatic void check_answer(int p, longint e);
+    reg [31:0] w;
+    longint at;
+    int d, tc, len, stamp, lat;
+    bit pace;
+    string why;
+    if (pend_word[p].size() == 0) begin
+      fail($sformatf("port %0d answer with no request outstanding (destination %0d)", p, s_gnt_dest[10 * p +: 10]));
+      return;
+    end
+    w = pend_word[p].pop_front();
+    at = pend_at[p].pop_front();
+    d = w[9:0]; tc = w[12:10]; len = w[26:13];
+    pace = s_gnt_pace[p];
+    stamp = s_gnt_stamp[16 * p +: 16];
+    answers_total++;
+    if (^{s_gnt_pace[p], s_gnt_dest[10 * p +: 10], s_gnt_stamp[16 * p +: 16]} === 1'bx)
+      fail($sformatf("port %0d answer has unknown bits", p));
+    if (s_gnt_dest[10 * p +: 10] != d)
+      fail($sformatf("port %0d answer destination %0d, expected %0d", p, s_gnt_dest[10 * p +: 10], d));
+
+    // latency
+    lat = e - at;
+    if (lat > max_latency && phase == 0 && e > latency_relax_until) max_latency = lat;
+    if (lat < 3) fail($sformatf("port %0d answered %0d cycles after the request", p, lat));
+    if (phase == 0 && e > latency_relax_until && lat > latency_limit)
+      fail($sformatf("port %0d answered %0d cycles after the request, limit %0d", p, lat, latency_limit));
+    if (phase == 1 && ready_fall_at[p] >= 0 && e > ready_fall_at[p] + 12)
+      fail($sformatf("port %0d answered %0d cycles after req_ready fell", p, e - ready_fall_at[p]));
+
+    // stamp
+    if (!m.stamp_known) begin
+      m.stamp_known = 1;
+      m.stamp_offset = e - stamp;
+      if (reset_seen && (m.stamp_offset < rst_rise_at || m.stamp_offset > rst_rise_at + 200))
+        fail($sformatf("stamp counter started %0d cycles after rst_n rose", m.stamp_offset - rst_rise_at));
+    end else if (((e - m.stamp_offset - stamp) % 65536) != 0)
+      fail($sformatf("port %0d stamp %0d, expected %0d", p, stamp, (e - m.stamp_offset) % 65536));
+
+    if (p == trace_port || (trace_port == 99 && d == 5))
+      $display("TRACE %0d port %0d dest %0d tc %0d len %0d accepted %0d %s stamp %0d buckets0 [%0d,%0d]", e, p, d, tc, len,
+               at, pace ? "pace" : "grant", stamp, m.bkt_lo[p][0], m.bkt_hi[p][0]);
+    if (!m.answer(p, d, tc, len, at, e, pace, why)) fail(why);
+
+    if (!pace) begin
+      last_grant[p] = {d[9:0], stamp[15:0]};
+      have_last[p] = 1;
+      if (d >= auto_lo && d <= auto_hi) outst[p].push_back({d[9:0], stamp[15:0]});
+      else held[p].push_back({d[9:0], stamp[15:0]});
+    end
+  endfunction
+
+  // egr_clk side: acknowledgments
+  always @(posedge egr_clk) begin
+    reg [31:0] nv;
+    reg [1023:0] nd;
+    ecyc++;
+    if (phase == 1) egr_fall_edges++;
+    if (egr_phase == 1) egr_fall_edges++;
+    if (egr_phase == 2) egr_rise_edges++;
+    nv = ack_valid;
+    nd = ack_data;
+    if (ack_first_edge && ack_first_taken < 0) ack_first_taken = $countones(ack_valid);
+    ack_first_edge = 0;
+    for (int p = 0; p < 32; p++) begin
+      bit take;
+      take = ack_valid[p] && s_ack_ready[p] === 1'b1;
+      if (take) begin
+        reg [31:0] w;
+        w = cur_ack[p];
+        if (phase == 1 && egr_fall_edges >= 10) fail($sformatf("port %0d took an acknowledgment in reset", p));
+        if (egr_phase == 1 && egr_fall_edges >= 10) fail($sformatf("port %0d took an acknowledgment in egress reset", p));
+        // the end of the quiet state is seen through synchronizers, so acknowledgments near it may count
+        if (!quiet) m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, reset_seen && cyc < req_rise_at + 20);
+        else if (phase == 3 && cyc > cfg_rise_at + 4096 - 40) m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, 1);
+        if (!cur_ack_auto[p]) void'(aq[p].pop_front());
+      end
+      if (!ack_valid[p] || take) begin
+        cur_ack_auto[p] = 0;
+        if (aq[p].size() > 0) begin
+          cur_ack[p] = aq[p][0];
+        end else if (auto_ack[p] && !ack_hold && outst[p].size() > 0) begin
+          reg [25:0] g;
+          g = outst[p].pop_front();
+          cur_ack[p] = ack_word(g[25:16], g[15:0], 1);
+          cur_ack_auto[p] = 1;
+        end else if (dummy_ack[p] && !ack_hold && (have_last[p] || quiet)) begin
+          reg [25:0] g;
+          g = have_last[p] && last_grant[p][25:16] >= auto_lo ? last_grant[p] : {10'd1023, 16'd0};
+          cur_ack[p] = ack_word(g[25:16], g[15:0], 0);
+          cur_ack_auto[p] = 1;
+        end else begin
+          nv[p] = 0;
+          continue;
+        end
+        nv[p] = 1;
+        nd[32 * p +: 32] = cur_ack[p];
+      end
+    end
+    ack_valid <= nv;
+    ack_data <= nd;
+  end
+
+  // waiting
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_answers(int limit = 2000);
+    int n;
+    n = 0;
+    while (n < limit) begin
+      bit busy;
+      busy = 0;
+      for (int p = 0; p < 32; p++) if (rq[p].size() > 0 || pend_word[p].size() > 0) busy = 1;
+      if (!busy) return;
+      @(posedge clk);
+      n++;
+    end
+    fail("requests still unanswered");
+  endtask
+
+  task automatic wait_acks(int limit = 2000);
+    int n;
+    n = 0;
+    while (n < limit) begin
+      bit busy;
+      busy = 0;
+      for (int p = 0; p < 32; p++) if (aq[p].size() > 0 || ack_valid[p]) busy = 1;
+      if (!busy) begin
+        wait_cycles(ACK_APPLY_MAX + 8);
+        return;
+      end
+      @(posedge clk);
+      n++;
+    end
+    fail("acknowledgments still not taken");
+  endtask
+
+  // resets
+
+  task automatic core_reset_assert();
+    #(period_ns * 0.3);
+    rst_n = 0;
+    rst_fall_at = cyc;
+    fall_edges = 0;
+    egr_fall_edges = 0;
+    for (int p = 0; p < 32; p++) ready_fall_at[p] = -1;
+    phase = 1;
+    quiet = 1;
+    ack_rise_at = -1;
+    cfg_q.delete();
+  endtask
+
+  task automatic core_reset_release();
+    #(period_ns * 0.45);
+    for (int p = 0; p < 32; p++)
+      if (pend_word[p].size() != 0) begin
+        fail($sformatf("port %0d has %0d requests unanswered at the end of the reset", p, pend_word[p].size()));
+        pend_word[p].delete();
+        pend_at[p].delete();
+      end
+    rst_n = 1;
+    rst_rise_at = cyc;
+    reset_seen = 1;
+    m.reset(cyc);
+    rsp_q.delete();
+    rsp_time.delete();
+    rsp_sync_left = 3;
+    cfg_errors_expected = 0;
+    for (int p = 0; p < 32; p++) begin
+      outst[p].delete();
+      held[p].delete();
+      aq[p].delete();
+      have_last[p] = 0;
+    end
+    phase = 2;
+  endtask
+
+  task automatic bring_up();
+    for (int p = 0; p < 32; p++) ready_fall_at[p] = -1;
+    rst_n = 0;
+    egr_rst_n = 0;
+    judge_from = cyc + 10 + 12 + 2;
+    wait_cycles(16);
+    egr_rst_n = 1;
+    core_reset_release();
+    cfg_q.push_back(32'hffffffff);
+    cfg_q.push_back(32'hffffffff);
+    cfg_q.push_back(32'hffffffff);
+  endtask
+
+  task automatic wait_run();
+    while (phase != 0) @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic egress_reset(int egr_cycles);
+    @(posedge egr_clk);
+    #0.2;
+    egr_rst_n = 0;
+    egr_phase = 1;
+    egr_fall_edges = 0;
+    egr_fall_cyc = cyc;
+    egr_reset_active = 1;
+    for (int p = 0; p < 32; p++) egr_accept_during[p] = 0;
+    m.acks_maybe_lost(cyc - 80);
+    repeat (egr_cycles) @(posedge egr_clk);
+    #0.3;
+    egr_rst_n = 1;
+    egr_rise_edges = 0;
+    egr_phase = 2;
+    // acknowledgments taken until the reset is seen may still be lost
+    fork
+      begin
+        wait_cycles(20);
+        m.acks_maybe_lost(egr_fall_cyc - 80);
+      end
+    join_none
+  endtask
+
+  // configuration access
+
+  task automatic cfg_packet(reg [31:0] header, bit with_data, reg [31:0] data, bit expect_error,
+                            output reg [31:0] rdata, output longint t_header, output longint t_response);
+    longint index, waited;
+    reg [31:0] rh;
+    index = cfg_sent + cfg_q.size();
+    cfg_q.push_back(header);
+    if (with_data) cfg_q.push_back(data);
+    waited = 0;
+    while (rsp_q.size() < 2 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rsp_q.size() < 2) begin
+      fail($sformatf("no response to header %h", header));
+      rdata = 0;
+      t_header = 0;
+      t_response = cyc;
+      return;
+    end
+    t_header = cfg_time[index];
+    rh = rsp_q.pop_front();
+    t_response = rsp_time.pop_front();
+    rdata = rsp_q.pop_front();
+    void'(rsp_time.pop_front());
+    if (rh[31:16] !== header[31:16] || rh[15:1] !== 0)
+      fail($sformatf("response header %h to header %h", rh, header));
+    if (rh[0] !== expect_error)
+      fail($sformatf("response to header %h has error flag %b, expected %b", header, rh[0], expect_error));
+    if ((rh[0] || header[31:28] != 1) && rdata !== 0)
+      fail($sformatf("response to header %h carries data %h, expected 0", header, rdata));
+    if (expect_error) cfg_errors_expected++;
+  endtask
+
+  function automatic reg [31:0] header(int op, int target, int addr);
+    return {op[3:0], target[3:0], addr[7:0], 16'h0000};
+  endfunction
+
+  // one process serves every access, so callers stay small
+  localparam int OP_WRITE = 0, OP_READ = 1, OP_BAD = 2;
+  int op_kind[$], op_target[$], op_addr[$];
+  reg [31:0] op_data[$];
+  bit op_flag[$];
+  longint ops_issued = 0, ops_done = 0;
+  reg [31:0] op_result;
+  longint op_header_at;
+
+  function automatic void model_write(int target, int addr, int data, longint th, longint tr);
+    if (target == 15) begin
+      m.write_top(addr, data);
+      if (addr == 4) m.software_release(data & 15, th, tr);
+    end else begin
+      for (int s = 0; s < 8; s++)
+        if (target == 8 || target == s) begin
+          m.write_slice(s, addr, data);
+          if (addr == 6 && data[0]) begin
+            m.clear_begin(s);
+            latency_relax_until = tr + 200;
+          end
+        end
+    end
+  endfunction
+
+  function automatic void model_read(int target, int addr, reg [31:0] data);
+    if (m.reg_access(target == 15, addr) == 3) begin
+      reg [31:0] want;
+      want = target == 15 ? (addr == 1 ? m.lease : m.ct_index) : m.slice_reg(target, addr);
+      if (data !== want) fail($sformatf("register %0d/%h reads %h, expected %h", target, addr, data, want));
+    end
+    if (target == 15 && addr == 0 && data !== 32'hEC100000 + NB) fail($sformatf("ID reads %h", data));
+  endfunction
+
+  initial begin
+    forever begin
+      reg [31:0] h, r;
+      longint th, tr;
+      bit bad;
+      while (op_kind.size() == 0) @(posedge clk);
+      if (op_kind[0] == OP_BAD) begin
+        h = op_addr[0];
+        bad = 1;
+      end else begin
+        h = header(op_kind[0] == OP_WRITE ? 2 : 1, op_target[0], op_addr[0]);
+        bad = m.header_error(h);
+      end
+      cfg_packet(h, op_kind[0] == OP_WRITE || op_flag[0], op_data[0], bad, r, th, tr);
+      if (!bad && op_kind[0] == OP_WRITE) model_write(op_target[0], op_addr[0], op_data[0], th, tr);
+      if (!bad && op_kind[0] == OP_READ) model_read(op_target[0], op_addr[0], r);
+      op_result = r;
+      op_header_at = th;
+      void'(op_kind.pop_front());
+      void'(op_target.pop_front());
+      void'(op_addr.pop_front());
+      void'(op_data.pop_front());
+      void'(op_flag.pop_front());
+      ops_done++;
+    end
+  end
+
+  task automatic cfg_op(int kind, int target, int addr, reg [31:0] data, bit flag);
+    longint id;
+    id = ops_issued++;
+    op_kind.push_back(kind);
+    op_target.push_back(target);
+    op_addr.push_back(addr);
+    op_data.push_back(data);
+    op_flag.push_back(flag);
+    while (ops_done <= id) @(posedge clk);
+  endtask
+
+  task automatic wr(int target, int addr, int data);
+    cfg_op(OP_WRITE, target, addr, data, 0);
+  endtask
+
+  task automatic rd(int target, int addr, output reg [31:0] data);
+    cfg_op(OP_READ, target, addr, 0, 0);
+    data = op_result;
+  endtask
+
+  task automatic rd_timed(int target, int addr, output reg [31:0] data, output longint th);
+    cfg_op(OP_READ, target, addr, 0, 0);
+    data = op_result;
+    th = op_header_at;
+  endtask
+
+  task automatic rd_expect(int target, int addr, reg [31:0] want, string what);
+    cfg_op(OP_READ, target, addr, 0, 0);
+    if (op_result !== want) fail($sformatf("%s reads %0d (%h), expected %0d", what, op_result, op_result, want));
+  endtask
+
+  task automatic bad_packet(reg [31:0] h, bit with_data, reg [31:0] data);
+    cfg_op(OP_BAD, 0, h, data, with_data);
+  endtask
+
+  // common settings of all slices
+  task automatic setup(int avg_on, int avg_off, int count_on, int shift_value, int mask,
+                       int rate_value, int burst_value);
+    wr(8, 0, avg_on);
+    wr(8, 1, avg_off);
+    wr(8, 2, count_on);
+    wr(8, 3, shift_value);
+    wr(8, 4, mask);
+    for (int k = 0; k < NB; k++) begin
+      wr(8, 8'h10 + k, rate_value);
+      wr(8, 8'h20 + k, burst_value);
+    end
+  endtask
+
+  // class table entry
+  task automatic check_entry(int k, bit valid, int d, int mask);
+    reg [31:0] v;
+    wr(15, 2, k);
+    rd(15, 3, v);
+    if (v[31] !== valid || (valid && (v[9:0] != d || v[17:10] != mask)))
+      fail($sformatf("CT_ENTRY %0d reads valid %b destination %0d mask %h, expected %b %0d %h",
+                     k, v[31], v[9:0], v[17:10], valid, d, mask));
+    if (valid && (v[29:18] > m.lease || v[29:18] == 0))
+      fail($sformatf("CT_ENTRY %0d lease left %0d with LEASE %0d", k, v[29:18], m.lease));
+  endtask
+
+  // scripted traffic
+
+  function automatic void send(int p, int d, int n, int tc = 0, int len = 100);
+    repeat (n) rq[p].push_back(req_word(d, tc, len));
+  endfunction
+
+  // acknowledge the oldest held grant of d; count 0 keeps it held
+  function automatic void ack_held(int p, int d, int n, bit newest = 0);
+    int idx;
+    reg [25:0] g;
+    idx = -1;
+    for (int i = 0; i < held[p].size(); i++)
+      if (held[p][i][25:16] == d && (idx < 0 || newest)) idx = i;
+    if (idx < 0) begin
+      fail($sformatf("no grant of destination %0d held on port %0d", d, p));
+      return;
+    end
+    g = held[p][idx];
+    aq[p].push_back(ack_word(d, g[15:0], n));
+    if (n > 0) held[p].delete(idx);
+    for (int j = 1; j < n; j++) begin
+      idx = -1;
+      for (int i = 0; i < held[p].size(); i++) if (held[p][i][25:16] == d && idx < 0) idx = i;
+      if (idx >= 0) held[p].delete(idx);
+    end
+  endfunction
+
+  function automatic void traffic(int prob, int lo, int hi);
+    gen_lo = lo;
+    gen_hi = hi;
+    for (int p = 0; p < 32; p++) gen_prob[p] = prob;
+  endfunction
+
+  function automatic void traffic_stop();
+    for (int p = 0; p < 32; p++) gen_prob[p] = 0;
+  endfunction
+
+  function automatic void acks_auto(bit on, bit dummy);
+    for (int p = 0; p < 32; p++) begin
+      auto_ack[p] = on;
+      dummy_ack[p] = dummy;
+    end
+  endfunction
+
+  task automatic drain();
+    traffic_stop();
+    wait_answers();
+    for (int p = 0; p < 32; p++) dummy_ack[p] = 0;
+    begin
+      int n;
+      n = 0;
+      while (n < 3000) begin
+        bit busy;
+        busy = 0;
+        for (int p = 0; p < 32; p++) if (outst[p].size() > 0 || aq[p].size() > 0 || ack_valid[p]) busy = 1;
+        if (!busy) break;
+        @(posedge clk);
+        n++;
+      end
+    end
+    wait_cycles(ACK_APPLY_MAX + 40);
+  endtask
+
+  // counters of every slice against the model, with the unit idle
+  task automatic check_counters();
+    reg [31:0] g, pc, a, e, fs, flags;
+    longint sent;
+    sent = 0;
+    for (int s = 0; s < 8; s++) begin
+      rd(s, 8'h31, g);
+      rd(s, 8'h32, pc);
+      rd(s, 8'h33, a);
+      rd(s, 8'h30, e);
+      rd(s, 8'h34, fs);
+      sent += fs;
+      if (g != m.grants[s]) fail($sformatf("slice %0d GRANTS %0d, expected %0d", s, g, m.grants[s]));
+      if (pc != m.paces[s]) fail($sformatf("slice %0d PACES %0d, expected %0d", s, pc, m.paces[s]));
+      if (a < m.acks_lo[s] || a > m.acks_hi[s])
+        fail($sformatf("slice %0d ACKS %0d, expected %0d to %0d", s, a, m.acks_lo[s], m.acks_hi[s]));
+      if (e != g + pc + a) fail($sformatf("slice %0d EVENTS %0d, GRANTS+PACES+ACKS %0d", s, e, g + pc + a));
+    end
+    rd(15, 5, flags);
+    if (flags != sent) fail($sformatf("FLAGS %0d, sum of FLAGS_SENT %0d", flags, sent));
+    rd_expect(15, 6, m.flag_full, "FLAG_FULL");
+    rd_expect(15, 7, m.casts, "CASTS");
+    rd_expect(15, 8, cfg_errors_expected, "CFG_ERRORS");
+  endtask
+
+  // tests
+
+  task automatic run_workload();
+    reg [31:0] e1, e2;
+    longint t1, t2;
+    int hot;
+    real rate;
+    hot = 5;
+    setup(0, 0, 48, 3, 8'hf0, 16'h0040, 1024);
+    wait_run();
+
+    // one congested destination
+    for (int i = 0; i < 60; i++) rq[0].push_back(req_word(hot, 4 + i % 4, 64));
+    wait_answers();
+    ack_held(0, hot, 1);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE + 40);
+
+    // sustained traffic on every port
+    gen_hot = hot;
+    gen_hot_prob = 12;
+    traffic(100, 512, 575);
+    acks_auto(1, 1);
+    wait_cycles(1500);
+    rd_timed(0, 8'h30, e1, t1);
+    wait_cycles(1000);
+    rd_timed(0, 8'h30, e2, t2);
+    rate = real'(e2 - e1) / real'(t2 - t1);
+    $display("FIGURE slice_gevents_per_s %0.3f", rate / period_ns);
+    if (e2 - e1 != 4 * (t2 - t1))
+      fail($sformatf("slice 0 applied %0d events in %0d cycles, expected 4 a cycle", e2 - e1, t2 - t1));
+    wait_cycles(300);
+    $display("FIGURE grant_latency_cycles %0d", max_latency);
+    if (max_latency > 5) fail($sformatf("grant latency %0d cycles, limit 5", max_latency));
+    drain();
+    gen_hot = -1;
+    check_counters();
+    check_entry(0, 1, hot, 8'h01);
+  endtask
+
+  task automatic run_back_to_back();
+    setup(0, 0, 40, 3, 8'hff, 0, 0);
+    wait_run();
+    for (int l = 0; l < 4; l++) begin
+      int da[8], dc[8];
+      for (int s = 0; s < 8; s++) begin
+        int p;
+        p = 4 * s + l;
+        da[s] = p * 16 + 2;
+        dc[s] = p * 16 + 3;
+
+        // one count word, alternating on consecutive cycles
+        for (int i = 0; i < 20; i++) begin
+          send(p, da[s], 1, i % 8, 64);
+          send(p, dc[s], 1, i % 8, 64);
+        end
+      end
+      wait_answers();
+      for (int s = 0; s < 8; s++) begin
+        int p;
+        p = 4 * s + l;
+        ack_held(p, da[s], 2);
+        ack_held(p, da[s], 1);
+        ack_held(p, dc[s], 2);
+        ack_held(p, dc[s], 1);
+        ack_held(p, da[s], 2);
+      end
+      wait_acks();
+      // da 15, dc 17, then up to 40 and 39
+      for (int s = 0; s < 8; s++) begin
+        int p;
+        p = 4 * s + l;
+        for (int i = 0; i < 22; i++) begin
+          send(p, da[s], 1, 0, 64);
+          send(p, dc[s], 1, 0, 64);
+        end
+        send(p, da[s], 3, 0, 64);
+      end
+      wait_answers();
+      for (int s = 0; s < 8; s++) begin
+        int p;
+        p = 4 * s + l;
+        if (m.count_lo(p, da[s]) != 40 || m.count_hi(p, dc[s]) != 39)
+          fail($sformatf("model counts %0d and %0d on port %0d", m.count_lo(p, da[s]), m.count_hi(p, dc[s]), p));
+        ack_held(p, dc[s], 0);
+        wait_cycles(40);
+        ack_held(p, da[s], 0);
+        wait_cycles(40);
+      end
+      wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+      for (int s = 0; s < 8; s++) begin
+        send(4 * s + l, da[s], 2, 1, 100);
+        send(4 * s + l, dc[s], 2, 1, 100);
+        send((4 * s + l + 1) % 32, da[s], 1, 2, 100);
+      end
+      wait_answers();
+      for (int k = 0; k < 8; k++) check_entry(k, 1, da[k], 1 << k);
+      for (int k = 0; k < 8; k++) wr(15, 4, k);
+      wait_cycles(40);
+      for (int s = 0; s < 8; s++) send(4 * s + l, da[s], 2, 1, 100);
+      wait_answers();
+    end
+    check_counters();
+  endtask
+
+  task automatic run_class_change();
+    int d;
+    d = 100;
+    setup(0, 0, 20, 3, 8'h0f, 0, 300);
+    wait_run();
+    send(0, d, 25, 4, 100);
+    wait_answers();
+
+    // requests to d flow on lanes 1 and 2 of every slice
+    gen_lo = d;
+    gen_hi = d;
+    gen_len_lo = 100;
+    gen_len_hi = 100;
+    for (int p = 0; p < 32; p++) if (p % 4 == 1 || p % 4 == 2) gen_prob[p] = 50;
+    wait_cycles(100);
+    ack_held(0, d, 0);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE + 20);
+
+    // lane 3 starts after the change: three grants from a full bucket, then paces
+    for (int p = 3; p < 32; p += 4) send(p, d, 5, 0, 100);
+    wait_cycles(100);
+    check_entry(0, 1, d, 1);
+
+    // a grant outside PACE_MASK leaves the bucket alone
+    for (int s = 1; s < 8; s++) begin
+      send(4 * s, d, 1, 4 + s % 4, 100);
+      send(4 * s, d, 4, s % 4, 100);
+    end
+    wait_cycles(60);
+
+    // software release in mid-traffic
+    wr(15, 4, 0);
+    wait_cycles(60);
+    for (int p = 3; p < 32; p += 4) send(p, d, 3, 0, 100);
+    wait_cycles(100);
+
+    // flag again: the bucket is filled once more
+    ack_held(0, d, 0);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE + 20);
+    for (int p = 3; p < 32; p += 4) send(p, d, 5, 1, 100);
+    wait_cycles(200);
+    traffic_stop();
+    wait_answers();
+    check_counters();
+  endtask
+
+  task automatic run_two_slice_incast();
+    int d;
+    d = 200;
+    setup(600, 300, 20, 1, 8'h7f, 16'h0010, 0);
+    wr(8, 5, 1);
+    wr(15, 1, 3);
+    wait_run();
+    send(0, d, 25, 0, 100);
+    send(4, d, 25, 0, 100);
+    wait_answers();
+
+    // slice 1 sees short delays from the start
+    fork
+      for (int i = 0; i < 120; i++) begin
+        send(4, d, 1, 7, 100);
+        wait_cycles(20);
+        ack_held(4, d, 1, 1);
+        wait_cycles(30);
+      end
+    join_none
+    wait_cycles(1000);
+
+    // slice 0 sees long delays and flags d
+    fork
+      for (int i = 0; i < 60; i++) begin
+        ack_held(0, d, 0);
+        wait_cycles(100);
+      end
+    join_none
+    wait_cycles(400);
+
+    // other slices see d paced for more than a lease
+    for (int i = 0; i < 55; i++) begin
+      for (int s = 2; s < 8; s++) send(4 * s + 1, d, 1, i % 7, 50);
+      wait_cycles(100);
+    end
+    check_entry(0, 1, d, 8'h01);
+    rd_expect(1, 8'h34, 0, "FLAGS_SENT of the cold slice");
+    wait_answers();
+  endtask
+
+  task automatic run_saturation();
+    setup(0, 0, 255, 3, 8'hff, 0, 0);
+    wait_run();
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 300; i++) begin
+        send(4 * s, 300 + s, 1, 0, 10);
+        send(4 * s, 310 + s, 1, 0, 10);
+      end
+    wait_answers(3000);
+    for (int s = 0; s < 8; s++) begin
+      if (m.count_lo(4 * s, 300 + s) != 255) fail("model count does not saturate");
+      ack_held(4 * s, 310 + s, 1);
+      wait_cycles(40);
+      ack_held(4 * s, 300 + s, 0);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int s = 0; s < 8; s++) begin
+      send(4 * s + 2, 300 + s, 2, 3, 10);
+      send(4 * s + 2, 310 + s, 2, 3, 10);
+    end
+    wait_answers();
+    for (int k = 0; k < 8; k++) check_entry(k, 1, 300 + k, 1 << k);
+    check_counters();
+  endtask
+
+  task automatic run_expiry();
+    setup(0, 0, 20, 3, 8'hff, 0, 0);
+    wr(8, 5, 1);
+    wr(15, 1, 2);
+    wait_run();
+    for (int i = 0; i < NB; i++) send(4 * (i % 8) + 2 * (i / 8), 400 + i, 25, 0, 100);
+    send(1, 420, 25, 0, 100);
+    wait_answers();
+    for (int i = 0; i < NB; i++) begin
+      ack_held(4 * (i % 8) + 2 * (i / 8), 400 + i, 0);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY);
+
+    // the table is full: one more destination is dropped
+    ack_held(1, 420, 0);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int k = 0; k < NB; k++) check_entry(k, 1, 400 + k, 1 << (k % 8));
+    rd_expect(15, 6, 1, "FLAG_FULL");
+
+    // requests flow while the leases run out
+    for (int i = 0; i < 26; i++) begin
+      for (int s = 0; s < 8; s++) send(4 * s + 2, 400 + (s + i) % NB, 1, i % 8, 100);
+      send(3, 420, 1, 0, 100);
+      wait_cycles(100);
+    end
+    for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
+
+    // that destination then takes entry 0
+    ack_held(1, 420, 0);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int s = 0; s < 8; s++) send(4 * s + 3, 420, 2, 0, 100);
+    wait_answers();
+    check_entry(0, 1, 420, 1);
+    check_counters();
+  endtask
+
+  task automatic run_core_reset();
+    reg [31:0] v;
+    traffic(60, 512, 600);
+    acks_auto(1, 1);
+    wait_run();
+    wait_cycles(500);
+
+    // a write packet cut after its header
+    cfg_q.push_back(header(2, 0, 0));
+    while (cfg_q.size() > 0) @(posedge clk);
+    wait_cycles(3);
+    ack_first_taken = -1;
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    cfg_q.push_back(32'hffffffff);
+    cfg_q.push_back(32'hffffffff);
+    cfg_q.push_back(32'hffffffff);
+    rd(15, 0, v);
+    if (cfg_time[cfg_sent - 4] != cfg_rise_at + 1)
+      fail($sformatf("first sync word taken %0d cycles after cfg_ready rose", cfg_time[cfg_sent - 4] - cfg_rise_at));
+
+    // acknowledgments in the quiet state are dropped
+    wait_cycles(1000);
+    for (int s = 0; s < 8; s++) begin
+      rd_expect(s, 8'h33, 0, "ACKS in the quiet state");
+      rd_expect(s, 8'h30, 0, "EVENTS in the quiet state");
+    end
+    for (int p = 0; p < 32; p++) first_accept[p] = -1;
+    wait_run();
+    if (ack_first_taken != 32) fail($sformatf("%0d ports offered an acknowledgment on the first edge of ack_ready", ack_first_taken));
+    for (int p = 0; p < 32; p++)
+      if (first_accept[p] != req_rise_at + 1)
+        fail($sformatf("port %0d first request after reset taken %0d cycles after req_ready rose", p, first_accept[p] - req_rise_at));
+    wait_cycles(400);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_egress_reset();
+    setup(0, 0, 20, 3, 8'hff, 0, 0);
+    traffic(60, 512, 600);
+    acks_auto(1, 1);
+    wait_run();
+    send(0, 50, 15, 0, 100);
+    wait_cycles(400);
+    ack_first_taken = -1;
+    wait_cycles(1);
+    egress_reset(12);
+    wait_cycles(100);
+    if (ack_first_taken != 32) fail($sformatf("%0d ports offered an acknowledgment on the first edge of ack_ready", ack_first_taken));
+    for (int p = 0; p < 32; p++)
+      if (egr_accept_during[p] == 0) fail($sformatf("port %0d took no request during the egress reset", p));
+    egr_reset_active = 0;
+    wait_cycles(200);
+
+    // counts restored by a clear, then shown by a flag
+    drain();
+    acks_auto(0, 0);
+    wr(8, 6, 1);
+    wait_status_clear(0);
+    for (int s = 0; s < 8; s++) m.clear_end(s);
+    send(0, 50, 19, 0, 100);
+    send(4, 51, 20, 0, 100);
+    wait_answers();
+    ack_held(0, 50, 0);
+    wait_cycles(40);
+    ack_held(4, 51, 0);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    send(1, 50, 2, 0, 100);
+    send(5, 51, 2, 0, 100);
+    wait_answers();
+    check_entry(0, 1, 51, 8'h02);
+    check_counters();
+  endtask
+
+  task automatic wait_status_clear(int s);
+    reg [31:0] v;
+    longint t_command, th;
+    t_command = op_header_at;
+    rd(s, 7, v);
+    if (v !== 1) fail($sformatf("STATUS %h right after the count clear", v));
+    while (v != 0 && cyc - t_command < 400) begin
+      rd_timed(s, 7, v, th);
+      if (v != 0 && th > t_command + 136 + 16)
+        fail($sformatf("count clear still running %0d cycles after its command", th - t_command));
+    end
+    if (v != 0) fail("count clear does not end");
+  endtask
+
+  task automatic run_config();
+    reg [31:0] v;
+    wait_cycles(200);
+
+    // reset values
+    for (int s = 0; s < 8; s++) begin
+      for (int a = 0; a < 8'h36; a++)
+        if (m.reg_access(0, a) != 0 && m.reg_access(0, a) != 2) begin
+          rd(s, a, v);
+          if (m.reg_access(0, a) == 1 && v !== 0) fail($sformatf("slice %0d register %h reads %h after reset", s, a, v));
+        end
+    end
+    for (int a = 0; a < 9; a++) if (a != 4) rd(15, a, v);
+    for (int a = 5; a < 9; a++) rd_expect(15, a, 0, "top counter after reset");
+
+    // every writable register, patterns wider than the fields
+    cfg_gap_prob = 30;
+    rsp_stall_prob = 30;
+    for (int s = 0; s < 8; s++)
+      for (int a = 0; a < 8'h20 + NB; a++)
+        if (m.reg_access(0, a) == 3) begin
+          wr(s, a, $urandom | 1);
+          rd(s, a, v);
+        end
+    wr(8, 2, 8'h5a);
+    wr(8, 8'h13, 16'h1234);
+    for (int s = 0; s < 8; s++) begin
+      rd(s, 2, v);
+      rd(s, 8'h13, v);
+    end
+    wr(8, 5, 0);
+    wr(15, 1, 0);
+    wr(15, 1, 32'h12345);
+    wr(15, 2, 32'h7);
+    for (int s = 0; s < 8; s++) rd(s, 5, v);
+    rd(15, 1, v);
+    rd(15, 2, v);
+
+    // malformed packets, each followed by a good one
+    cfg_q.push_back(32'hffffffff);
+    bad_packet(32'h30000000, 0, 0);
+    rd(15, 0, v);
+    bad_packet(32'h00000000, 0, 0);
+    bad_packet(32'h19000000, 0, 0);
+    rd(0, 0, v);
+    bad_packet(32'h1e000000, 0, 0);
+    bad_packet(32'h10000001, 0, 0);
+    bad_packet(32'h20008000, 1, 32'hffffffff);
+    rd(0, 0, v);
+    bad_packet(32'h10080000, 0, 0);
+    bad_packet(32'h10000000 | ((8'h10 + NB) << 16), 0, 0);
+    bad_packet(32'h10000000 | ((8'h20 + NB) << 16), 0, 0);
+    bad_packet(32'h10360000, 0, 0);
+    bad_packet(32'h1f090000, 0, 0);
+    bad_packet(32'h10060000, 0, 0);
+    bad_packet(32'h1f040000, 0, 0);
+    bad_packet(32'h20070000, 1, 32'h1);
+    bad_packet(32'h20300000, 1, 32'hffffffff);
+    bad_packet(32'h2f000000, 1, 32'h0);
+    bad_packet(32'h2f030000, 1, 32'hffffffff);
+    bad_packet(32'h18000000, 0, 0);
+    bad_packet(32'h29000000, 1, 32'hffffffff);
+    bad_packet(32'h2a000000, 1, 32'h2f000000);
+    rd(3, 2, v);
+    wr(15, 2, NB);
+    bad_packet(32'h1f030000, 0, 0);
+    wr(15, 2, 0);
+    cfg_q.push_back(32'hffffffff);
+    rd(5, 4, v);
+    rd_expect(15, 8, cfg_errors_expected, "CFG_ERRORS");
+    for (int s = 0; s < 8; s++) rd(s, 0, v);
+    cfg_gap_prob = 0;
+    rsp_stall_prob = 0;
+
+    // count clear during traffic
+    setup(0, 0, 20, 3, 8'hff, 0, 0);
+    wr(8, 5, 32);
+    wait_run();
+    traffic(50, 512, 600);
+    acks_auto(1, 0);
+    send(0, 60, 25, 0, 100);
+    send(4, 61, 25, 0, 100);
+    wait_cycles(300);
+    wr(0, 6, 1);
+    wait_status_clear(0);
+    m.clear_end(0);
+    wait_cycles(100);
+    send(0, 60, 10, 0, 100);
+    send(4, 61, 10, 0, 100);
+    wait_cycles(100);
+    ack_hold = 1;
+    wait_cycles(60);
+    ack_held(0, 60, 0);
+    ack_held(4, 61, 0);
+    wait_cycles(60);
+    ack_hold = 0;
+    wait_cycles(200);
+    send(0, 60, 12, 0, 100);
+    wait_cycles(100);
+    ack_hold = 1;
+    wait_cycles(60);
+    ack_held(0, 60, 0);
+    wait_cycles(60);
+    ack_hold = 0;
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    send(1, 60, 2, 0, 100);
+    send(5, 61, 2, 0, 100);
+    wait_cycles(100);
+    check_entry(0, 1, 61, 8'h02);
+    check_entry(1, 1, 60, 8'h01);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_renewal();
+    int dr, dx;
+    dr = 300;
+    dx = 301;
+    setup(600, 300, 20, 1, 8'h7f, 0, 0);
+    wr(8, 5, 1);
+    wr(15, 1, 3);
+    wait_run();
+    send(0, dr, 25, 0, 100);
+    send(4, dx, 25, 0, 100);
+    wait_answers();
+    wait_cycles(1000);
+
+    // long delays flag both; the count of dr then falls below COUNT_ON
+    fork
+      for (int i = 0; i < 75; i++) begin
+        ack_held(0, dr, i < 8 ? 1 : 0);
+        wait_cycles(100);
+      end
+      begin
+        wait_cycles(50);
+        for (int i = 0; i < 10; i++) begin
+          ack_held(4, dx, 1);
+          wait_cycles(100);
+        end
+        // then short delays release dx
+        for (int i = 0; i < 10; i++) begin
+          send(4, dx, 1, 7, 100);
+          wait_cycles(20);
+          ack_held(4, dx, 1, 1);
+          wait_cycles(80);
+        end
+      end
+      for (int i = 0; i < 70; i++) begin
+        for (int s = 2; s < 8; s++) begin
+          send(4 * s + 1, dr, 1, i % 7, 50);
+          send(4 * s + 2, dx, 1, i % 7, 50);
+        end
+        wait_cycles(100);
+      end
+    join
+    check_entry(0, 1, dr, 8'h01);
+    check_entry(1, 0, 0, 0);
+    wait_answers();
+  endtask
+
+  // watchdog
+  initial begin
+    #60000;
+    finish_fail("watchdog: the run did not end");
+  end
+
+  initial begin
+    for (int p = 0; p < 32; p++) begin
+      gen_prob[p] = 0;
+      auto_ack[p] = 0;
+      dummy_ack[p] = 0;
+      have_last[p] = 0;
+      accepted[p] = 0;
+      first_accept[p] = -1;
+      cur_ack_auto[p] = 0;
+      ready_fall_at[p] = -1;
+    end
+    if (!$value$plusargs("trace_port=%d", trace_port)) trace_port = -1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
+    if (!$value$plusargs("tc_hi=%d", gen_tc_hi)) gen_tc_hi = 7;
+    if (!$value$plusargs("seed=%d", seed)) seed = 7;
+    void'($urandom(seed));
+    wait_cycles(2);
+    bring_up();
+    case (test)
+      "workload": run_workload();
+      "b2b": run_back_to_back();
+      "classchg": run_class_change();
+      "incast2": run_two_slice_incast();
+      "saturate": run_saturation();
+      "expire": run_expiry();
+      "corerst": run_core_reset();
+      "egrrst": run_egress_reset();
+      "config": run_config();
+      "renew": run_renewal();
+      default: finish_fail({"unknown test ", test});
+    endcase
+    wait_cycles(20);
+    $display("FIGURE cycles %0d", cyc);
+    if (m.uncertain > 0) $display("NOTE %0d destinations went unchecked", m.uncertain);
+    if (errors > 0) finish_fail($sformatf("%0d errors", errors));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
