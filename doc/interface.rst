@@ -377,9 +377,10 @@ Events meeting on one resource
      - cannot happen: one request per cycle reaches the table
    * - flag, lease expiry or software release of one entry
      - as in Class table; a flag first restarts the lease
-   * - a broadcast that refills a bucket, and a grant decided by that bucket
-       in the same cycle
-     - the refill wins, and the grant's length is not taken
+   * - a broadcast that refills a bucket, and a decision by that bucket in
+       the same cycle
+     - the decision sees the refilled bucket, and a grant takes its length
+       from the burst
    * - a configuration write during traffic
      - events decided after the write's response leaves ``rsp_data`` use the
        new value; earlier ones use either value

@@ -22,6 +22,7 @@ module eci_pacer (
 
   wire [BUCKETS-1:0] selected;
   wire [BUCKETS-1:0] enough;
+  wire [16*BUCKETS-1:0] refilled_all;
   wire [24*BUCKETS-1:0] filled_all;
   wire [26*BUCKETS-1:0] over_all;
   wire [24*BUCKETS-1:0] kept_all;
@@ -42,7 +43,11 @@ module eci_pacer (
       wire [25:0] over = {2'b00, level} - {bucket_headroom[24], bucket_headroom};
 
       assign selected[k] = (class_value == CLASS);
-      assign enough[k] = (level[23:8] >= {2'b00, length});
+      // a bucket refilled in this cycle decides on its burst
+      wire enough_level = (level[23:8] >= {2'b00, length});
+      wire enough_burst = (bucket_burst >= {2'b00, length});
+      assign enough[k] = refill[k] ? enough_burst : enough_level;
+      assign refilled_all[16*k +: 16] = bucket_burst - {2'b00, length};
       assign filled_all[24*k +: 24] = filled;
       assign over_all[26*k +: 26] = over;
       assign kept_all[24*k +: 24] = over[25] ? filled : {bucket_burst, 8'd0};
@@ -52,7 +57,8 @@ module eci_pacer (
   // decision on the value before this cycle's update
   assign paced = check & pace_mask[traffic_class] & |(selected & ~enough);
 
-  wire take = check & ~paced;
+  // only a request that its bucket decides takes tokens
+  wire take = check & pace_mask[traffic_class] & ~paced;
 
   // bucket of the class, chosen before the grant is known
   reg [23:0] filled_class;
@@ -86,6 +92,8 @@ module eci_pacer (
     for (b = 0; b < BUCKETS; b = b + 1) begin
       if (clear) begin
         tokens[24*b +: 24] <= {BURST_RESET, 8'd0};
+      end else if (refill[b] & take & selected[b]) begin
+        tokens[24*b +: 24] <= {refilled_all[16*b +: 16], 8'd0};
       end else if (refill[b]) begin
         tokens[24*b +: 24] <= {burst[16*b +: 16], 8'd0};
       end else if (take & selected[b]) begin
