@@ -1,6 +1,6 @@
 `ifndef ECI_DEFS_VH
 `define ECI_DEFS_VH
 
-`define ECI_BUCKETS 8
+`define ECI_BUCKETS 12
 
 `endif
