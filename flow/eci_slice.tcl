@@ -31,21 +31,22 @@ set tap_master $kit(tap_cell)
 set site asap7sc7p5t
 
 # floorplan
-# four lane columns of 463 sites (25.002 um), 437 rows (117.99 um)
+# four lane columns of 463 sites (25.002 um), 524 rows (141.48 um)
 set site_width 0.054
 set row_height 0.270
 set lane_count 4
 set lane_sites 463
-set core_rows 437
+set core_rows 524
 set core_margin 0.54
 set core_width [expr {$lane_count * $lane_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
 # standard cells, taps and macros over the core on the routed slice; the placed slice is
-# held to it with the growth still to come from hold buffers, the clock tree and repair
+# held to it with the growth still to come from hold buffers, the clock tree and repair, as
+# measured from the placed to the routed run
 set utilization_target 52.0
 set utilization_tolerance 2.0
-set growth_after_placement 0.08
+set growth_after_placement 0.04
 
 # macros: stacks below a strip for request and grant logic, delay pair below the stacks;
 # a y origin on a multiple of 2.16 um puts rows and the macros' M4 pins on their tracks
@@ -97,3 +98,32 @@ set routing_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set place_seed 1
+
+# clock tree
+# rclk and wclk of the register files are taken off the clock before the tree is built and
+# hung on it after, each macro behind a buffer of its own, to lead the registers that drive it
+set clock_wire_layer M5
+set clock_skew_limit 40
+set macro_clock_pins {rclk wclk}
+set macro_clock_lead 60
+set macro_tap_buffer BUFx16f_ASAP7_75t_L
+set macro_tap_delay 40
+set hold_margin 10
+
+# setup margin that each stage must show on its own, for the drift still to come
+set stage_margin_place 60
+set stage_margin_cts 30
+set stage_margin_route 15
+
+# routing
+set signal_layer_adjustment 0.25
+# the kit names its fill in RVT, and rows of LVT and SLVT cells take fill of their own flavour
+set fill_cells [concat {*}[lmap vt {R L SL} {lmap cell $kit(fill_cells) {regsub {_R$} $cell _$vt}}]]
+set route_seed 1
+
+# final views
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {L R SL} {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+set gds_allow_empty {fakeregfile_.*}
+

@@ -48,8 +48,8 @@ set throttle_y [expr {floor(($core_ury - $north_strip - $throttle_height) / $mac
 set count_y [expr {floor(($throttle_y - $stack_gap - $count_height) / $macro_y_grid) * $macro_y_grid}]
 set delay_y [expr {floor(($count_y - $delay_gap - $delay_height) / $macro_y_grid) * $macro_y_grid}]
 
-# lanes 0 and 1 sit at the west side of their column with pins east (MY),
-# lanes 2 and 3 at the east side with pins west (R0), so every pin edge faces its lane's logic
+# every lane's stack sits at the east side of its column with its pins west (R0), facing the
+# lane's logic; mirrored 128x64 macros left the router with spacing faults at their pins
 set lane_width [expr {$lane_sites * $site_width}]
 set placements {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
@@ -57,11 +57,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   foreach {table y} [list $count $count_y $throttle $throttle_y] {
     set name [dict get $table $lane]
     set width [[[$block findInst $name] getMaster] getWidth]
-    if {$lane < $lane_count / 2} {
-      lappend placements $name $column_llx $y MY
-    } else {
-      lappend placements $name [expr {$column_llx + $lane_width - double($width) / $dbu}] $y R0
-    }
+    lappend placements $name [expr {$column_llx + $lane_width - double($width) / $dbu}] $y R0
   }
 }
 

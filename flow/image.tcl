@@ -4,7 +4,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/place.def
+set image_stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+read_def $build_dir/$image_stage.def
 
 # the straps would hide the cells; this session is thrown away
 foreach net [[ord::get_db_block] getNets] {
@@ -14,4 +15,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.06 $build_dir/place.png
+save_image -resolution 0.06 $build_dir/$image_stage.png

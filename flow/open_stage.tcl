@@ -1,7 +1,20 @@
 source [file join [file dirname [info script]] eci_slice.tcl]
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# libraries, by corner where the stage times more than one
+if {![info exists stage_corners]} {
+  set stage_corners SS
+}
+if {[llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib [concat $kit(lib,$corner) $kit(macro_libs)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $kit(lib,$stage_corners) $kit(macro_libs)] {
+    read_liberty $lib
+  }
 }
 
 if {$previous_stage eq ""} {
@@ -16,13 +29,24 @@ if {$previous_stage eq ""} {
 }
 
 # a warning while reading the constraints, such as a pattern that matches nothing, stops the stage
-with_output_to_variable sdc_log {
-  read_sdc $sdc_file
+proc read_constraints {sdc_file} {
+  with_output_to_variable sdc_log {
+    read_sdc $sdc_file
+  }
+  puts -nonewline $sdc_log
+  if {[regexp -nocase {warning|error} $sdc_log]} {
+    error "constraints: $sdc_file gave warnings"
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
-puts -nonewline $sdc_log
-if {[regexp -nocase {warning|error} $sdc_log]} {
-  error "constraints: $sdc_file gave warnings"
+# once the tree is built the mean clock arrival times the design while the constraints are
+# read, so the design is timed once before, where the libraries' own warnings cannot stop it
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  report_worst_slack
 }
+read_constraints $sdc_file
 
 source $rc_script
 set_dont_use $dont_use
@@ -58,4 +82,59 @@ proc check_supplies {} {
   if {$open_supplies > 0} {
     error "supplies: $open_supplies supply pins are not connected"
   }
+}
+
+# worst setup and hold slack, total negative slack and failing endpoints of each clock at each
+# corner, one line each, for the table of stage margins, and whether the stage meets its margin
+proc report_stage_timing {report {margin ""}} {
+  set channel [open $report w]
+  set corners $::stage_corners
+  foreach clock $::clock_ports {
+    foreach corner $corners {
+      set scene [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+      foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0 {*}$scene]
+        set tns 0.0
+        foreach path_end $ends {
+          set tns [expr {$tns + [get_property $path_end slack]}]
+        }
+        set worst [find_timing_paths -path_group $clock -path_delay $delay {*}$scene]
+        set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+        set line [format "%-8s %-3s %-6s wns %7.1f ps  tns %9.1f ps  failing %5d" \
+          $clock $corner $check $wns $tns [llength $ends]]
+        puts $line
+        puts $channel $line
+      }
+    }
+  }
+  if {$margin ne ""} {
+    set worst [worst_slack -max]
+    set line [format "setup margin %s ps: %s, worst setup slack %.1f ps" $margin \
+      [expr {$worst >= $margin ? "met" : "missed"}] $worst]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+
+# hold at every corner of the session, shift paths included, with the kit's hold buffers only;
+# scan_en is freed for this, because its case analysis would leave the scan inputs untimed
+proc repair_hold {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  set other_buffers [get_lib_cells -quiet {*/BUF* */HB*}]
+  set_dont_use $other_buffers
+  unset_dont_use $::kit(hold_buffers)
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_dont_use $other_buffers
+  set_dont_use $::dont_use
+  read_constraints $::sdc_file
+}
+
+# slew, capacitance and fanout, with scan_en freed, because its case analysis would leave the
+# nets of its buffer tree unchecked
+proc repair_limits {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  repair_design
+  read_constraints $::sdc_file
 }

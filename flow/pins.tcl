@@ -11,8 +11,19 @@ set band_urx [expr {$middle_x + $band_width / 2.0}]
 set lane_width [expr {$lane_sites * $site_width}]
 
 # clocks at the middle of the south edge
-place_pin -pin_name [lindex $clock_ports 0] -layer $pin_layer_v -location [list [expr {$middle_x - 0.48}] 0]
-place_pin -pin_name [lindex $clock_ports 1] -layer $pin_layer_v -location [list [expr {$middle_x + 0.48}] 0]
+# each on the M5 track nearest to 0.48 um off the middle line, since a pin off its track
+# leaves the router a wire off the grid
+set tracks [[$block findTrackGrid [$tech findLayer $pin_layer_v]] getGridX]
+foreach port $clock_ports offset {-0.48 0.48} {
+  set target [expr {round(($middle_x + $offset) * $dbu)}]
+  set x [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($x - $target)} {
+      set x $track
+    }
+  }
+  place_pin -pin_name $port -layer $pin_layer_v -location [list [expr {double($x) / $dbu}] 0]
+}
 
 # lane pins above and below their column
 set north [dict create]

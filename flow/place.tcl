@@ -7,12 +7,13 @@ check_constraints $report_dir/check_setup_scan.rpt
 # global placement, timing driven
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# electrical repair, setup repair, legal placement
+# a buffer at every port, electrical repair, setup repair, legal placement
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $stage_margin_place
 detailed_placement
 improve_placement -random_seed $place_seed
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
@@ -27,21 +28,10 @@ foreach net {VDD VSS} {
 # placed timing at SS with ideal clocks
 estimate_parasitics -placement
 check_constraints $report_dir/check_setup_place.rpt
-set timing_report $report_dir/place_timing.rpt
+report_stage_timing $report_dir/place_timing.rpt $stage_margin_place
+set timing_report $report_dir/place_paths.rpt
 report_design_area > $timing_report
 foreach clock $clock_ports {
-  set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  set tns 0.0
-  foreach path_end $ends {
-    set tns [expr {$tns + [get_property $path_end slack]}]
-  }
-  set worst [find_timing_paths -path_group $clock -path_delay max]
-  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
-  set line [format "%s: wns %.1f ps, tns %.1f ps, %d failing endpoints" $clock $wns $tns [llength $ends]]
-  puts $line
-  set channel [open $timing_report a]
-  puts $channel $line
-  close $channel
   report_checks -path_group $clock -path_delay max -fields {slew capacitance fanout} -digits 1 >> $timing_report
 }
 
