@@ -21,7 +21,7 @@ from the slice's LEF. The figures below are for a slice of 100.032 by
    * - Item
      - Value
    * - Die
-     - 879.822 by 149.040 um, aspect ratio 5.9:1
+     - 879.822 by 150.660 um, aspect ratio 5.8:1
    * - Core
      - die less 1.08 um on every side
    * - West block
@@ -36,8 +36,9 @@ from the slice's LEF. The figures below are for a slice of 100.032 by
      - 5.808 um
    * - Channel west of ``u_slice0``, east of ``u_slice7``
      - 5.84 um, 5.86 um
-   * - Margin north of the slices
-     - 1.08 um
+   * - North rows, above the slices
+     - 0.54 um clear, then 4 rows (1.08 um) for the port buffers, then the
+       die margin of 1.08 um
 
 Slice origins are snapped to 0.432 um, the common multiple of the placement
 site (0.054 um) and the M5 track pitch (0.048 um), so the slices' M5 pins stay
@@ -68,8 +69,9 @@ on the top's tracks. Slice s is placed at x = 31.968 + 105.84 s um.
      - 772.848
 
 Channels carry no cells. Rows are cut within one channel width of each slice
-and within 0.54 um below it, which leaves rows only in the west block and in
-the band, and a placement blockage covers the slices and channels as well.
+and within 0.54 um above and below it, which leaves rows only in the west
+block, in the band and in four rows above the slices that hold the buffers of
+the north ports. A placement blockage covers the slices and channels as well.
 
 Regions
 -------
@@ -91,11 +93,16 @@ Regions
      - the band's lowest 8 rows (y 1.08 to 3.24 um), no region
      - clock trunks, reset and ``scan_en`` trees, repair buffers
 
-The regions are inclusive. The placer keeps every cell of no region out of all
-regions, so the trunk rows are the only free rows and are kept free of
-regions. Registers are assigned to a region by instance name (``u_pipe<s>``
+The regions are inclusive and hold during global placement only, where they
+keep each stage under its slice and leave the trunk rows to cells of no
+region. Registers are assigned to a region by instance name (``u_pipe<s>``
 and the west units). Cells that synthesis left without a name from their
-module follow the region of most of their neighbours.
+module follow the region of most of their neighbours. The regions are then
+removed, because the legalizer keeps a cell of no region out of every region:
+a repair buffer or clock buffer that serves the west block would otherwise be
+moved to the trunk rows, up to 400 um from its net, as it was in a trial run.
+Cells added after global placement are legalized next to the place that the
+repair or the tree builder gave them.
 
 Band height
 -----------
@@ -186,9 +193,10 @@ Pins
      - M4
      - from the north end down, 1.344 um apart, in that order
 
-A north or south port and its slice pin share one x, so each joins its slice
-with a straight vertical wire of about 1 um (north) or 12 um (south, across
-the band). The pin script takes each x from the placed slice's pin, so the
+A north or south port and its slice pin share one x. The port's buffer is
+placed next to the port, in the north rows or in the band's lowest rows, and a
+straight vertical wire of about 2 um (north) or 11 um (south, across the band)
+joins it to the slice pin. The pin script takes each x from the placed slice's pin, so the
 plan follows the slice's own pin plan.
 
 Power
@@ -216,7 +224,7 @@ straps and M6 pairs.
    * - M6
      - VDD and VSS pairs 0.5 um apart, one in the band
      - 0.288
-     - 21.6
+     - 10.8
    * - M7
      - straps over the whole strip, slices included
      - 0.544
@@ -234,38 +242,192 @@ Each slice is joined by a macro grid that places V6 cuts where the top's M7
 straps cross the slice's M6 supply pins. Cuts between M6 and M7 use a pitch of
 0.34 by 0.08 um and cuts between M8 and M9 a pitch of 0.114 um, because the
 default via arrays break the cut spacing rules on ASAP7. Core grid straps on
-M5 and M6 stop at the slices' obstructions.
+M5 and M6 stop 1.0 um short of a slice's sides and 0.27 um short of its top
+and bottom edges (the halo of the slice grid), because a strap that ends on
+the slice's obstruction breaks the M6 spacing rule.
 
 The static IR drop budget of 3% of the supply per rail is split into 1% inside
-a slice, from its M6 pins to its rails, and 2% at the top, from the M9 straps
-to the slice pins and to the rails of the band and west block. Sign-off holds
-the top to 2%.
+a slice, from its M6 pins to its rails, and 2% at the top, from the bumps on
+the M9 straps to the slice pins and to the rails of the band and west block.
+Sign-off holds the top to 2%. The M6 pairs are 10.8 um apart because the west
+block's M5 straps, 0.12 um wide, carry its current between pairs: at 21.6 um
+the drop there was 2.6%, against 1.8% at the slices' pins.
 
-Early results
--------------
+Feed points
+~~~~~~~~~~~
 
-The floorplan, grid, pins, placement and one global route were run on a
-provisional abstract of the slice and a stand-in netlist of the top (the
-``eci_pipe`` stages as written, a reduced west block), at 4 threads. The
-global route held every layer to 75% of its tracks.
+The top is fed from bumps of 16 um on its M9 straps. A bump sits on every M9
+strap in three rows, at one sixth, one half and five sixths of the die height,
+so each supply has a bump every 43.2 um along the strip and every 44 um across
+it, a micro-bump pitch. Feeding the grid over all of its top straps would show
+almost no drop, so sign-off is given the bumps as ``power.sources``. Each bump
+is modelled as the points of its strap under the pad, 2 um apart, since a
+single point per bump overstates the drop in the thin M9 straps. The grid
+analysis of the ``ir`` stage writes these points as a ``[power]`` table in
+``build/eci/power_sources.toml``, ready for the sign-off configuration.
+
+.. list-table:: Static drop at TT, 0.7 V, trial runs with a slice of 101.088 by 119.07 um
+   :header-rows: 1
+
+   * - Bumps
+     - M6 pitch (um)
+     - VDD
+     - VSS
+     - Worst place
+   * - two rows
+     - 21.6
+     - 2.62%
+     - 1.73%
+     - west block rails
+   * - three rows
+     - 21.6
+     - 2.35%
+     - 1.33%
+     - west block rails
+   * - three rows
+     - 10.8
+     - 1.40%
+     - 1.28%
+     - west block rails (VDD), ``u_slice0`` pins (VSS)
+
+These figures take 30 mW for each slice, which is an estimate: the slices'
+views carry no power, and the slice's own sign-off power has not been run. The
+top's own cells take the default activity. Sign-off reads the drop with each
+slice's own power, and its ``ir`` check was not run here.
+
+Scan
+----
+
+Scan flops replace the top's flops after the pins are placed, each in the
+region of the flop it replaces, and a first global placement orders the
+chains. The top's own chains are 40 and 41 on ``clk`` and 42 on ``egr_clk``;
+the slices' chains pass through the slices' scan pins to the south ports below
+them. The two ``clk`` chains share the domain's flops by x. A chain runs from
+its west-edge port down through the west block in rows 5.4 um tall, then east
+along the band on every other flop and back west on the rest, so it ends at
+the west edge, where its output port is. No hop is then longer than the west
+block is tall, and a chain never runs the length of the strip in one hop,
+which the function-mode timing of the scan input and output ports would not
+allow. Each synchronizer's first stage is stitched into its second, so no
+chain ends on a first stage. Each chain's last flop drives the output buffer
+that synthesis left on its ``scan_out`` port. The layout stages leave
+``scan_en`` free of its case analysis, so that its buffer tree is repaired for
+slew and the shift paths for hold. The routed stages and sign-off time the
+function mode with ``scan_en`` held low.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Overflow after global route, whole die and band
-     - 0 on every layer
-   * - Band, busiest cut, M4
-     - 61 of 247 tracks (24.7%)
-   * - Band, busiest cut, M6
-     - 44 of 185 tracks (23.8%)
-   * - Placed setup slack, ideal clocks, SS
-     - -91 ps, one path (reset pipeline to ``u_pipe7``)
-   * - Setup slack after global route
-     - met
-   * - Hold slack, ideal clocks
-     - 51 ps
+   * - Chain
+     - Clock
+     - Flops
+   * - 40
+     - ``clk``
+     - 794
+   * - 41
+     - ``clk``
+     - 793
+   * - 42
+     - ``egr_clk``
+     - 26
 
-Slice timing and insertion delay were not modelled in this run, so these
-figures cover only the top's own paths.
+Clock tree
+----------
+
+The clock ports stand in the channel between ``u_slice3`` and ``u_slice4``,
+and the tree builder runs the trunks east and west along the band. Each
+slice's Liberty view gives its own clock insertion delay (its minimum and
+maximum clock tree path), and the tree is balanced against it, so the slices'
+registers and the top's registers are clocked at the same time. Core-clock
+skew is measured flat, with each slice's netlist and extracted parasitics, and
+must stay within 100 ps over the top and all slices.
+
+Every top port has a buffer of its own, which the slices' port budgets count
+on (about 40 ps with up to 15 um of wire). The buffers of the north ports sit
+in four rows above the slices, those of the south ports in the band's lowest
+rows, and those of the west ports in the west block. Hold from a slice to a
+north output port is the tightest check at FF: a slice's view gives its
+earliest clock-to-output, while the port's minimum output delay counts from
+the mean arrival at the top's registers. Hold repair pads these outputs in the
+north rows.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock tree on M4 to M7, with every layer
+held to 75% of its tracks at global route. M8 and M9 carry the grid alone.
+Global route is judged before detailed routing: overflow anywhere, or a band
+layer over 75% at its busiest cut, stops the flow. Repair at the global-route
+parasitics follows, then fillers of all three threshold flavours fill every
+row ahead of the detailed route, so that the router sees the final rows.
+ASAP7's technology LEF has no antenna rules, so the antenna check runs and
+must find nothing. An ECO round on the extracted routed layout repairs what is
+left and routes the touched nets again, and is skipped when nothing fails.
+
+Results
+-------
+
+The figures below come from one run of ``make top`` at 4 threads on the
+synthesized top netlist, with the slice's views at 101.088 by 142.56 um
+(``BUCKETS`` = 12). The die was 889.974 by 157.140 um, with a slice pitch of
+107.136 um and channels of 6.048 um. Setup is read at SS and hold at FF, in
+function mode. Placement is timed with ideal clocks, the tree and global route
+on estimated wires, and the later stages on extracted parasitics.
+
+.. list-table:: Worst slack by stage (ps)
+   :header-rows: 1
+
+   * - Stage
+     - ``clk`` setup
+     - ``clk`` hold
+     - ``egr_clk`` setup
+     - ``egr_clk`` hold
+   * - place
+     - 260.6
+     - 29.8 (SS)
+     - 339.0
+     - 48.8 (SS)
+   * - cts
+     - 154.0
+     - 10.1
+     - 285.4
+     - 14.2
+   * - groute
+     - 151.8
+     - 11.1
+     - 146.6
+     - 13.3
+   * - route
+     - 155.4
+     - -2.3
+     - 325.6
+     - 12.0
+   * - eco, finish
+     - 157.0
+     - 13.6
+     - 338.4
+     - 20.1
+
+The ECO round repaired the one hold miss that the route left, with 440 delay
+cells, since hold repair pads every end below its 10 ps margin. Global route
+ended without overflow on every layer. At the busiest cut of the band M4
+carried 86 of its 247 tracks (34.8%) and M6 48 of 185 (25.9%). Core-clock
+skew over the top and all eight slices, timed flat without derates, was
+63.2 ps at SS and 46.8 ps at FF. The static drop was 1.67% on VDD and 1.30% on
+VSS, with the slice power assumed above, worst on the west block's rails.
+
+A partial sign-off run (``slack``, ``electrical``, ``clocks`` and ``routing``)
+on this layout passed slack, electrical and clocks: setup 152 ps at SS and
+hold 13 ps at FF over both modes, clock skew 45 ps and port skew 19 ps among
+the top's own registers, and a clock slew of 27 ps. Routing failed with 7,223
+markers of the router's checker, as below.
+The ``ir``, ``drc`` and ``lvs`` checks were not run.
+
+The detailed route left 6,583 violations, all but a few dozen on the slices'
+south edges, where every south pin of the slice's LEF (0 to 0.084 um) lies
+inside an obstruction that reaches 0.042 um below the slice on M1 to M6, so
+no wire can reach the pin from the band without touching the obstruction.
+The two clock pins, which reach down to -0.042 um, are the only clean ones.
+A trial route of the same top, with a run-time copy of the slice's LEF whose
+obstructions start at 0.084 um, ended with no violation. The slice's abstract
+must leave its pins reachable before the top can route clean.

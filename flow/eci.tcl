@@ -2,31 +2,78 @@
 
 # design and views
 set design eci
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
 set platform_dir $::env(PLATFORM_DIR)
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
+set build_dir [file dirname $result_dir]
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
 set slice_cell eci_slice
 set slice_lef $::env(SLICE_LEF)
 set slice_lib $::env(SLICE_LIB)
+set slice_lib_fast $::env(SLICE_LIB_FAST)
 set threads 4
 
-set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
-set slow_libs {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib*]
+# kit: the kit set-up's paths count from the repository
+set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$repo_dir/build/kit"}]
+set here [pwd]
+cd $repo_dir
+source $kit_dir/kit.tcl
+cd $here
+proc from_repo {paths} {
+  lmap path $paths { file join $::repo_dir $path }
 }
+set tech_lef $kit(tech_lef)
+set cell_lefs $kit(cell_lefs)
+set slow_libs [from_repo $kit(lib,SS)]
+set fast_libs [from_repo $kit(lib,FF)]
+set rc_script [from_repo $kit(layer_rc)]
+set rcx_rules $platform_dir/rcx_patterns.rules
 set site asap7sc7p5t
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# clock inverters and delay cells serve the clock tree and hold repair only
+set dont_use [concat $kit(dont_use) CKINVDC* HB* ICG* DHL* DLL*]
+set clock_buffers $kit(clock_buffers)
+set clock_root_buffer $kit(clock_root_buffer)
+set hold_buffers $kit(hold_buffers)
+
+# fillers in every threshold flavour, so that each gap takes the implant of its neighbours
+set fill_cells {}
+foreach cell $kit(fill_cells) {
+  foreach flavour {R L SL} {
+    lappend fill_cells [regsub {_R$} $cell _$flavour]
+  }
+}
+
+# the technology, cell and slice views
+proc read_views {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::slice_lef
+}
+
+# corners slow (SS) and fast (FF); setup stages read the first alone
+proc read_libraries {{corners slow}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [expr {$corner eq "slow" ? [concat $::slow_libs $::slice_lib] : [concat $::fast_libs $::slice_lib_fast]}]
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
 
 # floorplan
 set core_margin 1.08
 set west_width 25.0
 set channel 5.84
 set band_height 10.8
-set north_margin 1.08
+set north_rows 4
+set row_height 0.27
 set trunk_height 2.16
 set slice_count 8
 set slice_pattern u_slice%d
@@ -35,15 +82,15 @@ set west_patterns {^u_cfg[./] ^u_flag_arb[./] ^u_class_table[./] ^u_reset[./] ^u
 set slice_grid_x 0.432
 set slice_halo_x 3.0
 set slice_halo_y 0.54
-set tap_cell TAPCELL_ASAP7_75t_R
-set tap_distance 25
+set tap_cell $kit(tap_cell)
+set tap_distance $kit(tap_distance_um)
 
 # power grid
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 10.8
 set m6_width 0.288
-set m6_pitch 21.6
+set m6_pitch 10.8
 set m6_offset 5.0
 set m7_width 0.544
 set m7_pitch 10.8
@@ -53,6 +100,8 @@ set m9_width 1.6
 set m9_pitch 43.2
 set v6_cut_pitch {0.34 0.08}
 set v8_cut_pitch 0.114
+set slice_grid_halo_x 1.0
+set slice_grid_halo_y 0.27
 
 # pins
 set pin_layer_vertical M5
@@ -60,8 +109,28 @@ set pin_layer_horizontal M4
 set pin_step 0.336
 set clock_pin_gap 1.344
 
+# scan
+set scan_swap_from {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
+set scan_enable scan_en
+set scan_chains {
+  40 clk
+  41 clk
+  42 egr_clk
+}
+set scan_band 5.4
+set sync_first_stage {([./])stage1([^0-9A-Za-z]|$)}
+set sync_second_stage {\1stage2\2}
+
 # placement
 set place_density 0.45
+set port_buffer BUFx2_ASAP7_75t_R
 set min_route_layer M2
 set max_route_layer M7
 set route_adjustment 0.25
+
+# clock tree and repair
+set clock_max_skew 30
+set clock_max_slew 60
+set hold_margin 10
+set setup_margin 0

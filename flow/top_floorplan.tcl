@@ -1,13 +1,8 @@
 source [file join [file dirname [info script]] eci.tcl]
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $slice_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_liberty $slice_lib
+read_views
+read_libraries
 read_verilog $netlist
 link_design $design
 read_sdc $sdc_file
@@ -29,9 +24,11 @@ set slice_pitch [expr {round(($slice_width + $channel) / $slice_grid_x) * $slice
 set slice_y [expr {$core_margin + $band_height}]
 set slice_x_last [expr {$slice_x0 + ($slice_count - 1) * $slice_pitch}]
 set core_x1 [snap_up [expr {$slice_x_last + $slice_width + $channel}] 0.054]
-set core_y1 [expr {$slice_y + $slice_height}]
+set slice_top [expr {$slice_y + $slice_height}]
+set north_y0 [expr {$core_margin + [snap_up [expr {$slice_top + $slice_halo_y - $core_margin}] $row_height]}]
+set core_y1 [expr {$north_y0 + $north_rows * $row_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [snap_up [expr {$core_y1 + $north_margin}] 0.27]
+set die_y1 [expr {$core_y1 + $core_margin}]
 set west_x1 [expr {$slice_x0 - $channel}]
 
 initialize_floorplan -site $site \
@@ -54,13 +51,13 @@ set slice_channel [expr {$slice_pitch - $slice_width}]
 puts [format "die %.3f x %.3f um, slices from x %.3f at pitch %.3f, channel %.3f um" \
   $die_x1 $die_y1 $slice_x0 $slice_pitch $slice_channel]
 
-# rows only in the band and the west block
+# rows only in the band, the west block and the north rows of the port buffers
 cut_rows -halo_width_x $channel -halo_width_y $slice_halo_y -row_min_width $channel
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $channel -halo_width_y $slice_halo_y
 
 set band_y1 [expr {$slice_y - $slice_halo_y}]
-create_blockage -region [list $west_x1 $band_y1 $core_x1 $core_y1]
+create_blockage -region [list $west_x1 $band_y1 $core_x1 [expr {$slice_top + $slice_halo_y}]]
 
 # regions: a band segment under each slice above the trunk rows, the west block.
 # cells of no region (trees, repair buffers) can only use rows outside the

@@ -1,16 +1,16 @@
 source [file join [file dirname [info script]] eci.tcl]
+source [file join [file dirname [info script]] top_common.tcl]
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $slice_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_liberty $slice_lib
-read_db $result_dir/placed.odb
+read_views
+read_libraries {slow fast}
+read_db $result_dir/cts.odb
+set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+unset_case_analysis [get_ports $scan_enable]
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use
 
 # the layer adjustment holds every layer to 75% of its tracks, so overflow
 # here means the band is over its sizing rule
@@ -21,9 +21,27 @@ global_route -guide_file $result_dir/route.guide \
   -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-report_wns > $report_dir/groute_tns.rpt
-report_tns >> $report_dir/groute_tns.rpt
-report_worst_slack -min >> $report_dir/groute_tns.rpt
+report_stage_timing groute_before_repair {slow fast}
+
+# repair on global-route wires; the routes of the cells it touches are redone
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
+detailed_placement
+global_route -end_incremental -guide_file $result_dir/route.guide \
+  -congestion_report_file $report_dir/groute_congestion.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing groute {slow fast}
+report_clock_skew -include_internal_latency > $report_dir/groute_skew.rpt
 report_checks -path_delay max -group_path_count 5 > $report_dir/groute_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $report_dir/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
 
 write_db $result_dir/grouted.odb
+write_def $result_dir/grouted.def

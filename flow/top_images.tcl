@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] eci.tcl]
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $slice_lef
+read_views
 read_def $result_dir/placed.def
 set die [[ord::get_db_block] getDieArea]
 set die_um [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

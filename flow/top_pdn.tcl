@@ -1,9 +1,7 @@
 source [file join [file dirname [info script]] eci.tcl]
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $slice_lef
+read_views
 read_db $result_dir/floorplan.odb
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -17,6 +15,14 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.5 -pitch $m6_pitch -offset $m6_offset
+
+# the north rows above the slices get a pair of their own, which their M5 straps reach
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set north_offset [expr {$core_height - $north_rows * $row_height}]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.5 -pitch $core_height -offset $north_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
@@ -29,7 +35,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # slices join the M7 straps from their M6 supply pins; the V6 cuts are spread
 # because the default array breaks the via spacing rule
-define_pdn_grid -macro -cells $slice_cell -name slice -voltage_domains CORE -grid_over_pg_pins
+define_pdn_grid -macro -cells $slice_cell -name slice -voltage_domains CORE -grid_over_pg_pins \
+  -halo [list $slice_grid_halo_x $slice_grid_halo_y]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen

@@ -1,9 +1,7 @@
 source [file join [file dirname [info script]] eci.tcl]
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $slice_lef
+read_views
 read_db $result_dir/pdn.odb
 
 set block [ord::get_db_block]

@@ -1,48 +1,59 @@
 source [file join [file dirname [info script]] eci.tcl]
+source [file join [file dirname [info script]] top_common.tcl]
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $slice_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_liberty $slice_lib
-read_db $result_dir/pins.odb
+read_views
+read_libraries
+read_db $result_dir/scan.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+
+# scan_en is left free while the layout is built, so that its tree is repaired for slew and the
+# shift paths for hold, which the case analysis of function mode would hide
+unset_case_analysis [get_ports $scan_enable]
+source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 
 # the slices stay where the floorplan put them
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
 }
 
 global_placement -timing_driven -density $place_density
+
+# The regions place the logic. Cells added later belong to none, and the legalizer would keep
+# them out of every region, far from the nets that they serve, so the regions end here.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# every port gets a buffer of its own, in the north rows, the band or the west block beside it
+buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+global_connect
 
 # placed timing, ideal clocks
 estimate_parasitics -placement
 report_design_area
-report_tns > $report_dir/place_tns.rpt
-report_wns >> $report_dir/place_tns.rpt
-report_worst_slack -max >> $report_dir/place_tns.rpt
-report_worst_slack -min >> $report_dir/place_tns.rpt
+report_stage_timing place slow
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
-report_clock_min_period >> $report_dir/place_tns.rpt
 
 write_db $result_dir/placed.odb
 write_def $result_dir/placed.def

@@ -1,0 +1,92 @@
+source [file join [file dirname [info script]] eci.tcl]
+set_thread_count $threads
+
+# typical corner, as the sign-off drop is read
+read_views
+define_corners typical
+foreach lib [concat [from_repo $kit(lib,TT)] $::env(SLICE_LIB_TYPICAL)] {
+  read_liberty -corner typical $lib
+}
+read_db $build_dir/final.odb
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+
+# Bumps of 16 um sit on every M9 strap in three rows, at a sixth, a half and five sixths of the
+# die height, so each net has a bump every 43.2 um along the strip and a third of the height
+# across it. A bump feeds its strap over the 16 um that it covers, modelled as points 2 um apart
+# on the strap.
+set bump_rows [list [expr {$die_y1 / 6}] [expr {$die_y1 / 2}] [expr {5 * $die_y1 / 6}]]
+set bump_size 16.0
+set point_step 2.0
+set sources [dict create]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      lappend straps [list $x [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "ir: no M9 straps on $net_name"
+  }
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x y0 y1
+    foreach row $bump_rows {
+      for {set offset [expr {-$bump_size / 2}]} {$offset <= $bump_size / 2} {set offset [expr {$offset + $point_step}]} {
+        set y [expr {$row + $offset}]
+        if {$y >= $y0 && $y <= $y1} {
+          dict lappend sources $net_name [list M9 [format %.3f $x] [format %.3f $y]]
+        }
+      }
+    }
+  }
+}
+
+# the feed points as the sign-off configuration takes them, and as the grid analysis takes them
+set toml [open $build_dir/power_sources.toml w]
+puts $toml "# feed points of the top's supplies: bumps on the M9 straps, written by flow/top_ir.tcl"
+puts $toml "\[power\]"
+dict for {net_name points} $sources {
+  set items [lmap point $points { format {["%s", %s, %s]} {*}$point }]
+  puts $toml "sources.$net_name = \[[join $items {, }]\]"
+}
+close $toml
+
+# The slices' views carry no power, so each slice draws the power that the plan gives it. The
+# drop is from the bumps to the slices' M6 pins and to the rails of the band and the west block.
+set slice_power $::env(SLICE_POWER_W)
+for {set index 0} {$index < $slice_count} {incr index} {
+  set_pdnsim_inst_power -inst [format $slice_pattern $index] -power $slice_power -corner typical
+}
+set supply 0.7
+set report [open $report_dir/ir.rpt w]
+puts $report "static drop at TT, $supply V, bumps of $bump_size um on every M9 strap in [llength $bump_rows] rows"
+puts $report "slice power [expr {$slice_power * 1e3}] mW each, the top's own cells by default activity"
+foreach net_name {VDD VSS} {
+  set vsrc $result_dir/ir_$net_name.vsrc
+  set channel [open $vsrc w]
+  foreach point [dict get $sources $net_name] {
+    puts $channel "[lindex $point 1], [lindex $point 2], 1.6, [expr {$net_name eq "VDD" ? $supply : 0.0}]"
+  }
+  close $channel
+  set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}] -corner typical
+  with_output_to_variable result {
+    analyze_power_grid -net $net_name -corner typical -vsrc $vsrc \
+      -voltage_file $report_dir/ir_$net_name.csv -error_file $report_dir/ir_$net_name.err
+  }
+  puts $result
+  puts $report "$net_name: [llength [dict get $sources $net_name]] feed points"
+  puts $report $result
+}
+close $report
