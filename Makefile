@@ -1,4 +1,5 @@
 BUILD = build
+comma := ,
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
@@ -6,6 +7,8 @@ export FLOW_HOME
 include tools/tools.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/checks.mk
+include checks/checks.mk
 
 .PHONY: all kit synth synth-slice synth-top FORCE
 all: synth
@@ -47,3 +50,63 @@ $(BUILD)/eci_slice/synth.v: $(BUILD)/eci_slice/inputs.sha
 
 $(BUILD)/eci/synth.v: $(BUILD)/eci/inputs.sha
 	$(call synth_run,eci,$(BUILD)/eci)
+
+# equivalence of the placed slice, after the sources are listed
+include tools/eqcheck.mk
+
+# continuous integration
+CI_JOBS ?= 14
+CI_LOGS = $(BUILD)/ci
+ci_steps = ci-tools ci-function-eci ci-function-slice ci-flow ci-equiv ci-early-slice ci-early-eci
+
+# A sign-off run passes here when it exits 0 and its last line is PASS, OPEN or PARTIAL; OPEN
+# means that all that failed is on the pending list.
+define ci_signoff
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: signoff run $(1)"
+	@signoff run $(1) > $(CI_LOGS)/$(2).log 2>&1; status=$$?; verdict=$$(tail -1 $(CI_LOGS)/$(2).log); \
+	grep -E '^(PASS|FAIL|OPEN|N/A) ' $(CI_LOGS)/$(2).log; echo "$$verdict"; \
+	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; then \
+	  tail -40 $(CI_LOGS)/$(2).log | grep -Ev '^(PASS|N/A) '; echo "ci: $(2) failed (exit $$status)"; exit 1; fi
+endef
+
+# Every step runs even after one has failed, so that a landing sees all its faults at once. The
+# later steps judge whatever layout the flow left.
+.PHONY: ci $(ci_steps)
+ci:
+	@passed=0; failed=0; for step in $(ci_steps); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-tools:
+	@test -n "$(SYNTH_VERSION)" || { echo "ci: the synthesis tool is not installed"; exit 1; }
+	@test -n "$(PNR_VERSION)" || { echo "ci: the place-and-route tool is not installed"; exit 1; }
+	@test -n "$(EQUIV_VERSION)" || { echo "ci: the equivalence checker is not installed"; exit 1; }
+	@command -v signoff > /dev/null || { echo "ci: signoff is not installed"; exit 1; }
+	@echo "ci: $(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION)"
+
+# function: lock, design, benches, coverage and mutants of the top, and the slice's own bench
+ci-function-eci:
+	$(call ci_signoff,signoff/eci.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),function_eci)
+
+ci-function-slice:
+	$(call ci_signoff,signoff/eci_slice.toml --only lock$(comma)design$(comma)bench -j 4,function_eci_slice)
+
+# kit, synthesis of both levels, and the slice through placement with its floorplan check
+ci-flow:
+	$(MAKE) --no-print-directory -j 2 kit synth
+	$(MAKE) --no-print-directory pnr
+
+ci-equiv: eqcheck-slice eqcheck-slice-bad
+
+# constraints of every level, the slice on its placement and the top on its netlist
+ci-early-slice:
+	$(call ci_signoff,signoff/eci_slice.toml --early $(BUILD)/eci_slice/place.def -j 4,early_eci_slice)
+
+ci-early-eci:
+	$(call ci_signoff,signoff/eci.toml --early $(BUILD)/eci/synth.v -j 4,early_eci)

@@ -1,0 +1,163 @@
+# the project's own checks; the tools they call are named in tools/checks.mk
+
+CHECK_BUILD = $(BUILD)/checks
+CHECK_PYTHON ?= python3
+CHECK_CELL_MODELS ?= $(PLATFORM)/verilog/stdcell
+CHECK_MACRO_MODELS = models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+
+# databases, parasitics and reports of the routed levels
+CHECK_SLICE_DB ?= $(BUILD)/eci_slice/final.odb
+CHECK_TOP_DB ?= $(BUILD)/eci/final.odb
+CHECK_SLICE_NETLIST ?= $(BUILD)/eci_slice/views/eci_slice.v
+CHECK_TOP_NETLIST ?= $(BUILD)/eci/final.v
+CHECK_SLICE_SPEF_ss ?= $(BUILD)/eci_slice/views/eci_slice_slow.spef
+CHECK_SLICE_SPEF_ff ?= $(BUILD)/eci_slice/views/eci_slice_fast.spef
+CHECK_TOP_SPEF_ss ?= $(BUILD)/eci/results/final.spef
+CHECK_TOP_SPEF_ff ?= $(BUILD)/eci/results/final.spef
+CHECK_SDC ?= constraints/eci_func.sdc
+CHECK_SLICE_REPORT ?= $(BUILD)/signoff/eci_slice/report.json
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/eci/report.json
+
+# a file of tests/cases applied to the database before a check, to see it fail
+CHECK_CASE ?=
+
+.PHONY: checks check-cases check-scan check-scan-slice check-scan-top check-reset-x \
+  check-reset-x-slice-synth check-reset-x-slice-final check-reset-x-top-synth check-reset-x-top-final \
+  check-flat-timing check-clock-skew check-slice-utilization check-top-floorplan check-ir-split
+
+checks: check-scan check-reset-x check-flat-timing check-clock-skew check-slice-utilization \
+  check-top-floorplan check-ir-split
+
+$(CHECK_BUILD)/cells.v: checks/cell_models.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) checks/cell_models.py --models $(CHECK_CELL_MODELS) --output $@
+
+# $(call check_netlist,DATABASE,NETLIST,CASE)
+define check_netlist
+	@mkdir -p $(dir $(2))
+	@test -f $(1) || { echo "missing $(1)"; exit 1; }
+	@$(call check_router,CHECK_DB=$(1) CHECK_NETLIST=$(2) CHECK_CASE=$(3),checks/write_netlist.tcl,$(2).log) \
+	  || { tail -5 $(2).log; exit 1; }
+endef
+
+# $(call check_bench_result,LOG,LINES,END); a run must reach its last line
+define check_bench_result
+	@grep -E '$(2)' $(1) || true
+	@if grep -qE '^(ERROR|FATAL)|: error|^simulator exit' $(1) || ! grep -q '$(3)' $(1); then \
+	  grep -E '^(ERROR|FATAL)|: error|^simulator exit' $(1) | head -10; echo "failed, see $(1)"; exit 1; fi
+endef
+
+# scan shift through every chain
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(CHECK_BUILD)/cells.v
+	$(call check_netlist,$(CHECK_SLICE_DB),$(CHECK_BUILD)/scan_slice/eci_slice.v,$(CHECK_CASE))
+	$(CHECK_PYTHON) checks/scan_chains.py --top eci_slice --chains 5 --include $(CHECK_BUILD)/scan_slice/chains.svh \
+	  $(CHECK_BUILD)/scan_slice/eci_slice.v
+	@$(call check_sim,$(CHECK_BUILD)/scan_slice,scan_shift_tb,DUT=eci_slice,$(CHECK_BUILD)/cells.v \
+	  $(CHECK_MACRO_MODELS) $(CHECK_BUILD)/scan_slice/eci_slice.v tests/bench/scan_shift_tb.sv,$(CHECK_BUILD)/scan_slice/sim.log) \
+	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/scan_slice/sim.log
+	$(call check_bench_result,$(CHECK_BUILD)/scan_slice/sim.log,^chain,scan shift: done)
+
+check-scan-top: $(CHECK_BUILD)/cells.v
+	$(call check_netlist,$(CHECK_SLICE_DB),$(CHECK_BUILD)/scan_top/eci_slice.v,)
+	$(call check_netlist,$(CHECK_TOP_DB),$(CHECK_BUILD)/scan_top/eci.v,$(CHECK_CASE))
+	$(CHECK_PYTHON) checks/scan_chains.py --top eci --chains 43 --include $(CHECK_BUILD)/scan_top/chains.svh \
+	  $(CHECK_BUILD)/scan_top/eci_slice.v $(CHECK_BUILD)/scan_top/eci.v
+	@$(call check_sim,$(CHECK_BUILD)/scan_top,scan_shift_tb,DUT=eci,$(CHECK_BUILD)/cells.v $(CHECK_MACRO_MODELS) \
+	  $(CHECK_BUILD)/scan_top/eci_slice.v $(CHECK_BUILD)/scan_top/eci.v tests/bench/scan_shift_tb.sv,$(CHECK_BUILD)/scan_top/sim.log) \
+	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/scan_top/sim.log
+	$(call check_bench_result,$(CHECK_BUILD)/scan_top/sim.log,^chain,scan shift: done)
+
+# no control output unknown once reset has acted, from all-X
+check-reset-x: check-reset-x-slice-synth check-reset-x-slice-final check-reset-x-top-synth check-reset-x-top-final
+
+reset_x_lines = ^(req_ready|unknown)
+
+check-reset-x-slice-synth: $(CHECK_BUILD)/cells.v
+	@mkdir -p $(CHECK_BUILD)/reset_x_slice_synth
+	@test -f $(BUILD)/eci_slice/synth.v || { echo "missing $(BUILD)/eci_slice/synth.v"; exit 1; }
+	@$(call check_sim,$(CHECK_BUILD)/reset_x_slice_synth,reset_x_slice_tb,,$(CHECK_BUILD)/cells.v $(CHECK_MACRO_MODELS) \
+	  $(BUILD)/eci_slice/synth.v tests/bench/reset_x_slice_tb.sv,$(CHECK_BUILD)/reset_x_slice_synth/sim.log) \
+	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/reset_x_slice_synth/sim.log
+	$(call check_bench_result,$(CHECK_BUILD)/reset_x_slice_synth/sim.log,$(reset_x_lines),reset check: done)
+
+check-reset-x-slice-final: $(CHECK_BUILD)/cells.v
+	$(call check_netlist,$(CHECK_SLICE_DB),$(CHECK_BUILD)/reset_x_slice_final/eci_slice.v,$(CHECK_CASE))
+	@$(call check_sim,$(CHECK_BUILD)/reset_x_slice_final,reset_x_slice_tb,,$(CHECK_BUILD)/cells.v $(CHECK_MACRO_MODELS) \
+	  $(CHECK_BUILD)/reset_x_slice_final/eci_slice.v tests/bench/reset_x_slice_tb.sv,$(CHECK_BUILD)/reset_x_slice_final/sim.log) \
+	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/reset_x_slice_final/sim.log
+	$(call check_bench_result,$(CHECK_BUILD)/reset_x_slice_final/sim.log,$(reset_x_lines),reset check: done)
+
+check-reset-x-top-synth: $(CHECK_BUILD)/cells.v
+	@mkdir -p $(CHECK_BUILD)/reset_x_top_synth
+	@test -f $(BUILD)/eci/synth.v -a -f $(BUILD)/eci_slice/synth.v || { echo "missing a synthesized netlist"; exit 1; }
+	@$(call check_sim,$(CHECK_BUILD)/reset_x_top_synth,reset_x_top_tb,,$(CHECK_BUILD)/cells.v $(CHECK_MACRO_MODELS) \
+	  $(BUILD)/eci_slice/synth.v $(BUILD)/eci/synth.v tests/bench/reset_x_top_tb.sv,$(CHECK_BUILD)/reset_x_top_synth/sim.log) \
+	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/reset_x_top_synth/sim.log
+	$(call check_bench_result,$(CHECK_BUILD)/reset_x_top_synth/sim.log,$(reset_x_lines),reset check: done)
+
+check-reset-x-top-final: $(CHECK_BUILD)/cells.v
+	$(call check_netlist,$(CHECK_SLICE_DB),$(CHECK_BUILD)/reset_x_top_final/eci_slice.v,)
+	$(call check_netlist,$(CHECK_TOP_DB),$(CHECK_BUILD)/reset_x_top_final/eci.v,$(CHECK_CASE))
+	@$(call check_sim,$(CHECK_BUILD)/reset_x_top_final,reset_x_top_tb,,$(CHECK_BUILD)/cells.v $(CHECK_MACRO_MODELS) \
+	  $(CHECK_BUILD)/reset_x_top_final/eci_slice.v $(CHECK_BUILD)/reset_x_top_final/eci.v tests/bench/reset_x_top_tb.sv,$(CHECK_BUILD)/reset_x_top_final/sim.log) \
+	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/reset_x_top_final/sim.log
+	$(call check_bench_result,$(CHECK_BUILD)/reset_x_top_final/sim.log,$(reset_x_lines),reset check: done)
+
+# flat timing and clock skew: the hand-off netlists of both levels with their parasitics,
+# the top and all eight slices, a session a corner
+# $(call check_flat,SCRIPT,CORNERS,LOG STEM)
+define check_flat
+	@mkdir -p $(CHECK_BUILD)/flat
+	@status=0; $(foreach corner,$(2),\
+	  $(call check_router,CHECK_CORNER=$(corner) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	    CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(corner)) \
+	    CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_$(corner)) CHECK_SDC=$(CHECK_SDC),$(1),$(CHECK_BUILD)/flat/$(3)_$(corner).log) \
+	  || status=1; grep -E '^(flat|(top|u_slice[0-9]) +[0-9]+ registers|earliest|latest|Error)' $(CHECK_BUILD)/flat/$(3)_$(corner).log;) exit $$status
+endef
+
+check-flat-timing:
+	$(call check_flat,checks/flat_timing.tcl,ss ff,timing)
+
+check-clock-skew:
+	$(call check_flat,checks/clock_skew.tcl,ss ff,skew)
+
+# floorplan targets of the routed levels
+check-slice-utilization:
+	@mkdir -p $(CHECK_BUILD)/floorplan
+	@$(call check_router,CHECK_DB=$(CHECK_SLICE_DB) CHECK_CASE=$(CHECK_CASE),checks/slice_utilization.tcl,$(CHECK_BUILD)/floorplan/slice.log) \
+	  || { grep -E '^(slice|FAIL|Error)' $(CHECK_BUILD)/floorplan/slice.log; exit 1; }
+	@grep -E '^(core|slice)' $(CHECK_BUILD)/floorplan/slice.log
+
+check-top-floorplan:
+	@mkdir -p $(CHECK_BUILD)/floorplan
+	@$(call check_router,CHECK_DB=$(CHECK_TOP_DB) CHECK_CASE=$(CHECK_CASE),checks/top_floorplan_check.tcl,$(CHECK_BUILD)/floorplan/top.log) \
+	  || { grep -E '^(slices|pins|top|FAIL|Error)' $(CHECK_BUILD)/floorplan/top.log | head -40; exit 1; }
+	@grep -E '^(slices|pins|top)' $(CHECK_BUILD)/floorplan/top.log
+
+# static drop of both levels added per rail
+check-ir-split:
+	$(CHECK_PYTHON) checks/ir_split.py --slice $(CHECK_SLICE_REPORT) --top $(CHECK_TOP_REPORT) --limit 3.0
+
+# every check fails on its case, with the message named
+# $(call check_case,TARGET,CASE NAME,ARGUMENTS,PATTERN)
+define check_case
+	@mkdir -p $(CHECK_BUILD)/cases
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(3) > $(CHECK_BUILD)/cases/$(2).log 2>&1; then \
+	  echo "case $(2): $(1) passed on a bad input"; exit 1; fi
+	@grep -qE '$(4)' $(CHECK_BUILD)/cases/$(2).log \
+	  || { tail -5 $(CHECK_BUILD)/cases/$(2).log; echo "case $(2): $(1) failed, but not with '$(4)'"; exit 1; }
+	@echo "case $(2): $(1) failed: $$(grep -m1 -E '$(4)' $(CHECK_BUILD)/cases/$(2).log)"
+endef
+
+check-cases:
+	$(call check_case,check-scan-slice,scan_inverted_output,CHECK_CASE=tests/cases/scan_inverted_output.tcl,^chain 2: bit)
+	$(call check_case,check-scan-slice,scan_enable_cut,CHECK_CASE=tests/cases/scan_enable_cut.tcl,^chain [0-4]: bit)
+	$(call check_case,check-flat-timing,flat_uncertainty,CHECK_SDC=tests/cases/flat_uncertainty.sdc,^flat ss setup: worst slack -)
+	$(call check_case,check-clock-skew,skew_slice_derate,CHECK_SDC=tests/cases/skew_slice_derate.sdc,above 100)
+	$(call check_case,check-slice-utilization,slice_cells_removed,CHECK_CASE=tests/cases/slice_cells_removed.tcl,^FAIL utilization)
+	$(call check_case,check-slice-utilization,slice_slvt_swap,CHECK_CASE=tests/cases/slice_slvt_swap.tcl,^FAIL SLVT)
+	$(call check_case,check-top-floorplan,top_slices_moved,CHECK_CASE=tests/cases/top_slices_moved.tcl,^FAIL channel)
+	$(call check_case,check-ir-split,ir_sum,CHECK_SLICE_REPORT=tests/cases/ir_slice_report.json \
+	  CHECK_TOP_REPORT=tests/cases/ir_top_report.json,^FAIL VDD)

@@ -1,0 +1,360 @@
+Checks
+======
+
+The unit ``eci`` is signed off level by level: each hardened slice
+``eci_slice`` and the top pass the sign-off command on their own. The checks
+in this chapter cover what that command leaves out: the scan chains as they
+shift, four-state behaviour after reset, timing and clock skew of the unit
+as one flat netlist, the floorplan targets of the routed levels, and the
+static drop of both levels added together. Each is a short script in
+``checks/`` with a make target in ``checks/checks.mk``. The tools they call
+are named in ``tools/checks.mk``. Each check fails when its target is missed
+and when it cannot run (a missing database, netlist, parasitics file or
+report, a line that cannot be read, or a tool that stops early).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Reads
+   * - ``check-scan-slice``, ``check-scan-top``
+     - scan shift through every chain
+     - routed database of each level
+   * - ``check-reset-x-slice-synth``, ``-slice-final``, ``-top-synth``,
+       ``-top-final``
+     - no control output unknown once reset has acted
+     - synthesized netlists, routed databases
+   * - ``check-flat-timing``
+     - setup at SS, hold at SS and FF, whole unit
+     - routed databases, parasitics of both levels
+   * - ``check-clock-skew``
+     - spread of the ``clk`` arrival over every register of the unit
+     - as above
+   * - ``check-slice-utilization``
+     - utilization and SLVT share of the routed slice
+     - routed slice
+   * - ``check-top-floorplan``
+     - channels, pin edges and SLVT share of the top
+     - routed top
+   * - ``check-ir-split``
+     - slice and top drop added per rail
+     - sign-off reports of both levels
+   * - ``checks``
+     - all of the above
+     -
+   * - ``check-cases``
+     - every check on its bad input in ``tests/cases/``, each of which must
+       fail with its own message
+     -
+
+The routed databases are ``build/eci_slice/final.odb`` and
+``build/eci/final.odb``. Another database is named on the command line, for
+example ``CHECK_SLICE_DB=build/eci_slice/place.odb``. For the scan and reset
+checks the netlist of a database is written by place and route under
+``build/checks/`` before each run, so they always read the database they
+name. Flat timing reads the hand-off netlists instead, because each must
+match the parasitics extracted from it. Setting ``CHECK_CASE`` to a script of
+``tests/cases/`` applies that change to the database first.
+
+Scan shift
+----------
+
+``checks/scan_chains.py`` reads the gate-level netlist of a level (for the
+top, the top's netlist over the slice's), follows each chain from
+``scan_in[i]`` through buffers, inverters and the ``SI`` to ``QN`` path of
+each scan flop, and writes the length of each chain and its clock for the
+testbench. It fails when a chain forks, ends anywhere but ``scan_out[i]``,
+takes flops of two clocks, or when a scan flop lies in no chain.
+
+The testbench ``tests/bench/scan_shift_tb.sv`` runs the netlist in the
+simulator with the kit's cell models, the project's register file models and
+no timing. It holds ``scan_en`` high, drives a pseudo-random sequence into
+every chain on its own clock (``clk`` or ``egr_clk``), and compares 256 bits
+at each ``scan_out`` with the bit driven the chain's length earlier. An SDFH
+flop has only an inverting output, so a chain of odd length returns the
+pattern inverted. The expected polarity is taken from the flop count alone,
+so an odd number of inverters on the path fails as an inverted chain. A flop
+whose scan enable or clock does not reach it breaks the sequence and fails.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+   * - slice
+     - 0 to 3, 4
+     - ``clk``, ``egr_clk``
+   * - top
+     - 5s to 5s+3 and 5s+4 through slice s, 40 and 41, 42
+     - ``clk``, ``egr_clk``, as for the slice; top's own on ``clk`` and
+       ``egr_clk``
+
+Reset from unknown
+------------------
+
+The benches ``tests/bench/reset_x_slice_tb.sv`` and ``reset_x_top_tb.sv``
+start the netlist with every register and memory word unknown, every valid
+input low and every data input unknown. They assert both resets (at the
+slice, its four synchronized resets), hold them for 32 cycles, release them
+and run until ``req_ready``, ``ack_ready`` and, at the top, ``cfg_ready`` are
+all high, then 64 cycles more.
+
+The interface specification requires every output to be known once reset
+has acted. The bench takes that moment from the specification's own bounds,
+counted from the fall of the resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Known from
+   * - ``req_ready``, ``cfg_ready``
+     - the 10th ``clk`` edge
+   * - ``ack_ready``
+     - the 10th ``egr_clk`` edge
+   * - ``gnt_valid``, ``gnt_pace``, ``rsp_valid``, and at the slice
+       ``bus_rvalid`` and ``flag_valid``
+     - the 22nd ``clk`` edge, 12 cycles after ``req_ready`` falls, since
+       requests taken before the reset are still answered
+   * - all data outputs
+     - the 22nd ``clk`` edge
+
+Any unknown or floating bit on these outputs in a later cycle fails the
+check, and so does a ``req_ready`` that has not risen 4,250 cycles after the
+reset is released. At the slice the resets arrive already synchronized, so
+the same edge counts give the slice six cycles more than the top.
+
+Flat timing and clock skew
+--------------------------
+
+``checks/flat_load.tcl`` links the top's netlist (``build/eci/final.v``) with
+the slice's hand-off netlist (``build/eci_slice/views/eci_slice.v``) under
+all eight instances, reads the slice's parasitics once for each instance
+(``read_spef -path u_sliceN``) and the top's own, and applies the top's
+function-mode constraints. Every driver that has a load must then carry
+parasitics, or the run fails, so a netlist that no longer matches its
+extraction is never timed with wire loads missing. The top's constraints hold no bound
+between ``clk`` and ``egr_clk``, because the top has no crossing of its own,
+so the bounds of the slice constraints (1,000 ps between the clocks, no hold
+check) are added for the slices' registers. Clocks are propagated. The
+design is loaded once per corner, each corner in a session of its own.
+
+``checks/flat_timing.tcl`` fails on negative setup slack at SS or negative
+hold slack at SS or FF. ``checks/clock_skew.tcl`` takes the late arrival of
+``clk`` at the clock pin of every register of the top and of all slices,
+and fails when the latest and earliest are more than 100 ps apart at either
+corner. The register files are left out, because their clocks are taken
+about 60 ps early on purpose, and so are the clock gates.
+
+.. list-table:: Parasitics
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - FF
+   * - slice
+     - ``build/eci_slice/views/eci_slice_slow.spef``
+     - ``build/eci_slice/views/eci_slice_fast.spef``
+   * - top
+     - ``build/eci/results/final.spef``
+     - the same file
+
+The top is extracted once, and its one file serves both corners.
+
+Floorplan targets
+-----------------
+
+``checks/slice_utilization.tcl`` reads the routed slice. Utilization is
+standard cells and taps with the macros over the core, with fill and decap
+cells left out. The specification states it as 52%, so the routed figure is
+held to 51.5% to 52.5%, the range that reads 52% to a whole percent. Two
+rows of the outline move it by about 0.25 points, so the outline can always
+be set to meet it. The SLVT share is the number of SLVT cells over all
+standard cells but taps, fill and decaps, at most 28%. The placed slice is
+held to its own targets by the floorplan check of :doc:`floorplan`.
+
+``checks/top_floorplan_check.tcl`` reads the routed top and fails on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Slices
+     - eight, in one row
+   * - Channels
+     - at most 10 um between neighbouring slices
+   * - Requests and answers
+     - on the north edge, each within 0.1 um of x of the slice pin it feeds
+   * - Acknowledgments, slice chains
+     - on the south edge, each within 0.1 um of x of its slice pin
+   * - Configuration, responses, resets, ``scan_en``, chains 40 to 42
+     - on the west edge
+   * - Clocks
+     - on the south edge
+   * - SLVT share
+     - at most 28% of the top's standard cells
+
+Static drop
+-----------
+
+The specification allows 3% of the supply per rail for the unit. The budget
+is split into 1% inside a slice and 2% at the top, and sign-off holds each
+level to its share. ``checks/ir_split.py`` reads the drop of each supply net
+from the sign-off reports ``build/signoff/eci_slice/report.json`` and
+``build/signoff/eci/report.json``, adds the two levels' figures for each net
+and fails when a sum exceeds 3%, or when a report has no figure for a net.
+
+Bad inputs
+----------
+
+``make check-cases`` runs each check on a bad input kept in ``tests/cases/``
+and fails unless the check fails with the message given below. The database
+cases change the database in memory, before its netlist is written or the
+check reads it. The failures below were seen on the routed levels of the
+run in the next section, where every check but the reset check, flat hold at
+FF and the slice utilization passes on the unchanged input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Check
+     - Failure seen
+   * - ``scan_inverted_output.tcl``
+     - inverter in front of ``scan_out[2]``
+     - scan shift
+     - ``chain 2: bit 0 left as 1, expected 0``
+   * - ``scan_enable_cut.tcl``
+     - the middle scan flop of the database with its scan enable tied low
+     - scan shift
+     - ``chain 0: bit 0 left as x, expected 1``
+   * - ``flat_uncertainty.sdc``
+     - 900 ps of setup and hold uncertainty on ``clk``
+     - flat timing
+     - ``flat ss setup: worst slack -794.3 ps``
+   * - ``skew_slice_derate.sdc``
+     - late derate of 2.0 on the cells of ``u_slice3``
+     - clock skew
+     - ``clock skew: 250.9 ps at ss is above 100.0 ps``
+   * - ``slice_cells_removed.tcl``
+     - 400 um2 of logic cells removed
+     - slice utilization
+     - ``utilization 48.61% is off 52%``, against 51.44% unchanged
+   * - ``slice_slvt_swap.tcl``
+     - every cell swapped to its SLVT twin
+     - slice utilization
+     - ``SLVT share 100.0% is above 28%``
+   * - ``top_slices_moved.tcl``
+     - ``u_slice4`` to ``u_slice7`` moved 6 um east
+     - top floorplan
+     - ``channel between u_slice3 and u_slice4 is 12.048 um``
+   * - ``ir_slice_report.json``, ``ir_top_report.json``
+     - drops of 1.2% and 1.9% on VDD
+     - static drop
+     - ``VDD: 3.100% of the supply is above 3.0%``
+
+The reset check fails on the synthesized netlists themselves (below), so it
+has no case of its own.
+
+Results
+-------
+
+The figures below come from ``make checks`` on the routed levels of the
+second pass (slice with 4,900 scan flops): the slice's ``final.odb`` and
+hand-off views, and the top's ``final.odb``, ``final.v`` and
+``results/final.spef``. Both levels were still being iterated, so the
+figures will move with each pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - scan shift, slice
+     - pass
+     - chains of 912, 912, 912, 912 and 1,252 flops, 256 bits each, no
+       mismatch
+   * - scan shift, top
+     - pass
+     - 43 chains, the top's own of 794, 793 and 26 flops, 40,813 flops in all
+   * - reset from unknown, all four netlists
+     - fail
+     - ``req_ready``, ``gnt_valid``, ``gnt_pace`` and ``ack_ready`` unknown in
+       every cycle after reset (4,347 at the slice), ``req_ready`` never
+       rises
+   * - flat timing
+     - pass
+     - SS setup 70.7 ps, SS hold 24.2 ps, FF hold 9.9 ps
+   * - clock skew
+     - pass
+     - 65.4 ps at SS (402.1 to 467.4 ps), 52.9 ps at FF, 30,771 registers
+   * - slice utilization
+     - fail
+     - 51.44% of a core of 11,800 um2; SLVT 19.4%
+   * - top floorplan
+     - pass
+     - widest channel 6.048 um, 1,984 north, 1,170 south and 77 west pins
+       where they belong, SLVT 1.8%
+   * - static drop
+     - cannot run
+     - the sign-off reports of both levels hold no drop analysis yet
+
+.. list-table:: Flat timing and skew by pass (ps)
+   :header-rows: 1
+
+   * - Pass
+     - SS setup
+     - SS hold
+     - FF hold
+     - Skew SS
+     - Skew FF
+   * - clock tree, placement parasitics
+     - 21.2
+     - -88.5
+     - -71.4
+     - 232.4
+     - 151.8
+   * - first routed
+     - 45.3
+     - 7.8
+     - -9.8
+     - 73.1
+     - 59.7
+   * - second routed
+     - 70.7
+     - 24.2
+     - 9.9
+     - 65.4
+     - 52.9
+
+At the clock tree stage the top's registers were clocked 190 ps before the
+slices', which failed both hold and skew. In the first routed pass the nine
+FF hold misses were input ports that feed slice registers directly
+(``ack_data`` into the acknowledgment FIFOs, ``req_data`` into the lanes).
+Their minimum delay counts from the mean clock arrival, and with 5% on every
+cell and net and no common path credit between the reference register and
+the capturing one, the flat unit saw about 10 ps less hold than the slice
+alone. The second pass met them.
+
+The routed slice is 0.56 points short of 52%. The floorplan allowed 8% of
+growth after placement, and the routed pass grew less. About five rows fewer
+in the outline would bring it to 52%.
+
+While a level is rewritten during a run, its netlist and parasitics no
+longer match. One such run stopped with ``12544 loaded nets have no
+parasitics`` rather than timing the unit without wire loads.
+
+The reset failure is the design's. The core reset sequencer of
+``eci_slice_regs`` holds its state and tick count in registers with no reset
+of their own. From an unknown state, the next state is unknown as well,
+because whether the state is ``DRAIN`` or ``CLEAR`` cannot be told, so the
+sequencer never leaves it, and its ``clear`` output keeps every synchronous
+reset of the slice unknown. The same bench passes on the RTL (``req_ready``
+after 4,228 cycles at the slice and 4,234 at the top) only because an
+unknown ``case`` selector there takes the ``default`` branch, which the gates
+do not.
