@@ -226,8 +226,9 @@ one. The bench figure ``grant_latency_cycles`` is the largest such distance
 seen in the sustained workload, and its limit is 5.
 
 A lane handles one event per cycle: an injection or the application of one
-acknowledgment. When both are waiting, the lane takes the kind it did not
-take in its previous cycle, so each gets half of the cycles. A slice
+acknowledgment. When both are waiting, the lane takes the kind that it
+did not take in its last event, however long ago that was, so each gets half
+of the cycles. A slice
 therefore applies four events per cycle, 3.2 G events/s at 800 MHz; the
 bench figure ``slice_gevents_per_s`` measures this with both kinds offered on
 every port.

@@ -38,6 +38,9 @@ package eci_ref_pkg;
     longint at;
     longint grants_before;
     bit maybe_lost;
+    // sample measured by the bench, held back until it is known
+    bit hold;
+    int sample;
   endclass
 
   class eci_ref;
@@ -419,7 +422,7 @@ package eci_ref_pkg;
             end
             fill_state[p][k] = 0;
           end
-      while (acks.size() > 0 && acks[0].at + SAMPLE_GUARD <= t) begin
+      while (acks.size() > 0 && !acks[0].hold && acks[0].at + SAMPLE_GUARD <= t) begin
         ack_record a;
         a = acks.pop_front();
         evaluate_ack(a);
@@ -566,15 +569,17 @@ package eci_ref_pkg;
 
     // acknowledgments
 
-    function automatic void ack_sent(int p, int d, int stamp, int count, longint t, bit maybe_lost);
+    function automatic ack_record ack_sent(int p, int d, int stamp, int count, longint t, bit maybe_lost);
       ack_record a;
       int key;
       key = p * 1024 + d;
       a = new();
       a.port = p; a.dest = d; a.stamp = stamp; a.count = count; a.at = t; a.maybe_lost = maybe_lost;
+      a.hold = 0; a.sample = -1;
       a.grants_before = grants_to.exists(key) ? grants_to[key] : 0;
       acks.push_back(a);
       last_ack_at[p / 4][p % 4] = t;
+      return a;
     endfunction
 
     // acknowledgments in the FIFOs at an egress reset may be lost
@@ -618,7 +623,9 @@ package eci_ref_pkg;
         if (acks[i].port / 4 == s && acks[i].port % 4 != l && acks[i].at < a.at + SAMPLE_GUARD) sure = 0;
 
       if (!avg_lo.exists(akey)) begin avg_lo[akey] = 0; avg_hi[akey] = 0; end
-      if (!stamp_known) begin
+      if (a.sample >= 0) begin
+        xlo = a.sample; xhi = a.sample;
+      end else if (!stamp_known) begin
         xlo = 0; xhi = 65535;
       end else begin
         longint base;

@@ -149,6 +149,27 @@ module eci_tb;
   int rsp_sync_left = 3;
   int cfg_errors_expected = 0;
 
+  // expectations ride in the reserved bits of a queued request word, which are never driven
+  localparam reg [31:0] WANT_GRANT = 32'h10000000, WANT_PACE = 32'h18000000;
+  localparam reg [31:0] RATE_PROBE = 32'h20000000, DRAIN = 32'h40000000;
+  bit log_on = 0;
+  longint acc_log[32][$];
+  longint ans_at[32][$], ans_edge[32][$];
+  int ans_stamp[32][$];
+  bit stream_watch[32];
+  bit have_stamp[32];
+  int last_stamp[32];
+  reg [31:0] probe_q[32][$];
+  bit cur_probe[32];
+  ack_record probe_rec[32][$];
+  int probe_x[32][$];
+  int probe_lead[32];
+  bit ack_flood[32];
+  int flood_dest = 0;
+  int flood_prob = 100;
+  longint drain_edge[32];
+  bit rate_pace_hit[32], rate_grant_hit[32];
+
   longint egr_fall_cyc = 0;
   bit egr_reset_active = 0;
   longint egr_accept_during[32];
@@ -278,6 +299,7 @@ module eci_tb;
           fail($sformatf("port %0d accepted a request while in reset (phase %0d, ready fell at %0d)", p, phase, ready_fall_at[p]));
         pend_word[p].push_back(cur_req[p]);
         pend_at[p].push_back(cyc);
+        if (log_on) acc_log[p].push_back(cyc);
         accepted[p]++;
         if (phase == 0 && first_accept[p] < 0) first_accept[p] = cyc;
         if (egr_reset_active) egr_accept_during[p]++;
@@ -293,7 +315,7 @@ module eci_tb;
         if (rq[p].size() > 0) begin
           cur_req[p] = rq[p][0];
           nv[p] = 1;
-          nd[32 * p +: 32] = rq[p][0];
+          nd[32 * p +: 32] = rq[p][0] & 32'h07ffffff;
         end else begin
           nv[p] = 0;
         end
@@ -370,6 +392,17 @@ module eci_tb;
     if (p == trace_port || (trace_port == 99 && d == 5))
       $display("TRACE %0d port %0d dest %0d tc %0d len %0d accepted %0d %s stamp %0d buckets0 [%0d,%0d]", e, p, d, tc, len,
                at, pace ? "pace" : "grant", stamp, m.bkt_lo[p][0], m.bkt_hi[p][0]);
+    if (w[28] && pace != w[27])
+      fail($sformatf("port %0d destination %0d length %0d: expected %s, seen %s", p, d, len,
+                     w[27] ? "pace" : "grant", pace ? "pace" : "grant"));
+    if (w[29]) rate_probe(p, e, len, pace);
+    if (w[30]) drain_edge[p] = e;
+    if (log_on) begin
+      ans_at[p].push_back(at);
+      ans_edge[p].push_back(e);
+      ans_stamp[p].push_back(stamp);
+    end
+    if (stream_watch[p]) watch_stamp(p, stamp);
     if (!m.answer(p, d, tc, len, at, e, pace, why)) fail(why);
 
     if (!pace) begin
@@ -378,6 +411,40 @@ module eci_tb;
       if (d >= auto_lo && d <= auto_hi) outst[p].push_back({d[9:0], stamp[15:0]});
       else held[p].push_back({d[9:0], stamp[15:0]});
     end
+  endfunction
+
+  // with requests on every cycle, the cycle that an acknowledgment takes shows as a missing stamp
+  function automatic void watch_stamp(int p, int stamp);
+    int step;
+    if (have_stamp[p]) begin
+      step = (stamp - last_stamp[p]) & 16'hffff;
+      if (step == 2 && probe_rec[p].size() > 0) begin
+        ack_record a;
+        a = probe_rec[p].pop_front();
+        a.sample = (last_stamp[p] + 1 - a.stamp) & 16'hffff;
+        a.hold = 0;
+        probe_x[p].push_back(a.sample);
+      end else if (step != 1)
+        fail($sformatf("port %0d answer stamps step from %0d to %0d, %0d acknowledgments awaited", p, last_stamp[p],
+                       stamp, probe_rec[p].size()));
+    end
+    have_stamp[p] = 1;
+    last_stamp[p] = stamp;
+  endfunction
+
+  // bucket 1 refills from zero after the drain grant
+  function automatic void rate_probe(int p, longint e, int len, bit pace);
+    longint n, level;
+    int s;
+    s = p / 4;
+    n = e - drain_edge[p];
+    level = n * m.rate[s][1] / 256;
+    if (level > m.burst[s][1]) level = m.burst[s][1];
+    if (pace != (level < len))
+      fail($sformatf("port %0d bucket 1 at %0d bytes after %0d cycles of RATE %h: length %0d %s", p, level, n,
+                     m.rate[s][1], len, pace ? "paced" : "granted"));
+    if (pace && len == level + 1) rate_pace_hit[p] = 1;
+    if (!pace && len == level) rate_grant_hit[p] = 1;
   endfunction
 
   // egr_clk side: acknowledgments
@@ -397,18 +464,35 @@ module eci_tb;
       take = ack_valid[p] && s_ack_ready[p] === 1'b1;
       if (take) begin
         reg [31:0] w;
+        ack_record rec;
         w = cur_ack[p];
         if (phase == 1 && egr_fall_edges >= 10) fail($sformatf("port %0d took an acknowledgment in reset", p));
         if (egr_phase == 1 && egr_fall_edges >= 10) fail($sformatf("port %0d took an acknowledgment in egress reset", p));
         // the end of the quiet state is seen through synchronizers, so acknowledgments near it may count
-        if (!quiet) m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, reset_seen && cyc < req_rise_at + 20);
-        else if (phase == 3 && cyc > cfg_rise_at + 4096 - 40) m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, 1);
+        rec = null;
+        if (!quiet) rec = m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, reset_seen && cyc < req_rise_at + 20);
+        else if (phase == 3 && cyc > cfg_rise_at + 4096 - 40) rec = m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, 1);
         if (!cur_ack_auto[p]) void'(aq[p].pop_front());
+        if (cur_probe[p]) begin
+          void'(probe_q[p].pop_front());
+          if (rec != null) begin
+            rec.hold = 1;
+            probe_rec[p].push_back(rec);
+          end
+        end
       end
       if (!ack_valid[p] || take) begin
         cur_ack_auto[p] = 0;
+        cur_probe[p] = 0;
         if (aq[p].size() > 0) begin
           cur_ack[p] = aq[p][0];
+        end else if (probe_q[p].size() > 0) begin
+          cur_ack[p] = probe_q[p][0];
+          cur_ack_auto[p] = 1;
+          cur_probe[p] = 1;
+        end else if (ack_flood[p] && urange(1, 100) <= flood_prob) begin
+          cur_ack[p] = ack_word(flood_dest, 0, 0);
+          cur_ack_auto[p] = 1;
         end else if (auto_ack[p] && !ack_hold && outst[p].size() > 0) begin
           reg [25:0] g;
           g = outst[p].pop_front();
@@ -1303,6 +1387,524 @@ module eci_tb;
     wait_answers();
   endtask
 
+  // exact pacing and lane timing
+
+  function automatic int stamp_now();
+    return (cyc - m.stamp_offset) & 16'hffff;
+  endfunction
+
+  function automatic void send_flags(int p, int d, int tc, int len, reg [31:0] flags);
+    rq[p].push_back(req_word(d, tc, len) | flags);
+  endfunction
+
+  // an acknowledgment of count 0 whose sample is about delay cycles
+  function automatic void ack_delay(int p, int d, int delay);
+    aq[p].push_back(ack_word(d, (stamp_now() - delay) & 16'hffff, 0));
+  endfunction
+
+  // acceptance steps, latencies and stamp steps of every port in a window
+  function automatic void check_rhythm(longint t0, longint t1, int step, int lat_lo, int lat_hi, string what);
+    for (int p = 0; p < 32; p++) begin
+      longint prev;
+      int n, prev_stamp;
+      bit have;
+      prev = -1;
+      n = 0;
+      for (int i = 0; i < acc_log[p].size(); i++)
+        if (acc_log[p][i] >= t0 && acc_log[p][i] <= t1) begin
+          if (prev >= 0 && acc_log[p][i] - prev != step)
+            fail($sformatf("%s: port %0d accepted requests on edges %0d and %0d, expected a step of %0d", what, p, prev,
+                           acc_log[p][i], step));
+          prev = acc_log[p][i];
+          n++;
+        end
+      if (n < (t1 - t0) / step - 1) fail($sformatf("%s: port %0d accepted %0d requests in %0d cycles", what, p, n, t1 - t0));
+      have = 0;
+      for (int i = 0; i < ans_edge[p].size(); i++)
+        if (ans_at[p][i] >= t0 && ans_edge[p][i] <= t1) begin
+          longint lat;
+          lat = ans_edge[p][i] - ans_at[p][i];
+          if (lat < lat_lo || lat > lat_hi)
+            fail($sformatf("%s: port %0d request of edge %0d answered on edge %0d, expected %0d to %0d later", what, p,
+                           ans_at[p][i], ans_edge[p][i], lat_lo, lat_hi));
+          if (have && ((ans_stamp[p][i] - prev_stamp) & 16'hffff) != step)
+            fail($sformatf("%s: port %0d answer stamps %0d then %0d, expected a step of %0d", what, p, prev_stamp,
+                           ans_stamp[p][i], step));
+          have = 1;
+          prev_stamp = ans_stamp[p][i];
+        end
+    end
+  endfunction
+
+  function automatic void log_clear();
+    for (int p = 0; p < 32; p++) begin
+      acc_log[p].delete();
+      ans_at[p].delete();
+      ans_edge[p].delete();
+      ans_stamp[p].delete();
+    end
+  endfunction
+
+  function automatic void stream(int d, int len);
+    gen_lo = d;
+    gen_hi = d;
+    gen_len_lo = len;
+    gen_len_hi = len;
+    for (int p = 0; p < 32; p++) gen_prob[p] = 100;
+  endfunction
+
+  task automatic run_pacing();
+    int dj, df, dg, d1, d2, ds;
+    int bursts[5];
+    int rates[8];
+    longint t0, t1, t2, t3, t4, t5;
+    dj = 10'h0a5;
+    df = dj ^ 10'h010;
+    dg = dj ^ 10'h001;
+    d1 = dj ^ 10'h040;
+    d2 = dj ^ 10'h200;
+    ds = dj ^ 10'h100;
+    flood_dest = dj ^ 10'h002;
+    setup(2000, 1000, 1, 0, 8'hff, 0, 1000);
+    wr(8, 5, 12'hfff);
+    wait_run();
+    wait_cycles(30);
+
+    // entries 0 to 3 owned by slice 0
+    send(0, df, 1, 0, 0);
+    send(0, dg, 1, 0, 0);
+    send(0, d1, 1, 0, 0);
+    send(0, dj, 1, 0, 0);
+    wait_answers();
+    ack_delay(0, df, 30000);
+    wait_cycles(40);
+    ack_delay(0, dg, 30000);
+    wait_cycles(40);
+    ack_delay(0, d1, 30000);
+    wait_cycles(40);
+    ack_delay(0, dj, 30000);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    check_entry(0, 1, df, 8'h01);
+    check_entry(1, 1, dg, 8'h01);
+    check_entry(2, 1, d1, 8'h01);
+    check_entry(3, 1, dj, 8'h01);
+
+    // slice 3 joins dj, so bucket 3 keeps 700 bytes and slice 0 its own bit
+    for (int p = 0; p < 32; p++) send_flags(p, dj, p % 8, 300, WANT_GRANT);
+    wait_answers();
+    ack_delay(12, dj, 30000);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    check_entry(3, 1, dj, 8'h09);
+    for (int p = 0; p < 32; p++) begin
+      send_flags(p, dj, p % 8, 701, WANT_PACE);
+      send_flags(p, dj, p % 8, 700, WANT_GRANT);
+      send_flags(p, dj, p % 8, 1, WANT_PACE);
+    end
+    wait_answers();
+
+    // short delays, where slice 5 holds no own bit and slice 0 releases once
+    ack_delay(20, dj, 10);
+    wait_cycles(40);
+    ack_delay(0, dj, 10);
+    wait_cycles(40);
+    ack_delay(1, dj, 10);
+    wait_cycles(FLAG_LATENCY);
+    check_entry(3, 1, dj, 8'h08);
+
+    // bucket 2 drained, entry 2 freed, then d2 takes it while requests flow
+    for (int p = 0; p < 32; p++) send_flags(p, d1, p % 8, 1000, WANT_GRANT);
+    wait_answers();
+    wr(15, 4, 2);
+    wr(8, 8'h22, 16'h3fff);
+    wait_cycles(60);
+    check_entry(2, 0, 0, 0);
+    gen_tc_lo = 0;
+    gen_tc_hi = 7;
+    stream(d2, 16'h2000);
+    wait_cycles(30);
+    ack_delay(4, d2, 30000);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE + 60);
+    traffic_stop();
+    wait_answers();
+    check_entry(2, 1, d2, 8'h02);
+    // the grant that met the refill left 0x1fff bytes
+    for (int p = 0; p < 32; p++) begin
+      send_flags(p, d2, p % 8, 16'h2000, WANT_PACE);
+      send_flags(p, d2, p % 8, 16'h0aaa, WANT_GRANT);
+      send_flags(p, d2, p % 8, 16'h1556, WANT_PACE);
+      send_flags(p, d2, p % 8, 16'h1555, WANT_GRANT);
+      send_flags(p, d2, p % 8, 1, WANT_PACE);
+    end
+    wait_answers();
+
+    // lane rhythm without, with and after acknowledgments, with full buckets deciding lengths meanwhile
+    wr(8, 8'h10, 16'hffff);
+    stream(ds, 64);
+    log_clear();
+    log_on = 1;
+    wait_cycles(20);
+    t0 = cyc;
+    wait_cycles(200);
+    t1 = cyc;
+    for (int p = 0; p < 32; p++) ack_flood[p] = 1;
+    wait_cycles(60);
+    t2 = cyc;
+    bursts = '{16'h3ffe, 16'h0000, 16'h1555, 16'h2aaa, 16'h1fff};
+    foreach (bursts[i]) begin
+      wr(8, 8'h20, bursts[i]);
+      wait_cycles(80);
+      for (int p = 0; p < 32; p++) begin
+        send_flags(p, df, (p + i) % 8, bursts[i] + 1, WANT_PACE);
+        send_flags(p, df, (p + i) % 8, bursts[i], WANT_GRANT);
+      end
+      wait_cycles(20);
+    end
+    t3 = cyc;
+    for (int p = 0; p < 32; p++) ack_flood[p] = 0;
+    wait_cycles(80);
+    t4 = cyc;
+    wait_cycles(200);
+    t5 = cyc;
+    traffic_stop();
+    wait_answers();
+    log_on = 0;
+    check_rhythm(t0, t1, 1, 3, 3, "no acknowledgments");
+    check_rhythm(t2, t3, 2, 3, 4, "acknowledgments waiting");
+    check_rhythm(t4, t5, 1, 3, 3, "acknowledgments ended");
+    log_clear();
+
+    // back-to-back requests behind acknowledgments at random
+    flood_prob = 40;
+    for (int p = 0; p < 32; p++) ack_flood[p] = 1;
+    bursts = '{16'h3ffe, 16'h0000, 16'h1555, 16'h2aaa, 16'h1fff};
+    foreach (bursts[i]) begin
+      wr(8, 8'h20, bursts[i]);
+      wait_cycles(80);
+      for (int p = 0; p < 32; p++) begin
+        repeat (24) send_flags(p, df, (p + i) % 8, i == 1 ? 0 : bursts[i] + 1, i == 1 ? WANT_GRANT : WANT_PACE);
+        send_flags(p, df, p % 8, bursts[i], WANT_GRANT);
+      end
+      wait_answers();
+    end
+    for (int p = 0; p < 32; p++) ack_flood[p] = 0;
+    flood_prob = 100;
+    wait_cycles(60);
+
+    // requests queued behind a count clear
+    bursts[0] = 16'h3ffe;
+    bursts[1] = 16'h0000;
+    for (int i = 0; i < 2; i++) begin
+      wr(8, 8'h20, bursts[i]);
+      wait_cycles(80);
+      for (int p = 0; p < 32; p++)
+        repeat (60) send_flags(p, df, p % 8, i == 1 ? 0 : 16'h3fff, i == 1 ? WANT_GRANT : WANT_PACE);
+      wait_cycles(10);
+      wr(8, 6, 1);
+      wait_status_clear(0);
+      for (int s = 0; s < 8; s++) m.clear_end(s);
+      wait_answers();
+    end
+
+    // fraction bits of RATE, with bucket 1 refilling from zero
+    rates = '{16'h0081, 16'h007f, 16'h00ff, 16'h0101, 16'h0055, 16'h00aa, 16'h0181, 16'h0003};
+    for (int s = 0; s < 8; s++) wr(s, 8'h11, rates[s]);
+    wait_cycles(20);
+    for (int p = 0; p < 32; p++) send_flags(p, dg, 0, 1000, WANT_GRANT | DRAIN);
+    wait_answers();
+    wait_cycles(600);
+    for (int p = 0; p < 32; p++) begin
+      longint n;
+      n = cyc + 5 - drain_edge[p];
+      send_flags(p, dg, p % 8, n * rates[p / 4] / 256 + 1, RATE_PROBE);
+      send_flags(p, dg, p % 8, (n + 1) * rates[p / 4] / 256, RATE_PROBE);
+    end
+    wait_answers();
+    for (int p = 0; p < 32; p++)
+      if (!rate_pace_hit[p] || !rate_grant_hit[p])
+        fail($sformatf("port %0d bucket 1 probes missed the level (pace %b grant %b)", p, rate_pace_hit[p], rate_grant_hit[p]));
+
+    // owners release, dj first while df, which differs in bit 4 only, still holds entry 0
+    ack_delay(12, dj, 10);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    ack_delay(0, df, 10);
+    wait_cycles(40);
+    ack_delay(0, dg, 10);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    check_entry(0, 0, 0, 0);
+    check_entry(1, 0, 0, 0);
+    check_entry(2, 1, d2, 8'h02);
+    check_entry(3, 0, 0, 0);
+
+    // a released destination flagged again refills its bucket, so the release cleared every local entry
+    begin
+      int dn, k;
+      dn = dg ^ 10'h3ff;
+      send(0, dn, 1, 0, 0);
+      wait_answers();
+      ack_delay(0, dn, 30000);
+      wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+      k = m.entry_of(dn);
+      check_entry(0, 1, dn, 8'h01);
+      wr(15, 4, 0);
+      wait_cycles(60);
+      foreach (rates[s]) rates[s] = 0;
+      wr(8, 8'h10, 0);
+      wr(8, 8'h11, 0);
+      wr(8, 8'h20, 0);
+      wr(8, 8'h21, 0);
+      wr(8, 8'h20, 1000);
+      wr(8, 8'h21, 1000);
+      wait_cycles(10);
+      ack_delay(0, dn, 30000);
+      wait_cycles(40);
+      ack_delay(0, dg, 30000);
+      wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+      check_entry(0, 1, dn, 8'h01);
+      check_entry(1, 1, dg, 8'h01);
+      for (int p = 0; p < 32; p++) begin
+        send_flags(p, dn, p % 8, 1000, WANT_GRANT);
+        send_flags(p, dn, p % 8, 1, WANT_PACE);
+        send_flags(p, dg, p % 8, 1000, WANT_GRANT);
+        send_flags(p, dg, p % 8, 1, WANT_PACE);
+      end
+      wait_answers();
+    end
+    flood_dest = 0;
+    check_counters();
+  endtask
+
+  // delay averages measured exactly
+
+  // pushes at one phase of egr_clk see one crossing delay, which the probes learn
+  function automatic bit egr_window(real t);
+    real ph;
+    ph = t - 0.31;
+    ph = ph - $floor(ph / 1.333) * 1.333;
+    return ph >= 0.45 && ph < 0.65;
+  endfunction
+
+  function automatic longint next_window(longint c);
+    while (!egr_window($realtime + (c - cyc) * period_ns)) c++;
+    return c;
+  endfunction
+
+  // the sample x of the acknowledgment is read from the answer stamps
+  task automatic probe(int p, int d, int x_target, output int echoed, output int x);
+    int waited, pushed;
+    while (!egr_window($realtime)) @(posedge clk);
+    pushed = stamp_now();
+    echoed = (pushed + probe_lead[p] - x_target) & 16'hffff;
+    probe_q[p].push_back(ack_word(d, echoed, 0));
+    waited = 0;
+    while (probe_x[p].size() == 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (probe_x[p].size() == 0) begin
+      fail($sformatf("port %0d acknowledgment of destination %0d not seen in the answer stamps", p, d));
+      x = -1;
+      return;
+    end
+    x = probe_x[p].pop_front();
+    probe_lead[p] = (echoed + x - pushed) & 16'hffff;
+  endtask
+
+  function automatic int probe_port(int s);
+    return 4 * s + s % 4;
+  endfunction
+
+  // with SHIFT 0, AVG_ON is written so that the first lane probed sees echoed stamp 0xffff below it or 0 at it
+  task automatic stamp_bits(int s);
+    int di, flags_expected;
+    reg [15:0] below_ones[4], at_zeros[4];
+    reg [31:0] f;
+    bit done;
+    di = 0;
+    for (int l = 0; l < 4; l++) begin
+      below_ones[l] = 0;
+      at_zeros[l] = 0;
+    end
+    rd(s, 8'h34, f);
+    flags_expected = f;
+    done = 0;
+    for (int r = 0; r < 32 && !done; r++) begin
+      bit below;
+      int first, limit, x;
+      longint t_push;
+      below = r % 2 == 0;
+      first = (r / 2) % 4;
+      t_push = next_window(cyc + 500);
+      limit = (t_push - m.stamp_offset + probe_lead[4 * s + first] + (below ? 2 : 0)) & 16'hffff;
+      wr(s, 0, limit);
+      if (cyc >= t_push) fail($sformatf("slice %0d AVG_ON written too late for its probe", s));
+      while (cyc < t_push) @(posedge clk);
+      for (int j = 0; j < 4; j++) begin
+        int l, p, echoed, x_target;
+        l = (first + j) % 4;
+        p = 4 * s + l;
+        x_target = (j == 0 && !below) ? limit : limit - 1;
+        probe(p, 10'h140 + di, x_target, echoed, x);
+        if (x == limit - 1) below_ones[l] |= echoed;
+        if (x == limit) at_zeros[l] |= ~echoed;
+        if (x >= limit) begin
+          flags_expected++;
+          di++;
+        end
+      end
+      wait_cycles(30);
+      rd(s, 8'h34, f);
+      if (f != flags_expected)
+        fail($sformatf("slice %0d round %0d with AVG_ON %0d: FLAGS_SENT %0d, expected %0d", s, r, limit, f, flags_expected));
+      done = 1;
+      for (int l = 0; l < 4; l++) if (below_ones[l] !== 16'hffff || at_zeros[l] !== 16'hffff) done = 0;
+    end
+    for (int l = 0; l < 4; l++)
+      if (below_ones[l] !== 16'hffff || at_zeros[l] !== 16'hffff)
+        fail($sformatf("port %0d echoed stamp bits not tried at AVG_ON: ones below %h, zeros at %h", 4 * s + l,
+                       below_ones[l], at_zeros[l]));
+  endtask
+
+  // with SHIFT 2, four destinations in both banks are sampled 100 cycles apart up to AVG_ON - 1 and then AVG_ON
+  task automatic average_steps(int s, int limit);
+    int p, x, flags_expected;
+    int dest[4], avg[4], targets[4];
+    reg [31:0] f;
+    p = probe_port(s);
+    dest = '{10'h0cc, 10'h0cd, 10'h2cc, 10'h2ce};
+    avg = '{0, 0, 0, 0};
+    targets = '{1500, 2400, limit - 1, limit};
+    rd(s, 8'h34, f);
+    flags_expected = f;
+    for (int step = 0; step < 4; step++) begin
+      for (int j = 0; j < 4; j++) begin
+        int q, x_target, a, echoed;
+        q = targets[step] - avg[j] + (avg[j] >> 2);
+        x_target = 4 * q + 1;
+        probe(p, dest[j], x_target, echoed, x);
+        a = avg[j] - (avg[j] >> 2) + (x >> 2);
+        if (a != targets[step])
+          fail($sformatf("slice %0d destination %0d sample %0d makes average %0d, aimed at %0d", s, dest[j], x, a,
+                         targets[step]));
+        if (a >= limit && avg[j] < limit) flags_expected++;
+        avg[j] = a;
+        wait_cycles(25);
+      end
+      wait_cycles(20);
+      rd(s, 8'h34, f);
+      if (f != flags_expected)
+        fail($sformatf("slice %0d after averages %0d %0d %0d %0d with AVG_ON %0d: FLAGS_SENT %0d, expected %0d", s,
+                       avg[0], avg[1], avg[2], avg[3], limit, f, flags_expected));
+    end
+  endtask
+
+  int slices_done;
+
+  task automatic run_delay();
+    int dc[4];
+    reg [31:0] f[8];
+    setup(16'hffff, 0, 1, 0, 8'h00, 0, 0);
+    wr(8, 5, 12'hfff);
+    wait_run();
+    wait_cycles(30);
+
+    // one grant of each probed destination on the probe port of every slice
+    for (int p = 0; p < 32; p++) for (int i = 0; i < 24; i++) send(p, 10'h140 + i, 1, 0, 64);
+    for (int s = 0; s < 8; s++) begin
+      send(probe_port(s), 10'h0cc, 1, 0, 64);
+      send(probe_port(s), 10'h0cd, 1, 0, 64);
+      send(probe_port(s), 10'h2cc, 1, 0, 64);
+      send(probe_port(s), 10'h2ce, 1, 0, 64);
+    end
+    wait_answers();
+
+    // requests on every cycle of the probe ports
+    gen_lo = 1000;
+    gen_hi = 1000;
+    gen_len_lo = 64;
+    gen_len_hi = 64;
+    for (int p = 0; p < 32; p++) begin
+      gen_prob[p] = 100;
+      stream_watch[p] = 1;
+    end
+    wait_cycles(20);
+    for (int p = 0; p < 32; p++) begin
+      int x, echoed;
+      probe(p, 10'h3f0, 100, echoed, x);
+      probe(p, 10'h3f0, 100, echoed, x);
+    end
+
+    slices_done = 0;
+    for (int s = 0; s < 8; s++)
+      fork
+        automatic int sl = s;
+        begin
+          stamp_bits(sl);
+          slices_done++;
+        end
+      join_none
+    while (slices_done < 8) @(posedge clk);
+    for (int k = 0; k < NB; k++) wr(15, 4, k);
+    wait_cycles(60);
+
+    wr(8, 0, 3000);
+    wr(8, 3, 2);
+    slices_done = 0;
+    for (int s = 0; s < 8; s++)
+      fork
+        automatic int sl = s;
+        begin
+          average_steps(sl, 3000);
+          slices_done++;
+        end
+      join_none
+    while (slices_done < 8) @(posedge clk);
+    for (int k = 0; k < NB; k++) wr(15, 4, k);
+    traffic_stop();
+    wait_answers();
+    for (int p = 0; p < 32; p++) stream_watch[p] = 0;
+    wait_cycles(60);
+
+    // slices 0 to 3 clear a count of 4, and slices 4 to 7 get writes that must not clear it
+    wr(8, 3, 0);
+    wr(8, 2, 5);
+    for (int l = 0; l < 4; l++) dc[l] = 10'h3a0 + 16 * l;
+    for (int p = 0; p < 32; p++) send(p, dc[p % 4], 4, 0, 64);
+    wait_answers();
+    wr(4, 7, 1);
+    wr(4, 5, 12'hfff);
+    wr(5, 4, 1);
+    wr(5, 2, 5);
+    wr(5, 6, 2);
+    wr(6, 8'h0e, 1);
+    wr(6, 8'h16, 1);
+    wr(7, 8'h26, 1);
+    wr(7, 8'h46, 1);
+    wr(7, 8'h86, 1);
+    wr(8, 7, 1);
+    for (int s = 0; s < 4; s++) begin
+      wr(s, 6, 1);
+      wait_status_clear(s);
+      m.clear_end(s);
+    end
+    for (int p = 0; p < 32; p++) send(p, dc[p % 4], 1, 0, 64);
+    wait_answers();
+    for (int s = 0; s < 8; s++) rd(s, 8'h34, f[s]);
+    for (int l = 0; l < 4; l++) begin
+      for (int s = 0; s < 8; s++) ack_delay(4 * s + l, dc[l], 20000);
+      wait_cycles(20);
+    end
+    wait_cycles(FLAG_LATENCY);
+    for (int s = 0; s < 8; s++) begin
+      reg [31:0] v;
+      rd(s, 8'h34, v);
+      if (v - f[s] != (s < 4 ? 0 : 4))
+        fail($sformatf("slice %0d sent %0d flags for counts of %0d, expected %0d", s, v - f[s], s < 4 ? 1 : 5,
+                       s < 4 ? 0 : 4));
+    end
+    for (int l = 0; l < 4; l++) check_entry(l, 1, dc[l], 8'hf0);
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #60000;
@@ -1319,6 +1921,14 @@ module eci_tb;
       first_accept[p] = -1;
       cur_ack_auto[p] = 0;
       ready_fall_at[p] = -1;
+      stream_watch[p] = 0;
+      have_stamp[p] = 0;
+      cur_probe[p] = 0;
+      probe_lead[p] = 12;
+      ack_flood[p] = 0;
+      drain_edge[p] = 0;
+      rate_pace_hit[p] = 0;
+      rate_grant_hit[p] = 0;
     end
     if (!$value$plusargs("trace_port=%d", trace_port)) trace_port = -1;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
@@ -1338,6 +1948,8 @@ module eci_tb;
       "egrrst": run_egress_reset();
       "config": run_config();
       "renew": run_renewal();
+      "pacing": run_pacing();
+      "delay": run_delay();
       default: finish_fail({"unknown test ", test});
     endcase
     wait_cycles(20);
