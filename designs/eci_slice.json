@@ -79,7 +79,9 @@
       "+test=corerst",
       "+test=egrrst",
       "+test=config",
-      "+test=renew"
+      "+test=renew",
+      "+test=pacing",
+      "+test=delay"
     ]
   },
   "spec": "doc/interface.rst",
