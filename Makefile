@@ -9,6 +9,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/rc_fit.mk
 
 .PHONY: all kit synth synth-slice synth-top FORCE
 all: synth
@@ -23,7 +24,7 @@ define refresh
 endef
 
 # kit
-KIT_INPUTS = kit/make_kit.tcl $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules \
+KIT_INPUTS = kit/make_kit.tcl kit/layer_rc_fit.tcl $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules \
 	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*.lib* $(PLATFORM)/lib/NLDM/fakeregfile_*.lib $(PLATFORM)/lef/*.lef)
 
 kit: $(BUILD)/kit/kit.tcl

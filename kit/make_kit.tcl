@@ -1,7 +1,9 @@
 #!/usr/bin/env tclsh
 # usage: tclsh kit/make_kit.tcl OUTPUT_DIR
 # Builds the run-time kit from the installed ASAP7 platform. It only removes
-# cells and tightens values; nothing here adds to what the platform ships.
+# cells and tightens values; nothing here adds to what the platform ships. The
+# one exception is the wire rc of the estimates, which kit/layer_rc_fit.tcl
+# fits to extraction: it sets no rule and may move either way.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh kit/make_kit.tcl OUTPUT_DIR"
@@ -211,6 +213,7 @@ append text "set kit(fill_cells) {$fill_cells}\n"
 append text "set kit(tap_cell) TAPCELL_ASAP7_75t_$vt_base\n"
 append text "set kit(tap_distance_um) 25\n"
 append text "set kit(layer_rc) [file join $out layer_rc.tcl]\n"
+append text "set kit(layer_rc_platform) [file join $out layer_rc_platform.tcl]\n"
 write_text [file join $out kit.tcl] $text
 
 # per-layer rc
@@ -260,23 +263,59 @@ foreach metal {8 9} {
     set layer_rc(M$metal) [list [format %.5E $resistance] [format %.5E $capacitance] rules]
 }
 
-set text $header
-append text "# per-layer wire rc in kilohm and fF per um; M1 capacitance, M8 and M9 from the\n"
-append text "# extraction rules at minimum pitch, the rest from the platform's setRC.tcl.\n"
-append text "# This is the one place to change when the values are fitted to extraction.\n"
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    lassign $layer_rc($layer) resistance capacitance source
-    append text [format "set_layer_rc -layer %s -resistance %s -capacitance %s\n" $layer $resistance $capacitance]
+proc layer_rc_text {header note} {
+    set text $header
+    append text "# per-layer wire rc in kilohm and fF per um; M1 capacitance, M8 and M9 from the\n"
+    append text "# extraction rules at minimum pitch, the rest from the platform's setRC.tcl.\n"
+    append text $note
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+        lassign $::layer_rc($layer) resistance capacitance source
+        append text [format "set_layer_rc -layer %s -resistance %s -capacitance %s\n" $layer $resistance $capacitance]
+    }
+    foreach via [lsort [array names ::via_rc]] {
+        append text "set_layer_rc -via $via -resistance $::via_rc($via)\n"
+    }
+    append text "\n# estimates before routing\n"
+    lassign $::wire_rc(signal) resistance capacitance
+    append text "set_wire_rc -signal -resistance $resistance -capacitance $capacitance\n"
+    append text "# the clock tree routes from M4 up, so its estimate follows M4 and M5 rather than\n"
+    append text "# the platform's averaged 51 ohm per um\n"
+    append text "set_wire_rc -clock -layers {M4 M5}\n"
+    return $text
 }
-foreach via [lsort [array names via_rc]] {
-    append text "set_layer_rc -via $via -resistance $via_rc($via)\n"
+
+# platform values, the base of the fit and of its check
+write_text [file join $out layer_rc_platform.tcl] [layer_rc_text $header \
+    "# The platform's values alone, without the fit to extraction.\n"]
+
+# The fit to extraction replaces the values of the layers and vias it names. It sets the
+# estimate of the global-route parasitics and is no rule of the kit, so it may move a value
+# either way.
+set fit_file [file join [file dirname [file normalize [info script]]] layer_rc_fit.tcl]
+# without the table the estimate keeps the platform's values, and the fit's check fails on it
+set fit_text ""
+set fit_note "# kit/layer_rc_fit.tcl is missing, so every layer keeps the platform's values.\n"
+if {[file readable $fit_file]} {
+    set fit_text [read_text $fit_file]
+    set fit_note "# Layers and vias named in kit/layer_rc_fit.tcl take its fitted values.\n"
+    append fit_note "# [string trimleft [lindex [split $fit_text "\n"] 0] "# "]\n"
+} else {
+    puts stderr "make_kit: $fit_file is missing, so the estimate keeps the platform's values"
 }
-append text "\n# estimates before routing\n"
-lassign $wire_rc(signal) resistance capacitance
-append text "set_wire_rc -signal -resistance $resistance -capacitance $capacitance\n"
-append text "# the clock tree routes from M4 up, so its estimate follows M4 and M5 rather than\n"
-append text "# the platform's averaged 51 ohm per um\n"
-append text "set_wire_rc -clock -layers {M4 M5}\n"
-write_text [file join $out layer_rc.tcl] $text
+set fitted 0
+foreach {all layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $fit_text] {
+    if {![info exists layer_rc($layer)]} { error "make_kit: $fit_file names an unknown layer $layer" }
+    set layer_rc($layer) [list $resistance $capacitance fit]
+    incr fitted
+}
+foreach {all via resistance} [regexp -all -inline -line {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $fit_text] {
+    if {![info exists via_rc($via)]} { error "make_kit: $fit_file names an unknown via $via" }
+    set via_rc($via) $resistance
+    incr fitted
+}
+if {$fit_text ne "" && $fitted == 0} {
+    error "make_kit: $fit_file sets no layer"
+}
+write_text [file join $out layer_rc.tcl] [layer_rc_text $header $fit_note]
 
 puts "make_kit: [llength $approved] cells approved, [llength [concat {*}[dict values $removed]]] removed, libraries in [file join $out lib]"
