@@ -4,6 +4,8 @@ module eci_ack_fifo (
   input scan_en,
   input reset_clk,
   input reset_egr,
+  input reset_clk_long,
+  input reset_egr_long,
   input slice_open,
   input ack_valid,
   input [31:0] ack_data,
@@ -58,6 +60,12 @@ module eci_ack_fifo (
         write_ticks <= 4'd0;
       end
     endcase
+
+    // a long reset ends in a finished flush from any state
+    if (reset_egr_long) begin
+      write_state <= FLUSH;
+      write_ticks <= 4'd15;
+    end
   end
 
   wire write_open = (write_state == OPEN);
@@ -157,6 +165,12 @@ module eci_ack_fifo (
         read_ticks <= 4'd0;
       end
     endcase
+
+    // a long reset ends in a finished flush from any state
+    if (reset_clk_long) begin
+      read_state <= FLUSH;
+      read_ticks <= 4'd15;
+    end
   end
 
   wire read_open = (read_state == OPEN) & ~reset_clk;

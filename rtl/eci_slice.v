@@ -60,6 +60,21 @@ module eci_slice (
   wire reset_clk = ~(core_ok_clk & egr_ok_clk);
   wire reset_egr = ~(core_ok_egr & egr_ok_egr);
 
+  // resets held for 32 cycles, which end every FIFO flush
+  reg [31:0] reset_clk_held;
+  reg [31:0] reset_egr_held;
+
+  always @(posedge clk) begin
+    reset_clk_held <= {reset_clk_held[30:0], reset_clk};
+  end
+
+  always @(posedge egr_clk) begin
+    reset_egr_held <= {reset_egr_held[30:0], reset_egr};
+  end
+
+  wire reset_clk_long = &reset_clk_held;
+  wire reset_egr_long = &reset_egr_held;
+
   // registers and sequencer
   wire [15:0] avg_on;
   wire [15:0] avg_off;
@@ -191,6 +206,8 @@ module eci_slice (
         .scan_en(scan_en),
         .reset_clk(reset_clk),
         .reset_egr(reset_egr),
+        .reset_clk_long(reset_clk_long),
+        .reset_egr_long(reset_egr_long),
         .slice_open(slice_open_egr),
         .ack_valid(ack_valid[p]),
         .ack_data(ack_data[32*p +: 32]),

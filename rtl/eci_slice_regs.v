@@ -66,6 +66,7 @@ module eci_slice_regs (
   wire count_clear = write & (access_addr == 8'h06) & access_data[0];
 
   // core reset and count clear sequencer
+  reg [15:0] reset_held;
   reg [2:0] state;
   reg [11:0] ticks;
   reg [2:0] next_state;
@@ -123,9 +124,17 @@ module eci_slice_regs (
       next_state = DRAIN;
       next_ticks = 12'd0;
     end
+
+    // a reset held for 16 cycles clears from any state, so a power-up from
+    // unknown flops is cleared in four-state simulation too
+    if (&reset_held) begin
+      next_state = CLEAR;
+      next_ticks = 12'd0;
+    end
   end
 
   always @(posedge clk) begin
+    reset_held <= {reset_held[14:0], ~core_ok};
     state <= next_state;
     ticks <= next_ticks;
     clear <= (next_state == CLEAR);
