@@ -17,11 +17,16 @@ pnr_env := PNR_BUILD=$(PNR_BUILD) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) 
 pnr_common := $(PNR_ROOT)/flow/eci_slice.tcl $(PNR_ROOT)/flow/open_stage.tcl \
   $(PNR_ROOT)/$(PNR_KIT)/kit.tcl $(PNR_ROOT)/$(PNR_KIT)/layer_rc.tcl $(wildcard $(PNR_ROOT)/$(PNR_KIT)/inputs.sha)
 
+# the default netlist is the synthesis output, which the Makefile names by its relative path
+ifeq ($(PNR_NETLIST),$(CURDIR)/build/eci_slice/synth.v)
+$(PNR_NETLIST): $(BUILD)/eci_slice/synth.v
+endif
+
 # inputs by stage; the floorplan and placement stages read the constraints
 pnr_inputs_floorplan := $(PNR_NETLIST) $(PNR_SDC)
 pnr_inputs_pdn := $(PNR_BUILD)/floorplan.odb
 pnr_inputs_pins := $(PNR_BUILD)/pdn.odb
-pnr_inputs_scan := $(PNR_BUILD)/pins.odb
+pnr_inputs_scan := $(PNR_BUILD)/pins.odb $(PNR_ROOT)/flow/scan_stitch.tcl
 pnr_inputs_place := $(PNR_BUILD)/scan.odb $(PNR_SDC)
 pnr_inputs_cts := $(PNR_BUILD)/place.odb $(PNR_SDC)
 pnr_inputs_route := $(PNR_BUILD)/cts.odb $(PNR_SDC)
@@ -61,7 +66,7 @@ $(pnr_views)/eci_slice_views.sdc: $(PNR_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(pnr_stamps)/views.hash: $(PNR_ROOT)/flow/views.tcl $(pnr_common) $(PNR_BUILD)/eco.odb $(pnr_views)/eci_slice_views.sdc pnr-force
+$(pnr_stamps)/views.hash: $(PNR_ROOT)/flow/views.tcl $(PNR_ROOT)/flow/abstract_edges.tcl $(pnr_common) $(PNR_BUILD)/eco.odb $(pnr_views)/eci_slice_views.sdc pnr-force
 	@mkdir -p $(@D)
 	@cat $(filter-out pnr-force,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

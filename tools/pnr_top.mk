@@ -1,5 +1,5 @@
 # place and route of the top level eci; included by the Makefile
-# stages: floorplan, pdn, pins, scan, place, cts, groute, route, eco, finish, flat skew, ir; images of the placement
+# stages: floorplan, pdn, pins, scan, place, cts, groute, route, eco, finish, ir; images of the placement
 
 ECI_ROOT ?= $(CURDIR)
 ECI_BUILD ?= $(ECI_ROOT)/build/eci
@@ -20,10 +20,11 @@ ECI_SLICE_LIB_FAST ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_fast.lib
 endif
 ECI_SLICE_GDS ?= $(ECI_ROOT)/build/eci_slice/final.gds
 ECI_SLICE_LIB_TYPICAL ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_typical.lib
-ECI_SLICE_POWER_W ?= 0.030
-ECI_SLICE_NETLIST ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice.v
-ECI_SLICE_SPEF_SLOW ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_slow.spef
-ECI_SLICE_SPEF_FAST ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_fast.spef
+# power of one slice for the top's drop: ECI_SLICE_POWER_W in watts if given, else the slice's
+# sign-off figure where that report is newer than the slice's GDS, else the typical view's estimate
+ECI_SLICE_POWER_W ?=
+ECI_SLICE_SIGNOFF_REPORT ?= $(ECI_ROOT)/build/signoff/eci_slice/report.json
+ECI_SLICE_POWER_REPORT ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_typical_power.rpt
 
 ECI_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ECI_PNR ?= laypnr
@@ -39,7 +40,8 @@ ECI_STAMPS := $(ECI_BUILD)/stamps
 
 eci_env = PLATFORM_DIR=$(ECI_PLATFORM_DIR) NETLIST=$(ECI_NETLIST) SDC_FILE=$(ECI_SDC) KIT_DIR=$(ECI_KIT) \
   SLICE_LEF=$(ECI_SLICE_LEF) SLICE_LIB=$(ECI_SLICE_LIB) SLICE_LIB_FAST=$(ECI_SLICE_LIB_FAST) \
-  SLICE_LIB_TYPICAL=$(ECI_SLICE_LIB_TYPICAL) SLICE_POWER_W=$(ECI_SLICE_POWER_W) SLICE_NETLIST=$(ECI_SLICE_NETLIST) SLICE_SPEF_SLOW=$(ECI_SLICE_SPEF_SLOW) SLICE_SPEF_FAST=$(ECI_SLICE_SPEF_FAST) \
+  SLICE_LIB_TYPICAL=$(ECI_SLICE_LIB_TYPICAL) SLICE_GDS=$(ECI_SLICE_GDS) SLICE_POWER_W=$(ECI_SLICE_POWER_W) \
+  SLICE_SIGNOFF_REPORT=$(ECI_SLICE_SIGNOFF_REPORT) SLICE_POWER_REPORT=$(ECI_SLICE_POWER_REPORT) \
   RESULT_DIR=$(ECI_RESULTS) REPORT_DIR=$(ECI_REPORTS)
 
 # each stamp is named by a hash of its inputs and of the stage before it
@@ -50,7 +52,7 @@ eci_common := $(ECI_ROOT)/flow/top_common.tcl
 ECI_HASH_floorplan := $(call eci_hash,$(eci_views) $(ECI_ROOT)/flow/top_floorplan.tcl,$(ECI_PNR))
 ECI_HASH_pdn := $(call eci_hash,$(ECI_ROOT)/flow/top_pdn.tcl,$(ECI_HASH_floorplan))
 ECI_HASH_pins := $(call eci_hash,$(ECI_ROOT)/flow/top_pins.tcl,$(ECI_HASH_pdn))
-ECI_HASH_scan := $(call eci_hash,$(ECI_ROOT)/flow/top_scan.tcl,$(ECI_HASH_pins))
+ECI_HASH_scan := $(call eci_hash,$(ECI_ROOT)/flow/top_scan.tcl $(ECI_ROOT)/flow/scan_stitch.tcl,$(ECI_HASH_pins))
 ECI_HASH_place := $(call eci_hash,$(ECI_ROOT)/flow/top_place.tcl $(eci_common),$(ECI_HASH_scan))
 ECI_HASH_cts := $(call eci_hash,$(ECI_ROOT)/flow/top_cts.tcl $(eci_common),$(ECI_HASH_place))
 ECI_HASH_groute := $(call eci_hash,$(ECI_ROOT)/flow/top_groute.tcl $(ECI_ROOT)/flow/top_band_usage.py $(eci_common),$(ECI_HASH_cts))
@@ -58,9 +60,8 @@ ECI_HASH_route := $(call eci_hash,$(ECI_ROOT)/flow/top_route.tcl $(eci_common),$
 ECI_HASH_eco := $(call eci_hash,$(ECI_ROOT)/flow/top_eco.tcl $(eci_common),$(ECI_HASH_route))
 ECI_HASH_finish := $(call eci_hash,$(ECI_ROOT)/flow/top_finish.tcl $(ECI_ROOT)/flow/top_gds.py \
   $(ECI_ROOT)/flow/top_final_image.tcl $(ECI_SLICE_GDS),$(ECI_HASH_eco))
-ECI_HASH_flat_skew := $(call eci_hash,$(ECI_ROOT)/flow/top_flat_skew.tcl $(ECI_SLICE_NETLIST) $(ECI_SLICE_SPEF_SLOW) \
-  $(ECI_SLICE_SPEF_FAST),$(ECI_HASH_finish))
-ECI_HASH_ir := $(call eci_hash,$(ECI_ROOT)/flow/top_ir.tcl $(ECI_SLICE_LIB_TYPICAL),$(ECI_HASH_finish) $(ECI_SLICE_POWER_W))
+ECI_HASH_ir := $(call eci_hash,$(ECI_ROOT)/flow/top_ir.tcl $(ECI_SLICE_LIB_TYPICAL) $(ECI_SLICE_SIGNOFF_REPORT) \
+  $(ECI_SLICE_POWER_REPORT),$(ECI_HASH_finish) $(ECI_SLICE_POWER_W))
 ECI_HASH_images := $(call eci_hash,$(ECI_ROOT)/flow/top_images.tcl,$(ECI_HASH_place))
 
 eci_stamp = $(ECI_STAMPS)/$(1).$(ECI_HASH_$(1))
@@ -77,7 +78,7 @@ define eci_stage
 endef
 
 .PHONY: eci-check-views eci-floorplan eci-pdn eci-pins eci-scan eci-place eci-cts eci-groute eci-route \
-  eci-eco eci-finish eci-flat-skew eci-ir eci-images eci-top top eci-top-clean
+  eci-eco eci-finish eci-ir eci-images eci-top top eci-top-clean
 
 eci-check-views:
 	@for f in $(ECI_NETLIST) $(ECI_SDC) $(ECI_SLICE_LEF) $(ECI_SLICE_LIB) $(ECI_SLICE_LIB_FAST) $(ECI_KIT)/kit.tcl; do \
@@ -131,11 +132,6 @@ $(call eci_stamp,finish): $(call eci_stamp,eco)
 	  > $(ECI_LOGS)/final_image.log 2>&1 || { tail -20 $(ECI_LOGS)/final_image.log; exit 1; }
 	@touch $@
 
-# core-clock skew over the top and the slices, timed flat with the slices' own netlist and parasitics
-$(call eci_stamp,flat_skew): $(call eci_stamp,finish)
-	$(call eci_stage,flat_skew)
-	@touch $@
-
 # static drop from the bumps, and the feed points for the sign-off configuration
 $(call eci_stamp,ir): $(call eci_stamp,finish)
 	$(call eci_stage,ir)
@@ -158,10 +154,9 @@ eci-groute: $(call eci_stamp,groute)
 eci-route: $(call eci_stamp,route)
 eci-eco: $(call eci_stamp,eco)
 eci-finish: $(call eci_stamp,finish)
-eci-flat-skew: $(call eci_stamp,flat_skew)
 eci-ir: $(call eci_stamp,ir)
 eci-images: $(call eci_stamp,images)
-eci-top: eci-finish eci-flat-skew eci-ir eci-images
+eci-top: eci-finish eci-ir eci-images
 top: eci-top
 
 eci-top-clean:
