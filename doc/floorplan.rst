@@ -38,33 +38,43 @@ into the next outline.
    * - Item
      - ``BUCKETS`` = 8
      - ``BUCKETS`` = 12
+     - ``BUCKETS`` = 12, hold to 15 ps
    * - Cells and registers, synthesized
      - 18,335 and 4,018
      - 26,044 and 4,900
+     - 26,390 and 4,980
    * - :math:`A_s`, standard cells, synthesized
      - 2,630.8 um2
      - 3,649.9 um2
+     - 3,689.4 um2
    * - Standard cells, routed, without taps and fill
      - 3,339.8 um2
      - 4,563.2 um2
+     - 4,692.4 um2
    * - :math:`g`, routed over synthesized, less one
      - 0.270
      - 0.250
+     - 0.272
    * - :math:`t`, taps and end caps over the core
      - 0.0070
      - 0.0066
+     - 0.0065
    * - :math:`A_m`
      - 2,621.7 um2
      - 2,621.7 um2
-   * - Core by the formula, with :math:`g` = 0.270 and :math:`t` = 0.0070
-     - 11,621 um2, 431 rows
-     - 14,146 um2, 524 rows
+     - 2,621.7 um2
+   * - Core by the formula
+     - 11,621 um2, 431 rows (:math:`g` = 0.270, :math:`t` = 0.0070)
+     - 14,146 um2, 524 rows (:math:`g` = 0.270, :math:`t` = 0.0070)
+     - 14,244 um2, 528 rows (:math:`g` = 0.272, :math:`t` = 0.0065)
    * - Core as built
      - 437 rows
      - 524 rows
+     - 528 rows
    * - Utilization, routed
      - 51.2%
      - 51.4%
+     - 51.6%
 
 The plan's first estimate of 100 by 136 um assumed 25,000 cells and 15% of
 growth. The synthesized slice grows more. Registers are a fifth of its
@@ -74,17 +84,28 @@ slice the cells grew by 4% with 8 buckets and by 2% with 12. The floorplan
 check adds the larger figure to the placed utilization. The growth measured
 with 8 buckets set the outline for 12, which then routed at 51.4%.
 
+The outline in use was derived from a routed run of the present netlist,
+whose reset shift registers add 80 registers, on a trial outline of 530
+rows. That run grew by 0.272, because hold is now repaired to 15 ps
+(see `Clock tree`_): hold cells rose from 779 to about 2,500. The formula
+then gives 528 rows, four more than before. Two routed runs on 528 rows read
+51.92% and 51.58% by the slice utilization check, with growth of 0.271 and
+0.258, because placement and repair at 4 threads do not repeat exactly and
+the hold cells alone varied by 80. The second run is the one of record. One
+row moves the figure by 0.1 points, so the outline stays frozen while runs
+keep within the check's half point.
+
 .. list-table:: Outline
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 101.088 by 142.560 um
+     - 101.088 by 143.640 um, 14,520.3 um2
    * - Core
-     - 0.54 um inside the die on every side, 100.008 by 141.480 um
+     - 0.54 um inside the die on every side, 100.008 by 142.560 um
    * - Rows
-     - 524 rows of 1,852 sites (0.054 by 0.270 um)
+     - 528 rows of 1,852 sites (0.054 by 0.270 um)
    * - Lane column
      - 463 sites, 25.002 um
 
@@ -194,63 +215,56 @@ so the port budgets count from the mean clock arrival at the registers.
 
 The register files' clock pins (``rclk`` and ``wclk``) are reached ahead of
 the registers that drive their inputs, because the macro inputs need about
-50 ps of hold at every corner and the read paths can afford it (the count
-loop has 369 ps of slack on the placed slice). The tree builder would put
-the macros on a tree of their own, so both pins of every macro are taken off
-the clock before the tree is built. After it, each macro gets a ``BUFx16f``
-at its clock pins, which carry 50 fF, fed from a buffer of the ungated tree
-whose arrival lets the macro lead the mean register arrival by 60 ps. A
-second round repeats the choice with the delay of the new buffer and its
-wire from the timer, against the register arrival as it then stands. A tap
-below the root takes two macros at most, because every macro brings a long
-wire to it and would delay the registers behind that tap alone. The root
-delays every register alike and takes four.
+50 ps of hold at every corner and the read paths can afford it. The tree
+builder would put the macros on a tree of their own, so both pins of every
+macro are taken off the clock before the tree is built. After it, the ten
+macros of ``clk`` hang on a small tree of their own: a trunk buffer at the
+centroid of their clock pins drives one buffer at each macro's pins, which
+carry 50 fF. All macros thus share one path from the clock, and their leads
+differ only by the trunk's wires.
 
-.. list-table:: Clock tree, routed run with 12 buckets, SS, placement estimate
+The trunk is fed either from the clock port's net, as the root of the
+register tree is, or from the root's output, and its size is one of the
+clock buffers. The flow times all eight pairs and keeps the one whose mean
+lead over the mean register arrival comes nearest to 60 ps. Each macro's
+own buffer is then sized the same way. The root's output is too late for
+any size (a lead of 29 ps at best), so the trunk hangs on the port's net
+beside the root.
+
+.. list-table:: Clock tree, run of record on 528 rows, SS, placement estimate after repair
    :header-rows: 1
 
    * - Item
      - ``clk``
      - ``egr_clk``
    * - Registers
-     - 3,648
-     - 1,252
-   * - Tree buffers
-     - 185, and 10 at the macros
-     - 74
-   * - Latency at the registers, as built
-     - 202.0 to 221.5 ps
-     - 203.6 to 213.9 ps
-   * - Skew of the tree
-     - 19.5 ps
-     - 10.3 ps
-   * - Skew by the timer, derates included
-     - 55.4 ps
-     - 45.0 ps
-   * - Largest slew at a register
-     - 44.4 ps
-     - 37.0 ps
+     - 3,696
+     - 1,284
+   * - Macro tree
+     - ``BUFx12f`` trunk on the port's net, seven ``BUFx12f`` and three
+       ``BUFx16f`` at the macros
+     -
    * - Mean register arrival after repair
-     - 231.3 ps
-     - 219.8 ps
+     - 235.9 ps
+     - 212.1 ps
    * - Macro lead over the mean register arrival
-     - lanes 0, 2 and 3: 27.8 to 33.2 ps, lane 1: 75.8 and 78.8 ps, delay
-       pair: 92.5 and 99.6 ps
+     - lanes 0 and 1: 54.4 to 60.7 ps, lane 2: 62.7 to 67.5 ps, lane 3:
+       60.2 to 65.0 ps, delay pair: 52.0 to 52.5 ps
      -
 
-The macros furthest from the clock ports choose their taps first. Eight
-long wires on the root broke the slew limit of 200 ps at the macros'
-buffers (234 ps at FF), hence the limit of four. The leads are
-therefore uneven: the outer lanes lead by about 30 ps, while lane 1 and the
-delay pair, on taps near the middle, lead by 76 to 100 ps. Hold repair takes
-779 buffers in all (RVT delay cells and ``BUFx2``), most of them on the scan
-paths between neighbouring flops.
+The leads spread over 16 ps around a mean of 59 ps, against 72 ps of spread
+when each macro took a tap of the register tree by itself. The delay pair,
+furthest from the trunk, leads least.
 
 Hold is repaired at SS and FF with both corners loaded, with a margin of
-10 ps for the difference between the slice alone and flat timing at the
-top. ``scan_en`` is released from its case analysis during hold repair, so
-the shift paths are repaired with the functional ones. ``scan_en`` itself is
-a buffer tree whose widest net drives 32 pins.
+15 ps, because flat timing at the top reads hold inside the slice 4 to 6 ps
+worse than the slice alone. The ECO stage repairs hold again wherever the
+extracted slack is under 15 ps at either corner. ``scan_en`` is released
+from its case analysis during hold repair, so the shift paths are repaired
+with the functional ones. Hold repair takes over 2,200 cells in all (RVT
+delay cells and ``BUFx2``), most of them on the scan paths between
+neighbouring flops (2,267 in the run of record). ``scan_en`` itself is a buffer tree whose widest net
+drives 32 pins.
 
 Power
 -----
@@ -376,11 +390,13 @@ outline.
      - macro read, slot select, bypass, carry-save update,
        ``result_average``
 
-The trial global route of the placed slice finds it routable: the most
-crowded gcell, beside the pin edge of lane 1's count macro, asks for 132% of
-its easy capacity, 3% of the die asks for over 100%, and 219 tracks in all
-are over 115%. The crowding lies over and beside the stacks, where only M5
-and M6 cross a macro.
+A trial global route of the placed slice, with the same layer adjustment
+as the routing stage, is run once the placement is written, so that the
+database keeps no routes. In the run of record it ended without overflow:
+245 gcell edges asked for 254 tracks over the reduced capacity, all with
+free tracks left. Its congested areas are written beside the placement
+reports. The crowding lies over and beside the stacks, where only M5 and M6
+cross a macro.
 
 Routing
 -------
@@ -394,25 +410,26 @@ the antenna check must find nothing. After detailed routing every gap in the
 rows is filled with decap and filler cells of the row's threshold flavour,
 and the router's checker is run again with the fill in place.
 
-.. list-table:: Routed run, 12 buckets
+.. list-table:: Run of record on 528 rows
    :header-rows: 1
 
    * - Item
      - Value
    * - Global route overflow
-     - 0 (139 gcell edges over the reduced capacity, all with free tracks)
+     - 0
    * - Router faults, after fill
      - 0
    * - Cells without fill
-     - 34,814: 21,406 logic, 4,900 scan flops, 341 clock tree, 779 hold,
-       4,196 repair, 3,182 taps and end caps, 10 macros
+     - 35,964: 21,190 logic, 4,980 scan flops, 368 clock tree, 2,267 hold,
+       3,951 repair, 3,198 taps and end caps, 10 macros
    * - Fill and decap cells
-     - 45,385
+     - 46,229
 
 The routed database is timed with parasitics extracted by the platform's
 rules. Where setup or hold still fails, the ECO stage repairs on those
 parasitics, routes the changes incrementally and writes the final database
-again. Where nothing fails it changes nothing.
+again. It does the same where hold is under 15 ps at SS or FF. Otherwise it
+changes nothing.
 
 Stage margins
 -------------
@@ -423,7 +440,7 @@ timed with ideal clocks, the clock tree stage on the placement estimate with
 propagated clocks, routing on the global routes. The drift is the extracted
 slack less the stage's own.
 
-.. list-table:: Margins and drift, ``clk`` at SS, routed run with 12 buckets
+.. list-table:: Margins and drift, ``clk`` at SS, run of record on 528 rows
    :header-rows: 1
 
    * - Stage
@@ -433,27 +450,29 @@ slack less the stage's own.
      - Drift (ps)
    * - Placement
      - 60
-     - 115.9
-     - 70.7
-     - -45.2
+     - 92.6
+     - 47.0
+     - -45.6
    * - Clock tree
      - 30
-     - 87.6
-     - 70.7
-     - -16.9
+     - 71.5
+     - 47.0
+     - -24.5
    * - Routing
      - 15
-     - 36.3
-     - 70.7
-     - +34.4
+     - 36.6
+     - 47.0
+     - +10.4
 
-``egr_clk`` keeps over 300 ps at every stage. Hold is held to 10 ps at SS
+``egr_clk`` keeps over 300 ps at every stage. Hold is held to 15 ps at SS
 and FF from the clock tree stage on, and setup is repaired once more after
 hold repair, because hold buffers at the ends of long paths take setup
-slack back. Extracted, the worst hold slack is 8.3 ps at FF on ``clk`` and
-11.0 ps on ``egr_clk``. Each drift stays inside the margin of its stage, and
-each stage aims its own setup repair at its margin and reports whether it
-met it.
+slack back. Extracted after routing, the worst hold slack was 11.6 ps, so
+the ECO stage repaired it: the final slice has 16.9 ps at FF on ``clk`` and
+19.6 ps on ``egr_clk``, with setup at 47.0 ps at SS. The other run on this
+outline had 72.2 ps of setup. Each drift stays inside
+the margin of its stage, and each stage aims its own setup repair at its
+margin and reports whether it met it.
 
 Views
 -----
@@ -466,6 +485,19 @@ every model the slow clock-to-output. The models are written from the
 function-mode constraints without their ``set_driving_cell`` lines, since
 the driver of the clock port would otherwise be counted into every arc. The
 slice's netlist and a SPEF for each corner serve flat timing at the top.
+
+Every signal pin lies on the north or south edge, 0.084 um deep and flush
+with the die, the clock pins included. The abstract as written blocks each
+layer over the whole die, pins and all, and the top's router then reached
+no south pin without touching the obstruction (6,583 faults in one run of
+the top). The view stage therefore writes the routing layers' obstructions
+again: they start at the depth of the edge pins, and in the two strips along
+the edges every wire and via of the slice is blocked shape by shape, except
+metal of a pin's own net on the pin's layer where it overlaps the pin. The
+stage stops on a pin off the north and south edges or outside the die, and
+on another net's wire over a pin. The typical view's session also writes the
+slice's power at the default activity, which the top's drop analysis takes
+while the slice has no current sign-off figure.
 
 Checks
 ------

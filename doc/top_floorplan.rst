@@ -12,8 +12,9 @@ Outline
 -------
 
 All sizes follow from the slice outline, which the floorplan script reads
-from the slice's LEF. The figures below are for a slice of 100.032 by
-136.08 um.
+from the slice's LEF. The slice is frozen at 101.088 by 143.640 um
+(14,520.3 um2, derived in :doc:`floorplan`), and the figures below are for
+it.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ from the slice's LEF. The figures below are for a slice of 100.032 by
    * - Item
      - Value
    * - Die
-     - 879.822 by 150.660 um, aspect ratio 5.8:1
+     - 889.974 by 158.220 um (140,811.7 um2), aspect ratio 5.6:1
    * - Core
      - die less 1.08 um on every side
    * - West block
@@ -29,20 +30,21 @@ from the slice's LEF. The figures below are for a slice of 100.032 by
    * - Band
      - y 1.08 to 11.88 um (10.8 um, 40 rows) along the whole strip
    * - Slices
-     - ``u_slice0`` to ``u_slice7`` at y 11.88 um, west to east
+     - ``u_slice0`` to ``u_slice7`` at y 11.88 um, west to east, tops at
+       155.52 um
    * - Slice pitch
-     - 105.84 um
+     - 107.136 um
    * - Channel between slices
-     - 5.808 um
+     - 6.048 um
    * - Channel west of ``u_slice0``, east of ``u_slice7``
-     - 5.84 um, 5.86 um
+     - 5.84 um, 5.89 um
    * - North rows, above the slices
-     - 0.54 um clear, then 4 rows (1.08 um) for the port buffers, then the
-       die margin of 1.08 um
+     - 0.54 um clear, then 4 rows (1.08 um, y 156.06 to 157.14 um) for the
+       port buffers, then the die margin of 1.08 um
 
 Slice origins are snapped to 0.432 um, the common multiple of the placement
 site (0.054 um) and the M5 track pitch (0.048 um), so the slices' M5 pins stay
-on the top's tracks. Slice s is placed at x = 31.968 + 105.84 s um.
+on the top's tracks. Slice s is placed at x = 31.968 + 107.136 s um.
 
 .. list-table:: Slice positions
    :header-rows: 1
@@ -54,19 +56,19 @@ on the top's tracks. Slice s is placed at x = 31.968 + 105.84 s um.
    * - ``u_slice0``
      - 31.968
      - ``u_slice4``
-     - 455.328
+     - 460.512
    * - ``u_slice1``
-     - 137.808
+     - 139.104
      - ``u_slice5``
-     - 561.168
+     - 567.648
    * - ``u_slice2``
-     - 243.648
+     - 246.240
      - ``u_slice6``
-     - 667.008
+     - 674.784
    * - ``u_slice3``
-     - 349.488
+     - 353.376
      - ``u_slice7``
-     - 772.848
+     - 781.920
 
 Channels carry no cells. Rows are cut within one channel width of each slice
 and within 0.54 um above and below it, which leaves rows only in the west
@@ -185,8 +187,8 @@ Pins
    * - ``clk``, ``egr_clk``
      - south
      - M5
-     - the channel between ``u_slice3`` and ``u_slice4``, x 451.75 and
-       453.10 um
+     - the channel between ``u_slice3`` and ``u_slice4``, x 456.828 and
+       458.172 um
    * - ``cfg_*``, ``rsp_*``, ``rst_n``, ``egr_rst_n``, ``scan_en``,
        ``scan_in`` and ``scan_out`` 40 to 42
      - west
@@ -246,6 +248,12 @@ M5 and M6 stop 1.0 um short of a slice's sides and 0.27 um short of its top
 and bottom edges (the halo of the slice grid), because a strap that ends on
 the slice's obstruction breaks the M6 spacing rule.
 
+The north rows have an M6 pair of their own. Where a pair of the regular
+pitch reaches into those rows, pdngen cuts the VDD strap of one pair, and a
+trial with a slice of 530 rows left the north rows with a drop of 69%. The
+grid stage therefore stops when a regular pair comes within a strap width
+of the north rows' pair, and the regular offset must then move.
+
 The static IR drop budget of 3% of the supply per rail is split into 1% inside
 a slice, from its M6 pins to its rails, and 2% at the top, from the bumps on
 the M9 straps to the slice pins and to the rails of the band and west block.
@@ -290,10 +298,34 @@ analysis of the ``ir`` stage writes these points as a ``[power]`` table in
      - 1.28%
      - west block rails (VDD), ``u_slice0`` pins (VSS)
 
-These figures take 30 mW for each slice, which is an estimate: the slices'
-views carry no power, and the slice's own sign-off power has not been run. The
-top's own cells take the default activity. Sign-off reads the drop with each
-slice's own power, and its ``ir`` check was not run here.
+These trial figures took 30 mW for each slice. The ``ir`` stage now takes
+each slice's power from the slice: its sign-off figure (``power_mw``) where
+that report is newer than the slice's GDS, else the total that the slice's
+typical view session reports at the default activity. A figure in watts
+given to make as ``ECI_SLICE_POWER_W`` overrides both. The top's own cells
+take the default activity.
+
+.. list-table:: Static drop at TT, 0.7 V, three rows of bumps, M6 pitch 10.8 um, slice of 101.088 by 143.640 um
+   :header-rows: 1
+
+   * - Slice power
+     - Source
+     - VDD
+     - VSS
+     - Worst place
+   * - 78.7 mW, of which 44.6 mW in the register files
+     - slice typical view, default activity
+     - 3.30%
+     - 3.68%
+     - centre of the slices' pins (``u_slice7`` for VDD, ``u_slice0`` for
+       VSS)
+
+These are the run of record below. At 78.7 mW a slice the top is over its
+budget of 2% on both rails. The default activity toggles every register
+file input, so the figure is high. A slice sign-off run on the layout before
+this one gave 62.8 mW, of which 56.5 mW in the register files, and the
+current slice's sign-off power has to replace the estimate before the drop
+is judged.
 
 Scan
 ----
@@ -340,7 +372,9 @@ slice's Liberty view gives its own clock insertion delay (its minimum and
 maximum clock tree path), and the tree is balanced against it, so the slices'
 registers and the top's registers are clocked at the same time. Core-clock
 skew is measured flat, with each slice's netlist and extracted parasitics, and
-must stay within 100 ps over the top and all slices.
+must stay within 100 ps over the top and all slices. The project's own clock
+skew check (``make check-clock-skew``) measures it, and the layout flow does
+not repeat it.
 
 Every top port has a buffer of its own, which the slices' port budgets count
 on (about 40 ps with up to 15 um of wire). The buffers of the north ports sit
@@ -367,12 +401,11 @@ left and routes the touched nets again, and is skipped when nothing fails.
 Results
 -------
 
-The figures below come from one run of ``make top`` at 4 threads on the
-synthesized top netlist, with the slice's views at 101.088 by 142.56 um
-(``BUCKETS`` = 12). The die was 889.974 by 157.140 um, with a slice pitch of
-107.136 um and channels of 6.048 um. Setup is read at SS and hold at FF, in
-function mode. Placement is timed with ideal clocks, the tree and global route
-on estimated wires, and the later stages on extracted parasitics.
+The figures below come from one run of ``make eci-top`` at 4 threads on the
+synthesized top netlist (6,544 cells), with the slice's views at 101.088 by
+143.640 um. Setup is read at SS and hold at FF, in function mode. Placement
+is timed with ideal clocks, the tree and global route on estimated wires,
+and the later stages on extracted parasitics.
 
 .. list-table:: Worst slack by stage (ps)
    :header-rows: 1
@@ -383,51 +416,44 @@ on estimated wires, and the later stages on extracted parasitics.
      - ``egr_clk`` setup
      - ``egr_clk`` hold
    * - place
-     - 260.6
-     - 29.8 (SS)
-     - 339.0
-     - 48.8 (SS)
+     - 135.5
+     - 40.9 (SS)
+     - 219.5
+     - 47.5 (SS)
    * - cts
-     - 154.0
-     - 10.1
-     - 285.4
-     - 14.2
+     - 98.5
+     - 10.2
+     - 303.3
+     - 18.8
    * - groute
-     - 151.8
-     - 11.1
-     - 146.6
-     - 13.3
+     - 188.4
+     - 11.9
+     - 169.9
+     - 10.5
    * - route
-     - 155.4
-     - -2.3
-     - 325.6
-     - 12.0
+     - 193.1
+     - 10.0
+     - 316.4
+     - 9.3
    * - eco, finish
-     - 157.0
-     - 13.6
-     - 338.4
-     - 20.1
+     - 193.1
+     - 7.4
+     - 309.5
+     - 15.0
 
-The ECO round repaired the one hold miss that the route left, with 440 delay
-cells, since hold repair pads every end below its 10 ps margin. Global route
+Nothing failed after routing, so the ECO round changed nothing. Global route
 ended without overflow on every layer. At the busiest cut of the band M4
-carried 86 of its 247 tracks (34.8%) and M6 48 of 185 (25.9%). Core-clock
-skew over the top and all eight slices, timed flat without derates, was
-63.2 ps at SS and 46.8 ps at FF. The static drop was 1.67% on VDD and 1.30% on
-VSS, with the slice power assumed above, worst on the west block's rails.
+carried 91 of its 247 tracks (36.8%) and M6 52 of 185 (28.1%). The detailed
+route ended with no violation, and so did the router's checker after fill.
 
-A partial sign-off run (``slack``, ``electrical``, ``clocks`` and ``routing``)
-on this layout passed slack, electrical and clocks: setup 152 ps at SS and
-hold 13 ps at FF over both modes, clock skew 45 ps and port skew 19 ps among
-the top's own registers, and a clock slew of 27 ps. Routing failed with 7,223
-markers of the router's checker, as below.
-The ``ir``, ``drc`` and ``lvs`` checks were not run.
+The project's own checks on this layout and the slice's (``make checks``)
+timed the unit flat. Setup was 47.0 ps at SS, inside a slice, and hold
+1.6 ps at FF, on a west input (``cfg_data`` to ``u_cfg``), while hold inside
+the slices kept at least 16.2 ps. Core-clock skew over the top and all eight
+slices was 59.8 ps at SS and 48.0 ps at FF.
 
-The detailed route left 6,583 violations, all but a few dozen on the slices'
-south edges, where every south pin of the slice's LEF (0 to 0.084 um) lies
-inside an obstruction that reaches 0.042 um below the slice on M1 to M6, so
-no wire can reach the pin from the band without touching the obstruction.
-The two clock pins, which reach down to -0.042 um, are the only clean ones.
-A trial route of the same top, with a run-time copy of the slice's LEF whose
-obstructions start at 0.084 um, ended with no violation. The slice's abstract
-must leave its pins reachable before the top can route clean.
+Before the slice's abstract opened its edges, the detailed route of the top
+left 6,583 violations, all but a few dozen on the slices' south edges: every
+south pin of the slice (0 to 0.084 um) lay inside an obstruction that
+reached 0.042 um below the slice on M1 to M6, so no wire could reach a pin
+from the band without touching it.

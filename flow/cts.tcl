@@ -57,116 +57,119 @@ proc mean_register_arrival {clock} {
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
-foreach clock $clock_ports {
-  dict set register_latency $clock [mean_register_arrival $clock]
-}
 
-# taps of the ungated tree of each register file's clock, with their arrival and place
-set taps {}
+# the root of each clock's tree is its earliest ungated buffer
+set roots {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $kit(clock_buffers)} {
     continue
   }
-  set output [$inst findITerm Y]
   foreach clock $clock_ports {
-    if {[ungated_tap $inst $clock]} {
-      set pin [get_pins [$inst getName]/Y]
-      lassign [$inst getLocation] x y
-      dict lappend taps $clock [list [$output getNet] [get_property $pin arrival_max_rise] $x $y]
-    }
-  }
-}
-
-# the nearest tap that is no later than the target, else the earliest; a tap takes two
-# register files at most, because each brings a long wire that slows the tap and the
-# registers behind it, and the root four, since it slows all registers alike but eight
-# broke the slew limit there
-set tap_use {}
-proc nearest_tap {clock target x y} {
-  set best ""
-  set best_distance ""
-  set earliest ""
-  set root_arrival [tcl::mathfunc::min {*}[lmap tap [dict get $::taps $clock] {lindex $tap 1}]]
-  foreach tap [dict get $::taps $clock] {
-    lassign $tap net arrival tap_x tap_y
-    set limit [expr {$arrival > $root_arrival ? 2 : 4}]
-    if {[dict exists $::tap_use $net] && [dict get $::tap_use $net] >= $limit} {
+    if {![ungated_tap $inst $clock]} {
       continue
     }
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$arrival <= $target && ($best_distance eq "" || $distance < $best_distance)} {
-      set best_distance $distance
-      set best $net
-    }
-    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
-      set earliest $tap
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {![dict exists $roots $clock] || $arrival < [lindex [dict get $roots $clock] 1]} {
+      dict set roots $clock [list [[$inst findITerm Y] getNet] $arrival]
     }
   }
-  if {$best eq ""} {
-    set best [lindex $earliest 0]
-  }
-  dict incr ::tap_use $best
-  return $best
 }
 
-# each register file gets a buffer at its clock pins, which carry 50 fF, fed from a tap early
-# in the tree; the buffer and its wires take the delay of the setting first and that of the
-# timer in the second round
-set macro_buffers {}
-set port_box [[lindex [[$block findBTerm [lindex $clock_ports 0]] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set by_distance {}
+# The register files of a clock hang on a small tree of their own: a trunk buffer at the middle
+# of their clock pins drives a buffer at each macro's pins, which carry 50 fF. All macros then
+# share one path from the clock port, and their leads differ only by the trunk's wires.
+set macro_trees {}
 dict for {inst nets} $macro_clocks {
-  set box [$inst getBBox]
-  lappend by_distance [list $inst [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x)}]]
-}
-# the macros furthest from the clock ports choose first, so the root is left to them
-foreach entry [lsort -real -decreasing -index 1 $by_distance] {
-  set inst [lindex $entry 0]
-  set nets [dict get $macro_clocks $inst]
   set clock [lindex $nets 0]
   if {$clock ni $clock_ports || [lsort -unique $nets] ne $clock} {
     error "cts: [$inst getName] is clocked from [lsort -unique $nets], not from a clock port"
   }
-  set pin_box [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set target [expr {[dict get $register_latency $clock] - $macro_clock_lead - $macro_tap_delay}]
-  set tap [nearest_tap $clock $target $pin_x $pin_y]
+  dict lappend macro_trees $clock $inst
+}
+set macro_pins {}
+set macro_trunks {}
+set macro_buffers {}
+dict for {clock insts} $macro_trees {
+  set root_net [lindex [dict get $roots $clock] 0]
   set loads {}
-  foreach pin $macro_clock_pins {
-    [$inst findITerm $pin] connect $tap
-    lappend loads [get_pins [$inst getName]/$pin]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    foreach pin $macro_clock_pins {
+      [$inst findITerm $pin] connect $root_net
+      lappend loads [get_pins [$inst getName]/$pin]
+    }
+    set box [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set buffer [insert_buffer -buffer_cell $macro_tap_buffer -load_pins $loads -buffer_name macro_clock \
-    -net_name macro_clock -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
-  dict set macro_buffers $inst [list $clock [$block findInst [get_full_name $buffer]] $pin_x $pin_y]
+  dict set macro_pins $clock $loads
+  set trunk_x [expr {double($sum_x) / [llength $insts] / $dbu}]
+  set trunk_y [expr {double($sum_y) / [llength $insts] / $dbu}]
+  set trunk [insert_buffer -buffer_cell $macro_tap_buffer -load_pins $loads -buffer_name macro_clock_trunk \
+    -net_name macro_clock_trunk -location [list $trunk_x $trunk_y]]
+  dict set macro_trunks $clock [$block findInst [get_full_name $trunk]]
+  foreach inst $insts {
+    set box [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
+    set pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set pin_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set buffer [insert_buffer -buffer_cell $macro_tap_buffer -buffer_name macro_clock -net_name macro_clock \
+      -load_pins [lmap pin $macro_clock_pins {get_pins [$inst getName]/$pin}] -location [list $pin_x $pin_y]]
+    dict set macro_buffers $inst [get_full_name $buffer]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# the long wires on the taps move the registers too, so the second round aims at their new mean
-foreach clock $clock_ports {
-  dict set register_latency $clock [mean_register_arrival $clock]
+# The trunk is fed either from the clock port's own net, as the root of the tree is, or from the
+# root's output, and its size is one of the clock buffers. Of these, the pair whose measured mean
+# lead comes nearest to macro_clock_lead is kept.
+proc macro_leads {clock pins} {
+  set registers [mean_register_arrival $clock]
+  lmap pin $pins {expr {$registers - [get_property $pin arrival_max_rise]}}
 }
-dict for {inst entry} $macro_buffers {
-  lassign $entry clock buffer pin_x pin_y
-  set input [$buffer findITerm A]
-  set tap [$input getNet]
-  set tap_arrival ""
-  foreach candidate [dict get $taps $clock] {
-    if {[lindex $candidate 0] eq $tap} {
-      set tap_arrival [lindex $candidate 1]
+dict for {clock trunk} $macro_trunks {
+  set input [$trunk findITerm A]
+  set port_net [[$block findBTerm $clock] getNet]
+  set feeds [list $port_net [$input getNet]]
+  set best ""
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    foreach size $kit(clock_buffers) {
+      replace_cell [$trunk getName] $size
+      estimate_parasitics -placement
+      set leads [macro_leads $clock [dict get $macro_pins $clock]]
+      set mean [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+      puts [format "cts: %s macro tree from %s through %s, lead %.1f to %.1f ps, mean %.1f ps" $clock \
+        [$feed getName] $size [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $mean]
+      if {$best eq "" || abs($mean - $macro_clock_lead) < abs([lindex $best 2] - $macro_clock_lead)} {
+        set best [list $feed $size $mean]
+      }
     }
   }
-  set pin_arrival [get_property [get_pins [$inst getName]/[lindex $macro_clock_pins 0]] arrival_max_rise]
-  set target [expr {[dict get $register_latency $clock] - $macro_clock_lead - ($pin_arrival - $tap_arrival)}]
-  dict incr tap_use $tap -1
-  set new_tap [nearest_tap $clock $target $pin_x $pin_y]
-  if {$new_tap ne $tap} {
-    $input disconnect
-    $input connect $new_tap
+  lassign $best feed size
+  $input disconnect
+  $input connect $feed
+  replace_cell [$trunk getName] $size
+}
+
+# each macro's own buffer is then sized to bring its lead nearest to macro_clock_lead, which
+# evens out the trunk's wires
+dict for {inst buffer} $macro_buffers {
+  set clock [lindex [dict get $macro_clocks $inst] 0]
+  set pins [lmap pin $macro_clock_pins {get_pins [$inst getName]/$pin}]
+  set best ""
+  foreach size $kit(clock_buffers) {
+    replace_cell $buffer $size
+    estimate_parasitics -placement
+    set leads [macro_leads $clock $pins]
+    set lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+    if {$best eq "" || abs($lead - $macro_clock_lead) < abs([lindex $best 1] - $macro_clock_lead)} {
+      set best [list $size $lead]
+    }
   }
+  replace_cell $buffer [lindex $best 0]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -31,12 +31,12 @@ set tap_master $kit(tap_cell)
 set site asap7sc7p5t
 
 # floorplan
-# four lane columns of 463 sites (25.002 um), 524 rows (141.48 um)
+# four lane columns of 463 sites (25.002 um), 528 rows (142.56 um)
 set site_width 0.054
 set row_height 0.270
 set lane_count 4
 set lane_sites 463
-set core_rows 524
+set core_rows 528
 set core_margin 0.54
 set core_width [expr {$lane_count * $lane_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
@@ -101,14 +101,18 @@ set place_seed 1
 
 # clock tree
 # rclk and wclk of the register files are taken off the clock before the tree is built and
-# hung on it after, each macro behind a buffer of its own, to lead the registers that drive it
+# hung on it after, on a trunk buffer and a buffer at each macro, to lead the registers that
+# drive them
 set clock_wire_layer M5
 set clock_skew_limit 40
 set macro_clock_pins {rclk wclk}
 set macro_clock_lead 60
 set macro_tap_buffer BUFx16f_ASAP7_75t_L
-set macro_tap_delay 40
-set hold_margin 10
+
+# Hold is repaired to 15 ps, and the ECO stage repairs again below 15 ps extracted, because flat
+# timing at the top reads hold inside the slice 4 to 6 ps worse than the slice alone.
+set hold_margin 15
+set hold_floor 15
 
 # setup margin that each stage must show on its own, for the drift still to come
 set stage_margin_place 60

@@ -17,9 +17,9 @@ set setup_slack [worst_slack -max -corner SS]
 set hold_slack [tcl::mathfunc::min [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at SS and FF" $setup_slack $hold_slack]
 
-# nothing fails: the routed database stands as it is, and final.odb and final.def stay those
-# of the route
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+# nothing fails and hold keeps its floor: the routed database stands as it is, and final.odb
+# and final.def stay those of the route
+if {$setup_slack >= 0 && $hold_slack >= $hold_floor} {
   puts "eco: no violation, nothing changed"
   file copy -force $report_dir/eco_before_timing.rpt $report_dir/eco_timing.rpt
   file delete -force $report_dir/eco_drc.rpt $report_dir/eco_check_placement.rpt
@@ -31,7 +31,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   if {$setup_slack < 0} {
     repair_timing -setup
   }
-  if {$hold_slack < 0} {
+  if {$hold_slack < $hold_floor} {
     repair_hold
   }
   detailed_placement

@@ -12,7 +12,8 @@ set lane_width [expr {$lane_sites * $site_width}]
 
 # clocks at the middle of the south edge
 # each on the M5 track nearest to 0.48 um off the middle line, since a pin off its track
-# leaves the router a wire off the grid
+# leaves the router a wire off the grid, and inside the die like every other pin, so that the
+# abstract can leave its edge open
 set tracks [[$block findTrackGrid [$tech findLayer $pin_layer_v]] getGridX]
 foreach port $clock_ports offset {-0.48 0.48} {
   set target [expr {round(($middle_x + $offset) * $dbu)}]
@@ -22,7 +23,7 @@ foreach port $clock_ports offset {-0.48 0.48} {
       set x $track
     }
   }
-  place_pin -pin_name $port -layer $pin_layer_v -location [list [expr {double($x) / $dbu}] 0]
+  place_pin -pin_name $port -layer $pin_layer_v -location [list [expr {double($x) / $dbu}] 0] -force_to_die_boundary
 }
 
 # lane pins above and below their column

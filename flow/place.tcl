@@ -68,17 +68,18 @@ foreach {table pattern} [list count $count_pattern throttle $throttle_pattern de
     close $channel
   }
 }
-report_failing_paths -max_count 200 -file $report_dir/place_failing_paths.json
+report_checks -path_delay max -group_path_count 200 -slack_max 0 -digits 1 > $report_dir/place_failing_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
 
-# congestion from a trial global route of a copy
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# congestion from a trial global route, once the database is written, so that it keeps no routes
+set_global_routing_layer_adjustment $routing_layers $signal_layer_adjustment
 with_output_to_variable congestion {
-  check_routability -report_file $report_dir/place_congestion_areas.rpt
+  global_route -allow_congestion -congestion_report_file $report_dir/place_congestion_areas.rpt
 }
 puts -nonewline $congestion
 set channel [open $report_dir/place_congestion.rpt w]
 puts -nonewline $channel $congestion
 close $channel
-
-write_db $build_dir/place.odb
-write_def $build_dir/place.def

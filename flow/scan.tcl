@@ -1,158 +1,18 @@
 set previous_stage pins
 source [file join [file dirname [info script]] open_stage.tcl]
 
-set db [ord::get_db]
+source [file join $flow_dir scan_stitch.tcl]
 
-# nets of the scan ports; a port that the netlist leaves open gets a net of its own
-set port_nets [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^scan_} $name]} {
-    continue
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  dict set port_nets $name $net
-}
-set enable_net [dict get $port_nets $scan_enable]
-
-# swap flops for scan flops, whose extra pins SE and SI keep the old instance from a plain master swap
-set swapped 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regsub $scan_swap_from $master $scan_swap_to scan_master]} {
-    continue
-  }
-  set name [$inst getName]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
-  dict for {pin net} $pins {
-    if {$net ne "NULL"} {
-      [$inst findITerm $pin] connect $net
-    }
-  }
-  [$inst findITerm SE] connect $enable_net
-  incr swapped
-}
-puts "scan: $swapped flops swapped"
-foreach inst [$block getInsts] {
-  if {[regexp {^DFF|^DHL|^DLL} [[$inst getMaster] getName]]} {
-    error "scan: [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
-  }
-}
+set port_nets [scan_port_nets $block]
+swap_scan_flops $block $scan_swap_from $scan_swap_to [dict get $port_nets $scan_enable]
 
 # first placement, for the order of the chains
 global_placement -density $place_density -random_seed $place_seed -skip_io
 
-# the driver behind a pin, through buffers, inverters and clock gates
-proc source_of {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {[regexp {^ICG} $master]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      return $inst
-    }
-  }
-}
-
-# clock domain of each scan flop
-set chain_clocks {}
-foreach {index clock bit} $scan_chains {
-  lappend chain_clocks $clock
-}
-set domain [dict create]
-set flops {}
-foreach inst [$block getInsts] {
-  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [source_of [$inst findITerm CLK]]
-  if {$clock ni $chain_clocks} {
-    error "scan: [$inst getName] is clocked from '$clock', which has no chain"
-  }
-  dict set domain $inst $clock
-  lappend flops $inst
-}
-
-# a synchronizer's first stage is named so, or takes its data straight from a flop of the other
-# domain; it is stitched into its second stage, so that its output reaches no other flop and no port
-set follower [dict create]
-set first_stage_list {}
-foreach inst $flops {
-  set name [$inst getName]
-  set driver [source_of [$inst findITerm D]]
-  set crossing [expr {$driver ne "" && [dict exists $domain $driver] && [dict get $domain $driver] ne [dict get $domain $inst]}]
-  set named [regexp $sync_first_stage $name]
-  if {!$crossing && !$named} {
-    continue
-  }
-  lappend first_stage_list $inst
-  set next ""
-  if {$named} {
-    regsub $sync_first_stage $name $sync_second_stage second_name
-    set next [$block findInst $second_name]
-    if {$next eq "NULL" || ![dict exists $domain $next]} {
-      error "scan: synchronizer first stage $name has no second stage $second_name"
-    }
-  } else {
-    foreach load [[[$inst findITerm QN] getNet] getITerms] {
-      set load_inst [$load getInst]
-      if {[$load isInputSignal] && [dict exists $domain $load_inst] && [[$load getMTerm] getName] eq "D"} {
-        set next $load_inst
-      }
-    }
-  }
-  if {$next ne "" && ![dict exists $follower $inst] && $next ni [dict values $follower]} {
-    dict set follower $inst $next
-  } else {
-    puts "scan: [$inst getName] takes data from the other domain and is kept off the ends of the chains"
-  }
-}
-set second_stages [dict values $follower]
-puts "scan: [dict size $follower] synchronizer first stages stitched into their second stage"
-
-# units of one flop or one synchronizer pair, by domain
-set units [dict create]
-foreach inst $flops {
-  if {$inst in $second_stages} {
-    continue
-  }
-  set unit [list $inst]
-  while {[dict exists $follower [lindex $unit end]]} {
-    lappend unit [dict get $follower [lindex $unit end]]
-  }
-  set location [$inst getLocation]
-  dict lappend units [dict get $domain $inst] [list [lindex $location 0] [lindex $location 1] $unit]
-}
+set chain_clocks [lsort -unique [lmap {index clock bit} $scan_chains {set clock}]]
+set domain [scan_domains $block $chain_clocks]
+lassign [synchronizer_pairs $block $domain $sync_first_stage $sync_second_stage] follower first_stage_list
+set units [scan_units $domain $follower]
 
 # chains of a clock share its flops by x, so each runs in its own columns; each chain snakes
 # through bands of rows from the south edge, where its ports are
@@ -190,33 +50,11 @@ dict for {clock clock_units} $units {
       lappend chain {*}[lindex $unit 2]
     }
 
-    # stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
-    set previous_net [dict get $port_nets "scan_in\[$bit\]"]
-    foreach inst $chain {
-      [$inst findITerm SI] connect $previous_net
-      set output [$inst findITerm QN]
-      if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block "scan_chain${index}_[$inst getName]"]
-      }
-      set previous_net [$output getNet]
-    }
+    set last_net [stitch_chain $block $index $chain [dict get $port_nets "scan_in\[$bit\]"]]
     set out_port [$block findBTerm "scan_out\[$bit\]"]
     set tie_net [$out_port getNet]
-    $out_port connect $previous_net
-    if {$tie_net ne "NULL" && $tie_net ne $previous_net && [llength [$tie_net getBTerms]] == 0} {
-      set loads 0
-      foreach iterm [$tie_net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach iterm [$tie_net getITerms] {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $tie_net
-      }
-    }
+    $out_port connect $last_net
+    remove_unread_net $tie_net
     set last [lindex $chain end]
     if {$last in $first_stage_list} {
       error "scan: chain $index ends on the first stage [$last getName]"

@@ -63,16 +63,46 @@ dict for {net_name points} $sources {
 }
 close $toml
 
-# The slices' views carry no power, so each slice draws the power that the plan gives it. The
+# Each slice draws its own power: a figure given in watts, else the slice's sign-off figure
+# where that report is newer than the slice's GDS, else the estimate of its typical view. The
 # drop is from the bumps to the slices' M6 pins and to the rails of the band and the west block.
-set slice_power $::env(SLICE_POWER_W)
+proc report_figure {path pattern} {
+  if {![file readable $path]} {
+    return ""
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line $pattern $text -> value]} {
+    return $value
+  }
+  return ""
+}
+set signoff_report $::env(SLICE_SIGNOFF_REPORT)
+set signoff_power_mw [report_figure $signoff_report {"power_mw":\s*([-0-9.eE+]+)}]
+if {$::env(SLICE_POWER_W) ne ""} {
+  set slice_power $::env(SLICE_POWER_W)
+  set power_source "given"
+} elseif {$signoff_power_mw ne "" && [file mtime $signoff_report] > [file mtime $::env(SLICE_GDS)]} {
+  set slice_power [expr {$signoff_power_mw / 1000.0}]
+  set power_source "slice sign-off, $signoff_report"
+} else {
+  set slice_power [report_figure $::env(SLICE_POWER_REPORT) {^Total\s+\S+\s+\S+\s+\S+\s+([-0-9.eE+]+)}]
+  set power_source "slice typical view, default activity, $::env(SLICE_POWER_REPORT)"
+  if {$slice_power eq ""} {
+    error "ir: no slice power in $::env(SLICE_POWER_REPORT) and no current sign-off figure"
+  }
+}
+puts [format "ir: slice power %.2f mW (%s)" [expr {$slice_power * 1e3}] $power_source]
 for {set index 0} {$index < $slice_count} {incr index} {
   set_pdnsim_inst_power -inst [format $slice_pattern $index] -power $slice_power -corner typical
 }
+
 set supply 0.7
 set report [open $report_dir/ir.rpt w]
 puts $report "static drop at TT, $supply V, bumps of $bump_size um on every M9 strap in [llength $bump_rows] rows"
-puts $report "slice power [expr {$slice_power * 1e3}] mW each, the top's own cells by default activity"
+puts $report [format "slice power %.2f mW each (%s), the top's own cells by default activity" \
+  [expr {$slice_power * 1e3}] $power_source]
 foreach net_name {VDD VSS} {
   set vsrc $result_dir/ir_$net_name.vsrc
   set channel [open $vsrc w]

@@ -22,6 +22,16 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 set north_offset [expr {$core_height - $north_rows * $row_height}]
+
+# A pair of the regular M6 pitch that reaches into the north rows overlaps their own pair, and
+# pdngen then cuts the VDD strap there, which leaves the north rows with a drop of over 60%.
+set pair_height [expr {2 * $m6_width + 0.5}]
+for {set y $m6_offset} {$y < $core_height} {set y [expr {$y + $m6_pitch}]} {
+  if {$y + $pair_height > $north_offset - $m6_width && $y < $core_height} {
+    error "pdn: the M6 pair at [format %.3f $y] um over the core reaches the north rows' pair at\
+      [format %.3f $north_offset] um; move m6_offset"
+  }
+}
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.5 -pitch $core_height -offset $north_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]

@@ -15,8 +15,14 @@ read_constraints $sdc_file
 
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
 
-# abstract and netlist once, with the slow view
+# power by the default activity, for the top's drop analysis until sign-off gives a figure
+if {$view_corner eq "typical"} {
+  report_power -digits 4 > $view_dir/${design}_typical_power.rpt
+}
+
+# abstract and netlist once, with the slow view, and the abstract's edges opened to its pins
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog $view_dir/$design.v
+  source [file join $flow_dir abstract_edges.tcl]
 }
