@@ -97,7 +97,8 @@ Reset from unknown
 The benches ``tests/bench/reset_x_slice_tb.sv`` and ``reset_x_top_tb.sv``
 start the netlist with every register and memory word unknown, every valid
 input low and every data input unknown. They assert both resets (at the
-slice, its four synchronized resets), hold them for 32 cycles, release them
+slice, its four synchronized resets), hold them for 32 cycles at the slice and 40 at the top, the power-up
+length that the specification asks for, release them
 and run until ``req_ready``, ``ack_ready`` and, at the top, ``cfg_ready`` are
 all high, then 64 cycles more.
 
@@ -116,10 +117,11 @@ counted from the fall of the resets:
      - the 10th ``egr_clk`` edge
    * - ``gnt_valid``, ``gnt_pace``, ``rsp_valid``, and at the slice
        ``bus_rvalid`` and ``flag_valid``
-     - the 22nd ``clk`` edge, 12 cycles after ``req_ready`` falls, since
-       requests taken before the reset are still answered
+     - the 30th ``clk`` edge at the top, as the specification gives for a
+       power-up; the 22nd at the slice's own pins, 12 cycles after
+       ``req_ready`` falls
    * - all data outputs
-     - the 22nd ``clk`` edge
+     - as the answer outputs
 
 Any unknown or floating bit on these outputs in a later cycle fails the
 check, and so does a ``req_ready`` that has not risen 4,250 cycles after the

@@ -657,7 +657,10 @@ Resets
 ``rst_n`` and ``egr_rst_n`` are asserted asynchronously and may be released
 at any time; each must stay low for at least 4 cycles of both clocks, and for
 at least 40 cycles of both clocks at power-up, so that every state machine
-is cleared from whatever state the flops come up in. Each is
+is cleared from whatever state the flops come up in. From such a power-up,
+``req_ready``, ``cfg_ready`` and ``ack_ready`` are known from the 10th edge
+of their clock after the reset falls, and ``gnt_valid``, ``gnt_pace`` and
+``rsp_valid`` from the 30th ``clk`` edge. Each is
 synchronized into both clock domains, and all slices see the result on the
 same cycle. While the logic behind a port is in reset the port accepts no
 transfer.

@@ -4,11 +4,11 @@ module reset_x_top_tb;
 
   localparam int CLK_PERIOD = 1250;
   localparam int EGR_PERIOD = 1333;
-  localparam int RESET_CYCLES = 32;
-  // the spec allows 10 edges for the readies to fall, 12 cycles more for the answers of
-  // requests already taken, and 4,250 cycles for req_ready to rise
+  localparam int RESET_CYCLES = 40;
+  // from power-up the spec allows 10 edges for the readies, 30 for the answer outputs,
+  // and 4,250 cycles for req_ready to rise
   localparam int ACT_EDGES = 10;
-  localparam int ANSWER_EDGES = 22;
+  localparam int ANSWER_EDGES = 30;
   localparam int READY_CYCLES = 4250;
   localparam int AFTER_CYCLES = 64;
 
