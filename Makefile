@@ -7,6 +7,7 @@ export FLOW_HOME
 include tools/tools.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/handoff.mk
 include tools/checks.mk
 include checks/checks.mk
 include checks/rc_fit.mk
@@ -111,3 +112,29 @@ ci-early-slice:
 
 ci-early-eci:
 	$(call ci_signoff,signoff/eci.toml --early $(BUILD)/eci/synth.v -j 4,early_eci)
+
+# sign-off: every level from its sources to GDS, the sign-off command on each level, slice first,
+# then the project's own checks. Every part runs even after one fails; the target fails if any did.
+SIGNOFF_JOBS ?= 8
+signoff_parts = signoff-build signoff-slice signoff-eci signoff-checks
+
+.PHONY: signoff $(signoff_parts)
+signoff:
+	@failed=0; for part in $(signoff_parts); do \
+	  if $(MAKE) --no-print-directory $$part; then echo "signoff: $$part passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$part FAILED"; fi; \
+	done; test $$failed -eq 0
+
+signoff-build:
+	$(MAKE) --no-print-directory kit synth
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory top
+
+signoff-slice:
+	$(call ci_signoff,signoff/eci_slice.toml -j $(SIGNOFF_JOBS),signoff_eci_slice)
+
+signoff-eci:
+	$(call ci_signoff,signoff/eci.toml -j $(SIGNOFF_JOBS),signoff_eci)
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k checks check-rc-fit check-margins
