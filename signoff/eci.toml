@@ -34,3 +34,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
+
+# resets, each synchronized into both clock domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync_core_clk.stage1", "u_reset.u_sync_core_egr.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and synchronized into clk and egr_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["egr_rst_n"]
+to = ["u_reset.u_sync_egr_clk.stage1", "u_reset.u_sync_egr_egr.stage1"]
+modes = ["func"]
+reason = "the egress reset is asserted asynchronously and synchronized into clk and egr_clk"

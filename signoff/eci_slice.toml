@@ -63,8 +63,37 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["bus_wdata[16]", "bus_wdata[17]", "bus_wdata[18]", "bus_wdata[19]", "bus_wdata[20]", "bus_wdata[21]", "bus_wdata[22]", "bus_wdata[23]", "bus_wdata[24]", "bus_wdata[25]", "bus_wdata[26]", "bus_wdata[27]", "bus_wdata[28]", "bus_wdata[29]", "bus_wdata[30]", "bus_wdata[31]", "req_data[27]", "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "no slice register is wider than 16 bits, and bits 31 to 27 of a request word are reserved and ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
+
+# acknowledgment FIFOs and the slice state seen in the egress domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_fifo.write_gray"]
+gated_by = ["gen_lane[*].u_fifo.read_state"]
+reason = "Gray write pointer into the read side; the read side's flush clears its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_fifo.read_gray_q"]
+gated_by = ["gen_lane[*].u_fifo.write_state"]
+reason = "Gray read pointer into the write side; the write side's flush clears its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_lane[*].u_fifo.gen_word[*].word"]
+to = ["gen_lane[*].u_lane.s2_dest", "gen_lane[*].u_lane.s2_payload"]
+reason = "FIFO words are read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.slice_open"]
+reason = "the sequencer's quiet or run state, which lets the write side raise ack_ready"
