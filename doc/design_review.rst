@@ -25,7 +25,7 @@ are the ``+test=`` runs of the top-level testbench.
        its pointer when it sees either reset, clears it 16 cycles later, and
        ``ack_ready`` waits for the core side's sequencer (:doc:`plan`,
        Resets).
-     - bench ``core_reset`` and ``egr_reset`` with FIFOs part full; sign-off
+     - bench ``corerst`` and ``egrrst`` with FIFOs part full; sign-off
        crossings check
    * - R2
      - A slice that never flagged a destination releases it after one high
@@ -54,14 +54,15 @@ are the ``+test=`` runs of the top-level testbench.
      - medium
      - Every lease runs out; ``LEASE`` resets to 64 and a write of 0 is
        ignored. Owners renew at least once per ``RENEW`` period.
-     - bench ``leases`` (eight incasts, then a ninth destination)
+     - bench ``expire`` (as many incasts as entries, then one more
+       destination)
    * - R6
      - Requests accepted between ``rst_n`` and its arrival at the lanes are
        cleared without an answer.
      - medium
      - ``req_ready`` falls when the reset reaches the slice, and the drain
        state answers every accepted request before the lanes clear.
-     - bench ``core_reset``
+     - bench ``corerst``
    * - R7
      - With the delay pair beside the lane stacks, a cut at mid-height
        crosses six macros.
@@ -80,7 +81,7 @@ are the ``+test=`` runs of the top-level testbench.
        cycle.
      - medium
      - One carry-save addition (:doc:`plan`, Delay pipeline).
-     - placed timing report of the delay loop; bench ``backtoback``
+     - placed timing report of the delay loop; bench ``b2b``
    * - R10
      - The sign-off cell ceiling is twice the plan.
      - low
@@ -94,7 +95,7 @@ are the ``+test=`` runs of the top-level testbench.
      - medium
      - An owner renews from any sample at or above ``AVG_OFF``, whatever the
        count (:doc:`interface`, Verdict).
-     - bench ``renewal``
+     - bench ``renew``
    * - C2
      - Port budgets counted from the clock port leave out the insertion
        delay, and inputs with a minimum delay of 0 need hold delay at every
@@ -112,7 +113,7 @@ are the ``+test=`` runs of the top-level testbench.
      - After the sweep, acknowledgments are taken and discarded for 4,096
        cycles before requests are accepted (:doc:`interface`, Core reset
        alone).
-     - bench ``core_reset``
+     - bench ``corerst``
    * - C4
      - The count clear can be undone by the count bypass or by an event in
        flight, and has no write slot under load.
@@ -128,4 +129,4 @@ are the ``+test=`` runs of the top-level testbench.
      - After reset the decoder waits for three sync words, and the encoder
        sends three before its first response (:doc:`interface`, Framing
        after reset).
-     - bench ``core_reset``
+     - bench ``corerst``

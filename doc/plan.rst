@@ -356,3 +356,61 @@ target is that slice, or 8 for a write. The read data returns on a response
 bus of 33 wires that runs from east to west, where each stage ORs its slice's
 data into the stream. Only one access is in flight, so the OR never mixes two
 answers.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Size
+     - Derivation
+   * - Count
+     - 8 bits, saturating at 255
+     - a 200G port sends 390 Mpps of 64-byte packets, so a 2 us round trip
+       leaves about 780 outstanding to one destination; the count only has
+       to reach the on-limit, which is at most 255 (design review R3)
+   * - Delay average and sample
+     - 16 bits of ``clk`` cycles
+     - the stamp wraps at 65,536 cycles (82 us), far above any round trip
+       that the limits act on
+   * - ``RATE``
+     - 16 bits, bytes per cycle in 8.8 fixed point
+     - line rate is 25 GB/s, 31.25 bytes per cycle, so 8 integer bits cover
+       eight times line rate and 8 fraction bits set a rate to 0.4%
+   * - ``BURST`` and tokens
+     - 16 bits of bytes; tokens 24 bits (16.8)
+     - a burst of up to 64 KB covers four maximal requests (16,383 bytes);
+       the tokens add the rate's 8 fraction bits
+   * - Request length
+     - 14 bits
+     - the request word's field
+   * - Acknowledgment FIFO
+     - 8 entries of 32 bits
+     - a write is seen by the read side after the write register and two
+       synchronizer flops, and a read frees the entry for the writer after
+       two more, about 6 cycles of each clock; 8 entries let the writer keep
+       one acknowledgment per ``egr_clk`` cycle while the lane drains at
+       full rate, and hold what arrives while the lane alternates
+   * - Lease and renewal
+     - 12 bits in units of 1,024 cycles
+     - up to 5.2 ms; the reset value of 64 (82 us) is several round trips
+   * - Delay-average update
+     - 16 bits exact
+     - ``a - (a >> s)`` is at most ``65535 - (65535 >> s)``, so adding
+       ``x >> s`` never passes 65,535; one full-adder row and one 16-bit
+       adder give the result, with the ``+1`` of the two's complement in
+       the free low carry bit
+   * - Band
+     - 10.8 um
+     - see :doc:`top_floorplan`
+   * - Slice outline
+     - from the synthesized area and its measured growth
+     - see :doc:`floorplan`
+
+``BUCKETS`` is 12. The first synthesis gave 18,335 slice cells at 8 buckets
+and about 1,250 cells per bucket, and 12, the largest allowed value, comes
+nearest the planned 25,000 cells per slice (26,044 synthesized at 12 with
+registers kept). The top's own logic is 5,245 cells at 8 buckets, below the
+planned 12,000; nothing was added to reach the plan.

@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is a run that decided something; its record is beside this table.
+Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01 trial synthesis
+     - 7269f03
+     - slice, top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18,335 and 5,835 cells
+   * - 02 slice placement
+     - 44d173f
+     - slice (8 buckets)
+     - placement
+     - +84.4
+     - 0
+     - -
+     - 2% of die over 100%
+     - -
+     - 100 x 118 um, 49.9%
+   * - 03 band sizing
+     - 44d173f
+     - top (stand-in slice)
+     - global route
+     - -91 (placed)
+     - -
+     - +51 (SS)
+     - 0
+     - -
+     - 880 x 149 um
+   * - 05 slice first pass
+     - d9e6201
+     - slice
+     - GDS
+     - +70.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 101.1 x 142.6 um, 51.4%
+   * - 06 top first pass
+     - d1a3da7
+     - top
+     - GDS
+     - +157.0
+     - 0
+     - +13.6
+     - 0
+     - 6,583
+     - 890.0 x 157.1 um
+   * - 07 slice sign-off 1
+     - d9e6201
+     - slice
+     - sign-off
+     - +85.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 14,411 um2, 26,034 cells
+   * - 05 slice second pass
+     - e9def0c
+     - slice
+     - GDS
+     - +47.0
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 101.1 x 143.6 um, 51.58%
+   * - 06 top second pass
+     - e9def0c
+     - top
+     - GDS
+     - +193.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 890.0 x 158.2 um
