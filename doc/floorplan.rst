@@ -287,6 +287,12 @@ Power
      - 0.120
      - 5.4
      - 0.300
+   * - M5 over each macro
+     - vertical straps, VDD and VSS 0.072 um apart, in place of the core
+       straps over the macro and its halo
+     - 0.120
+     - 3.24
+     - 0.54 from the macro's pin edge
    * - M6
      - horizontal straps and supply pins, VDD and VSS 0.096 um apart
      - 0.288
@@ -297,9 +303,64 @@ The rails join M5 through stacked vias, and M5 joins M6 through via arrays
 with a cut pitch of 0.078 um, which leaves 54 nm between cuts. The default
 arrays leave the minimum of 34 nm, and on this kit such arrays of the upper
 vias break the deck's via spacing. The supply pins are the M6 straps, and the top joins
-them from M7. Each macro joins the M5 straps that cross it from its own M4
-rails. Every supply pin must be on its net and each net must pass the grid
+them from M7. Every supply pin must be on its net and each net must pass the grid
 check, or the stage stops.
+
+Each macro has a grid of its own: three M5 pairs at 3.24 um, the first 0.54 um
+in from the pin edge, joined to the macro's M4 rails below and to the core's
+M6 straps above. A register file draws about 4.4 mW, over 6 mA on each supply,
+which the core pitch brought down through one or two M5 straps, and on lane 0's
+throttle macro through one alone, because the core strap at its pin edge
+overlaps its M4 rails by 14 nm and gets no via. Over a macro only M5 and M6
+route, and the macro grid takes three pairs of M5 where the core pitch took
+one or two, about 13 more of the macro's 174 M5 tracks.
+
+The slice built with the macro grid (``make slice``, 2026-12-20 19:02) routed
+with no router faults after fill and no global route overflow. Its final
+timing at SS was 35.9 ps of setup on ``clk`` and 332.6 ps on ``egr_clk``, with
+17.0 and 19.6 ps of hold at FF. Setup is 11 ps below the run of record, within
+the spread that runs on this outline have shown (47.0 and 72.2 ps). The
+placed utilization was 50.3%, as before.
+
+IR drop
+~~~~~~~
+
+Sign-off feeds the slice over its supply pins, the M6 straps, and holds each
+rail to 1% of 0.7 V at TT. The drop lies between the M6 straps and the
+macros' M4 rails, and the worst cells are those beside a macro, on the M5
+straps that carry its current (0.36% on VDD and 0.41% on VSS in the second run
+below). Power is that of the workload on the final netlist, 56.5 mW of it in
+the register files.
+
+.. list-table:: Static drop, sign-off ``ir`` check
+   :header-rows: 1
+
+   * - Grid
+     - Run
+     - Power
+     - VDD
+     - VSS
+     - Worst place
+   * - core straps only
+     - whole run on the layout of 524 rows, 2026-12-20 17:35
+     - 62.8 mW
+     - 1.19%
+     - 1.12%
+     - lane 0 throttle macro (21.4, 115.4 um)
+   * - with the macro grid
+     - ``--only power,ir`` on the layout of 528 rows, 2026-12-20 19:20
+     - 63.0 mW
+     - 0.43%
+     - 0.50%
+     - lane 0 throttle macro (21.4, 115.4 um), 3.03 and 3.51 mV
+
+Trial solutions of the grid on the routed slice as it stood before the
+change, with the instance powers of the first run and sign-off's layer
+resistances, gave sign-off's figures with the core straps alone (1.19% and
+1.12%). With the macro grid they gave 0.43% and
+0.49%. A pitch of 2.16 um gave 0.44% and 0.43%, and halving the core M5 pitch
+to 2.7 um instead gave 0.53% and 0.51% at the cost of tracks over the whole
+slice.
 
 Pins
 ----

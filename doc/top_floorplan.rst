@@ -230,11 +230,11 @@ straps and M6 pairs.
    * - M7
      - straps over the whole strip, slices included
      - 0.544
-     - 10.8
+     - 5.4
    * - M8
      - straps
      - 1.6
-     - 21.6
+     - 5.4
    * - M9
      - straps, the top's supply pins
      - 1.6
@@ -264,15 +264,28 @@ the drop there was 2.6%, against 1.8% at the slices' pins.
 Feed points
 ~~~~~~~~~~~
 
-The top is fed from bumps of 16 um on its M9 straps. A bump sits on every M9
-strap in three rows, at one sixth, one half and five sixths of the die height,
-so each supply has a bump every 43.2 um along the strip and every 44 um across
-it, a micro-bump pitch. Feeding the grid over all of its top straps would show
-almost no drop, so sign-off is given the bumps as ``power.sources``. Each bump
-is modelled as the points of its strap under the pad, 2 um apart, since a
-single point per bump overstates the drop in the thin M9 straps. The grid
-analysis of the ``ir`` stage writes these points as a ``[power]`` table in
-``build/eci/power_sources.toml``, ready for the sign-off configuration.
+The top is fed from micro-bumps of 16 um on its M9 straps. C4 bumps, at a
+pitch of 150 um or more, would leave a die 158 um tall a single row, with the
+bumps of one net 300 um or more apart along it, so the unit is taken to be
+mounted on micro-bumps, as a die on an interposer or in a stack is. The bumps
+stand in eight rows 19.44 um apart, centred on the die height (y 11.07 to
+147.15 um). The nets take turns by row, VSS in the lowest, and each row has a
+bump on every M9 strap of its net. The bumps of one net thus form a lattice of
+43.2 um along the strip by 38.88 um across it, and those of the other net sit
+at the centres of that lattice, 29.1 um from their nearest neighbours, which
+leaves 13 um between pads. Feeding the grid over all of its top straps would
+show almost no drop, so sign-off is given the bumps as ``power.sources``. Each
+bump is modelled as the points of its strap under the pad, 2 um apart, since
+a single point per bump overstates the drop in the thin M9 straps. The
+``ir`` stage writes these points as a ``[power]`` table in
+``build/eci/power_sources.toml``, and the sign-off configuration holds a copy
+of them (720 points on VDD, 756 on VSS). The rows, their pitch and the net of
+the lowest row are settings of the flow, so the copy must be taken again
+whenever they or the M9 straps move. A run of the top's power check with no
+slice run under ``build/signoff`` on the slice's current GDS counted the slices
+at no power at all (2.8 mW for the whole top), so the configuration also gives
+each slice its sign-off power as ``power.macro_mw``, which must follow the
+slice's own figure.
 
 .. list-table:: Static drop at TT, 0.7 V, trial runs with a slice of 101.088 by 119.07 um
    :header-rows: 1
@@ -302,30 +315,107 @@ These trial figures took 30 mW for each slice. The ``ir`` stage now takes
 each slice's power from the slice: its sign-off figure (``power_mw``) where
 that report is newer than the slice's GDS, else the total that the slice's
 typical view session reports at the default activity. A figure in watts
-given to make as ``ECI_SLICE_POWER_W`` overrides both. The top's own cells
-take the default activity.
+given to make as ``ECI_SLICE_POWER_W`` overrides both, and
+``ECI_SLICE_SIGNOFF_REPORT`` names the slice's sign-off report when it lies
+elsewhere than under ``build/signoff``. The top's own cells take the default
+activity.
 
-.. list-table:: Static drop at TT, 0.7 V, three rows of bumps, M6 pitch 10.8 um, slice of 101.088 by 143.640 um
+The slice of 143.640 um at its sign-off power of 62.8 mW left the earlier
+grid (M7 and M8 at 10.8 and 21.6 um, bumps on every M9 strap in three rows)
+at 2.69% and 2.90%. The grid was solved again on the routed top with each
+slice at 62.8 mW and sign-off's layer resistances, the top's own cells left
+out:
+
+.. list-table:: Static drop at TT, 0.7 V, trial solutions on the routed top, 62.8 mW a slice
    :header-rows: 1
 
-   * - Slice power
-     - Source
+   * - Bumps
+     - M7, M8 pitch (um)
+     - VDD
+     - VSS
+   * - every M9 strap, three rows
+     - 10.8, 21.6
+     - 2.69%
+     - 2.90%
+   * - eight rows, VDD lowest
+     - 10.8, 5.4
+     - 1.44%
+     - 0.84%
+   * - eight rows, VSS lowest
+     - 10.8, 5.4
+     - 0.97%
+     - 1.27%
+   * - eight rows, VDD lowest
+     - 5.4, 5.4
+     - 0.89%
+     - 0.43%
+   * - eight rows, VSS lowest
+     - 5.4, 5.4
+     - 0.60%
+     - 0.72%
+
+M8 and M9 carry the grid alone, so the closer M8 pitch costs no tracks. M7 is
+the only signal layer over the slices, but the top routes about 3 mm of wire on
+it in all, so its pitch was halved too. Widening the straps instead is
+barred by the M8 and M9 width limit of 2.0 um and their minimum cut rule
+above 1.8 um. The M9 straps of VSS end 11.9 and 14.1 um from the west and east die
+edges, those of VDD 33.5 and 35.7 um. VDD is therefore weakest at the ends
+of the strip, under the end slices and, once the top's own cells draw current,
+at the west edge of the west block, which no VDD strap of M9 crosses. Giving
+VDD the four rows in the middle of the die balances the two rails best.
+
+.. list-table:: Static drop at TT, 0.7 V, before and after
+   :header-rows: 1
+
+   * - Run
+     - Slice power
      - VDD
      - VSS
      - Worst place
-   * - 78.7 mW, of which 44.6 mW in the register files
-     - slice typical view, default activity
+   * - flow ``ir`` stage, earlier grid and bumps, run of record under
+       `Results`_
+     - 78.7 mW, typical view at the default activity
      - 3.30%
      - 3.68%
      - centre of the slices' pins (``u_slice7`` for VDD, ``u_slice0`` for
        VSS)
+   * - flow ``ir`` stage, present grid and bumps, 2026-12-20 19:07
+     - 78.6 mW, typical view at the default activity
+     - 1.25%
+     - 0.86%
+     - west edge of the west block (VDD), ``u_slice6`` pins (VSS)
+   * - flow ``ir`` stage, present grid and bumps, 2026-12-20 19:21
+     - 63.0 mW, slice sign-off
+     - 1.23%
+     - 0.81%
+     - west block, its west edge (VDD) and rails at x 19 um (VSS)
+   * - sign-off ``--only power,ir``, present grid and bumps, 2026-12-20 19:21,
+       slices at no power
+     - none counted (2.8 mW for the top)
+     - 0.54%
+     - 0.48%
+     - band clock buffers under the slices, ``clkbuf_3_2__f_clk`` (251.4,
+       11.1 um) and ``clkbuf_3_0__f_egr_clk`` (690.2, 11.3 um)
 
-These are the run of record below. At 78.7 mW a slice the top is over its
-budget of 2% on both rails. The default activity toggles every register
-file input, so the figure is high. A slice sign-off run on the layout before
-this one gave 62.8 mW, of which 56.5 mW in the register files, and the
-current slice's sign-off power has to replace the estimate before the drop
-is judged.
+The flow's ``ir`` stage of 19:21 was run with
+``ECI_SLICE_SIGNOFF_REPORT=build/signoff_slice_ir/report.json``, the slice's
+``--only power,ir`` run on its current layout. Its worst places lie in the west
+block, whose cells draw at the default activity there, and the slices' pins
+read at most 0.55% on VDD (``u_slice7``) and 0.69% on VSS (``u_slice6``).
+The sign-off run with the slices at 62.95 mW each (``power.macro_mw``), started
+at 19:41, had not finished when these figures were recorded, so the top's
+drop at sign-off with the slices' power is not yet measured. The run with the
+slices at no power shows the top's own part. Its worst places are cells in
+the band's top rows, just under the slices, where 2.8 mW for the whole top
+already gives 3.8 mV, so the rails there are fed poorly and will add to the
+slices' share.
+
+The top built with this grid (``make eci-top``, 2026-12-20 19:06) routed with
+no violation and no global route overflow. At the band's busiest cut M4
+carried 92 of its 247 tracks (37.2%) and M6 53 of 185 (28.6%), and M7 took
+2.9 mm of wire. At the finish stage ``clk`` had 145.7 ps of setup at SS and
+15.5 ps of hold at FF, and ``egr_clk`` 311.0 and 19.9 ps. The tables under
+`Results`_ are of the run before, on the earlier grid.
 
 Scan
 ----

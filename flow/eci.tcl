@@ -93,15 +93,22 @@ set m6_width 0.288
 set m6_pitch 10.8
 set m6_offset 5.0
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 5.4
 set m9_width 1.6
 set m9_pitch 43.2
 set v6_cut_pitch {0.34 0.08}
 set v8_cut_pitch 0.114
 set slice_grid_halo_x 1.0
 set slice_grid_halo_y 0.27
+
+# feed points: micro-bumps of 16 um on the M9 straps in rows 19.44 um apart, centred on the die,
+# the nets taking turns from the lowest row (VSS) up
+set bump_row_count 8
+set bump_row_pitch 19.44
+set bump_size 16.0
+set bump_first_net VSS
 
 # pins
 set pin_layer_vertical M5

@@ -67,6 +67,8 @@ set delay_pattern {delay}
 # power
 set strap_pitch 5.4
 set supply_pin_layer M6
+set macro_strap_pitch 3.24
+set macro_strap_offset 0.54
 
 # pins: north per lane, south per lane, south middle for the band
 set pin_layer_h M4

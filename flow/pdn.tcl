@@ -18,9 +18,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.34}
 
-# macros join the M5 straps from their M4 rails
+# Each macro draws about 6 mA from its M4 rails, which one M5 pair of the core pitch could not
+# carry under 1% of drop, so the macros get M5 straps of their own at a closer pitch.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $macro_row_halo
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch {0.078 0.34}
 
 pdngen
 

@@ -17,12 +17,16 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# Bumps of 16 um sit on every M9 strap in three rows, at a sixth, a half and five sixths of the
-# die height, so each net has a bump every 43.2 um along the strip and a third of the height
-# across it. A bump feeds its strap over the 16 um that it covers, modelled as points 2 um apart
-# on the strap.
-set bump_rows [list [expr {$die_y1 / 6}] [expr {$die_y1 / 2}] [expr {5 * $die_y1 / 6}]]
-set bump_size 16.0
+# A bump feeds its strap over the 16 um that it covers, modelled as points 2 um apart on the strap.
+# Each row holds the bumps of one net, one on each of its M9 straps, so a net's bumps stand 43.2 um
+# apart along a row and twice the row pitch across, half a pitch off those of the other net.
+set rows_span [expr {($bump_row_count - 1) * $bump_row_pitch}]
+set second_net [expr {$bump_first_net eq "VDD" ? "VSS" : "VDD"}]
+set bump_rows {}
+for {set row 0} {$row < $bump_row_count} {incr row} {
+  dict lappend bump_rows [expr {$row % 2 == 0 ? $bump_first_net : $second_net}] \
+    [expr {($die_y1 - $rows_span) / 2 + $row * $bump_row_pitch}]
+}
 set point_step 2.0
 set sources [dict create]
 foreach net_name {VDD VSS} {
@@ -42,7 +46,7 @@ foreach net_name {VDD VSS} {
   }
   foreach strap [lsort -real -index 0 $straps] {
     lassign $strap x y0 y1
-    foreach row $bump_rows {
+    foreach row [dict get $bump_rows $net_name] {
       for {set offset [expr {-$bump_size / 2}]} {$offset <= $bump_size / 2} {set offset [expr {$offset + $point_step}]} {
         set y [expr {$row + $offset}]
         if {$y >= $y0 && $y <= $y1} {
@@ -55,7 +59,7 @@ foreach net_name {VDD VSS} {
 
 # the feed points as the sign-off configuration takes them, and as the grid analysis takes them
 set toml [open $build_dir/power_sources.toml w]
-puts $toml "# feed points of the top's supplies: bumps on the M9 straps, written by flow/top_ir.tcl"
+puts $toml "# feed points of the top's supplies: micro-bumps on the M9 straps, written by flow/top_ir.tcl"
 puts $toml "\[power\]"
 dict for {net_name points} $sources {
   set items [lmap point $points { format {["%s", %s, %s]} {*}$point }]
@@ -100,7 +104,8 @@ for {set index 0} {$index < $slice_count} {incr index} {
 
 set supply 0.7
 set report [open $report_dir/ir.rpt w]
-puts $report "static drop at TT, $supply V, bumps of $bump_size um on every M9 strap in [llength $bump_rows] rows"
+puts $report "static drop at TT, $supply V, bumps of $bump_size um on the M9 straps in $bump_row_count rows\
+  [format %.2f $bump_row_pitch] um apart, nets alternating from $bump_first_net"
 puts $report [format "slice power %.2f mW each (%s), the top's own cells by default activity" \
   [expr {$slice_power * 1e3}] $power_source]
 foreach net_name {VDD VSS} {
