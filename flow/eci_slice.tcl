@@ -31,12 +31,12 @@ set tap_master $kit(tap_cell)
 set site asap7sc7p5t
 
 # floorplan
-# four lane columns of 463 sites (25.002 um), 528 rows (142.56 um)
+# four lane columns of 463 sites (25.002 um), 524 rows (141.48 um)
 set site_width 0.054
 set row_height 0.270
 set lane_count 4
 set lane_sites 463
-set core_rows 528
+set core_rows 524
 set core_margin 0.54
 set core_width [expr {$lane_count * $lane_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
@@ -115,6 +115,12 @@ set macro_tap_buffer BUFx16f_ASAP7_75t_L
 # timing at the top reads hold inside the slice 4 to 6 ps worse than the slice alone.
 set hold_margin 15
 set hold_floor 15
+
+# the ECO stage puts this buffer back in front of any input port whose own buffer repair took
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffer_masters {BUF* HB*}
+# scan_en is held by case analysis in each mode, so it does not switch there
+set port_buffer_skip {scan_en}
 
 # setup margin that each stage must show on its own, for the drift still to come
 set stage_margin_place 60

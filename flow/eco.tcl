@@ -17,9 +17,34 @@ set setup_slack [worst_slack -max -corner SS]
 set hold_slack [tcl::mathfunc::min [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at SS and FF" $setup_slack $hold_slack]
 
-# nothing fails and hold keeps its floor: the routed database stands as it is, and final.odb
-# and final.def stay those of the route
-if {$setup_slack >= 0 && $hold_slack >= $hold_floor} {
+# input ports whose net reaches logic without a buffer: timing repair can take a port's
+# buffer away, and every port that switches needs one in front of its logic
+set bare_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || [$net getSigType] != "SIGNAL"
+      || [$bterm getName] in $port_buffer_skip} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set buffered 0
+    foreach pattern $port_buffer_masters {
+      if {[string match $pattern $master]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      lappend bare_nets [$net getName]
+      break
+    }
+  }
+}
+puts "eco: [llength $bare_nets] input ports without a buffer: $bare_nets"
+
+# nothing fails, hold keeps its floor and every port has its buffer: the routed database
+# stands as it is, and final.odb and final.def stay those of the route
+if {$setup_slack >= 0 && $hold_slack >= $hold_floor && [llength $bare_nets] == 0} {
   puts "eco: no violation, nothing changed"
   file copy -force $report_dir/eco_before_timing.rpt $report_dir/eco_timing.rpt
   file delete -force $report_dir/eco_drc.rpt $report_dir/eco_check_placement.rpt
@@ -28,6 +53,10 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_floor} {
   # repair with the extracted wires in place, then route what changed
   remove_fillers
   global_route -start_incremental
+  foreach net_name $bare_nets {
+    insert_buffer -buffer_cell $port_buffer_cell -net $net_name -buffer_name port_buffer \
+      -net_name port_net
+  }
   if {$setup_slack < 0} {
     repair_timing -setup
   }
