@@ -91,9 +91,14 @@ rows. That run grew by 0.272, because hold is now repaired to 15 ps
 then gives 528 rows, four more than before. Two routed runs on 528 rows read
 51.92% and 51.58% by the slice utilization check, with growth of 0.271 and
 0.258, because placement and repair at 4 threads do not repeat exactly and
-the hold cells alone varied by 80. The second run is the one of record. One
-row moves the figure by 0.1 points, so the outline stays frozen while runs
-keep within the check's half point.
+the hold cells alone varied by 80. Once the ECO stage put back the port
+buffers that repair had removed and repaired hold to its 15 ps floor, the
+routed slice on 528 rows read 51.49%, just below the check's half point. The
+outline was cut to 524 rows, where the routed slice reads 52.13% (run of
+2026-12-20 at 82e1281). One row moves
+the figure by about 0.1 points, so the outline is now frozen while runs keep
+within the check's half point. Tables below marked 528 rows come from the
+runs before that cut.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -101,11 +106,11 @@ keep within the check's half point.
    * - Item
      - Value
    * - Die
-     - 101.088 by 143.640 um, 14,520.3 um2
+     - 101.088 by 142.560 um, 14,411.1 um2
    * - Core
-     - 0.54 um inside the die on every side, 100.008 by 142.560 um
+     - 0.54 um inside the die on every side, 100.008 by 141.480 um
    * - Rows
-     - 528 rows of 1,852 sites (0.054 by 0.270 um)
+     - 524 rows of 1,852 sites (0.054 by 0.270 um)
    * - Lane column
      - 463 sites, 25.002 um
 

@@ -12,8 +12,8 @@ Outline
 -------
 
 All sizes follow from the slice outline, which the floorplan script reads
-from the slice's LEF. The slice is frozen at 101.088 by 143.640 um
-(14,520.3 um2, derived in :doc:`floorplan`), and the figures below are for
+from the slice's LEF. The slice is frozen at 101.088 by 142.560 um
+(14,411.1 um2, derived in :doc:`floorplan`), and the figures below are for
 it.
 
 .. list-table::
@@ -22,7 +22,7 @@ it.
    * - Item
      - Value
    * - Die
-     - 889.974 by 158.220 um (140,811.7 um2), aspect ratio 5.6:1
+     - 889.974 by 157.140 um (139,850.5 um2), aspect ratio 5.7:1
    * - Core
      - die less 1.08 um on every side
    * - West block
