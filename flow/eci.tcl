@@ -139,7 +139,9 @@ set route_adjustment 0.25
 # clock tree and repair
 set clock_max_skew 30
 set clock_max_slew 60
-set hold_margin 10
+# flat timing with the slices' netlists read the top's input hold at FF 13 ps worse than the top
+# alone (cfg_data to u_cfg at -1.1 ps), so the top keeps 20 ps of hold in hand
+set hold_margin 20
 set setup_margin 0
 
 # setup margin that each stage must show on its own, for the drift still to come;
