@@ -1031,6 +1031,7 @@ module eci_tb;
     traffic_stop();
     wait_answers();
     check_counters();
+    neighbour_casts();
   endtask
 
   task automatic run_two_slice_incast();
@@ -1098,6 +1099,7 @@ module eci_tb;
     wait_answers();
     for (int k = 0; k < 8; k++) check_entry(k, 1, 300 + k, 1 << k);
     check_counters();
+    bucket_refills();
   endtask
 
   task automatic run_expiry();
@@ -1211,6 +1213,7 @@ module eci_tb;
     wait_answers();
     check_entry(0, 1, 51, 8'h02);
     check_counters();
+    reset_exact();
   endtask
 
   task automatic wait_status_clear(int s);
@@ -1385,6 +1388,7 @@ module eci_tb;
     check_entry(0, 1, dr, 8'h01);
     check_entry(1, 0, 0, 0);
     wait_answers();
+    renewal_sparse();
   endtask
 
   // exact pacing and lane timing
@@ -1903,6 +1907,356 @@ module eci_tb;
     end
     for (int l = 0; l < 4; l++) check_entry(l, 1, dc[l], 8'hf0);
     check_counters();
+    alternation();
+  endtask
+
+  // an acknowledgment whose sample is about delay cycles, with a packet count
+  function automatic void ack_delay_count(int p, int d, int delay, int n);
+    aq[p].push_back(ack_word(d, (stamp_now() - delay) & 16'hffff, n));
+  endfunction
+
+  task automatic release_all();
+    for (int k = 0; k < NB; k++) wr(15, 4, k);
+    wait_cycles(60);
+    for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
+  endtask
+
+  task automatic read_counts(output reg [31:0] acks[8], output reg [31:0] events[8]);
+    for (int s = 0; s < 8; s++) begin
+      rd(s, 8'h33, acks[s]);
+      rd(s, 8'h30, events[s]);
+    end
+  endtask
+
+  // counts of lane destinations shown by flags: none at COUNT_ON = n + 1, every lane of every slice at n
+  task automatic flags_at_count(int dest[4], int n);
+    reg [31:0] f0[8], f1[8];
+    for (int round = 0; round < 2; round++) begin
+      wr(8, 2, round == 0 ? n + 1 : n);
+      for (int s = 0; s < 8; s++) rd(s, 8'h34, f0[s]);
+      for (int l = 0; l < 4; l++) begin
+        for (int s = 0; s < 8; s++) ack_delay(4 * s + l, dest[l], 30000);
+        wait_cycles(60);
+      end
+      wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+      for (int s = 0; s < 8; s++) begin
+        rd(s, 8'h34, f1[s]);
+        if (f1[s] - f0[s] != (round == 0 ? 0 : 4))
+          fail($sformatf("slice %0d sent %0d flags for lane counts of %0d at COUNT_ON %0d, expected %0d", s,
+                         f1[s] - f0[s], n, round == 0 ? n + 1 : n, round == 0 ? 0 : 4));
+      end
+    end
+    for (int l = 0; l < 4; l++) check_entry(l, 1, dest[l], 8'hff);
+  endtask
+
+  // after an egress reset and after a core reset the lanes apply exactly the acknowledgments sent since
+  task automatic reset_exact();
+    int dest[4];
+    reg [31:0] a0[8], e0[8], a1[8], e1[8];
+    for (int l = 0; l < 4; l++) dest[l] = 10'h0c0 + l;
+    release_all();
+    setup(2000, 1000, 255, 0, 8'hff, 0, 1000);
+    wr(8, 5, 12'hfff);
+
+    for (int cut = 0; cut < 2; cut++) begin
+      int grants_each, left_before, left_after;
+      grants_each = cut == 0 ? 40 : 12;
+      for (int p = 0; p < 32; p++) send(p, dest[p % 4], grants_each, 0, 0);
+      wait_answers();
+
+      // every FIFO word holds an acknowledgment of count 1 just before the reset
+      for (int p = 0; p < 32; p++) ack_held(p, dest[p % 4], 1);
+      wait_acks();
+      for (int i = 0; i < 8; i++) for (int p = 0; p < 32; p++) ack_held(p, dest[p % 4], 1);
+      wait_acks();
+      left_before = grants_each - 9;
+      read_counts(a0, e0);
+
+      if (cut == 0) begin
+        egress_reset(6);
+        while (egr_phase != 0) @(posedge clk);
+        egr_reset_active = 0;
+      end else begin
+        core_reset_assert();
+        wait_cycles(20);
+        core_reset_release();
+        cfg_q.push_back(32'hffffffff);
+        cfg_q.push_back(32'hffffffff);
+        cfg_q.push_back(32'hffffffff);
+        wait_run();
+        setup(2000, 1000, 255, 0, 8'hff, 0, 1000);
+        wr(8, 5, 12'hfff);
+        for (int s = 0; s < 8; s++) begin
+          a0[s] = 0;
+          e0[s] = 0;
+        end
+        // counts and stamps are gone, so fresh grants follow
+        left_before = 5;
+        for (int p = 0; p < 32; p++) send(p, dest[p % 4], left_before, 0, 0);
+        wait_answers();
+        for (int s = 0; s < 8; s++) e0[s] = 4 * left_before;
+      end
+      wait_cycles(200);
+
+      // three acknowledgments of known counts on every port
+      for (int p = 0; p < 32; p++) begin
+        ack_held(p, dest[p % 4], 1);
+        ack_held(p, dest[p % 4], 2);
+        ack_held(p, dest[p % 4], 0);
+      end
+      wait_acks();
+      left_after = left_before - 3;
+      read_counts(a1, e1);
+      for (int s = 0; s < 8; s++) begin
+        if (a1[s] - a0[s] != 12)
+          fail($sformatf("slice %0d applied %0d acknowledgments after the %s reset, 12 were sent", s, a1[s] - a0[s],
+                         cut == 0 ? "egress" : "core"));
+        if (e1[s] - e0[s] != 12)
+          fail($sformatf("slice %0d applied %0d events after the %s reset, 12 acknowledgments were sent", s,
+                         e1[s] - e0[s], cut == 0 ? "egress" : "core"));
+      end
+      flags_at_count(dest, left_after);
+      release_all();
+      wr(8, 2, 255);
+      for (int p = 0; p < 32; p++) held[p].delete();
+      drain();
+    end
+    check_counters();
+  endtask
+
+  // renewal stays due until a sample of the owned destination uses it, and foreign samples touch no entry
+  task automatic renewal_sparse();
+    int own[8], other[8];
+    reg [31:0] f0[8], f1[8];
+    longint t0[8], t1[8];
+    bit sampling;
+    release_all();
+    setup(2000, 1000, 3, 0, 8'hff, 0, 1000);
+    wr(8, 5, 1);
+    wr(15, 1, 3);
+    for (int s = 0; s < 8; s++) begin
+      own[s] = 10'h1c0 + s;
+      other[s] = 10'h1d0 + s;
+      send(4 * s + s % 4, own[s], 3, 0, 0);
+    end
+    wait_answers();
+    for (int s = 0; s < 8; s++) begin
+      ack_delay(4 * s + s % 4, own[s], 30000);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int s = 0; s < 8; s++) check_entry(s, 1, own[s], 1 << s);
+
+    // counts fall below COUNT_ON, then samples of an unflagged destination send nothing
+    for (int s = 0; s < 8; s++) ack_delay_count(4 * s + s % 4, own[s], 1500, 3);
+    wait_cycles(40);
+    for (int s = 0; s < 8; s++) rd(s, 8'h34, f0[s]);
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < 8; s++) ack_delay(4 * s + i % 4, other[s], i < 4 ? 100 : 30000);
+      wait_cycles(20);
+    end
+    wait_cycles(FLAG_LATENCY);
+    for (int s = 0; s < 8; s++) begin
+      rd(s, 8'h34, f1[s]);
+      if (f1[s] != f0[s])
+        fail($sformatf("slice %0d sent %0d requests for samples of unflagged destination %0d", s, f1[s] - f0[s],
+                       other[s]));
+    end
+
+    // sparse samples between AVG_OFF and AVG_ON renew once a period over three leases
+    sampling = 1;
+    for (int s = 0; s < 8; s++)
+      fork
+        automatic int sl = s;
+        begin
+          int i;
+          i = 0;
+          while (sampling) begin
+            ack_delay(4 * sl + i % 4, own[sl], 1500);
+            i++;
+            wait_cycles(urange(37, 100));
+          end
+        end
+      join_none
+    wait_cycles(300);
+    for (int s = 0; s < 8; s++) rd_timed(s, 8'h34, f0[s], t0[s]);
+    for (int lease_count = 0; lease_count < 3; lease_count++) begin
+      wait_cycles(3 * 1024);
+      for (int s = 0; s < 8; s++) check_entry(s, 1, own[s], 1 << s);
+    end
+    for (int s = 0; s < 8; s++) rd_timed(s, 8'h34, f1[s], t1[s]);
+    sampling = 0;
+    wait_cycles(120);
+    for (int s = 0; s < 8; s++) begin
+      longint periods;
+      periods = (t1[s] - t0[s]) / 1024;
+      if (f1[s] - f0[s] + 1 < periods || f1[s] - f0[s] > periods + 1)
+        fail($sformatf("slice %0d renewed %0d times in %0d cycles of RENEW 1", s, f1[s] - f0[s], t1[s] - t0[s]));
+    end
+
+    // owners release
+    for (int s = 0; s < 8; s++) begin
+      ack_delay(4 * s + (s + 1) % 4, own[s], 10);
+      wait_cycles(20);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
+  endtask
+
+  // a new class refills every bucket of every port, and the grant that meets the refill takes from the burst
+  task automatic bucket_refills();
+    reg [31:0] id;
+    int buckets, burst_value, len;
+    rd(15, 0, id);
+    buckets = id[7:0];
+    if (buckets != NB) fail($sformatf("ID reads %h, with %0d buckets expected", id, NB));
+    burst_value = 16'h3fff;
+    len = 16'h2000;
+    // RATE and BURST were 0, so every bucket starts empty
+    release_all();
+    setup(2000, 1000, 1, 0, 8'hff, 0, burst_value);
+    wr(8, 5, 12'hfff);
+    for (int k = 0; k < buckets; k++) begin
+      int d, p;
+      d = 10'h1e0 + k;
+      p = 4 * (k % 8) + k % 4;
+      gen_tc_lo = 0;
+      gen_tc_hi = 7;
+      stream(d, len);
+      wait_cycles(20);
+      ack_delay(p, d, 30000);
+      wait_cycles(FLAG_LATENCY + CAST_SETTLE + 40);
+      traffic_stop();
+      wait_answers();
+      check_entry(k, 1, d, 1 << (p / 4));
+      for (int q = 0; q < 32; q++) begin
+        send_flags(q, d, (q + k) % 8, burst_value - len + 1, WANT_PACE);
+        send_flags(q, d, (q + k) % 8, burst_value - len, WANT_GRANT);
+        send_flags(q, d, (q + k) % 8, 1, WANT_PACE);
+      end
+      wait_answers();
+    end
+    release_all();
+    check_counters();
+  endtask
+
+  // a broadcast for a destination already held keeps its entry when other entries differ from it in one bit
+  task automatic neighbour_casts();
+    int d, bits;
+    int dest[11], owner[11], joiner[11];
+    bits = NB - 1 < 10 ? NB - 1 : 10;
+    d = 10'h2a5;
+    dest[0] = d;
+    owner[0] = 0;
+    joiner[0] = 3;
+    for (int b = 0; b < bits; b++) begin
+      dest[b + 1] = d ^ (1 << b);
+      owner[b + 1] = (b + 1) % 8;
+      joiner[b + 1] = (b + 5) % 8;
+    end
+    release_all();
+    setup(2000, 1000, 1, 0, 8'hff, 0, 1000);
+    wr(8, 5, 12'hfff);
+    for (int p = 0; p < 32; p++) for (int i = 0; i <= bits; i++) send(p, dest[i], 1, 0, 0);
+    wait_answers();
+    for (int i = 0; i <= bits; i++) begin
+      ack_delay(4 * owner[i] + i % 4, dest[i], 30000);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int i = 0; i <= bits; i++) check_entry(i, 1, dest[i], 1 << owner[i]);
+    for (int p = 0; p < 32; p++) for (int i = 0; i <= bits; i++) send_flags(p, dest[i], p % 8, 300, WANT_GRANT);
+    wait_answers();
+
+    // a second slice joins d: no refill
+    ack_delay(4 * joiner[0] + 1, d, 30000);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    check_entry(0, 1, d, (1 << owner[0]) | (1 << joiner[0]));
+    for (int p = 0; p < 32; p++) begin
+      send_flags(p, d, p % 8, 701, WANT_PACE);
+      send_flags(p, d, p % 8, 700, WANT_GRANT);
+      send_flags(p, d, p % 8, 1, WANT_PACE);
+    end
+    wait_answers();
+
+    // both release d, the owner first, which shows that it kept its own bit
+    ack_delay(4 * owner[0] + 2, d, 10);
+    wait_cycles(FLAG_LATENCY);
+    check_entry(0, 1, d, 1 << joiner[0]);
+    ack_delay(4 * joiner[0] + 3, d, 10);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    check_entry(0, 0, 0, 0);
+    for (int p = 0; p < 32; p++) send_flags(p, d, p % 8, 5000, WANT_GRANT);
+    wait_answers();
+
+    // the neighbours kept their entries: joins refill nothing and owners still release
+    for (int i = 1; i <= bits; i++) begin
+      ack_delay(4 * joiner[i] + (i + 1) % 4, dest[i], 30000);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int i = 1; i <= bits; i++) check_entry(i, 1, dest[i], (1 << owner[i]) | (1 << joiner[i]));
+    for (int p = 0; p < 32; p++)
+      for (int i = 1; i <= bits; i++) begin
+        send_flags(p, dest[i], p % 8, 701, WANT_PACE);
+        send_flags(p, dest[i], p % 8, 700, WANT_GRANT);
+        send_flags(p, dest[i], p % 8, 1, WANT_PACE);
+      end
+    wait_answers();
+    for (int i = 1; i <= bits; i++) begin
+      ack_delay(4 * owner[i] + (i + 2) % 4, dest[i], 10);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY);
+    for (int i = 1; i <= bits; i++) check_entry(i, 1, dest[i], 1 << joiner[i]);
+    for (int i = 1; i <= bits; i++) begin
+      ack_delay(4 * joiner[i] + (i + 3) % 4, dest[i], 10);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
+    check_counters();
+  endtask
+
+  // after an idle cycle a lane still takes the kind it did not take last
+  task automatic alternation();
+    int dz, lat[2][32][$];
+    int hits[32];
+    dz = 10'h390;
+    wr(8, 0, 16'hffff);
+    wr(8, 2, 255);
+    for (int p = 0; p < 32; p++) hits[p] = 0;
+    for (int last_ack = 0; last_ack < 2; last_ack++)
+      for (int j = 0; j < 24; j++) begin
+        // the last event of every lane, then idle cycles
+        for (int p = 0; p < 32; p++)
+          if (last_ack) ack_delay(p, dz, 100);
+          else send(p, dz, 1, 0, 64);
+        wait_cycles(40);
+        log_clear();
+        log_on = 1;
+        while (!egr_window($realtime)) @(posedge clk);
+        for (int p = 0; p < 32; p++) ack_delay(p, dz, 100);
+        repeat (j) @(posedge clk);
+        for (int p = 0; p < 32; p++) send(p, dz, 1, 0, 64);
+        wait_cycles(40);
+        log_on = 0;
+        for (int p = 0; p < 32; p++) begin
+          int l;
+          l = ans_edge[p].size() == 1 ? ans_edge[p][0] - ans_at[p][0] : -1;
+          lat[last_ack][p].push_back(l);
+          if (l == 4) hits[p]++;
+          if (last_ack && l != 3)
+            fail($sformatf("port %0d: acknowledgment applied, idle, then both waiting (offset %0d): request answered %0d cycles after acceptance, expected 3",
+                           p, j, l));
+          if (!last_ack && l != 3 && l != 4)
+            fail($sformatf("port %0d: request, idle, then both waiting (offset %0d): answered %0d cycles after acceptance", p, j, l));
+        end
+      end
+    log_clear();
+    for (int p = 0; p < 32; p++)
+      if (hits[p] == 0)
+        fail($sformatf("port %0d: no offset made the request and the acknowledgment meet after a request", p));
   endtask
 
   // watchdog
