@@ -47,7 +47,9 @@ are the ``+test=`` runs of the top-level testbench.
      - high
      - One slotted flag stream of 15 wires; the band is sized from its wire
        count at 75% of its M4 and M6 tracks (:doc:`top_floorplan`).
-     - top global route with no overflow in the band, and its congestion map
+     - top global route with no overflow in the band, and its congestion
+       map: busiest cut at 36.8% of M4 and 28.1% of M6 tracks (run record
+       Top to GDS)
    * - R5
      - A lease of zero holds an entry for ever, and after ``BUCKETS`` such
        incasts no destination can be flagged.
@@ -68,14 +70,16 @@ are the ``+test=`` runs of the top-level testbench.
        crosses six macros.
      - medium
      - The delay pair sits below the stacks of lanes 1 and 2.
-     - floorplan check of macro rows and channels; slice placement density
-       map
+     - floorplan check of macro rows and channels (no cut crosses more than
+       four macros); slice placement density map (run record First slice
+       placement)
    * - R8
      - A 92 x 126 um slice at 52% has no room for what routing adds.
      - medium
      - The outline allows about 15% growth over the synthesized area and is
        frozen from the routed first pass; utilization is measured routed.
-     - utilization on the routed slice
+     - utilization on the routed slice: 52.13% on the frozen outline of 524
+       rows (run record Port buffers, slice outline and top hold)
    * - R9
      - Subtract, shift and add in series after the macro read do not fit the
        cycle.
