@@ -8,6 +8,9 @@ behaviour that a user sees are in :doc:`interface`; this chapter gives the
 structure behind them, the clocking and the sizes. The floorplan is in
 :doc:`floorplan`.
 
+The RTL is frozen at commit f05fffe. A later change to it needs a reason
+from a report, a review or a failing test.
+
 Levels
 ------
 

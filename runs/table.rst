@@ -97,3 +97,33 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 890.0 x 158.2 um
+   * - 09 slice, 524 rows
+     - 82e1281
+     - slice
+     - GDS
+     - +31.1
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 101.1 x 142.6 um, 52.13%
+   * - 09 top, 20 ps hold
+     - f57499c
+     - top
+     - GDS
+     - +109.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 890.0 x 157.1 um, 6,536 cells of its own
+   * - 11 top sign-off, partial
+     - f57499c
+     - top
+     - sign-off (17 checks)
+     - +111.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - IR 2.19% (miss)
