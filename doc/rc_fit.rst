@@ -336,15 +336,23 @@ above) and fails when the best scales it measured are over 25 ps. Its
 databases are ``RC_FIT_SLICE_DB`` and ``RC_FIT_TOP_DB``, by default the
 levels' own ``final.odb``.
 
-Open issues
+Open points
 -----------
 
 The fit leaves 1.5 ps of room on the slice and 4.4 ps on the top. It was
 made on one layout of each level, and a new route can move the top's output
 ports by 10 ps or more. The check must be run again on every routed layout.
 
-The stage runs above predate the fit. Margins and drift must be measured
-again once both levels are rebuilt with the fitted kit.
+On the frozen layouts of 82e1281 (slice, 524 rows) and f57499c (top), built
+with the fitted kit, the check reads 47.5 ps on the slice and 49.7 ps on the
+top, with mean differences of +11.7 and +5.5 ps, so the fit does not carry
+over and stands open. Changes since the fit, the macros' own M5 straps, the
+ECO's port buffers and hold cells, and the top's M7 straps at half their
+pitch, are the likely cause; a refit on the frozen layouts has not been
+made.
 
-The top holds every stage to a setup margin of 0 ps, which its placement
-cannot meet against the drift of its clock tree.
+The top now keeps the slice's stage margins of 60, 30 and 15 ps. On the same
+layouts seven of the twelve stage drifts exceed their margin: on ``clk`` only
+the slice's placement (-65.8 ps against 60 ps); on ``egr_clk``, which keeps
+about 300 ps of slack at every stage, the worst path changes between stages
+and loses 19 to 86 ps.
