@@ -32,11 +32,26 @@ IR split adds the slice's 0.43% and 0.50% (run of 19:20, on the 528-row
 layout before the ECO) to these: 2.62% and 2.60%, inside the chip's 3%. The
 next grid step is more M7 over the slices' middle, or bump rows over it.
 
-Slice, a whole ``signoff run signoff/eci_slice.toml -j 8``, started at 20:08.
-By 21:03 these had passed: lock, placement, grid, size, structure, design,
-equiv, parasitics, electrical, corners, slack, crossings, lvs, routing,
-rtl, macros, clocks, constrained, exceptions and sdc. The bench, coverage,
-gate-level, power, IR, DRC and mutant checks were still running, slowed by
-a Verilator build of the testbench of about 20 minutes, and their results
-are not in this record. The whole run of the top was not started, because
-its ``levels`` check needs the slice's whole run to have ended.
+Slice, a whole ``signoff run signoff/eci_slice.toml -j 8``, started at 20:08
+on the frozen layout. By 21:27 it had passed 26 checks and failed one:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  slack        36 of 36 items passed, 136 s
+   PASS  lvs          7 of 7 items passed, 157 s
+   PASS  routing      6 of 6 items passed, 1647 s
+   PASS  rtl          6 of 6 items passed, 1687 s
+   PASS  coverage     3 of 3 items passed, 3355 s
+   PASS  drc          3 of 3 items passed, 4222 s
+   PASS  bench        16 of 16 items passed, 4318 s
+   PASS  power        4 of 4 items passed, 4364 s
+   PASS  ir           2 of 2 items passed, 4436 s   (drop 0.43 % VDD, 0.50 % VSS)
+   FAIL  mutants      1 of 2 items passed, 4628 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The gate-level check was still running when this record was written, and
+its result is not in it. A Verilator build of the grown testbench takes about
+20 minutes, which set the pace of the bench, coverage, gate-level and mutant
+checks. The whole run of the top was not started, because its ``levels``
+check needs the slice's whole run to have ended.

@@ -56,14 +56,13 @@ Open, each with its figure in `signoff/pending`:
 - The stage margins: on `clk`, the slice's placement loses 65.8 ps against
   its 60 ps margin; on `egr_clk`, which keeps about 300 ps of slack, most
   stages lose more than their margin.
-- The whole sign-off runs: the slice's run on the frozen layout had passed
-  20 checks (timing at both corners, equivalence, RTL, crossings, routing,
-  LVS among them) when this commit landed, with bench, coverage, gate-level,
-  power, IR, DRC and mutants still running; the top has had partial runs
-  only, because its `levels` check waits for the slice's whole run. DRC was
-  last run whole on the slice of d9e6201, where it passed; the top's DRC and
-  LVS have not been run.
-- The slice's IR figure comes from the layout before the last ECO (19:20).
+- The whole sign-off runs: the slice's run on the frozen layout (-j 8,
+  started 20:08) had passed 26 checks when this commit landed, DRC, LVS,
+  bench, coverage, power and IR (0.43% and 0.50%) among them; mutants failed
+  at 24 of 30 as listed, and the gate-level check was still running. The top
+  has had partial runs only (17 checks, IR the one failure), because its
+  `levels` check waits for the slice's whole run; its DRC and LVS have not
+  been run.
 - CI takes longer than its 20-minute aim: a Verilator build of the grown
   testbench takes about 20 minutes, and CI builds it for the bench, coverage
   and mutant checks of both levels.
