@@ -1,10 +1,13 @@
-# The abstract blocks every layer over the whole die, pins included, and the top's router then
-# reaches no pin without touching the obstruction. The routing layers are blocked only inward of
-# the edge pins' depth, and in the strips along the north and south edges the slice's own metal
-# is blocked shape by shape, except where it lies on a pin of its own net and layer.
+# The abstract blocks every layer over the whole die, pins included. The routing layers are
+# blocked only inward of the pins' depth at each edge that has pins, and in those edge strips
+# the block's own metal is blocked shape by shape, except where it lies on a pin of its own net
+# and layer.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set south_depth 0
-set north_depth 0
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set depth [dict create south 0 north 0 west 0 east 0]
 set pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -12,45 +15,68 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-        error "views: pin [$bterm getName] reaches outside the die"
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+        error "$view_name: pin [$bterm getName] reaches outside the die"
       }
-      if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
-        error "views: pin [$bterm getName] lies on the west or east edge, which the abstract leaves blocked"
-      }
-      if {[$box yMin] == [$die yMin]} {
-        set south_depth [expr {max($south_depth, [$box yMax] - [$die yMin])}]
-      } elseif {[$box yMax] == [$die yMax]} {
-        set north_depth [expr {max($north_depth, [$die yMax] - [$box yMin])}]
+      if {$y0 == [$die yMin]} {
+        dict set depth south [expr {max([dict get $depth south], $y1 - [$die yMin])}]
+      } elseif {$y1 == [$die yMax]} {
+        dict set depth north [expr {max([dict get $depth north], [$die yMax] - $y0)}]
+      } elseif {$x0 == [$die xMin]} {
+        dict set depth west [expr {max([dict get $depth west], $x1 - [$die xMin])}]
+      } elseif {$x1 == [$die xMax]} {
+        dict set depth east [expr {max([dict get $depth east], [$die xMax] - $x0)}]
       } else {
-        error "views: pin [$bterm getName] is not on the die edge"
+        error "$view_name: pin [$bterm getName] is not on the die edge"
       }
-      lappend pins [list [[$box getTechLayer] getName] [$bterm getNet] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend pins [list [[$box getTechLayer] getName] [$bterm getNet] $x0 $y0 $x1 $y1]
     }
   }
 }
-set south_y [expr {[$die yMin] + $south_depth}]
-set north_y [expr {[$die yMax] - $north_depth}]
+set south_y [expr {[$die yMin] + [dict get $depth south]}]
+set north_y [expr {[$die yMax] - [dict get $depth north]}]
+set west_x [expr {[$die xMin] + [dict get $depth west]}]
+set east_x [expr {[$die xMax] - [dict get $depth east]}]
+set inner [list $west_x $south_y $east_x $north_y]
+set strips [list \
+  [list [$die xMin] [$die yMin] [$die xMax] $south_y] \
+  [list [$die xMin] $north_y [$die xMax] [$die yMax]] \
+  [list [$die xMin] $south_y $west_x $north_y] \
+  [list $east_x $south_y [$die xMax] $north_y]]
 
-# metal of the slice in the edge strips, by layer
+# nothing but wires may stand in the strips
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    if {[$box xMin] < $sx1 && [$box xMax] > $sx0 && [$box yMin] < $sy1 && [$box yMax] > $sy0} {
+      error "$view_name: instance [$inst getName] reaches into an edge strip"
+    }
+  }
+}
+
+# metal of the block in the edge strips, by layer
 set edge_shapes [dict create]
 proc add_edge_shape {layer net x0 y0 x1 y1} {
-  global die south_y north_y pins edge_shapes
+  global strips pins edge_shapes
   if {[$layer getType] ne "ROUTING"} {
     return
   }
   set name [$layer getName]
-  foreach {low high} [list [$die yMin] $south_y $north_y [$die yMax]] {
-    set piece [list $x0 [expr {max($y0, $low)}] $x1 [expr {min($y1, $high)}]]
-    if {[lindex $piece 1] >= [lindex $piece 3]} {
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    set piece [list [expr {max($x0, $sx0)}] [expr {max($y0, $sy0)}] [expr {min($x1, $sx1)}] [expr {min($y1, $sy1)}]]
+    lassign $piece px0 py0 px1 py1
+    if {$px0 >= $px1 || $py0 >= $py1} {
       continue
     }
     set own_pin 0
     foreach pin $pins {
-      lassign $pin pin_layer pin_net px0 py0 px1 py1
-      if {$pin_layer eq $name && $x0 < $px1 && $x1 > $px0 && [lindex $piece 1] < $py1 && [lindex $piece 3] > $py0} {
+      lassign $pin pin_layer pin_net qx0 qy0 qx1 qy1
+      if {$pin_layer eq $name && $x0 < $qx1 && $x1 > $qx0 && $py0 < $qy1 && $py1 > $qy0} {
         if {$pin_net ne $net} {
-          error "views: a wire of [$net getName] on $name overlaps the pin of [$pin_net getName]"
+          error "$view_name: a wire of [$net getName] on $name overlaps the pin of [$pin_net getName]"
         }
         set own_pin 1
       }
@@ -98,16 +124,15 @@ foreach net [$block getNets] {
 
 # the obstructions written again: routing layers cut back, other layers kept within the die
 proc lef_rect {x0 y0 x1 y1} {
-  set dbu $::dbu
   format "     RECT  %s %s %s %s ;" {*}[lmap value [list $x0 $y0 $x1 $y1] {
-    regsub {\.?0+$} [format %.4f [expr {double($value) / $dbu}]] ""
+    regsub {\.?0+$} [format %.4f [expr {double($value) / $::dbu}]] ""
   }]
 }
 set channel [open $view_dir/$design.lef]
 set lef [read $channel]
 close $channel
 if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $lef -> body]} {
-  error "views: the abstract has no obstructions"
+  error "$view_name: the abstract has no obstructions"
 }
 set obstructions {}
 foreach line [split [string range $lef {*}$body] \n] {
@@ -117,19 +142,18 @@ foreach line [split [string range $lef {*}$body] \n] {
   lappend obstructions "    LAYER $name ;"
   set layer [$tech findLayer $name]
   if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-    lappend obstructions [lef_rect [$die xMin] $south_y [$die xMax] $north_y]
+    lappend obstructions [lef_rect {*}$inner]
     foreach piece [lsort -unique [expr {[dict exists $edge_shapes $name] ? [dict get $edge_shapes $name] : {}}]] {
       lappend obstructions [lef_rect {*}$piece]
     }
   } else {
-    lappend obstructions [lef_rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    lappend obstructions [lef_rect {*}$die_box]
   }
 }
 set lef [string replace $lef {*}$body [join $obstructions \n]]
 set channel [open $view_dir/$design.lef w]
 puts -nonewline $channel $lef
 close $channel
-puts [format "views: obstructions from %.3f to %.3f um, %d shapes of the slice in the edge strips" \
-  [expr {double($south_y) / $dbu}] [expr {double($north_y) / $dbu}] \
+puts [format "$view_name: routing layers open %.3f um south, %.3f north, %.3f west, %.3f east; %d shapes in the edge strips" \
+  {*}[lmap edge {south north west east} {expr {double([dict get $depth $edge]) / $dbu}}] \
   [tcl::mathop::+ 0 {*}[lmap {name shapes} $edge_shapes {llength $shapes}]]]
-

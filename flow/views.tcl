@@ -24,5 +24,6 @@ if {$view_corner eq "typical"} {
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog $view_dir/$design.v
+  set view_name views
   source [file join $flow_dir abstract_edges.tcl]
 }
