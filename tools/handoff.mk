@@ -13,7 +13,7 @@ $(HANDOFF_VIEWS)/eci_views.sdc: $(ECI_SDC)
 
 # each corner's stamp is named by a hash of the script, the typical slice view, the view folder
 # and the finish stage
-ECI_HASH_views := $(call eci_hash,$(ECI_ROOT)/flow/top_views.tcl $(ECI_SLICE_LIB_TYPICAL),$(ECI_HASH_finish) $(HANDOFF_VIEWS))
+ECI_HASH_views := $(call eci_hash,$(ECI_ROOT)/flow/top_views.tcl $(ECI_ROOT)/flow/abstract_edges.tcl $(ECI_SLICE_LIB_TYPICAL),$(ECI_HASH_finish) $(HANDOFF_VIEWS))
 handoff_view_stamps := $(foreach corner,$(handoff_corners),$(ECI_STAMPS)/views_$(corner).$(ECI_HASH_views))
 
 $(handoff_view_stamps): $(ECI_STAMPS)/views_%.$(ECI_HASH_views): $(call eci_stamp,finish) $(HANDOFF_VIEWS)/eci_views.sdc
