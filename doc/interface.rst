@@ -289,9 +289,11 @@ sample of ``D`` with average ``a`` and count ``n``:
 
 The average ``a`` is the one that the sample has just produced. A broadcast
 to an entry restarts its lease and so clears its renewal. The renewal of
-every entry becomes due once in each ``RENEW`` period, so an
-owner whose samples of ``D`` stay at or above ``AVG_OFF`` renews the lease at
-least once per period whatever its counts are. Software keeps ``RENEW`` at
+every entry becomes due once in each ``RENEW`` period, and is cleared when the
+renewal flag enters the slot register, so an owner whose samples of ``D`` stay
+at or above ``AVG_OFF`` renews the lease exactly once per period whatever its
+counts are. A renewal that finds the slot register full stays due, and the
+next sample of ``D`` repeats it. Software keeps ``RENEW`` at
 most half of ``LEASE``.
 
 A slice holds one request at a time, and sends it in its slot toward the top.
