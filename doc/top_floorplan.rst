@@ -228,9 +228,10 @@ straps and M6 pairs.
      - 0.288
      - 10.8
    * - M7
-     - straps over the whole strip, slices included
+     - VSS and VDD pairs 0.5 um apart over the whole strip, one pair over
+       the middle of every slice
      - 0.544
-     - 5.4
+     - 5.952
    * - M8
      - straps
      - 1.6
@@ -247,6 +248,17 @@ default via arrays break the cut spacing rules on ASAP7. Core grid straps on
 M5 and M6 stop 1.0 um short of a slice's sides and 0.27 um short of its top
 and bottom edges (the halo of the slice grid), because a strap that ends on
 the slice's obstruction breaks the M6 spacing rule.
+
+Sign-off's drop analysis takes a slice's current from the middle of each of
+its 27 M6 supply pins, and each pin carries it along its 0.288 um width to the
+nearest M7 strap of its net. With M7 at a pitch of 5.4 um, which does not
+divide the slice pitch of 107.136 um, the distance from a slice's middle to
+its nearest VDD strap varied from 0.05 to 2.5 um between slices, and the
+slice's drop with it, from 7.9 to 15.3 mV. The M7 pitch is therefore 5.952 um,
+18 to a slice pitch, with a VSS and VDD pair 0.5 um apart straddling the
+middle of every slice, so each net's nearest strap is 0.52 um from it. The
+grid stage computes the offset from the slices' placement and stops if the
+slice pitch is not a whole number of M7 pitches.
 
 The north rows have an M6 pair of their own. Where a pair of the regular
 pitch reaches into those rows, pdngen cuts the VDD strap of one pair, and a

@@ -93,7 +93,8 @@ set m6_width 0.288
 set m6_pitch 10.8
 set m6_offset 5.0
 set m7_width 0.544
-set m7_pitch 5.4
+set m7_spacing 0.5
+set m7_pitch 5.952
 set m8_width 1.6
 set m8_pitch 5.4
 set m9_width 1.6

@@ -33,7 +33,22 @@ for {set y $m6_offset} {$y < $core_height} {set y [expr {$y + $m6_pitch}]} {
   }
 }
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.5 -pitch $core_height -offset $north_offset
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+
+# The drop analysis draws a slice's current from the middle of each of its M6 supply pins, and
+# the pin carries it to the nearest M7 strap of its net, so a strap 2.5 um off the middle cost
+# 7 mV. A VSS and VDD pair of M7 therefore straddles the middle of every slice, which needs the
+# slice pitch to be a whole number of M7 pitches.
+set slice_box [[$block findInst [format $slice_pattern 0]] getBBox]
+set slice_middle [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0 / $dbu}]
+set next_box [[$block findInst [format $slice_pattern 1]] getBBox]
+set slice_pitch [expr {([$next_box xMin] - [$slice_box xMin]) / double($dbu)}]
+set m7_per_slice [expr {$slice_pitch / $m7_pitch}]
+if {abs($m7_per_slice - round($m7_per_slice)) > 1e-6} {
+  error "pdn: slice pitch [format %.3f $slice_pitch] um is not a multiple of the M7 pitch $m7_pitch um"
+}
+set m7_pair_middle [expr {($m7_width + $m7_spacing) / 2.0}]
+set m7_offset [expr {fmod($slice_middle - [$core xMin] / double($dbu) - $m7_pair_middle, $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
