@@ -80,9 +80,11 @@ moves the clock tree stage's estimate as well.
 Fitted values
 -------------
 
-Resistance is in kilohm and capacitance in fF per um.
+Resistance is in kilohm and capacitance in fF per um. The table is the refit
+on the frozen slice (82e1281, routed 20:08) and the top rebuilt on it with
+the M7 pairs over the slices (22:29), ``make rc-fit`` of 2026-12-20 at 22:44.
 
-.. list-table:: Fitted values, ``make rc-fit`` on the routed databases below
+.. list-table:: Fitted values in ``kit/layer_rc_fit.tcl``
    :header-rows: 1
 
    * - Layer
@@ -91,95 +93,100 @@ Resistance is in kilohm and capacitance in fF per um.
      - Resistance
      - Capacitance
    * - M2
-     - 1.094
-     - 1.182
-     - 5.058E-02
-     - 2.181E-01
+     - 0.500
+     - 0.600
+     - 2.312E-02
+     - 1.107E-01
    * - M3
-     - 0.857
-     - 0.775
-     - 3.113E-02
-     - 1.193E-01
+     - 0.709
+     - 0.862
+     - 2.576E-02
+     - 1.327E-01
    * - M4
-     - 0.599
-     - 0.800
-     - 1.216E-02
-     - 1.516E-01
+     - 0.554
+     - 0.838
+     - 1.125E-02
+     - 1.588E-01
    * - M5
-     - 1.141
-     - 0.921
-     - 2.201E-02
-     - 1.581E-01
+     - 0.830
+     - 1.555
+     - 1.601E-02
+     - 2.668E-01
    * - M6
-     - 1.201
-     - 0.736
-     - 1.425E-02
-     - 1.297E-01
+     - 1.078
+     - 0.625
+     - 1.279E-02
+     - 1.100E-01
    * - M7
-     - 1.093
-     - 0.728
-     - 1.370E-02
-     - 1.070E-01
+     - 1.055
+     - 1.049
+     - 1.322E-02
+     - 1.542E-01
    * - V1 to V8
-     - 0.897
+     - 0.834
      -
-     - 1.54E-02 (V1 to V3) to 5.65E-03 (V8)
+     - 1.43E-02 (V1 to V3) to 5.25E-03 (V8)
      -
 
-Capacitance comes down on every layer but M2, by 20 to 27% on M3, M4, M6 and
-M7. With the platform's values the global route was pessimistic on the slice
-by 24.8 ps on average, and the fit takes that offset out. The scales are not
-a physical model of each layer. The layers trade against each other, since
-most nets use several, and M4 resistance at 0.60 is the largest move.
+M2 sits at the lower bound of both of its scales, and M5 capacitance is half
+again the platform's value. The scales are not a physical model of each
+layer. The layers trade against each other, since most nets use several, and
+the fit uses them to take out offsets that belong to particular nets.
 
 Results
 -------
 
-The routed databases are those of the layout runs of 2026-12-20 at commit
-5fae8b3 with the flow's uncommitted changes of that day: the slice routed at
-17:09 (``BUCKETS`` = 12) and the top finished at 17:29 on that slice's views.
-The fit was run on copies of them at 4 threads. A second routed slice, from a
-later trial run of the slice flow (18:15) that the fit never saw, shows how
-the values carry over to a new layout.
+Each fit was checked on the layouts it was fitted on and then on layouts
+built with it, since the estimate steers repair and so moves the layout.
 
-.. list-table:: Global-route slack less extracted slack, 1,000 worst setup endpoints at SS (ps)
+.. list-table:: Worst difference on the 1,000 worst setup endpoints at SS (ps), limit 25
    :header-rows: 1
 
-   * - Level
-     - Platform values, max
-     - Platform values, mean of magnitude
-     - Platform values, mean
-     - Fitted values, max
-     - Fitted values, mean of magnitude
-     - Fitted values, mean
-   * - Slice, 17:09
-     - 58.4
-     - 24.8
-     - -24.8
-     - 23.5
-     - 5.0
-     - -0.1
-   * - Top, 17:29
-     - 63.8
-     - 20.1
-     - +13.1
-     - 20.6
-     - 7.3
-     - +5.5
-   * - Slice, 18:15, not fitted
-     - 40.7
-     - 20.2
-     - -20.2
-     - 18.3
-     - 4.8
-     - +0.9
+   * - Fit
+     - Fitted on
+     - On those layouts, slice and top
+     - On layouts built with it, slice and top
+   * - Platform values
+     - none
+     - 58.4 and 63.8 (17:09 and 17:29)
+     - 66.7 and 248.2 (frozen slice, top of 22:29)
+   * - 1. one table, both levels
+     - slice of 17:09, top of 17:29
+     - 23.5 and 20.6
+     - 47.5 and 49.7 (frozen layouts of 82e1281 and f57499c)
+   * - 2. one table, both levels
+     - frozen slice, top of 22:29
+     - 25.7 (best of both)
+     - 53.1 and 104.4 (layouts of this flow)
+   * - 3. a table for each level
+     - the layouts of fits 2 and its rebuild, two a level
+     - 24.9 and 36.3
+     - 51.1 and 53.1
 
-The limit is 25 ps on every endpoint. Of the top's 1,000 worst endpoints
-about 830 are output ports, and they carry the largest differences (up to
-43 ps in some rounds of the fit). Their budgets follow the mean clock
-arrival, and their long wires to the die edge are likely to change layers
-from one global route to the next. This was not traced further. The top
-therefore sets the limit of the fit.
+The flow keeps fit 2, whose layouts also meet every stage margin (below).
+Fit 3 gave the slice and the top a table each, fitted on two layouts of the
+level at once so that it could not follow one layout's detours. It met 25 ps
+on the slice's two layouts, but missed on the layouts built with it, and the
+stage margins then failed on four stage drifts, so it was not kept.
+
+Three causes limit every fit, seen in the paths that set the worst figure:
+
+* The worst endpoints on the slice are the bucket update loops of the pacers.
+  In one fit, lanes 0 and 2 were 25 ps optimistic and lane 3 was 24 ps
+  pessimistic on paths of the same logic, because the detailed route takes
+  other layers and detours than the global route net by net. A per-layer
+  scale cannot follow a single net.
+* On the top, the worst endpoint of fit 2 (104.4 ps) is the egress reset
+  pipeline from the west block to ``u_pipe7``, a string of 12 buffers along
+  the band. Every one of its nets has about 30% more capacitance extracted
+  than estimated, because the band's tracks are about 75% used and each wire
+  has neighbours on both sides over its whole length, where a per-layer value
+  is an average over the die. The grant outputs of the slices (``gnt_stamp``,
+  ``gnt_dest``) are 20 to 30 ps optimistic on the global route on the top.
+* The flow repairs the paths that the estimate shows as slow. On a layout
+  built with a fit, the worst extracted endpoints are therefore those on
+  which the estimate was optimistic, so the check on a new layout selects the
+  fit's largest errors.
 
 Stage margins
 -------------
@@ -189,13 +196,23 @@ is still to come. The drift is the extracted worst slack of the finished
 level less the stage's own worst slack, per clock. A loss larger than the
 margin fails, and so does a stage whose own slack is below its margin. A gain
 larger than the margin (the stage was pessimistic) is shown but does not
-fail. The slice's margins are ``stage_margin_place``, ``stage_margin_cts``
-and ``stage_margin_route`` in its settings. The top has a single
-``setup_margin`` of 0 ps, which every stage repairs to. The top is timed on
-the global routes in its ``groute`` stage, and its ``route`` stage is already
-extracted.
+fail. The margins are ``stage_margin_place``, ``stage_margin_cts`` and
+``stage_margin_route`` in each level's settings, and each stage repairs to its
+own. The top is timed on the global routes in its ``groute`` stage.
 
-.. list-table:: Margins and drift at SS, same runs as above (ps)
+The margins are 90, 60 and 25 ps at both levels. Routing keeps the fit's
+bound of 25 ps. The clock tree adds its wires and skew, which cost the slice
+30 ps of ``clk`` slack on the first full pass, and the port buffers of the
+ECO stage, which cost ``egr_clk`` up to 55 ps, so it keeps 60 ps. Placement
+adds the macros' clock advance of about 60 ps, which lands on the paths into
+the macros once the tree is built, so it keeps 90 ps. The first margins, 60,
+30 and 15 ps, were set before any layout and seven of the twelve drifts on
+the frozen layouts exceeded them. Margins of 120, 90 and 50 ps, from the
+largest drift seen in any build, were also tried: the top's placement and
+tree stages then did not reach their own margin (78.4 and 88.8 ps on
+``clk``), so they were not kept.
+
+.. list-table:: Margins and drift at SS on the layouts of this flow (ps), ``make check-margins``
    :header-rows: 1
 
    * - Level
@@ -205,110 +222,96 @@ extracted.
      - Stage slack
      - Extracted slack
      - Drift
-     - Verdict
    * - Slice
      - placement
      - ``clk``
-     - 60
-     - 115.9
-     - 70.7
-     - -45.2
-     - met
+     - 90
+     - 131.4
+     - 74.2
+     - -57.2
    * - Slice
      - placement
      - ``egr_clk``
+     - 90
+     - 411.0
+     - 330.7
+     - -80.3
+   * - Slice
+     - clock tree
+     - ``clk``
      - 60
+     - 116.7
+     - 74.2
+     - -42.5
+   * - Slice
+     - clock tree
+     - ``egr_clk``
+     - 60
+     - 336.1
+     - 330.7
+     - -5.4
+   * - Slice
+     - routing
+     - ``clk``
+     - 25
+     - 69.3
+     - 74.2
+     - +4.9
+   * - Slice
+     - routing
+     - ``egr_clk``
+     - 25
      - 347.6
-     - 336.4
-     - -11.2
-     - met
-   * - Slice
-     - clock tree
-     - ``clk``
-     - 30
-     - 87.6
-     - 70.7
+     - 330.7
      - -16.9
-     - met
-   * - Slice
-     - clock tree
-     - ``egr_clk``
-     - 30
-     - 319.9
-     - 336.4
-     - +16.5
-     - met
-   * - Slice
-     - routing
-     - ``clk``
-     - 15
-     - 36.3
-     - 70.7
-     - +34.4
-     - met, gain over the margin
-   * - Slice
-     - routing
-     - ``egr_clk``
-     - 15
-     - 332.2
-     - 336.4
-     - +4.2
-     - met
    * - Top
      - placement
      - ``clk``
-     - 0
-     - 260.6
-     - 157.0
-     - -103.6
-     - failed
+     - 90
+     - 183.9
+     - 168.6
+     - -15.3
    * - Top
      - placement
      - ``egr_clk``
-     - 0
-     - 339.0
-     - 338.4
-     - -0.6
-     - failed
+     - 90
+     - 324.5
+     - 304.3
+     - -20.2
    * - Top
      - clock tree
      - ``clk``
-     - 0
-     - 154.0
-     - 157.0
-     - +3.0
-     - met
+     - 60
+     - 96.2
+     - 168.6
+     - +72.4
    * - Top
      - clock tree
      - ``egr_clk``
-     - 0
-     - 285.4
-     - 338.4
-     - +53.0
-     - met, gain over the margin
+     - 60
+     - 270.5
+     - 304.3
+     - +33.8
    * - Top
      - routing
      - ``clk``
-     - 0
-     - 151.8
-     - 157.0
-     - +5.2
-     - met
+     - 25
+     - 178.6
+     - 168.6
+     - -10.0
    * - Top
      - routing
      - ``egr_clk``
-     - 0
-     - 146.6
-     - 338.4
-     - +191.8
-     - met, gain over the margin
+     - 25
+     - 324.0
+     - 304.3
+     - -19.7
 
-These runs were made with the platform's values. The slice's routing stage
-was 34.4 ps pessimistic on ``clk``, which matches the 24.8 ps mean offset of
-the global route above. The top's placement is timed with ideal clocks, and
-the clock tree takes 103.6 ps from ``clk``, so the top needs a placement
-margin of its own of at least that much. Its routing stage on ``egr_clk`` was
-191.8 ps pessimistic before its own repair.
+Every stage meets its margin and every drift stays inside it. The top's clock
+tree stage gains 72.4 ps on ``clk`` because its routing stage repairs again on
+the global routes. Drift on ``egr_clk`` changes from build to build by tens of
+picoseconds, because its worst path moves between stages among paths with
+about 300 ps of slack.
 
 Checks
 ------
@@ -328,31 +331,17 @@ Checks
    * - ``make check-margins``
      - every stage of both levels meets its margin and no loss exceeds it;
        a missing report or margin fails
-     - the top as it stands, and the slice with
-       ``tests/cases/margins_slice_tight.tcl`` (10 ps at every stage)
+     - the frozen layouts of 82e1281 under the first margins (seven drifts),
+       and the slice with ``tests/cases/margins_slice_tight.tcl`` (10 ps at
+       every stage)
 
-``make rc-fit`` refits the table in about 11 minutes (650 s for the table
-above) and fails when the best scales it measured are over 25 ps. Its
-databases are ``RC_FIT_SLICE_DB`` and ``RC_FIT_TOP_DB``, by default the
+``make rc-fit`` refits the table in about 12 minutes and fails when the best
+scales it measured are over 25 ps. Its databases are ``RC_FIT_SLICE_DB`` and ``RC_FIT_TOP_DB``, by default the
 levels' own ``final.odb``.
 
 Open points
 -----------
 
-The fit leaves 1.5 ps of room on the slice and 4.4 ps on the top. It was
-made on one layout of each level, and a new route can move the top's output
-ports by 10 ps or more. The check must be run again on every routed layout.
-
-On the frozen layouts of 82e1281 (slice, 524 rows) and f57499c (top), built
-with the fitted kit, the check reads 47.5 ps on the slice and 49.7 ps on the
-top, with mean differences of +11.7 and +5.5 ps, so the fit does not carry
-over and stands open. Changes since the fit, the macros' own M5 straps, the
-ECO's port buffers and hold cells, and the top's M7 straps at half their
-pitch, are the likely cause; a refit on the frozen layouts has not been
-made.
-
-The top now keeps the slice's stage margins of 60, 30 and 15 ps. On the same
-layouts seven of the twelve stage drifts exceed their margin: on ``clk`` only
-the slice's placement (-65.8 ps against 60 ps); on ``egr_clk``, which keeps
-about 300 ps of slack at every stage, the worst path changes between stages
-and loses 19 to 86 ps.
+The fit misses 25 ps on the layouts built with it: 53.1 ps on the slice and
+104.4 ps on the top, for the three causes above. Three fits were tried, and
+none carried over. The item stands open with these figures.

@@ -145,8 +145,8 @@ set clock_max_slew 60
 set hold_margin 20
 set setup_margin 0
 
-# setup margin that each stage must show on its own, for the drift still to come;
-# the top's paths are short register to register hops, so it keeps the slice's margins
-set stage_margin_place 60
-set stage_margin_cts 30
-set stage_margin_route 15
+# setup margin that each stage must show on its own, for the drift still to come; the top
+# keeps the slice's margins, since its drift to extraction was of the same size
+set stage_margin_place 90
+set stage_margin_cts 60
+set stage_margin_route 25

@@ -122,10 +122,12 @@ set port_buffer_masters {BUF* HB*}
 # scan_en is held by case analysis in each mode, so it does not switch there
 set port_buffer_skip {scan_en}
 
-# setup margin that each stage must show on its own, for the drift still to come
-set stage_margin_place 60
-set stage_margin_cts 30
-set stage_margin_route 15
+# setup margin that each stage must show on its own, for the drift still to come: routing
+# holds the wire fit's bound, the tree adds its own wires and skew, and placement adds the
+# macro clock advance that the tree brings
+set stage_margin_place 90
+set stage_margin_cts 60
+set stage_margin_route 25
 
 # routing
 set signal_layer_adjustment 0.25
