@@ -228,10 +228,14 @@ seen in the sustained workload, and its limit is 5.
 A lane handles one event per cycle: an injection or the application of one
 acknowledgment. When both are waiting, the lane takes the kind that it
 did not take in its last event, however long ago that was, so each gets half
-of the cycles. A slice
-therefore applies four events per cycle, 3.2 G events/s at 800 MHz; the
-bench figure ``slice_gevents_per_s`` measures this with both kinds offered on
-every port.
+of the cycles. A slice therefore applies four events per cycle, 3.2 G
+events/s at 800 MHz. The bench figure ``slice_gevents_per_s`` measures this
+with both kinds offered on every port.
+
+Because a request has the turn after an acknowledgment, ``req_ready`` of a
+port is high in every cycle from the one after its lane applies an
+acknowledgment until the port accepts a request, whatever acknowledgments
+arrive meanwhile. This holds outside reset, the sweep and a count clear.
 
 Acknowledgments
 ---------------
