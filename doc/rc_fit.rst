@@ -80,11 +80,9 @@ moves the clock tree stage's estimate as well.
 Fitted values
 -------------
 
-Resistance is in kilohm and capacitance in fF per um. The table is the refit
-on the frozen slice (82e1281, routed 20:08) and the top rebuilt on it with
-the M7 pairs over the slices (22:29), ``make rc-fit`` of 2026-12-20 at 22:44.
+Resistance is in kilohm and capacitance in fF per um.
 
-.. list-table:: Fitted values in ``kit/layer_rc_fit.tcl``
+.. list-table:: Fitted values, ``make rc-fit`` on the routed databases below
    :header-rows: 1
 
    * - Layer
@@ -93,51 +91,55 @@ the M7 pairs over the slices (22:29), ``make rc-fit`` of 2026-12-20 at 22:44.
      - Resistance
      - Capacitance
    * - M2
-     - 0.500
-     - 0.600
-     - 2.312E-02
-     - 1.107E-01
+     - 1.094
+     - 1.182
+     - 5.058E-02
+     - 2.181E-01
    * - M3
-     - 0.709
-     - 0.862
-     - 2.576E-02
-     - 1.327E-01
+     - 0.857
+     - 0.775
+     - 3.113E-02
+     - 1.193E-01
    * - M4
-     - 0.554
-     - 0.838
-     - 1.125E-02
-     - 1.588E-01
+     - 0.599
+     - 0.800
+     - 1.216E-02
+     - 1.516E-01
    * - M5
-     - 0.830
-     - 1.555
-     - 1.601E-02
-     - 2.668E-01
+     - 1.141
+     - 0.921
+     - 2.201E-02
+     - 1.581E-01
    * - M6
-     - 1.078
-     - 0.625
-     - 1.279E-02
-     - 1.100E-01
+     - 1.201
+     - 0.736
+     - 1.425E-02
+     - 1.297E-01
    * - M7
-     - 1.055
-     - 1.049
-     - 1.322E-02
-     - 1.542E-01
+     - 1.093
+     - 0.728
+     - 1.370E-02
+     - 1.070E-01
    * - V1 to V8
-     - 0.834
+     - 0.897
      -
-     - 1.43E-02 (V1 to V3) to 5.25E-03 (V8)
+     - 1.54E-02 (V1 to V3) to 5.65E-03 (V8)
      -
 
-M2 sits at the lower bound of both of its scales, and M5 capacitance is half
-again the platform's value. The scales are not a physical model of each
-layer. The layers trade against each other, since most nets use several, and
-the fit uses them to take out offsets that belong to particular nets.
+Capacitance comes down on every layer but M2, by 20 to 27% on M3, M4, M6 and
+M7. With the platform's values the global route was pessimistic on the slice
+by 24.8 ps on average, and the fit takes that offset out. The scales are not
+a physical model of each layer. The layers trade against each other, since
+most nets use several, and M4 resistance at 0.60 is the largest move.
 
 Results
 -------
 
 Each fit was checked on the layouts it was fitted on and then on layouts
-built with it, since the estimate steers repair and so moves the layout.
+built with it, since the estimate steers repair and so moves the layout. The
+table above is fit 1, made on the layouts of 2026-12-20 at commit 5fae8b3
+with the flow's uncommitted changes of that day (the slice routed at 17:09,
+the top finished at 17:29 on its views), and the flow keeps it.
 
 .. list-table:: Worst difference on the 1,000 worst setup endpoints at SS (ps), limit 25
    :header-rows: 1
@@ -149,27 +151,32 @@ built with it, since the estimate steers repair and so moves the layout.
    * - Platform values
      - none
      - 58.4 and 63.8 (17:09 and 17:29)
-     - 66.7 and 248.2 (frozen slice, top of 22:29)
+     - not built
    * - 1. one table, both levels
      - slice of 17:09, top of 17:29
      - 23.5 and 20.6
-     - 47.5 and 49.7 (frozen layouts of 82e1281 and f57499c)
+     - 47.5 and 49.7 (82e1281 and f57499c); 19.9 and 26.0 (this flow)
    * - 2. one table, both levels
-     - frozen slice, top of 22:29
-     - 25.7 (best of both)
-     - 53.1 and 104.4 (layouts of this flow)
+     - the frozen slice, the top with its new M7 grid
+     - 25.7 (worst of both)
+     - 53.1 and 104.4
    * - 3. a table for each level
-     - the layouts of fits 2 and its rebuild, two a level
+     - the layouts of fit 2 and those built with it, two a level
      - 24.9 and 36.3
      - 51.1 and 53.1
 
-The flow keeps fit 2, whose layouts also meet every stage margin (below).
-Fit 3 gave the slice and the top a table each, fitted on two layouts of the
-level at once so that it could not follow one layout's detours. It met 25 ps
-on the slice's two layouts, but missed on the layouts built with it, and the
-stage margins then failed on four stage drifts, so it was not kept.
+"This flow" is the layouts that ``make`` builds from this repository: the
+frozen outline, the top's M7 pairs over the slices' middles and the stage
+margins below. On them fit 1 tracks extraction within 19.9 ps on the slice,
+and within 26.0 ps on the top, where a single endpoint is over 25 ps
+(``u_cfg.rdata[9]``, the response bus that is ORed along the band). Fits 2
+and 3 did better on the layouts they were fitted on, but not on the layouts
+built with them, and with fit 2 the routed slice grew to 52.87% utilization,
+so the flow keeps fit 1. Fit 3 gave the slice and the top a table each,
+fitted on two layouts of the level at once so that it could not follow one
+layout's detours.
 
-Three causes limit every fit, seen in the paths that set the worst figure:
+Three causes limit the fits, seen in the paths that set the worst figures:
 
 * The worst endpoints on the slice are the bucket update loops of the pacers.
   In one fit, lanes 0 and 2 were 25 ps optimistic and lane 3 was 24 ps
@@ -203,14 +210,9 @@ own. The top is timed on the global routes in its ``groute`` stage.
 The margins are 90, 60 and 25 ps at both levels. Routing keeps the fit's
 bound of 25 ps. The clock tree adds its wires and skew, which cost the slice
 30 ps of ``clk`` slack on the first full pass, and the port buffers of the
-ECO stage, which cost ``egr_clk`` up to 55 ps, so it keeps 60 ps. Placement
-adds the macros' clock advance of about 60 ps, which lands on the paths into
-the macros once the tree is built, so it keeps 90 ps. The first margins, 60,
-30 and 15 ps, were set before any layout and seven of the twelve drifts on
-the frozen layouts exceeded them. Margins of 120, 90 and 50 ps, from the
-largest drift seen in any build, were also tried: the top's placement and
-tree stages then did not reach their own margin (78.4 and 88.8 ps on
-``clk``), so they were not kept.
+ECO stage, so it keeps 60 ps. Placement adds the macros' clock advance of
+about 60 ps, which lands on the paths into the macros once the tree is built,
+so it keeps 90 ps.
 
 .. list-table:: Margins and drift at SS on the layouts of this flow (ps), ``make check-margins``
    :header-rows: 1
@@ -222,96 +224,133 @@ tree stages then did not reach their own margin (78.4 and 88.8 ps on
      - Stage slack
      - Extracted slack
      - Drift
+     - Verdict
    * - Slice
      - placement
      - ``clk``
      - 90
-     - 131.4
-     - 74.2
-     - -57.2
+     - 118.3
+     - 63.5
+     - -54.8
+     - met
    * - Slice
      - placement
      - ``egr_clk``
      - 90
-     - 411.0
-     - 330.7
-     - -80.3
+     - 429.0
+     - 285.2
+     - -143.8
+     - loss over the margin
    * - Slice
      - clock tree
      - ``clk``
      - 60
-     - 116.7
-     - 74.2
-     - -42.5
+     - 95.6
+     - 63.5
+     - -32.1
+     - met
    * - Slice
      - clock tree
      - ``egr_clk``
      - 60
-     - 336.1
-     - 330.7
-     - -5.4
+     - 330.4
+     - 285.2
+     - -45.2
+     - met
    * - Slice
      - routing
      - ``clk``
      - 25
-     - 69.3
-     - 74.2
-     - +4.9
+     - 48.4
+     - 63.5
+     - +15.1
+     - met
    * - Slice
      - routing
      - ``egr_clk``
      - 25
-     - 347.6
-     - 330.7
-     - -16.9
+     - 311.7
+     - 285.2
+     - -26.5
+     - loss over the margin
    * - Top
      - placement
      - ``clk``
      - 90
-     - 183.9
-     - 168.6
-     - -15.3
+     - 207.4
+     - 162.6
+     - -44.8
+     - met
    * - Top
      - placement
      - ``egr_clk``
      - 90
-     - 324.5
-     - 304.3
-     - -20.2
+     - 367.1
+     - 309.0
+     - -58.1
+     - met
    * - Top
      - clock tree
      - ``clk``
      - 60
-     - 96.2
-     - 168.6
-     - +72.4
+     - 159.9
+     - 162.6
+     - +2.7
+     - met
    * - Top
      - clock tree
      - ``egr_clk``
      - 60
-     - 270.5
-     - 304.3
-     - +33.8
+     - 323.2
+     - 309.0
+     - -14.2
+     - met
    * - Top
      - routing
      - ``clk``
      - 25
-     - 178.6
-     - 168.6
-     - -10.0
+     - 162.0
+     - 162.6
+     - +0.6
+     - met
    * - Top
      - routing
      - ``egr_clk``
      - 25
-     - 324.0
-     - 304.3
-     - -19.7
+     - 305.9
+     - 309.0
+     - +3.1
+     - met
 
-Every stage meets its margin and every drift stays inside it. The top's clock
-tree stage gains 72.4 ps on ``clk`` because its routing stage repairs again on
-the global routes. Drift on ``egr_clk`` changes from build to build by tens of
-picoseconds, because its worst path moves between stages among paths with
+Every stage meets its own margin, and ten of the twelve drifts stay inside
+it. The two that do not are on ``egr_clk`` in the slice, which keeps 285 ps of
+slack at the end. Its worst path at the end runs from ``ack_valid[3]``
+through the port buffer that the ECO stage puts back at the pin, which drives
+16.7 fF of wire at a slew of 137 ps, to the FIFO's write register. That
+register sits far from its pin, and neither the placement nor the routing
+stage sees the buffer. The drift on ``egr_clk`` also changes from build to
+build by tens of picoseconds, because its worst path moves among paths with
 about 300 ps of slack.
+
+Three sets of margins were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margins (ps)
+     - Derived from
+     - Result
+   * - 60, 30, 15
+     - set before any layout
+     - seven of twelve drifts over on the frozen layouts
+   * - 90, 60, 25
+     - the drifts of the first full pass
+     - two of twelve over on this flow's layouts (above); none over with
+       fit 2, whose slice grew to 52.87%
+   * - 120, 90, 50
+     - the largest drift of any build
+     - the top's placement and tree stages short of their own margin (78.4
+       and 88.8 ps on ``clk``)
 
 Checks
 ------
@@ -342,6 +381,8 @@ levels' own ``final.odb``.
 Open points
 -----------
 
-The fit misses 25 ps on the layouts built with it: 53.1 ps on the slice and
-104.4 ps on the top, for the three causes above. Three fits were tried, and
-none carried over. The item stands open with these figures.
+On the top the fit misses 25 ps by one endpoint (26.0 ps), and the slice's
+``egr_clk`` drifts 143.8 ps from placement and 26.5 ps from routing against
+margins of 90 and 25 ps. Both items stand open with these figures, after
+three attempts each. The fit is checked again on every routed layout, since a
+new layout can move single endpoints by 10 ps or more.
