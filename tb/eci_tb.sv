@@ -60,6 +60,10 @@ module eci_tb;
     end
   end
 
+  // the scripts loop over ports up to a variable set at run time, so that Verilator keeps those loops rolled
+  // instead of unrolling them into C++ that takes many minutes to compile
+  int ports;
+
   // errors
   int errors = 0;
   int trace_port = -1;
@@ -155,6 +159,7 @@ module eci_tb;
   bit log_on = 0;
   longint acc_log[32][$];
   longint ans_at[32][$], ans_edge[32][$];
+  longint ack_log[32][$], ready_low[32][$];
   int ans_stamp[32][$];
   bit stream_watch[32];
   bit have_stamp[32];
@@ -294,6 +299,7 @@ module eci_tb;
     for (int p = 0; p < 32; p++) begin
       bit take;
       take = req_valid[p] && s_req_ready[p] === 1'b1;
+      if (log_on && s_req_ready[p] !== 1'b1) ready_low[p].push_back(cyc);
       if (take) begin
         if (phase >= 2 || (phase == 1 && fall_edges > 10))
           fail($sformatf("port %0d accepted a request while in reset (phase %0d, ready fell at %0d)", p, phase, ready_fall_at[p]));
@@ -473,6 +479,7 @@ module eci_tb;
         if (!quiet) rec = m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, reset_seen && cyc < req_rise_at + 20);
         else if (phase == 3 && cyc > cfg_rise_at + 4096 - 40) rec = m.ack_sent(p, w[9:0], w[25:10], w[31:26], cyc, 1);
         if (!cur_ack_auto[p]) void'(aq[p].pop_front());
+        if (log_on) ack_log[p].push_back(cyc);
         if (cur_probe[p]) begin
           void'(probe_q[p].pop_front());
           if (rec != null) begin
@@ -527,7 +534,7 @@ module eci_tb;
     while (n < limit) begin
       bit busy;
       busy = 0;
-      for (int p = 0; p < 32; p++) if (rq[p].size() > 0 || pend_word[p].size() > 0) busy = 1;
+      for (int p = 0; p < ports; p++) if (rq[p].size() > 0 || pend_word[p].size() > 0) busy = 1;
       if (!busy) return;
       @(posedge clk);
       n++;
@@ -541,7 +548,7 @@ module eci_tb;
     while (n < limit) begin
       bit busy;
       busy = 0;
-      for (int p = 0; p < 32; p++) if (aq[p].size() > 0 || ack_valid[p]) busy = 1;
+      for (int p = 0; p < ports; p++) if (aq[p].size() > 0 || ack_valid[p]) busy = 1;
       if (!busy) begin
         wait_cycles(ACK_APPLY_MAX + 8);
         return;
@@ -560,7 +567,7 @@ module eci_tb;
     rst_fall_at = cyc;
     fall_edges = 0;
     egr_fall_edges = 0;
-    for (int p = 0; p < 32; p++) ready_fall_at[p] = -1;
+    for (int p = 0; p < ports; p++) ready_fall_at[p] = -1;
     phase = 1;
     quiet = 1;
     ack_rise_at = -1;
@@ -569,7 +576,7 @@ module eci_tb;
 
   task automatic core_reset_release();
     #(period_ns * 0.45);
-    for (int p = 0; p < 32; p++)
+    for (int p = 0; p < ports; p++)
       if (pend_word[p].size() != 0) begin
         fail($sformatf("port %0d has %0d requests unanswered at the end of the reset", p, pend_word[p].size()));
         pend_word[p].delete();
@@ -583,7 +590,7 @@ module eci_tb;
     rsp_time.delete();
     rsp_sync_left = 3;
     cfg_errors_expected = 0;
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       outst[p].delete();
       held[p].delete();
       aq[p].delete();
@@ -593,7 +600,7 @@ module eci_tb;
   endtask
 
   task automatic bring_up();
-    for (int p = 0; p < 32; p++) ready_fall_at[p] = -1;
+    for (int p = 0; p < ports; p++) ready_fall_at[p] = -1;
     rst_n = 0;
     egr_rst_n = 0;
     judge_from = cyc + 10 + 12 + 2;
@@ -618,7 +625,7 @@ module eci_tb;
     egr_fall_edges = 0;
     egr_fall_cyc = cyc;
     egr_reset_active = 1;
-    for (int p = 0; p < 32; p++) egr_accept_during[p] = 0;
+    for (int p = 0; p < ports; p++) egr_accept_during[p] = 0;
     m.acks_maybe_lost(cyc - 80);
     repeat (egr_cycles) @(posedge egr_clk);
     #0.3;
@@ -825,15 +832,15 @@ module eci_tb;
   function automatic void traffic(int prob, int lo, int hi);
     gen_lo = lo;
     gen_hi = hi;
-    for (int p = 0; p < 32; p++) gen_prob[p] = prob;
+    for (int p = 0; p < ports; p++) gen_prob[p] = prob;
   endfunction
 
   function automatic void traffic_stop();
-    for (int p = 0; p < 32; p++) gen_prob[p] = 0;
+    for (int p = 0; p < ports; p++) gen_prob[p] = 0;
   endfunction
 
   function automatic void acks_auto(bit on, bit dummy);
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       auto_ack[p] = on;
       dummy_ack[p] = dummy;
     end
@@ -842,14 +849,14 @@ module eci_tb;
   task automatic drain();
     traffic_stop();
     wait_answers();
-    for (int p = 0; p < 32; p++) dummy_ack[p] = 0;
+    for (int p = 0; p < ports; p++) dummy_ack[p] = 0;
     begin
       int n;
       n = 0;
       while (n < 3000) begin
         bit busy;
         busy = 0;
-        for (int p = 0; p < 32; p++) if (outst[p].size() > 0 || aq[p].size() > 0 || ack_valid[p]) busy = 1;
+        for (int p = 0; p < ports; p++) if (outst[p].size() > 0 || aq[p].size() > 0 || ack_valid[p]) busy = 1;
         if (!busy) break;
         @(posedge clk);
         n++;
@@ -1000,13 +1007,13 @@ module eci_tb;
     gen_hi = d;
     gen_len_lo = 100;
     gen_len_hi = 100;
-    for (int p = 0; p < 32; p++) if (p % 4 == 1 || p % 4 == 2) gen_prob[p] = 50;
+    for (int p = 0; p < ports; p++) if (p % 4 == 1 || p % 4 == 2) gen_prob[p] = 50;
     wait_cycles(100);
     ack_held(0, d, 0);
     wait_cycles(FLAG_LATENCY + CAST_SETTLE + 20);
 
     // lane 3 starts after the change: three grants from a full bucket, then paces
-    for (int p = 3; p < 32; p += 4) send(p, d, 5, 0, 100);
+    for (int p = 3; p < ports; p += 4) send(p, d, 5, 0, 100);
     wait_cycles(100);
     check_entry(0, 1, d, 1);
 
@@ -1020,13 +1027,13 @@ module eci_tb;
     // software release in mid-traffic
     wr(15, 4, 0);
     wait_cycles(60);
-    for (int p = 3; p < 32; p += 4) send(p, d, 3, 0, 100);
+    for (int p = 3; p < ports; p += 4) send(p, d, 3, 0, 100);
     wait_cycles(100);
 
     // flag again: the bucket is filled once more
     ack_held(0, d, 0);
     wait_cycles(FLAG_LATENCY + CAST_SETTLE + 20);
-    for (int p = 3; p < 32; p += 4) send(p, d, 5, 1, 100);
+    for (int p = 3; p < ports; p += 4) send(p, d, 5, 1, 100);
     wait_cycles(200);
     traffic_stop();
     wait_answers();
@@ -1100,6 +1107,7 @@ module eci_tb;
     for (int k = 0; k < 8; k++) check_entry(k, 1, 300 + k, 1 << k);
     check_counters();
     bucket_refills();
+    bucket_reassign();
   endtask
 
   task automatic run_expiry();
@@ -1167,10 +1175,10 @@ module eci_tb;
       rd_expect(s, 8'h33, 0, "ACKS in the quiet state");
       rd_expect(s, 8'h30, 0, "EVENTS in the quiet state");
     end
-    for (int p = 0; p < 32; p++) first_accept[p] = -1;
+    for (int p = 0; p < ports; p++) first_accept[p] = -1;
     wait_run();
     if (ack_first_taken != 32) fail($sformatf("%0d ports offered an acknowledgment on the first edge of ack_ready", ack_first_taken));
-    for (int p = 0; p < 32; p++)
+    for (int p = 0; p < ports; p++)
       if (first_accept[p] != req_rise_at + 1)
         fail($sformatf("port %0d first request after reset taken %0d cycles after req_ready rose", p, first_accept[p] - req_rise_at));
     wait_cycles(400);
@@ -1190,7 +1198,7 @@ module eci_tb;
     egress_reset(12);
     wait_cycles(100);
     if (ack_first_taken != 32) fail($sformatf("%0d ports offered an acknowledgment on the first edge of ack_ready", ack_first_taken));
-    for (int p = 0; p < 32; p++)
+    for (int p = 0; p < ports; p++)
       if (egr_accept_during[p] == 0) fail($sformatf("port %0d took no request during the egress reset", p));
     egr_reset_active = 0;
     wait_cycles(200);
@@ -1389,6 +1397,7 @@ module eci_tb;
     check_entry(1, 0, 0, 0);
     wait_answers();
     renewal_sparse();
+    renewal_steady();
   endtask
 
   // exact pacing and lane timing
@@ -1408,7 +1417,7 @@ module eci_tb;
 
   // acceptance steps, latencies and stamp steps of every port in a window
   function automatic void check_rhythm(longint t0, longint t1, int step, int lat_lo, int lat_hi, string what);
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       longint prev;
       int n, prev_stamp;
       bit have;
@@ -1441,8 +1450,10 @@ module eci_tb;
   endfunction
 
   function automatic void log_clear();
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       acc_log[p].delete();
+      ack_log[p].delete();
+      ready_low[p].delete();
       ans_at[p].delete();
       ans_edge[p].delete();
       ans_stamp[p].delete();
@@ -1454,7 +1465,7 @@ module eci_tb;
     gen_hi = d;
     gen_len_lo = len;
     gen_len_hi = len;
-    for (int p = 0; p < 32; p++) gen_prob[p] = 100;
+    for (int p = 0; p < ports; p++) gen_prob[p] = 100;
   endfunction
 
   task automatic run_pacing();
@@ -1494,12 +1505,12 @@ module eci_tb;
     check_entry(3, 1, dj, 8'h01);
 
     // slice 3 joins dj, so bucket 3 keeps 700 bytes and slice 0 its own bit
-    for (int p = 0; p < 32; p++) send_flags(p, dj, p % 8, 300, WANT_GRANT);
+    for (int p = 0; p < ports; p++) send_flags(p, dj, p % 8, 300, WANT_GRANT);
     wait_answers();
     ack_delay(12, dj, 30000);
     wait_cycles(FLAG_LATENCY + CAST_SETTLE);
     check_entry(3, 1, dj, 8'h09);
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       send_flags(p, dj, p % 8, 701, WANT_PACE);
       send_flags(p, dj, p % 8, 700, WANT_GRANT);
       send_flags(p, dj, p % 8, 1, WANT_PACE);
@@ -1516,7 +1527,7 @@ module eci_tb;
     check_entry(3, 1, dj, 8'h08);
 
     // bucket 2 drained, entry 2 freed, then d2 takes it while requests flow
-    for (int p = 0; p < 32; p++) send_flags(p, d1, p % 8, 1000, WANT_GRANT);
+    for (int p = 0; p < ports; p++) send_flags(p, d1, p % 8, 1000, WANT_GRANT);
     wait_answers();
     wr(15, 4, 2);
     wr(8, 8'h22, 16'h3fff);
@@ -1532,7 +1543,7 @@ module eci_tb;
     wait_answers();
     check_entry(2, 1, d2, 8'h02);
     // the grant that met the refill left 0x1fff bytes
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       send_flags(p, d2, p % 8, 16'h2000, WANT_PACE);
       send_flags(p, d2, p % 8, 16'h0aaa, WANT_GRANT);
       send_flags(p, d2, p % 8, 16'h1556, WANT_PACE);
@@ -1550,21 +1561,21 @@ module eci_tb;
     t0 = cyc;
     wait_cycles(200);
     t1 = cyc;
-    for (int p = 0; p < 32; p++) ack_flood[p] = 1;
+    for (int p = 0; p < ports; p++) ack_flood[p] = 1;
     wait_cycles(60);
     t2 = cyc;
     bursts = '{16'h3ffe, 16'h0000, 16'h1555, 16'h2aaa, 16'h1fff};
     foreach (bursts[i]) begin
       wr(8, 8'h20, bursts[i]);
       wait_cycles(80);
-      for (int p = 0; p < 32; p++) begin
+      for (int p = 0; p < ports; p++) begin
         send_flags(p, df, (p + i) % 8, bursts[i] + 1, WANT_PACE);
         send_flags(p, df, (p + i) % 8, bursts[i], WANT_GRANT);
       end
       wait_cycles(20);
     end
     t3 = cyc;
-    for (int p = 0; p < 32; p++) ack_flood[p] = 0;
+    for (int p = 0; p < ports; p++) ack_flood[p] = 0;
     wait_cycles(80);
     t4 = cyc;
     wait_cycles(200);
@@ -1579,18 +1590,18 @@ module eci_tb;
 
     // back-to-back requests behind acknowledgments at random
     flood_prob = 40;
-    for (int p = 0; p < 32; p++) ack_flood[p] = 1;
+    for (int p = 0; p < ports; p++) ack_flood[p] = 1;
     bursts = '{16'h3ffe, 16'h0000, 16'h1555, 16'h2aaa, 16'h1fff};
     foreach (bursts[i]) begin
       wr(8, 8'h20, bursts[i]);
       wait_cycles(80);
-      for (int p = 0; p < 32; p++) begin
+      for (int p = 0; p < ports; p++) begin
         repeat (24) send_flags(p, df, (p + i) % 8, i == 1 ? 0 : bursts[i] + 1, i == 1 ? WANT_GRANT : WANT_PACE);
         send_flags(p, df, p % 8, bursts[i], WANT_GRANT);
       end
       wait_answers();
     end
-    for (int p = 0; p < 32; p++) ack_flood[p] = 0;
+    for (int p = 0; p < ports; p++) ack_flood[p] = 0;
     flood_prob = 100;
     wait_cycles(60);
 
@@ -1600,7 +1611,7 @@ module eci_tb;
     for (int i = 0; i < 2; i++) begin
       wr(8, 8'h20, bursts[i]);
       wait_cycles(80);
-      for (int p = 0; p < 32; p++)
+      for (int p = 0; p < ports; p++)
         repeat (60) send_flags(p, df, p % 8, i == 1 ? 0 : 16'h3fff, i == 1 ? WANT_GRANT : WANT_PACE);
       wait_cycles(10);
       wr(8, 6, 1);
@@ -1613,17 +1624,17 @@ module eci_tb;
     rates = '{16'h0081, 16'h007f, 16'h00ff, 16'h0101, 16'h0055, 16'h00aa, 16'h0181, 16'h0003};
     for (int s = 0; s < 8; s++) wr(s, 8'h11, rates[s]);
     wait_cycles(20);
-    for (int p = 0; p < 32; p++) send_flags(p, dg, 0, 1000, WANT_GRANT | DRAIN);
+    for (int p = 0; p < ports; p++) send_flags(p, dg, 0, 1000, WANT_GRANT | DRAIN);
     wait_answers();
     wait_cycles(600);
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       longint n;
       n = cyc + 5 - drain_edge[p];
       send_flags(p, dg, p % 8, n * rates[p / 4] / 256 + 1, RATE_PROBE);
       send_flags(p, dg, p % 8, (n + 1) * rates[p / 4] / 256, RATE_PROBE);
     end
     wait_answers();
-    for (int p = 0; p < 32; p++)
+    for (int p = 0; p < ports; p++)
       if (!rate_pace_hit[p] || !rate_grant_hit[p])
         fail($sformatf("port %0d bucket 1 probes missed the level (pace %b grant %b)", p, rate_pace_hit[p], rate_grant_hit[p]));
 
@@ -1665,7 +1676,7 @@ module eci_tb;
       wait_cycles(FLAG_LATENCY + CAST_SETTLE);
       check_entry(0, 1, dn, 8'h01);
       check_entry(1, 1, dg, 8'h01);
-      for (int p = 0; p < 32; p++) begin
+      for (int p = 0; p < ports; p++) begin
         send_flags(p, dn, p % 8, 1000, WANT_GRANT);
         send_flags(p, dn, p % 8, 1, WANT_PACE);
         send_flags(p, dg, p % 8, 1000, WANT_GRANT);
@@ -1812,7 +1823,7 @@ module eci_tb;
     wait_cycles(30);
 
     // one grant of each probed destination on the probe port of every slice
-    for (int p = 0; p < 32; p++) for (int i = 0; i < 24; i++) send(p, 10'h140 + i, 1, 0, 64);
+    for (int p = 0; p < ports; p++) for (int i = 0; i < 24; i++) send(p, 10'h140 + i, 1, 0, 64);
     for (int s = 0; s < 8; s++) begin
       send(probe_port(s), 10'h0cc, 1, 0, 64);
       send(probe_port(s), 10'h0cd, 1, 0, 64);
@@ -1826,12 +1837,12 @@ module eci_tb;
     gen_hi = 1000;
     gen_len_lo = 64;
     gen_len_hi = 64;
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       gen_prob[p] = 100;
       stream_watch[p] = 1;
     end
     wait_cycles(20);
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       int x, echoed;
       probe(p, 10'h3f0, 100, echoed, x);
       probe(p, 10'h3f0, 100, echoed, x);
@@ -1865,14 +1876,14 @@ module eci_tb;
     for (int k = 0; k < NB; k++) wr(15, 4, k);
     traffic_stop();
     wait_answers();
-    for (int p = 0; p < 32; p++) stream_watch[p] = 0;
+    for (int p = 0; p < ports; p++) stream_watch[p] = 0;
     wait_cycles(60);
 
     // slices 0 to 3 clear a count of 4, and slices 4 to 7 get writes that must not clear it
     wr(8, 3, 0);
     wr(8, 2, 5);
     for (int l = 0; l < 4; l++) dc[l] = 10'h3a0 + 16 * l;
-    for (int p = 0; p < 32; p++) send(p, dc[p % 4], 4, 0, 64);
+    for (int p = 0; p < ports; p++) send(p, dc[p % 4], 4, 0, 64);
     wait_answers();
     wr(4, 7, 1);
     wr(4, 5, 12'hfff);
@@ -1890,7 +1901,7 @@ module eci_tb;
       wait_status_clear(s);
       m.clear_end(s);
     end
-    for (int p = 0; p < 32; p++) send(p, dc[p % 4], 1, 0, 64);
+    for (int p = 0; p < ports; p++) send(p, dc[p % 4], 1, 0, 64);
     wait_answers();
     for (int s = 0; s < 8; s++) rd(s, 8'h34, f[s]);
     for (int l = 0; l < 4; l++) begin
@@ -1961,13 +1972,13 @@ module eci_tb;
     for (int cut = 0; cut < 2; cut++) begin
       int grants_each, left_before, left_after;
       grants_each = cut == 0 ? 40 : 12;
-      for (int p = 0; p < 32; p++) send(p, dest[p % 4], grants_each, 0, 0);
+      for (int p = 0; p < ports; p++) send(p, dest[p % 4], grants_each, 0, 0);
       wait_answers();
 
       // every FIFO word holds an acknowledgment of count 1 just before the reset
-      for (int p = 0; p < 32; p++) ack_held(p, dest[p % 4], 1);
+      for (int p = 0; p < ports; p++) ack_held(p, dest[p % 4], 1);
       wait_acks();
-      for (int i = 0; i < 8; i++) for (int p = 0; p < 32; p++) ack_held(p, dest[p % 4], 1);
+      for (int i = 0; i < 8; i++) for (int p = 0; p < ports; p++) ack_held(p, dest[p % 4], 1);
       wait_acks();
       left_before = grants_each - 9;
       read_counts(a0, e0);
@@ -1992,14 +2003,14 @@ module eci_tb;
         end
         // counts and stamps are gone, so fresh grants follow
         left_before = 5;
-        for (int p = 0; p < 32; p++) send(p, dest[p % 4], left_before, 0, 0);
+        for (int p = 0; p < ports; p++) send(p, dest[p % 4], left_before, 0, 0);
         wait_answers();
         for (int s = 0; s < 8; s++) e0[s] = 4 * left_before;
       end
       wait_cycles(200);
 
       // three acknowledgments of known counts on every port
-      for (int p = 0; p < 32; p++) begin
+      for (int p = 0; p < ports; p++) begin
         ack_held(p, dest[p % 4], 1);
         ack_held(p, dest[p % 4], 2);
         ack_held(p, dest[p % 4], 0);
@@ -2018,18 +2029,22 @@ module eci_tb;
       flags_at_count(dest, left_after);
       release_all();
       wr(8, 2, 255);
-      for (int p = 0; p < 32; p++) held[p].delete();
+      for (int p = 0; p < ports; p++) held[p].delete();
       drain();
     end
     check_counters();
   endtask
+
+  // in Verilator a forked process gets copies of the automatic variables of its task, so the flag that stops
+  // the samplers of the renewal checks, and their sample counts, are module variables
+  bit sampling;
+  int samples[16];
 
   // renewal stays due until a sample of the owned destination uses it, and foreign samples touch no entry
   task automatic renewal_sparse();
     int own[8], other[8];
     reg [31:0] f0[8], f1[8];
     longint t0[8], t1[8];
-    bit sampling;
     release_all();
     setup(2000, 1000, 3, 0, 8'hff, 0, 1000);
     wr(8, 5, 1);
@@ -2103,6 +2118,101 @@ module eci_tb;
     for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
   endtask
 
+  // a steady owner renews every entry it owns once a RENEW period, whether its samples and counts are above the
+  // on-limits or not
+  task automatic renewal_steady();
+    reg [31:0] id, c0, c1;
+    int entries, own[16], port[16], delay[16], owned[8];
+    bit low_count[16];
+    reg [31:0] f0[8], f1[8];
+    longint t0[8], t1[8];
+    rd(15, 0, id);
+    entries = id[7:0];
+    release_all();
+    setup(2000, 1000, 20, 0, 8'hff, 0, 0);
+    wr(15, 1, 4);
+    for (int s = 0; s < 8; s++) begin
+      wr(s, 5, 1 + s / 4);
+      owned[s] = 0;
+    end
+
+    // slice k mod 8 owns entry k, on another lane for its second entry
+    for (int k = 0; k < entries; k++) begin
+      own[k] = 10'h0d0 + k;
+      port[k] = 4 * (k % 8) + (k < 8 ? k % 4 : (k + 2) % 4);
+      owned[k % 8]++;
+      // samples between AVG_OFF and AVG_ON or above AVG_ON, counts below COUNT_ON or not, with both cases of each
+      // on the slices that own two entries
+      delay[k] = (k + k / 8) % 2 == 0 ? 1500 : 30000;
+      low_count[k] = (k % 4 < 2) != (k >= 8);
+      send(port[k], own[k], 24, 0, 0);
+    end
+    wait_answers();
+    for (int k = 0; k < entries; k++) begin
+      ack_delay(port[k], own[k], 30000);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int k = 0; k < entries; k++) check_entry(k, 1, own[k], 1 << (k % 8));
+    for (int k = 0; k < entries; k++) if (low_count[k]) ack_delay_count(port[k], own[k], 1500, 20);
+    wait_cycles(40);
+
+    // A slice takes its entries in turn, at least 14 cycles apart, because the model can predict a sample only when
+    // no other lane of the slice applies an acknowledgment near it.
+    sampling = 1;
+    for (int s = 0; s < 8; s++)
+      if (owned[s] > 0)
+        fork
+          automatic int sl = s;
+          begin
+            int i;
+            i = 0;
+            while (sampling) begin
+              int k;
+              k = sl + 8 * (i % owned[sl]);
+              ack_delay(port[k], own[k], delay[k]);
+              samples[k]++;
+              i++;
+              wait_cycles(urange(14, 26));
+            end
+          end
+        join_none
+    wait_cycles(2500);
+    rd(15, 7, c0);
+    for (int s = 0; s < 8; s++) rd_timed(s, 8'h34, f0[s], t0[s]);
+    for (int k = 0; k < entries; k++) samples[k] = 0;
+    wait_cycles(6 * 1024);
+    for (int s = 0; s < 8; s++) rd_timed(s, 8'h34, f1[s], t1[s]);
+    rd(15, 7, c1);
+    sampling = 0;
+    wait_cycles(120);
+
+    // each entry falls due at a phase of its own and is sent after the next sample finds the slot free, so it
+    // adds one renewal more or less than the whole periods of the window
+    for (int s = 0; s < 8; s++) begin
+      longint periods, sent;
+      string seen;
+      periods = (t1[s] - t0[s]) / (1024 * (1 + s / 4));
+      sent = f1[s] - f0[s];
+      seen = "";
+      for (int k = s; k < entries; k += 8) seen = {seen, $sformatf(" %0d of entry %0d", samples[k], k)};
+      if (sent + owned[s] < owned[s] * periods || sent > owned[s] * (periods + 1))
+        fail($sformatf("slice %0d sent %0d requests in %0d cycles of RENEW %0d with samples%s, expected %0d renewals for each of %0d entries",
+                       s, sent, t1[s] - t0[s], 1 + s / 4, seen, periods, owned[s]));
+    end
+    for (int k = 0; k < entries; k++) check_entry(k, 1, own[k], 1 << (k % 8));
+    if (c1 != c0) fail($sformatf("renewals of owned entries sent %0d broadcasts", c1 - c0));
+
+    // owners release
+    for (int k = 0; k < entries; k++) begin
+      ack_delay(port[k], own[k], 10);
+      wait_cycles(20);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
+    check_counters();
+  endtask
+
   // a new class refills every bucket of every port, and the grant that meets the refill takes from the burst
   task automatic bucket_refills();
     reg [31:0] id;
@@ -2129,10 +2239,70 @@ module eci_tb;
       traffic_stop();
       wait_answers();
       check_entry(k, 1, d, 1 << (p / 4));
-      for (int q = 0; q < 32; q++) begin
+      for (int q = 0; q < ports; q++) begin
         send_flags(q, d, (q + k) % 8, burst_value - len + 1, WANT_PACE);
         send_flags(q, d, (q + k) % 8, burst_value - len, WANT_GRANT);
         send_flags(q, d, (q + k) % 8, 1, WANT_PACE);
+      end
+      wait_answers();
+    end
+    release_all();
+    check_counters();
+  endtask
+
+  // a destination that takes a freed entry refills that entry's bucket on every port, whichever entry it is
+  task automatic bucket_reassign();
+    reg [31:0] id;
+    int buckets;
+    int first[16], second[16], bursts[16];
+    rd(15, 0, id);
+    buckets = id[7:0];
+    release_all();
+    // RATE and BURST of 0 empty every bucket, so only a broadcast can fill one
+    setup(2000, 1000, 1, 0, 8'hff, 0, 0);
+    wr(8, 5, 12'hfff);
+    for (int k = 0; k < buckets; k++) begin
+      first[k] = 10'h2c0 + k;
+      second[k] = 10'h2e0 + k;
+      bursts[k] = 500 + 61 * k;
+      wr(8, 8'h20 + k, bursts[k]);
+      send(4 * (k % 8) + k % 4, first[k], 1, 0, 0);
+      send(4 * ((k + 3) % 8) + (k + 1) % 4, second[k], 1, 0, 0);
+    end
+    wait_answers();
+
+    // entries taken in order, then every bucket emptied by one grant of its burst
+    for (int k = 0; k < buckets; k++) begin
+      ack_delay(4 * (k % 8) + k % 4, first[k], 30000);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int k = 0; k < buckets; k++) check_entry(k, 1, first[k], 1 << (k % 8));
+    for (int q = 0; q < ports; q++)
+      for (int k = 0; k < buckets; k++) begin
+        send_flags(q, first[k], (q + k) % 8, bursts[k], WANT_GRANT);
+        send_flags(q, first[k], (q + k) % 8, 1, WANT_PACE);
+      end
+    wait_answers();
+
+    // entry k freed by software or by its owner, then taken by a new destination while the others stay
+    for (int k = 0; k < buckets; k++) begin
+      if (k % 2 == 0) begin
+        wr(15, 4, k);
+        wait_cycles(60);
+      end else begin
+        ack_delay(4 * (k % 8) + (k + 2) % 4, first[k], 10);
+        wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+      end
+      check_entry(k, 0, 0, 0);
+      ack_delay(4 * ((k + 3) % 8) + (k + 1) % 4, second[k], 30000);
+      wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+      check_entry(k, 1, second[k], 1 << ((k + 3) % 8));
+      for (int q = 0; q < ports; q++) begin
+        send_flags(q, second[k], (q + k) % 8, bursts[k] - 100, WANT_GRANT);
+        send_flags(q, second[k], (q + k) % 8, 101, WANT_PACE);
+        send_flags(q, second[k], (q + k) % 8, 100, WANT_GRANT);
+        send_flags(q, second[k], (q + k) % 8, 1, WANT_PACE);
       end
       wait_answers();
     end
@@ -2157,7 +2327,7 @@ module eci_tb;
     release_all();
     setup(2000, 1000, 1, 0, 8'hff, 0, 1000);
     wr(8, 5, 12'hfff);
-    for (int p = 0; p < 32; p++) for (int i = 0; i <= bits; i++) send(p, dest[i], 1, 0, 0);
+    for (int p = 0; p < ports; p++) for (int i = 0; i <= bits; i++) send(p, dest[i], 1, 0, 0);
     wait_answers();
     for (int i = 0; i <= bits; i++) begin
       ack_delay(4 * owner[i] + i % 4, dest[i], 30000);
@@ -2165,14 +2335,14 @@ module eci_tb;
     end
     wait_cycles(FLAG_LATENCY + CAST_SETTLE);
     for (int i = 0; i <= bits; i++) check_entry(i, 1, dest[i], 1 << owner[i]);
-    for (int p = 0; p < 32; p++) for (int i = 0; i <= bits; i++) send_flags(p, dest[i], p % 8, 300, WANT_GRANT);
+    for (int p = 0; p < ports; p++) for (int i = 0; i <= bits; i++) send_flags(p, dest[i], p % 8, 300, WANT_GRANT);
     wait_answers();
 
     // a second slice joins d: no refill
     ack_delay(4 * joiner[0] + 1, d, 30000);
     wait_cycles(FLAG_LATENCY + CAST_SETTLE);
     check_entry(0, 1, d, (1 << owner[0]) | (1 << joiner[0]));
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < ports; p++) begin
       send_flags(p, d, p % 8, 701, WANT_PACE);
       send_flags(p, d, p % 8, 700, WANT_GRANT);
       send_flags(p, d, p % 8, 1, WANT_PACE);
@@ -2186,7 +2356,7 @@ module eci_tb;
     ack_delay(4 * joiner[0] + 3, d, 10);
     wait_cycles(FLAG_LATENCY + CAST_SETTLE);
     check_entry(0, 0, 0, 0);
-    for (int p = 0; p < 32; p++) send_flags(p, d, p % 8, 5000, WANT_GRANT);
+    for (int p = 0; p < ports; p++) send_flags(p, d, p % 8, 5000, WANT_GRANT);
     wait_answers();
 
     // the neighbours kept their entries: joins refill nothing and owners still release
@@ -2196,7 +2366,7 @@ module eci_tb;
     end
     wait_cycles(FLAG_LATENCY + CAST_SETTLE);
     for (int i = 1; i <= bits; i++) check_entry(i, 1, dest[i], (1 << owner[i]) | (1 << joiner[i]));
-    for (int p = 0; p < 32; p++)
+    for (int p = 0; p < ports; p++)
       for (int i = 1; i <= bits; i++) begin
         send_flags(p, dest[i], p % 8, 701, WANT_PACE);
         send_flags(p, dest[i], p % 8, 700, WANT_GRANT);
@@ -2218,45 +2388,103 @@ module eci_tb;
     check_counters();
   endtask
 
-  // after an idle cycle a lane still takes the kind it did not take last
+  // An acknowledgment is applied about seven cycles after its transfer (write register, two synchronizer flops,
+  // selection and the count stage), so twelve cycles leave margin.
+  localparam int ACK_APPLIED_BY = 12;
+  int ready_checked[32];
+
+  // a lane whose last event was an acknowledgment serves a request that meets the next one first
   task automatic alternation();
-    int dz, lat[2][32][$];
-    int hits[32];
+    int dz, gaps[6];
     dz = 10'h390;
+    gaps = '{1, 2, 3, 6, 12, 30};
     wr(8, 0, 16'hffff);
     wr(8, 2, 255);
-    for (int p = 0; p < 32; p++) hits[p] = 0;
-    for (int last_ack = 0; last_ack < 2; last_ack++)
-      for (int j = 0; j < 24; j++) begin
-        // the last event of every lane, then idle cycles
-        for (int p = 0; p < 32; p++)
-          if (last_ack) ack_delay(p, dz, 100);
-          else send(p, dz, 1, 0, 64);
-        wait_cycles(40);
-        log_clear();
-        log_on = 1;
-        while (!egr_window($realtime)) @(posedge clk);
-        for (int p = 0; p < 32; p++) ack_delay(p, dz, 100);
-        repeat (j) @(posedge clk);
-        for (int p = 0; p < 32; p++) send(p, dz, 1, 0, 64);
-        wait_cycles(40);
-        log_on = 0;
-        for (int p = 0; p < 32; p++) begin
-          int l;
-          l = ans_edge[p].size() == 1 ? ans_edge[p][0] - ans_at[p][0] : -1;
-          lat[last_ack][p].push_back(l);
-          if (l == 4) hits[p]++;
-          if (last_ack && l != 3)
-            fail($sformatf("port %0d: acknowledgment applied, idle, then both waiting (offset %0d): request answered %0d cycles after acceptance, expected 3",
-                           p, j, l));
-          if (!last_ack && l != 3 && l != 4)
-            fail($sformatf("port %0d: request, idle, then both waiting (offset %0d): answered %0d cycles after acceptance", p, j, l));
+    for (int p = 0; p < ports; p++) ready_checked[p] = 0;
+    foreach (gaps[g]) begin
+      int met[32];
+      for (int p = 0; p < ports; p++) met[p] = 0;
+
+      // the request is pushed 1.5 to 5.5 clk cycles after the acknowledgment in quarter cycles, then 8, 16 and 24
+      // cycles after it, when the acknowledgment has been applied alone
+      for (int trial = 0; trial < 20; trial++)
+        for (int last_ack = 1; last_ack >= 0; last_ack--) begin
+          int quarter, lat[32];
+          bit settled[32];
+          quarter = trial < 17 ? trial + 6 : 32 * (trial - 16);
+          lane_trial(last_ack, gaps[g], quarter, dz, lat, settled);
+          for (int p = 0; p < ports; p++) begin
+            if ((last_ack || settled[p]) && lat[p] != 3)
+              fail($sformatf("port %0d: %s, %0d egr_clk cycles, then request and acknowledgment %0d quarter cycles apart: request answered %0d cycles after acceptance, expected 3",
+                             p, last_ack ? "acknowledgment" : "request", gaps[g], quarter, lat[p]));
+            if (!last_ack && lat[p] != 3 && lat[p] != 4)
+              fail($sformatf("port %0d: request, %0d egr_clk cycles, then request and acknowledgment %0d quarter cycles apart: request answered %0d cycles after acceptance",
+                             p, gaps[g], quarter, lat[p]));
+            if (!last_ack && lat[p] == 4) met[p]++;
+          end
         end
-      end
+
+      // the same timing after a request shows that the sweep made them meet
+      for (int p = 0; p < ports; p++)
+        if (met[p] == 0)
+          fail($sformatf("port %0d: no request met the acknowledgment %0d egr_clk cycles after the last event", p,
+                         gaps[g]));
+    end
+    for (int p = 0; p < ports; p++)
+      if (ready_checked[p] == 0) fail($sformatf("port %0d: req_ready never checked after an applied acknowledgment", p));
+  endtask
+
+  // an earlier acknowledgment comes first, so that a request meeting the first event also follows one
+  task automatic lane_trial(bit last_ack, int gap, int quarter, int dz, output int lat[32], output bit settled[32]);
+    for (int p = 0; p < ports; p++) ack_delay(p, dz, 100);
+    wait_cycles(20 + urange(0, 15));
     log_clear();
-    for (int p = 0; p < 32; p++)
-      if (hits[p] == 0)
-        fail($sformatf("port %0d: no offset made the request and the acknowledgment meet after a request", p));
+    log_on = 1;
+
+    // the last event alone, then the acknowledgment gap egr_clk cycles later and the request after it
+    @(posedge egr_clk);
+    #0.1;
+    for (int p = 0; p < ports; p++)
+      if (last_ack) ack_delay(p, dz, 100);
+      else send(p, dz, 1, 0, 64);
+    repeat (gap) @(posedge egr_clk);
+    #0.1;
+    for (int p = 0; p < ports; p++) ack_delay(p, dz, 100);
+    #(quarter * period_ns / 4.0);
+    @(posedge clk);
+    #0.2;
+    for (int p = 0; p < ports; p++) send(p, dz, 1, 0, 64);
+    wait_cycles(24);
+    log_on = 0;
+
+    for (int p = 0; p < ports; p++) begin
+      int n;
+      longint from, to;
+      n = ans_edge[p].size();
+      lat[p] = n == 2 - last_ack ? ans_edge[p][n - 1] - ans_at[p][n - 1] : -1;
+      if (ack_log[p].size() != 2 - !last_ack || acc_log[p].size() != 2 - last_ack) begin
+        fail($sformatf("port %0d: %0d acknowledgments and %0d requests taken in a trial", p, ack_log[p].size(),
+                       acc_log[p].size()));
+        settled[p] = 0;
+        continue;
+      end
+      settled[p] = acc_log[p][$] >= ack_log[p][$] + ACK_APPLIED_BY;
+
+      // req_ready stays high from the first acknowledgment applied until the next request is taken
+      from = ack_log[p][0] + ACK_APPLIED_BY;
+      to = -1;
+      foreach (acc_log[p][i]) if (to < 0 && acc_log[p][i] >= from) to = acc_log[p][i];
+      if (to < 0) continue;
+      ready_checked[p] += to - from + 1;
+      foreach (ready_low[p][i])
+        if (ready_low[p][i] >= from && ready_low[p][i] <= to) begin
+          fail($sformatf("port %0d: req_ready low in cycle %0d, %0d cycles after the first acknowledgment of the trial was taken and before the request taken in cycle %0d (%s, %0d egr_clk cycles, then request and acknowledgment %0d quarter cycles apart)",
+                         p, ready_low[p][i], ready_low[p][i] - ack_log[p][0], to,
+                         last_ack ? "acknowledgment" : "request", gap, quarter));
+          break;
+        end
+    end
+    log_clear();
   endtask
 
   // watchdog
@@ -2266,7 +2494,8 @@ module eci_tb;
   end
 
   initial begin
-    for (int p = 0; p < 32; p++) begin
+    ports = PORTS;
+    for (int p = 0; p < ports; p++) begin
       gen_prob[p] = 0;
       auto_ack[p] = 0;
       dummy_ack[p] = 0;
@@ -2291,19 +2520,20 @@ module eci_tb;
     void'($urandom(seed));
     wait_cycles(2);
     bring_up();
+    // a process for each test keeps the generated coroutines small
     case (test)
-      "workload": run_workload();
-      "b2b": run_back_to_back();
-      "classchg": run_class_change();
-      "incast2": run_two_slice_incast();
-      "saturate": run_saturation();
-      "expire": run_expiry();
-      "corerst": run_core_reset();
-      "egrrst": run_egress_reset();
-      "config": run_config();
-      "renew": run_renewal();
-      "pacing": run_pacing();
-      "delay": run_delay();
+      "workload": fork run_workload(); join
+      "b2b": fork run_back_to_back(); join
+      "classchg": fork run_class_change(); join
+      "incast2": fork run_two_slice_incast(); join
+      "saturate": fork run_saturation(); join
+      "expire": fork run_expiry(); join
+      "corerst": fork run_core_reset(); join
+      "egrrst": fork run_egress_reset(); join
+      "config": fork run_config(); join
+      "renew": fork run_renewal(); join
+      "pacing": fork run_pacing(); join
+      "delay": fork run_delay(); join
       default: finish_fail({"unknown test ", test});
     endcase
     wait_cycles(20);
