@@ -116,6 +116,8 @@ ci-early-eci:
 # sign-off: every level from its sources to GDS, the sign-off command on each level, slice first,
 # then the project's own checks. Every part runs even after one fails; the target fails if any did.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_RECORD=--record writes each level's main figures to runs/signoff.csv, to be committed
+SIGNOFF_RECORD ?=
 signoff_parts = signoff-build signoff-slice signoff-eci signoff-checks
 
 .PHONY: signoff $(signoff_parts)
@@ -131,10 +133,10 @@ signoff-build:
 	$(MAKE) --no-print-directory top
 
 signoff-slice:
-	$(call ci_signoff,signoff/eci_slice.toml -j $(SIGNOFF_JOBS),signoff_eci_slice)
+	$(call ci_signoff,signoff/eci_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci_slice)
 
 signoff-eci:
-	$(call ci_signoff,signoff/eci.toml -j $(SIGNOFF_JOBS),signoff_eci)
+	$(call ci_signoff,signoff/eci.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci)
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks check-rc-fit check-margins
