@@ -12,6 +12,13 @@ than four macros. The pins that face the top's band (flag, broadcast, bus,
 resets, scan and both clocks) take the middle of the south edge. The top
 level is described in :doc:`top_floorplan`.
 
+No placement constraint holds the FIFOs at the south end yet. In the routed
+slice of this flow their write registers stand 65 to 90 um north of the
+acknowledgment pins, not next to them, and the port buffer that the ECO stage
+puts at each pin drives that wire (16.7 fF on ``ack_valid[3]``). The paths
+keep about 285 ps of slack, but this is the stage drift on ``egr_clk`` that
+the margins of :doc:`rc_fit` do not cover.
+
 Outline
 -------
 
