@@ -113,6 +113,12 @@ ci-early-slice:
 ci-early-eci:
 	$(call ci_signoff,signoff/eci.toml --early $(BUILD)/eci/synth.v -j 4,early_eci)
 
+# pictures of the routed levels for the README, scaled from the finish stages' images
+.PHONY: images
+images: $(BUILD)/eci/final.png $(BUILD)/eci_slice/final.png
+	convert $(BUILD)/eci/final.png -resize 1200x -colors 256 doc/images/eci.png
+	convert $(BUILD)/eci_slice/final.png -resize 500x -colors 256 doc/images/eci_slice.png
+
 # sign-off: every level from its sources to GDS, the sign-off command on each level, slice first,
 # then the project's own checks. Every part runs even after one fails; the target fails if any did.
 SIGNOFF_JOBS ?= 8
