@@ -79,7 +79,8 @@ are the ``+test=`` runs of the top-level testbench.
      - The outline allows about 15% growth over the synthesized area and is
        frozen from the routed first pass; utilization is measured routed.
      - utilization on the routed slice: 52.13% on the frozen outline of 524
-       rows (run record Port buffers, slice outline and top hold)
+       rows (run record Port buffers, slice outline and top hold), 52.06% in
+       the clean-checkout sign-off run
    * - R9
      - Subtract, shift and add in series after the macro read do not fit the
        cycle.

@@ -102,9 +102,11 @@ the hold cells alone varied by 80. Once the ECO stage put back the port
 buffers that repair had removed and repaired hold to its 15 ps floor, the
 routed slice on 528 rows read 51.49%, just below the check's half point. The
 outline was cut to 524 rows, where the routed slice reads 52.13% (run of
-2026-12-20 at 82e1281). One row moves
-the figure by about 0.1 points, so the outline is now frozen while runs keep
-within the check's half point. Tables below marked 528 rows come from the
+2026-12-20 at 82e1281), and 52.06% with the stage margins of
+:doc:`rc_fit` (clean-checkout run of 4f96f91). One row moves the figure by
+about 0.1 points, so the outline is now frozen while runs keep within the
+check's half point. A refit of the wire rc grew the same netlist to 52.87%,
+so the figure must be read again after any change to the estimate. Tables below marked 528 rows come from the
 runs before that cut.
 
 .. list-table:: Outline

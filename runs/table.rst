@@ -127,3 +127,53 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - IR 2.19% (miss)
+   * - 12 top grid
+     - d156d0e
+     - top
+     - sign-off (5 checks)
+     - +181.7
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - IR 1.91% and 1.80%
+   * - 13 wire fits and margins
+     - a9255b1
+     - slice, top
+     - GDS
+     - +63.5
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 52.06%; rc fit 19.9 and 26.0 ps
+   * - 15 top whole sign-off
+     - f57499c
+     - top
+     - sign-off
+     - +111.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - IR 2.19% (miss, then pending)
+   * - 16 clean checkout
+     - 4f96f91
+     - slice
+     - sign-off, PASS
+     - +73.6
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 14,411 um2, 26,380 cells, 52.06%
+   * - 16 clean checkout
+     - 4f96f91
+     - top
+     - sign-off, PASS
+     - +159.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 139,851 um2, IR 1.91%
