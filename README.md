@@ -13,69 +13,76 @@ register-file macros in all, and the shared logic at the top.
 
 ## Status
 
-**Not signed off.** The figures below come from the layouts built at commit
-`f57499c` on 2026-12-20 (slice run of `make slice`, top run of `make top`)
-and from the sign-off runs named in each row; `runs/` holds the records.
+**Both levels give SIGNOFF PASS from a clean checkout, but the block is not
+signed off:** two of the project's own checks still fail (the top's wire rc
+fit and two stage drifts of the slice), as listed below. The figures come
+from `make signoff` on a fresh clone of commit `4f96f91` on 2026-12-20 (run
+16 in `runs/`), which rebuilt both levels from their sources and ran the
+sign-off command on each; the wire fit and margins come from the same run.
 The RTL is frozen at commit f05fffe: later RTL changes need a reason from a
 report, a review or a failing test.
 
 | Target | Limit | Slice `eci_slice` | Top `eci` | Measured by |
 |---|---|---|---|---|
-| Core clock at SS, setup | 800 MHz | +31.1 ps | +109.5 ps | flow, extracted |
-| Egress clock at SS, setup | 750 MHz | +313.0 ps | +287.4 ps | flow, extracted |
-| Hold at SS and FF | 0 ps | +17.1 ps | +10.1 ps | flow, extracted |
-| Flat timing, slices and top | 0 ps | setup +31.1, hold +4.2 ps at FF | | own check |
-| Core-clock skew, flat | 100 ps | 60.8 ps at SS, 52.0 ps at FF | | own check |
-| Utilization, routed slice | 52% | 52.13% | | own check |
+| Core clock at SS, setup | 800 MHz | +73.6 ps | +159.9 ps | sign-off `slack` |
+| Egress clock at SS, setup | 750 MHz | +285.2 ps | +309.0 ps | flow, extracted |
+| Hold at SS and FF | 0 ps | +16.4 ps | +8.3 ps | sign-off `slack` |
+| Flat timing, slices and top | 0 ps | setup +63.5, hold +14.2 ps at FF | | own check |
+| Core-clock skew, flat | 100 ps | 65.5 ps at SS, 54.2 ps at FF | | own check |
+| Utilization, routed slice | 52% | 52.06% | | own check |
 | Channels between slices | 10 um | | 6.048 um | own check |
-| SLVT share | 28% | 18.4% | 0.6% | own check |
-| Static IR, per rail | 1% slice, 2% top | 0.43% VDD, 0.50% VSS | 2.19% VDD, 2.10% VSS (miss) | sign-off `ir` |
+| SLVT share | 28% | 21.6% | 0.8% | own check |
+| Static IR, per rail | 1% slice, 2% top | 0.43% VDD, 0.50% VSS | 1.91% VDD, 1.80% VSS | sign-off `ir` |
 | Throughput | 3.2 G events/s | 3.2 | | bench `workload` |
 | Decision latency | 5 cycles | 4 | | bench `workload` |
-| RC fit, 1,000 worst endpoints | 25 ps | 47.5 ps (miss) | 49.7 ps (miss) | own check |
-| Stage margins met | drift inside margin | 4 of 6 drifts over (miss) | 3 of 6 over (miss) | own check |
-| Mutants caught | 85% of 30 | 24 of 30 (miss) | 27 of 30 | sign-off `mutants` |
+| RC fit, 1,000 worst endpoints | 25 ps | 19.9 ps | 26.0 ps (miss) | own check |
+| Stage margins met | drift inside margin | 4 of 6 drifts inside (miss) | 6 of 6 | own check |
+| Mutants caught | 85% of 30 | 27 of 30 | 29 of 30 | sign-off `mutants` |
+| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
 | Router violations | 0 | 0 | 0 | flow; sign-off `routing` |
 | Outline | strip of about 6:1 | 101.088 x 142.560 um | 889.974 x 157.140 um (5.7:1) | layout |
-| Cells | 25,000 and 12,000 planned | 26,034 synthesized | 6,536 synthesized, of its own | sign-off `size` |
+| Cells | 25,000 and 12,000 planned | 26,380 synthesized | 6,536 synthesized, of its own | sign-off `size` |
 
-Closed: the bench with its throughput and latency figures, coverage, the
-top's mutants (28 of 30), equivalence and RTL match, crossings, structure,
-timing at both corners in both modes, electrical, routing and LVS, and the
-project's own checks of scan shift, four-state reset, flat timing, skew,
-utilization, channels, pin edges, SLVT and the IR split between the levels.
+Closed: sign-off of both levels in both modes (DRC, LVS, bench, gate-level
+simulation, coverage, mutants, equivalence and RTL match, crossings,
+structure, timing at both corners, electrical, grid, IR and routing), and
+the project's own checks of scan shift, four-state reset, flat timing, skew,
+utilization, channels, pin edges, SLVT and the IR split between the levels
+(2.34% and 2.30% of the chip's 3%).
 
 Open, each with its figure in `signoff/pending`:
 
-- The slice's mutant draw: 24 of 30 caught, 26 needed.
-- The top's static IR drop: 2.19% on VDD and 2.10% on VSS against its 2%
-  share; the two levels add to 2.62% and 2.60%, inside the chip's 3%.
-- The RC fit: 47.5 ps on the slice and 49.7 ps on the top against 25 ps on
-  the frozen layouts; it met 23.5 and 20.6 ps on the layouts it was fitted
-  on.
-- The stage margins: on `clk`, the slice's placement loses 65.8 ps against
-  its 60 ps margin; on `egr_clk`, which keeps about 300 ps of slack, most
-  stages lose more than their margin.
-- The whole sign-off runs: the slice's run on the frozen layout (-j 8,
-  started 20:08) had passed 26 checks when this commit landed, DRC, LVS,
-  bench, coverage, power and IR (0.43% and 0.50%) among them; mutants failed
-  at 24 of 30 as listed, and the gate-level check was still running. The top
-  has had partial runs only (17 checks, IR the one failure), because its
-  `levels` check waits for the slice's whole run; its DRC and LVS have not
-  been run.
-- CI takes longer than its 20-minute aim: a Verilator build of the grown
-  testbench takes about 20 minutes, and CI builds it for the bench, coverage
-  and mutant checks of both levels.
+- The wire rc fit on the top: 26.0 ps against 25 ps, one endpoint over (the
+  response bus that is ORed along the band). The slice meets it at 19.9 ps.
+  Two refits did better on the layouts they were fitted on and worse on the
+  layouts built with them (`runs/13-wire-fit-and-margins.rst`).
+- The stage margins: on `egr_clk` the slice loses 143.8 ps from placement
+  (margin 90) and 26.5 ps from routing (margin 25), with 285 ps of slack at
+  the end. The cause is that the acknowledgment FIFOs' write registers stand
+  65 to 90 um from their pins, where the plan puts them next to the pins, and
+  the ECO stage's port buffer drives that wire; no placement constraint holds
+  them yet.
+- Three of the slice's mutants survive (a reset path that only a start from
+  unknown flops uses, and two register-file read enables held high while
+  idle). The draw passes at 27 of 30.
+- The flow's own drop estimate spreads a slice's current over its pins and
+  reads 1.28% where sign-off reads 1.91%, so only the sign-off figure counts.
+
+CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed in 12
+minutes on this machine at six jobs on commit 1f29dca, beside other runs;
+the bench now builds in under two minutes.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
-sign-off; only SIGNOFF PASS at every level signs the block off.
+sign-off; only SIGNOFF PASS at every level with the project's own checks
+passing signs the block off.
 
 ## Use
 
 The repository builds from its own checkout with the tools installed on the
 machine: the sign-off command `signoff`, the four tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys and KLayout,
-and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
+[tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout and
+ImageMagick (for `make images`), and the ASAP7 platform of
+OpenROAD-flow-scripts (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
@@ -83,8 +90,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
 | `make slice` | the slice from synthesis to GDS and its views |
 | `make top` | the top on the slice's views, to GDS |
 | `make checks` | the project's own checks (scan shift, four-state reset, flat timing, skew, utilization, channels, SLVT, IR split) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make rc-fit`, `make check-rc-fit`, `make check-margins` | the wire rc fit, its check, and the stage margins against their drift |
+| `make images` | the README's pictures, from the routed levels |
 
 `build/` is a cache. A stage reruns when the content of its inputs changes.
 
