@@ -91,5 +91,12 @@ write register, which sits far from its pin. The ten other drifts, all on
 ``clk`` and the top, are inside their margins. Timing closes with room on
 this flow: slice ``clk`` +63.5 ps, top +162.6 ps at SS after the finish stage.
 
-Not run: the fit check on fit 3's layouts with fit 1's margins, and any
-change to where the slice's acknowledgment registers are placed.
+A later trial (00:55) held each lane's acknowledgment port registers in a
+strip under its pins, as the plan places them, with fit 1 and the same
+margins. The slice's routing drift on ``egr_clk`` fell to -2.0 ps, but its
+placement drift stayed at -124.9 ps, since the hold buffers and the clock
+skew on those input paths arrive only with the tree. The top's ``egr_clk``
+then lost 124.5 ps from placement and 76.0 ps from its tree, and the routed
+slice grew to 52.69%, so the strips were not kept.
+
+Not run: the fit check on fit 3's layouts with fit 1's margins.
