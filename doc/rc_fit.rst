@@ -326,9 +326,12 @@ Every stage meets its own margin, and ten of the twelve drifts stay inside
 it. The two that do not are on ``egr_clk`` in the slice, which keeps 285 ps of
 slack at the end. Its worst path at the end runs from ``ack_valid[3]``
 through the port buffer that the ECO stage puts back at the pin, which drives
-16.7 fF of wire at a slew of 137 ps, to the FIFO's write register. That
-register sits far from its pin, and neither the placement nor the routing
-stage sees the buffer. The drift on ``egr_clk`` also changes from build to
+16.7 fF of wire at a slew of 137 ps, and two hold buffers (77 ps) to the
+FIFO's write register, whose clock arrives 35 ps before the mean arrival that
+the port budget counts from. Placement sees neither the hold buffers nor the
+skew, and neither placement nor routing sees the port buffer. Holding the
+port registers under their pins removed the routing drift but not the
+placement drift (run 13). The drift on ``egr_clk`` also changes from build to
 build by tens of picoseconds, because its worst path moves among paths with
 about 300 ps of slack.
 

@@ -58,10 +58,12 @@ Open, each with its figure in `signoff/pending`:
   layouts built with them (`runs/13-wire-fit-and-margins.rst`).
 - The stage margins: on `egr_clk` the slice loses 143.8 ps from placement
   (margin 90) and 26.5 ps from routing (margin 25), with 285 ps of slack at
-  the end. The cause is that the acknowledgment FIFOs' write registers stand
-  65 to 90 um from their pins, where the plan puts them next to the pins, and
-  the ECO stage's port buffer drives that wire; no placement constraint holds
-  them yet.
+  the end. The worst path is an acknowledgment input: after the tree it gains
+  hold buffers (about 77 ps) and 35 ps of clock skew that placement does not
+  see, and the ECO stage's port buffer drives 16.7 fF to a FIFO write register
+  65 to 90 um from its pin, where the plan puts it next to the pin. A trial
+  that held those registers under their pins removed the routing drift but not
+  the placement drift, and grew the slice to 52.69%.
 - Three of the slice's mutants survive (a reset path that only a start from
   unknown flops uses, and two register-file read enables held high while
   idle). The draw passes at 27 of 30.
