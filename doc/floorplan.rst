@@ -16,8 +16,10 @@ No placement constraint holds the FIFOs at the south end yet. In the routed
 slice of this flow their write registers stand 65 to 90 um north of the
 acknowledgment pins, not next to them, and the port buffer that the ECO stage
 puts at each pin drives that wire (16.7 fF on ``ack_valid[3]``). The paths
-keep about 285 ps of slack, but this is the stage drift on ``egr_clk`` that
-the margins of :doc:`rc_fit` do not cover.
+keep about 285 ps of slack, but the wire adds to the stage drift on
+``egr_clk`` that the margins of :doc:`rc_fit` do not cover. A trial that held
+the registers in strips under their pins grew the routed slice to 52.69% and
+was not kept (run 13).
 
 Outline
 -------
