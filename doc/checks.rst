@@ -265,11 +265,10 @@ has no case of its own.
 Results
 -------
 
-The figures below come from ``make checks`` on the routed levels of the
-second pass (slice with 4,900 scan flops): the slice's ``final.odb`` and
-hand-off views, and the top's ``final.odb``, ``final.v`` and
-``results/final.spef``. Both levels were still being iterated, so the
-figures will move with each pass.
+The figures below come from the project's checks in ``make signoff`` on a
+fresh clone of 4f96f91 (run 16): the slice's ``final.odb`` and hand-off
+views, and the top's ``final.odb``, ``final.v`` and ``results/final.spef``,
+all rebuilt from their sources in that run.
 
 .. list-table::
    :header-rows: 1
@@ -279,32 +278,31 @@ figures will move with each pass.
      - Figure
    * - scan shift, slice
      - pass
-     - chains of 912, 912, 912, 912 and 1,252 flops, 256 bits each, no
+     - chains of 924, 924, 924, 924 and 1,284 flops, 256 bits each, no
        mismatch
    * - scan shift, top
      - pass
-     - 43 chains, the top's own of 794, 793 and 26 flops, 40,813 flops in all
+     - 43 chains, 41,577 scan flops in all
    * - reset from unknown, all four netlists
-     - fail
-     - ``req_ready``, ``gnt_valid``, ``gnt_pace`` and ``ack_ready`` unknown in
-       every cycle after reset (4,347 at the slice), ``req_ready`` never
-       rises
+     - pass
+     - no control output, ``ack_ready`` or data output unknown after reset;
+       ``req_ready`` rises after 4,229 cycles at the slice and 4,235 at the top
    * - flat timing
      - pass
-     - SS setup 70.7 ps, SS hold 24.2 ps, FF hold 9.9 ps
+     - SS setup 63.5 ps, SS hold 35.3 ps, FF hold 14.2 ps
    * - clock skew
      - pass
-     - 65.4 ps at SS (402.1 to 467.4 ps), 52.9 ps at FF, 30,771 registers
+     - 65.5 ps at SS (464.2 to 529.8 ps), 54.2 ps at FF, 31,279 registers
    * - slice utilization
-     - fail
-     - 51.44% of a core of 11,800 um2; SLVT 19.4%
+     - pass
+     - 52.06% of a core of 14,149 um2; SLVT 21.6%
    * - top floorplan
      - pass
      - widest channel 6.048 um, 1,984 north, 1,170 south and 77 west pins
-       where they belong, SLVT 1.8%
-   * - static drop
-     - cannot run
-     - the sign-off reports of both levels hold no drop analysis yet
+       where they belong, SLVT 0.8%
+   * - IR split
+     - pass
+     - VDD 0.433% + 1.910% = 2.344%, VSS 0.502% + 1.799% = 2.301%, limit 3%
 
 .. list-table:: Flat timing and skew by pass (ps)
    :header-rows: 1
@@ -333,30 +331,30 @@ figures will move with each pass.
      - 9.9
      - 65.4
      - 52.9
+   * - clean checkout, 4f96f91
+     - 63.5
+     - 35.3
+     - 14.2
+     - 65.5
+     - 54.2
 
-At the clock tree stage the top's registers were clocked 190 ps before the
-slices', which failed both hold and skew. In the first routed pass the nine
-FF hold misses were input ports that feed slice registers directly
-(``ack_data`` into the acknowledgment FIFOs, ``req_data`` into the lanes).
-Their minimum delay counts from the mean clock arrival, and with 5% on every
-cell and net and no common path credit between the reference register and
-the capturing one, the flat unit saw about 10 ps less hold than the slice
-alone. The second pass met them.
+At the clock tree stage of the first pass the top's registers were clocked
+190 ps before the slices', which failed both hold and skew. In the first
+routed pass the nine FF hold misses were input ports that feed slice
+registers directly (``ack_data`` into the acknowledgment FIFOs, ``req_data``
+into the lanes). Their minimum delay counts from the mean clock arrival, and
+with 5% on every cell and net and no common path credit between the
+reference register and the capturing one, the flat unit saw about 10 ps less
+hold than the slice alone. The top's hold margin of 20 ps covers that since
+the second pass.
 
-The routed slice is 0.56 points short of 52%. The floorplan allowed 8% of
-growth after placement, and the routed pass grew less. About five rows fewer
-in the outline would bring it to 52%.
+In the second pass the reset check failed on every netlist: the core reset
+sequencer of ``eci_slice_regs`` held its state in registers with no reset of
+their own, so from an unknown state it never left it, although the RTL passed
+because an unknown ``case`` selector takes the ``default`` branch there. The
+sequencer and both FIFO sides now clear from any power-up state (f05fffe,
+the RTL freeze), and the check has passed since.
 
 While a level is rewritten during a run, its netlist and parasitics no
 longer match. One such run stopped with ``12544 loaded nets have no
 parasitics`` rather than timing the unit without wire loads.
-
-The reset failure is the design's. The core reset sequencer of
-``eci_slice_regs`` holds its state and tick count in registers with no reset
-of their own. From an unknown state, the next state is unknown as well,
-because whether the state is ``DRAIN`` or ``CLEAR`` cannot be told, so the
-sequencer never leaves it, and its ``clear`` output keeps every synchronous
-reset of the slice unknown. The same bench passes on the RTL (``req_ready``
-after 4,228 cycles at the slice and 4,234 at the top) only because an
-unknown ``case`` selector there takes the ``default`` branch, which the gates
-do not.
