@@ -414,9 +414,9 @@ The flow's ``ir`` stage of 19:21 was run with
 ``--only power,ir`` run on its current layout. Its worst places lie in the west
 block, whose cells draw at the default activity there, and the slices' pins
 read at most 0.55% on VDD (``u_slice7``) and 0.69% on VSS (``u_slice6``).
-The sign-off run with the slices at 62.95 mW each (``power.macro_mw``), started
-at 19:41, had not finished when these figures were recorded, so the top's
-drop at sign-off with the slices' power is not yet measured. The run with the
+With the slices at 62.95 mW each (``power.macro_mw``), sign-off read 2.19%
+and 2.10% on this grid, over the top's 2%, and 1.91% and 1.80% once M7 was
+laid in pairs over the slices' middles (clean-checkout run of 4f96f91). The run with the
 slices at no power shows the top's own part. Its worst places are cells in
 the band's top rows, just under the slices, where 2.8 mW for the whole top
 already gives 3.8 mV, so the rails there are fed poorly and will add to the
