@@ -70,9 +70,9 @@ Open, each with its figure in `signoff/pending`:
 - The flow's own drop estimate spreads a slice's current over its pins and
   reads 1.28% where sign-off reads 1.91%, so only the sign-off figure counts.
 
-CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed in 12
-minutes on this machine at six jobs on commit 1f29dca, beside other runs;
-the bench now builds in under two minutes.
+CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed in 10.5
+minutes on this machine at its default of 14 jobs on commit 02ae2e8; the
+bench now builds in under two minutes.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
 sign-off; only SIGNOFF PASS at every level with the project's own checks
