@@ -9,7 +9,10 @@ structure behind them, the clocking and the sizes. The floorplan is in
 :doc:`floorplan`.
 
 The RTL is frozen at commit f05fffe. A later change to it needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The outline is frozen with it and
+locked as a limit of each level: at most 14,412 um2 for the slice die
+(101.088 by 142.560 um) and 139,851 um2 for the top die (889.974 by
+157.140 um). Sign-off's goals check holds each die to it.
 
 Levels
 ------

@@ -95,3 +95,7 @@ min = 3.2
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 139851
