@@ -409,6 +409,43 @@ while the clear runs. It takes 136 cycles at most. A count clear written
 while the slice is in reset, in its sweep or in its quiet time is ignored,
 because the counts are zero then.
 
+Table accesses
+--------------
+
+The register files take most of the slice's dynamic power, so each is
+enabled only for an access that an event needs. The enables are seen at the
+macro pins of each slice, where a bench can check them on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro instance in ``eci_slice``
+     - Read enable (``ren_in``) high
+     - Write enable (``wen_in``) high
+   * - throttle, lane ``i``
+     - ``gen_lane[i].u_lane.u_throttle.u_macro``
+     - once for each request that the lane selects
+     - once for each class broadcast that the slice applies, and on each
+       sweep cycle
+   * - count, lane ``i``
+     - ``gen_lane[i].u_lane.u_count.u_macro``
+     - once for each request that the lane selects, and once for each
+       acknowledgment that it applies
+     - once for each grant and each applied acknowledgment, and on each
+       sweep and count-clear cycle
+   * - delay, bank ``b``
+     - ``u_delay.u_bank<b>.u_macro``
+     - once for each sample of a destination with ``D[9]`` equal to ``b``
+     - once for each such sample, and on each sweep cycle
+
+A pace writes no count. Acknowledgments discarded in the quiet time after a
+core reset read and write no table. In every other cycle both enables are
+low, in idle cycles, in reset and while the slice waits for a count clear to
+start. Each read enable is therefore high in at most as many cycles as the
+events counted above that have been selected so far, and in exactly as many
+once the lanes are idle.
+
 Configuration
 -------------
 
