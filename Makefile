@@ -124,7 +124,7 @@ images: $(BUILD)/eci/final.png $(BUILD)/eci_slice/final.png
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD=--record writes each level's main figures to runs/signoff.csv, to be committed
 SIGNOFF_RECORD ?=
-signoff_parts = signoff-build signoff-slice signoff-eci signoff-checks
+signoff_parts = signoff-build signoff-slice check-top-power signoff-eci signoff-checks
 
 .PHONY: signoff $(signoff_parts)
 signoff:
@@ -146,3 +146,28 @@ signoff-eci:
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks check-rc-fit check-margins
+
+# the top's [power] settings: each slice's power from the slice's sign-off run, and the feed points
+# from the top's ir stage. The check holds the committed file to both.
+TOP_POWER_SETTINGS ?= signoff/eci.power.toml
+TOP_POWER_SLICE_REPORT ?= $(BUILD)/signoff/eci_slice/report.json
+TOP_POWER_SOURCES ?= $(BUILD)/eci/power_sources.toml
+top_power = python3 flow/top_power_settings.py $(1) --slice-report $(TOP_POWER_SLICE_REPORT) \
+  --slice-gds $(BUILD)/eci_slice/final.gds --sources $(TOP_POWER_SOURCES) --settings $(TOP_POWER_SETTINGS)
+
+.PHONY: top-power-settings check-top-power check-top-power-cases
+top-power-settings:
+	$(call top_power,write)
+
+check-top-power:
+	$(call top_power,check --tolerance 2)
+
+check-top-power-cases:
+	$(call check_case,check-top-power,top_power_slice_high,TOP_POWER_SLICE_REPORT=tests/cases/top_power_slice_high.json,^FAIL slice power)
+	$(call check_case,check-top-power,top_power_bumps_moved,TOP_POWER_SETTINGS=tests/cases/top_power_bumps_moved.toml,^FAIL feed points of VDD)
+
+# instances of each level and of the whole unit by kind, from the netlists and routed layouts
+.PHONY: instance-counts
+instance-counts:
+	python3 checks/instance_counts.py --slice $(BUILD)/eci_slice/synth.v $(BUILD)/eci_slice/final.def \
+	  --top $(BUILD)/eci/synth.v $(BUILD)/eci/final.def

@@ -572,9 +572,7 @@ again: they start at the depth of the edge pins, and in the two strips along
 the edges every wire and via of the slice is blocked shape by shape, except
 metal of a pin's own net on the pin's layer where it overlaps the pin. The
 stage stops on a pin off the north and south edges or outside the die, and
-on another net's wire over a pin. The typical view's session also writes the
-slice's power at the default activity, which the top's drop analysis takes
-while the slice has no current sign-off figure.
+on another net's wire over a pin.
 
 Checks
 ------

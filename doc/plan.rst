@@ -23,15 +23,72 @@ Levels
    * - Level
      - Module
      - Copies
-     - Planned instances
+     - Synthesized cells
+     - Placed cells
    * - slice
      - ``eci_slice``
      - 8
-     - 25,000
+     - 26,380 and 10 register files
+     - 33,050
    * - top
      - ``eci``
      - 1
-     - 12,000 of its own
+     - 6,536 of its own
+     - 14,894 of its own
+
+Placed cells leave out taps, fill and macros. The sizes are those of the
+clean sign-off run 16 (commit 4f96f91), counted by ``make instance-counts``
+from each level's synthesized netlist and routed layout, and they agree with
+sign-off's ``synth_cells`` and ``placed_cells``. Logic is every synthesized
+cell still in the layout (26,380 less 774 that repair removed in the slice,
+6,536 less 220 at the top) and the gates that repair remapped. The product
+plan estimated 212,000 placed instances for the unit (eight slices of 25,000
+and 12,000 at the top). The synthesized logic of the unit is 2.6% over that
+estimate, and its placed cells are 32% over it.
+
+.. list-table:: Instances by kind, run 16
+   :header-rows: 1
+
+   * - Kind
+     - Slice
+     - Top, own
+     - Unit (8 slices and the top)
+   * - synthesized cells
+     - 26,380
+     - 6,536
+     - 217,576
+   * - placed logic
+     - 25,864
+     - 6,502
+     - 213,414
+   * - repair buffers
+     - 4,248
+     - 5,627
+     - 39,611
+   * - hold cells
+     - 2,650
+     - 2,558
+     - 23,758
+   * - clock cells
+     - 288
+     - 207
+     - 2,511
+   * - placed cells
+     - 33,050
+     - 14,894
+     - 279,294
+   * - taps
+     - 3,182
+     - 1,953
+     - 27,409
+   * - fill and decap
+     - 45,955
+     - 51,543
+     - 419,183
+   * - register files
+     - 10
+     - 0
+     - 80
 
 Clocks and modes
 ----------------
@@ -415,8 +472,8 @@ Sizes
      - from the synthesized area and its measured growth
      - see :doc:`floorplan`
 
-``BUCKETS`` is 12. The first synthesis gave 18,335 slice cells at 8 buckets
-and about 1,250 cells per bucket, and 12, the largest allowed value, comes
-nearest the planned 25,000 cells per slice (26,044 synthesized at 12 with
-registers kept). The top's own logic is 5,245 cells at 8 buckets, below the
-planned 12,000; nothing was added to reach the plan.
+``BUCKETS`` is 12, the largest allowed value. The first synthesis gave
+18,335 slice cells at 8 buckets and about 1,250 cells per bucket, and 12 came
+nearest the product plan's first estimate of 25,000 cells a slice. At 12 the
+slice synthesizes to 26,380 cells with registers kept, and the top's own logic
+to 6,536 (run 16). Nothing was added or removed to meet an estimate.

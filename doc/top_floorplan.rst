@@ -280,8 +280,8 @@ The top is fed from micro-bumps of 16 um on its M9 straps. C4 bumps, at a
 pitch of 150 um or more, would leave a die 158 um tall a single row, with the
 bumps of one net 300 um or more apart along it, so the unit is taken to be
 mounted on micro-bumps, as a die on an interposer or in a stack is. The bumps
-stand in eight rows 19.44 um apart, centred on the die height (y 11.07 to
-147.15 um). The nets take turns by row, VSS in the lowest, and each row has a
+stand in eight rows 19.44 um apart, centred on the die height (y 10.53 to
+146.61 um). The nets take turns by row, VSS in the lowest, and each row has a
 bump on every M9 strap of its net. The bumps of one net thus form a lattice of
 43.2 um along the strip by 38.88 um across it, and those of the other net sit
 at the centres of that lattice, 29.1 um from their nearest neighbours, which
@@ -289,15 +289,30 @@ leaves 13 um between pads. Feeding the grid over all of its top straps would
 show almost no drop, so sign-off is given the bumps as ``power.sources``. Each
 bump is modelled as the points of its strap under the pad, 2 um apart, since
 a single point per bump overstates the drop in the thin M9 straps. The
-``ir`` stage writes these points as a ``[power]`` table in
-``build/eci/power_sources.toml``, and the sign-off configuration holds a copy
-of them (720 points on VDD, 756 on VSS). The rows, their pitch and the net of
-the lowest row are settings of the flow, so the copy must be taken again
-whenever they or the M9 straps move. A run of the top's power check with no
-slice run under ``build/signoff`` on the slice's current GDS counted the slices
-at no power at all (2.8 mW for the whole top), so the configuration also gives
-each slice its sign-off power as ``power.macro_mw``, which must follow the
-slice's own figure.
+``ir`` stage writes these points (720 on VDD, 756 on VSS) as a ``[power]``
+table in ``build/eci/power_sources.toml``.
+
+A run of the top's power check with no slice run under ``build/signoff`` on
+the slice's current GDS counted the slices at no power at all (2.8 mW for the
+whole top), so each slice is given its power as ``power.macro_mw``. It takes
+``power_mw`` of the slice's whole sign-off run, 62.98 mW in run 16. That run
+simulates ``u_slice0`` on the top's workload, and ``power_mw`` is its total
+with the register files, which ``macro_power_mw`` (56.55 mW) gives alone. The
+top adds the figure to each slice as it stands, so all eight draw the power of
+``u_slice0``.
+
+``make top-power-settings`` writes the slice power and the feed points into
+``signoff/eci.power.toml``, which is committed and which the top's
+configuration includes. ``make signoff`` runs ``make check-top-power`` between
+the slice's sign-off and the top's. It fails when the slice's report is not of
+a whole run on the slice's current GDS, when the slice's power is more than 2%
+off the committed figure, or when the feed points of the ``ir`` stage differ
+from the committed ones. The copy that the configuration held before was
+taken on a die 1.08 um taller and lay 0.54 um above the present points. Run 16
+used that copy and 62.95 mW a slice (1.91% on VDD, 1.80% on VSS). Sign-off
+``--only power,ir`` on the build of run 16 read 1.91% and 1.80% with the old
+copy at 62.98 mW, and 1.92% and 1.78% with the generated file, so the moved
+points make the difference.
 
 .. list-table:: Static drop at TT, 0.7 V, trial runs with a slice of 101.088 by 119.07 um
    :header-rows: 1
@@ -323,14 +338,8 @@ slice's own figure.
      - 1.28%
      - west block rails (VDD), ``u_slice0`` pins (VSS)
 
-These trial figures took 30 mW for each slice. The ``ir`` stage now takes
-each slice's power from the slice: its sign-off figure (``power_mw``) where
-that report is newer than the slice's GDS, else the total that the slice's
-typical view session reports at the default activity. A figure in watts
-given to make as ``ECI_SLICE_POWER_W`` overrides both, and
-``ECI_SLICE_SIGNOFF_REPORT`` names the slice's sign-off report when it lies
-elsewhere than under ``build/signoff``. The top's own cells take the default
-activity.
+These trial figures are the flow's own estimate of the drop, since removed,
+at 30 mW for each slice.
 
 The slice of 143.640 um at its sign-off power of 62.8 mW left the earlier
 grid (M7 and M8 at 10.8 and 21.6 um, bumps on every M9 strap in three rows)
@@ -409,8 +418,7 @@ VDD the four rows in the middle of the die balances the two rails best.
      - band clock buffers under the slices, ``clkbuf_3_2__f_clk`` (251.4,
        11.1 um) and ``clkbuf_3_0__f_egr_clk`` (690.2, 11.3 um)
 
-The flow's ``ir`` stage of 19:21 was run with
-``ECI_SLICE_SIGNOFF_REPORT=build/signoff_slice_ir/report.json``, the slice's
+The flow's ``ir`` stage of 19:21 took the slice's power from the slice's
 ``--only power,ir`` run on its current layout. Its worst places lie in the west
 block, whose cells draw at the default activity there, and the slices' pins
 read at most 0.55% on VDD (``u_slice7``) and 0.69% on VSS (``u_slice6``).
@@ -421,6 +429,20 @@ slices at no power shows the top's own part. Its worst places are cells in
 the band's top rows, just under the slices, where 2.8 mW for the whole top
 already gives 3.8 mV, so the rails there are fed poorly and will add to the
 slices' share.
+
+The ``ir`` stage now writes the feed points only, and the drop is sign-off's
+alone. The flow's estimate gave each slice its power as an instance power, and
+the router's grid analysis spreads that current over the slice's M6 pins,
+wherever a strap of the top meets them. Sign-off feeds it in at the middle of
+each M6 pin, from where it runs along the pin to the nearest M7 strap of its
+net, as the branch currents of its ``ir`` check show. On the routed top of run
+16, with the feed points and 62.95 mW a slice that sign-off took, the estimate
+read 1.56% on VDD and 0.81% on VSS, against sign-off's 1.91% and 1.80%. A trial on the same top
+that shrank each slice pin to its middle and laid the rest of the pin as the
+top's own metal read 1.99% and 2.08% with sign-off's layer resistances. Its
+worst places were sign-off's (``u_slice7`` and ``u_slice6``), but VSS stayed
+0.28 points above, so the estimate was dropped rather than kept beside a
+figure that it does not match.
 
 The top built with this grid (``make eci-top``, 2026-12-20 19:06) routed with
 no violation and no global route overflow. At the band's busiest cut M4

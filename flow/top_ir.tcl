@@ -1,16 +1,7 @@
 source [file join [file dirname [info script]] eci.tcl]
 set_thread_count $threads
 
-# typical corner, as the sign-off drop is read
-read_views
-define_corners typical
-foreach lib [concat [from_repo $kit(lib,TT)] $::env(SLICE_LIB_TYPICAL)] {
-  read_liberty -corner typical $lib
-}
 read_db $build_dir/final.odb
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $rc_script
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -57,7 +48,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# the feed points as the sign-off configuration takes them, and as the grid analysis takes them
+# the feed points as the sign-off configuration takes them
 set toml [open $build_dir/power_sources.toml w]
 puts $toml "# feed points of the top's supplies: micro-bumps on the M9 straps, written by flow/top_ir.tcl"
 puts $toml "\[power\]"
@@ -67,61 +58,3 @@ dict for {net_name points} $sources {
 }
 close $toml
 
-# Each slice draws its own power: a figure given in watts, else the slice's sign-off figure
-# where that report is newer than the slice's GDS, else the estimate of its typical view. The
-# drop is from the bumps to the slices' M6 pins and to the rails of the band and the west block.
-proc report_figure {path pattern} {
-  if {![file readable $path]} {
-    return ""
-  }
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  if {[regexp -line $pattern $text -> value]} {
-    return $value
-  }
-  return ""
-}
-set signoff_report $::env(SLICE_SIGNOFF_REPORT)
-set signoff_power_mw [report_figure $signoff_report {"power_mw":\s*([-0-9.eE+]+)}]
-if {$::env(SLICE_POWER_W) ne ""} {
-  set slice_power $::env(SLICE_POWER_W)
-  set power_source "given"
-} elseif {$signoff_power_mw ne "" && [file mtime $signoff_report] > [file mtime $::env(SLICE_GDS)]} {
-  set slice_power [expr {$signoff_power_mw / 1000.0}]
-  set power_source "slice sign-off, $signoff_report"
-} else {
-  set slice_power [report_figure $::env(SLICE_POWER_REPORT) {^Total\s+\S+\s+\S+\s+\S+\s+([-0-9.eE+]+)}]
-  set power_source "slice typical view, default activity, $::env(SLICE_POWER_REPORT)"
-  if {$slice_power eq ""} {
-    error "ir: no slice power in $::env(SLICE_POWER_REPORT) and no current sign-off figure"
-  }
-}
-puts [format "ir: slice power %.2f mW (%s)" [expr {$slice_power * 1e3}] $power_source]
-for {set index 0} {$index < $slice_count} {incr index} {
-  set_pdnsim_inst_power -inst [format $slice_pattern $index] -power $slice_power -corner typical
-}
-
-set supply 0.7
-set report [open $report_dir/ir.rpt w]
-puts $report "static drop at TT, $supply V, bumps of $bump_size um on the M9 straps in $bump_row_count rows\
-  [format %.2f $bump_row_pitch] um apart, nets alternating from $bump_first_net"
-puts $report [format "slice power %.2f mW each (%s), the top's own cells by default activity" \
-  [expr {$slice_power * 1e3}] $power_source]
-foreach net_name {VDD VSS} {
-  set vsrc $result_dir/ir_$net_name.vsrc
-  set channel [open $vsrc w]
-  foreach point [dict get $sources $net_name] {
-    puts $channel "[lindex $point 1], [lindex $point 2], 1.6, [expr {$net_name eq "VDD" ? $supply : 0.0}]"
-  }
-  close $channel
-  set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}] -corner typical
-  with_output_to_variable result {
-    analyze_power_grid -net $net_name -corner typical -vsrc $vsrc \
-      -voltage_file $report_dir/ir_$net_name.csv -error_file $report_dir/ir_$net_name.err
-  }
-  puts $result
-  puts $report "$net_name: [llength [dict get $sources $net_name]] feed points"
-  puts $report $result
-}
-close $report
