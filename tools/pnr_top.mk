@@ -20,11 +20,6 @@ ECI_SLICE_LIB_FAST ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_fast.lib
 endif
 ECI_SLICE_GDS ?= $(ECI_ROOT)/build/eci_slice/final.gds
 ECI_SLICE_LIB_TYPICAL ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_typical.lib
-# power of one slice for the top's drop: ECI_SLICE_POWER_W in watts if given, else the slice's
-# sign-off figure where that report is newer than the slice's GDS, else the typical view's estimate
-ECI_SLICE_POWER_W ?=
-ECI_SLICE_SIGNOFF_REPORT ?= $(ECI_ROOT)/build/signoff/eci_slice/report.json
-ECI_SLICE_POWER_REPORT ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_typical_power.rpt
 
 ECI_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ECI_PNR ?= laypnr
@@ -40,9 +35,7 @@ ECI_STAMPS := $(ECI_BUILD)/stamps
 
 eci_env = PLATFORM_DIR=$(ECI_PLATFORM_DIR) NETLIST=$(ECI_NETLIST) SDC_FILE=$(ECI_SDC) KIT_DIR=$(ECI_KIT) \
   SLICE_LEF=$(ECI_SLICE_LEF) SLICE_LIB=$(ECI_SLICE_LIB) SLICE_LIB_FAST=$(ECI_SLICE_LIB_FAST) \
-  SLICE_LIB_TYPICAL=$(ECI_SLICE_LIB_TYPICAL) SLICE_GDS=$(ECI_SLICE_GDS) SLICE_POWER_W=$(ECI_SLICE_POWER_W) \
-  SLICE_SIGNOFF_REPORT=$(ECI_SLICE_SIGNOFF_REPORT) SLICE_POWER_REPORT=$(ECI_SLICE_POWER_REPORT) \
-  RESULT_DIR=$(ECI_RESULTS) REPORT_DIR=$(ECI_REPORTS)
+  SLICE_LIB_TYPICAL=$(ECI_SLICE_LIB_TYPICAL) SLICE_GDS=$(ECI_SLICE_GDS) RESULT_DIR=$(ECI_RESULTS) REPORT_DIR=$(ECI_REPORTS)
 
 # each stamp is named by a hash of its inputs and of the stage before it
 eci_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | { cat; echo '$(2)'; } | sha256sum))
@@ -60,8 +53,7 @@ ECI_HASH_route := $(call eci_hash,$(ECI_ROOT)/flow/top_route.tcl $(eci_common),$
 ECI_HASH_eco := $(call eci_hash,$(ECI_ROOT)/flow/top_eco.tcl $(eci_common),$(ECI_HASH_route))
 ECI_HASH_finish := $(call eci_hash,$(ECI_ROOT)/flow/top_finish.tcl $(ECI_ROOT)/flow/top_gds.py \
   $(ECI_ROOT)/flow/top_final_image.tcl $(ECI_SLICE_GDS),$(ECI_HASH_eco))
-ECI_HASH_ir := $(call eci_hash,$(ECI_ROOT)/flow/top_ir.tcl $(ECI_SLICE_LIB_TYPICAL) $(ECI_SLICE_SIGNOFF_REPORT) \
-  $(ECI_SLICE_POWER_REPORT),$(ECI_HASH_finish) $(ECI_SLICE_POWER_W))
+ECI_HASH_ir := $(call eci_hash,$(ECI_ROOT)/flow/top_ir.tcl,$(ECI_HASH_finish))
 ECI_HASH_images := $(call eci_hash,$(ECI_ROOT)/flow/top_images.tcl,$(ECI_HASH_place))
 
 eci_stamp = $(ECI_STAMPS)/$(1).$(ECI_HASH_$(1))
@@ -132,7 +124,7 @@ $(call eci_stamp,finish): $(call eci_stamp,eco)
 	  > $(ECI_LOGS)/final_image.log 2>&1 || { tail -20 $(ECI_LOGS)/final_image.log; exit 1; }
 	@touch $@
 
-# static drop from the bumps, and the feed points for the sign-off configuration
+# feed points of the micro-bumps, for the sign-off configuration (make top-power-settings)
 $(call eci_stamp,ir): $(call eci_stamp,finish)
 	$(call eci_stage,ir)
 	@touch $@
