@@ -21,9 +21,13 @@ CHECK_TOP_REPORT ?= $(BUILD)/signoff/eci/report.json
 # a file of tests/cases applied to the database before a check, to see it fail
 CHECK_CASE ?=
 
+# the gathered hand-off views of both levels
+CHECK_HANDOFF_DIR ?= $(BUILD)/handoff
+
 .PHONY: checks check-cases check-scan check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-synth check-reset-x-slice-final check-reset-x-top-synth check-reset-x-top-final \
-  check-flat-timing check-clock-skew check-slice-utilization check-top-floorplan check-ir-split
+  check-flat-timing check-clock-skew check-slice-utilization check-top-floorplan check-ir-split \
+  check-handoff check-handoff-cases
 
 checks: check-scan check-reset-x check-flat-timing check-clock-skew check-slice-utilization \
   check-top-floorplan check-ir-split
@@ -140,6 +144,10 @@ check-top-floorplan:
 check-ir-split:
 	$(CHECK_PYTHON) checks/ir_split.py --slice $(CHECK_SLICE_REPORT) --top $(CHECK_TOP_REPORT) --limit 3.0
 
+# pins, outline and corners of the hand-off views agree, and the manifest holds
+check-handoff:
+	$(CHECK_PYTHON) checks/handoff_check.py --dir $(CHECK_HANDOFF_DIR) eci_slice eci
+
 # every check fails on its case, with the message named
 # $(call check_case,TARGET,CASE NAME,ARGUMENTS,PATTERN)
 define check_case
@@ -151,7 +159,16 @@ define check_case
 	@echo "case $(2): $(1) failed: $$(grep -m1 -E '$(4)' $(CHECK_BUILD)/cases/$(2).log)"
 endef
 
-check-cases:
+# the hand-off's cases are damaged copies of the gathered set
+handoff_cases := library_pin lef_size
+
+check-handoff-cases:
+	@for case in $(handoff_cases); do $(CHECK_PYTHON) tests/cases/handoff_damage.py --case $$case \
+	  --source $(CHECK_HANDOFF_DIR) --output $(CHECK_BUILD)/cases/handoff_$$case || exit 1; done
+	$(call check_case,check-handoff,handoff_library_pin,CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_library_pin,^FAIL eci_slice: eci_slice_shift_fast.lib lacks 1 pin of the netlist: flag_taken)
+	$(call check_case,check-handoff,handoff_lef_size,CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_lef_size,^FAIL eci: eci.lef size [0-9.]+ x [0-9.]+ um against the DEF)
+
+check-cases: check-handoff-cases
 	$(call check_case,check-scan-slice,scan_inverted_output,CHECK_CASE=tests/cases/scan_inverted_output.tcl,^chain 2: bit)
 	$(call check_case,check-scan-slice,scan_enable_cut,CHECK_CASE=tests/cases/scan_enable_cut.tcl,^chain [0-4]: bit)
 	$(call check_case,check-flat-timing,flat_uncertainty,CHECK_SDC=tests/cases/flat_uncertainty.sdc,^flat ss setup: worst slack -)

@@ -1,10 +1,478 @@
 Integration notes
 =================
 
-The unit is delivered as one hard block, ``eci``, with its eight slices
-already placed inside it. Chip integration places the strip between the port
-schedulers to the north and the egress pipes to the south, connects the
-ports on their edges, and feeds the grid from M9.
+The unit is delivered as one hard block, ``eci``, of 889.974 by 157.140 um,
+with its eight slices ``u_slice0`` to ``u_slice7`` placed in one row inside
+it. Chip integration places the strip between the port schedulers to the
+north and the egress pipes to the south, connects the ports on the north,
+south and west edges, and feeds the grid from above on M9. The block routes
+its signals on M1 to M7 and keeps M8 and M9 for its grid. Its abstract blocks
+all layers over the whole die, and chip wires go around it. It has one supply
+pair, ``VDD`` and ``VSS``, at 0.7 V nominal.
+
+Pins
+----
+
+The places below are those of the routed top of run 16. The signal pins
+stand on the die edge, 0.024 um wide and 0.084 um deep, on M5 at the north
+and south edges and on M4 at the west edge. The east edge has no pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Place (um)
+   * - requests
+     - ``req_valid``, ``req_data``, ``req_ready``
+     - 1,088
+     - north
+     - M5
+     - x 33.084 to 881.916
+   * - answers
+     - ``gnt_valid``, ``gnt_pace``, ``gnt_dest``, ``gnt_stamp``
+     - 896
+     - north
+     - M5
+     - x 54.396 to 860.604
+   * - acknowledgments
+     - ``ack_valid``, ``ack_data``, ``ack_ready``
+     - 1,088
+     - south
+     - M5
+     - x 42.012 to 866.172
+   * - slice scan chains
+     - ``scan_in``, ``scan_out`` 0 to 39
+     - 80
+     - south
+     - M5
+     - x 77.532 to 841.884
+   * - clocks
+     - ``clk``, ``egr_clk``
+     - 2
+     - south
+     - M5
+     - x 456.828 and 458.172
+   * - configuration
+     - ``cfg_valid``, ``cfg_data``, ``cfg_ready``
+     - 34
+     - west
+     - M4
+     - y 155.148 to 110.796
+   * - responses
+     - ``rsp_valid``, ``rsp_data``, ``rsp_ready``
+     - 34
+     - west
+     - M4
+     - y 109.452 to 65.100
+   * - resets
+     - ``rst_n``, ``egr_rst_n``
+     - 2
+     - west
+     - M4
+     - y 63.756 and 62.412
+   * - scan enable
+     - ``scan_en``
+     - 1
+     - west
+     - M4
+     - y 61.068
+   * - top scan chains
+     - ``scan_in``, ``scan_out`` 40 to 42
+     - 6
+     - west
+     - M4
+     - y 59.724 to 53.004
+   * - supplies
+     - ``VDD``, ``VSS``
+     - 20 and 21 straps
+     - over the die
+     - M9
+     - see Power
+
+That makes 3,231 signal pins: 1,984 on the north edge, 1,170 on the south
+edge and 77 on the west edge. Ports 4s to 4s+3 belong to slice s. Their north
+pins lie between x = 33.084 + 107.136 s and 131.964 + 107.136 s, and their
+south pins and the slice's scan pins between x = 42.012 + 107.136 s and
+116.220 + 107.136 s, each directly above or below the slice pin that it
+serves. Pins on these edges are at least 0.096 um apart. The west pins are
+1.344 um apart and run from the north end down in the order of the table,
+each bus from bit 0 up. The top's DEF and LEF give the place of each pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 800 MHz (1,250 ps)
+     - 10 ns
+     - 35 ps
+     - 8 ps
+   * - ``egr_clk``
+     - 750 MHz (1,333 ps)
+     - 10 ns
+     - 40 ps
+     - 8 ps
+
+The clocks are asynchronous to each other. The block was closed with the
+uncertainties above, which must also cover the jitter of the chip's clocks.
+
+The port budgets count from the mean clock arrival at the top's registers, as
+the sign-off method defines it (the slices are left out of the mean). Sign-off
+of run 16 measured that mean after the clock pin as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 483.7 ps
+     - 367.2 ps
+     - 300.9 ps
+   * - ``egr_clk``
+     - 399.7 ps
+     - 305.4 ps
+     - 251.3 ps
+
+The flat check of run 16 found ``clk`` at the registers of the whole unit, the
+slices' included, between 464.2 and 529.8 ps at SS. Chip registers that face
+the block meet the budgets as given when they are clocked at about these
+times.
+
+Resets and power-up
+-------------------
+
+``rst_n`` and ``egr_rst_n`` are active low and asynchronous. They may be
+asserted and released at any time, and both clocks must run while either of
+them is low. The bounds below are in cycles of the named clock, and the times
+are those at the nominal frequencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bound
+     - Time
+   * - either reset low, at power-up
+     - at least 40 cycles of ``clk`` and of ``egr_clk``
+     - 53.3 ns
+   * - either reset low, at any other time
+     - at least 4 cycles of each clock
+     - 5.3 ns
+   * - ``req_ready``, ``cfg_ready`` and ``ack_ready`` low
+     - from the 10th edge of their clock after the reset falls
+     - 12.5 ns, 13.3 ns on ``egr_clk``
+   * - ``gnt_valid``, ``gnt_pace`` and ``rsp_valid`` known, at power-up
+     - from the 30th ``clk`` edge after the reset falls
+     - 37.5 ns
+   * - ``cfg_ready`` high after ``rst_n`` rises
+     - within 150 ``clk`` cycles
+     - 187.5 ns
+   * - ``req_ready`` high after ``rst_n`` rises
+     - within 4,250 ``clk`` cycles
+     - 5.31 us
+   * - ``ack_ready`` high after ``egr_rst_n`` alone rises
+     - within 40 ``egr_clk`` cycles
+     - 53.3 ns
+
+After every core reset the configuration sender starts with three sync words
+(``0xFFFFFFFF``), and the receiver of the response stream skips the three sync
+words that precede the first response. Acknowledgments that arrive in the
+4,096 cycles before ``req_ready`` rises are taken and discarded. An egress
+reset alone loses the acknowledgments held in the FIFOs, and software then
+restores the counts with a count clear to all slices. The sequences themselves
+are given in :doc:`interface`, sections Resets, Core reset alone, Egress reset
+alone and Framing after reset.
+
+Power
+-----
+
+Power comes down from the M9 straps through M8 and M7 to the slices' M6 supply
+pins, and through M5 and M6 straps to the rails of the band and the west
+block. The M9 straps are the LEF's supply pins, and the chip connects there
+and nowhere else. The lower layers are described in :doc:`top_floorplan`,
+section Power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Place
+   * - M9
+     - vertical
+     - 1.6
+     - 43.2
+     - ``VSS`` at x = 11.88 + 43.2 k (k from 0 to 20), ``VDD`` at
+       x = 33.48 + 43.2 k (k from 0 to 19), each from y 1.071 to 156.069 um
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - the whole strip
+   * - M7
+     - vertical
+     - 0.544, in pairs 0.5 um apart
+     - 5.952
+     - the whole strip, one pair over the middle of every slice
+
+Sign-off of run 16 put the block at 506.3 mW at TT on the bench workload in
+function mode, about 0.72 A on each rail. Of this, 503.6 mW are the eight
+slices at 62.95 mW each, the figure that the top's sign-off configuration
+gives them (the slice's own sign-off read 62.98 mW in the same run), and
+2.7 mW are the top's own cells.
+
+Feed points
+~~~~~~~~~~~
+
+The static drop analysis assumes micro-bumps of 16 um on the M9 straps. They
+stand in eight rows 19.44 um apart, and the nets take turns by row, ``VSS``
+in the lowest. Each row has a bump on each M9 strap of its net. The bumps of
+one net thus form a lattice of 43.2 um along the strip by 38.88 um across it,
+and those of the other net sit at the centres of that lattice, 29.1 um from
+their nearest neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Rows at y (um)
+     - Straps
+     - Bumps
+   * - ``VSS``
+     - 11.07, 49.95, 88.83, 127.71
+     - 21
+     - 84
+   * - ``VDD``
+     - 30.51, 69.39, 108.27, 147.15
+     - 20
+     - 80
+
+Sign-off takes each bump as the points of its strap under the pad, 2 um apart
+(756 points on ``VSS`` and 720 on ``VDD``). The chip must feed the block at
+these sites. A plan with fewer bumps, or bumps farther apart, voids the
+figures below and needs a new analysis. The reasons for micro-bumps rather
+than C4 bumps are given in :doc:`top_floorplan`, section Feed points.
+
+The rows above are those of the sign-off configuration, which was taken when
+the die was 1.08 um taller. For the present outline the flow writes the rows
+0.54 um lower (y 10.53 to 146.61 um), and the sign-off copy was not taken
+again before run 16. The effect of this offset on the drop has not been
+measured and stands open.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop allowed per rail is 3% of the supply, from the chip's supply
+to the cells. The block takes its share in two parts, and sign-off holds each
+part to the limit below. The figures are those of run 16, at TT and 0.7 V,
+with ideal supplies at the bump points and the power given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Limit
+     - ``VDD``
+     - ``VSS``
+   * - slice, from its M6 pins to its rails
+     - 1%
+     - 0.43% (3.0 mV)
+     - 0.50% (3.5 mV)
+   * - top, from the bumps to the slices' pins and the top's rails
+     - 2%
+     - 1.91% (13.4 mV)
+     - 1.80% (12.6 mV)
+   * - block, both parts added
+     -
+     - 2.34% (16.4 mV)
+     - 2.30% (16.1 mV)
+   * - chip, from its supply to the bumps
+     - the rest of 3%
+     - 0.66% (4.6 mV)
+     - 0.70% (4.9 mV)
+
+The two parts are added although their worst places lie apart (the top's at
+``u_slice7`` for ``VDD`` and ``u_slice6`` for ``VSS``, the slice's at a
+throttle macro of lane 0), and the block's figure errs on the safe side. The
+chip's grid has 0.66% of the supply left on ``VDD`` and 0.70% on ``VSS``.
+
+Port budgets
+------------
+
+The block was closed against the budgets below. Delays are in ps, in the
+sense of the SDC's input and output delays, and count from the mean clock
+arrival given under Clocks. The minimum delays are those that the SDC sets
+for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, max
+     - Output, max
+     - Minimum
+   * - ``req_valid``, ``req_data``
+     - ``clk``
+     - 500
+     -
+     - 0
+   * - ``req_ready``
+     - ``clk``
+     -
+     - 500
+     - 0
+   * - ``gnt_*``
+     - ``clk``
+     -
+     - 625
+     - 0
+   * - ``ack_valid``, ``ack_data``
+     - ``egr_clk``
+     - 600
+     -
+     - 0
+   * - ``ack_ready``
+     - ``egr_clk``
+     -
+     - 600
+     - 0
+   * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
+     - ``clk``
+     - 550
+     -
+     - 0
+   * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
+     - ``clk``
+     -
+     - 550
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - ``egr_clk`` for chains 5s+4 and 42, else ``clk``
+     - 625
+     - 625
+     - 0
+   * - every port above, shift mode
+     - as in function mode
+     - 5,000
+     - 5,000
+     - 0
+
+Inputs were timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs with a load
+of 5 fF, within a transition limit of 200 ps and a fanout limit of 32.
+``rst_n`` and ``egr_rst_n`` carry no budget and are timed inside the block
+only (Timing exceptions). ``scan_en`` is held constant by case analysis in
+both modes and no path from it is timed. The time that it needs to settle
+between shift and capture is open.
+
+In run 16 the top's worst setup path at SS was an input (``cfg_data[12]``,
+159.9 ps of slack), and so was its worst hold path at FF (``req_data[481]``
+into ``u_slice3``, 8.3 ps). The outputs kept 288.6 ps of setup at SS
+(``gnt_dest[193]``) and 60.4 ps of hold at FF (``ack_ready[6]``). The minimum
+input delay of 0 ps therefore has only 8.3 ps of margin behind it.
+
+Timing exceptions
+-----------------
+
+Chip timing reads the block either through its Liberty views or flat, from
+the netlists and SPEF of both levels (:doc:`checks`, section Flat timing and
+clock skew). The exceptions that each must carry are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Timing
+     - Reason
+   * - ``set_case_analysis`` 0 on ``scan_en`` in function mode, 1 in shift
+       mode
+     - both
+     - selects the mode, and capture is timed in function mode
+   * - ``set_clock_groups -asynchronous`` between ``clk`` and ``egr_clk``
+     - Liberty views
+     - the clocks have no phase relation, and no port of the block is timed
+       against both (the block's own files hold no clock groups)
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to
+       ``egr_clk`` and back
+     - flat
+     - crossings end at the acknowledgment FIFOs and two-flop synchronizers
+       and must settle within the shorter period, so that a Gray pointer
+       moves one bit per sample and data is stable before its pointer
+   * - ``set_false_path -hold`` from ``clk`` to ``egr_clk`` and back
+     - flat
+     - no hold relation exists between unrelated edges
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
+       ``egr_rst_n``
+     - flat, counted from the block's pins
+     - each reset enters synchronizers in both domains, which must see its
+       edge within one cycle of each other
+   * - ``set_false_path -hold`` from ``rst_n`` and ``egr_rst_n``
+     - both
+     - no hold or removal check applies to an input without a clock
+
+Flat timing carries the two crossing bounds in place of the clock groups,
+because an asynchronous group would remove the bounds. It also reads the
+slice's SPEF once for each instance (``read_spef -path u_sliceN``), loads the
+register files' libraries and derates them by 10% (0.90 early, 1.10 late),
+as the block's SDC does wherever those libraries are loaded.
+
+Scan
+----
+
+Each chain shifts one bit per edge of its clock while ``scan_en`` is high,
+and the clock gates are open then. The scan flops have only an inverting
+output, and a chain of odd length returns its pattern inverted. The lengths
+are those of the scan shift check of run 16, 41,577 flops in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Pins
+     - Output
+   * - 5s to 5s+3, slice s
+     - ``clk``
+     - 924 each
+     - south, under slice s
+     - as shifted in
+   * - 5s+4, slice s
+     - ``egr_clk``
+     - 1,284
+     - south, under slice s
+     - as shifted in
+   * - 40
+     - ``clk``
+     - 856
+     - west
+     - as shifted in
+   * - 41
+     - ``clk``
+     - 855
+     - west
+     - inverted
+   * - 42
+     - ``egr_clk``
+     - 26
+     - west
+     - as shifted in
 
 Views
 -----
@@ -17,72 +485,72 @@ Views
    * - View
      - Files
    * - layout
-     - ``eci.gds`` (slices merged), ``eci.lef`` (supply pins on M9)
+     - ``eci.gds`` (slices merged), ``eci.lef`` (supply pins on M9),
+       ``eci_slice.gds``, ``eci_slice.lef``
+   * - die
+     - ``eci.def`` and ``eci_slice.def``, the routed layouts
    * - timing
-     - ``eci_slow.lib``, ``eci_typical.lib``, ``eci_fast.lib`` (function
-       mode)
+     - ``eci_CORNER.lib`` and ``eci_slice_CORNER.lib`` (function mode),
+       ``eci_shift_CORNER.lib`` and ``eci_slice_shift_CORNER.lib`` (shift
+       mode), where CORNER is slow, typical or fast
    * - netlist
      - ``eci.v`` and ``eci_slice.v``, with scan
    * - parasitics
      - ``eci_CORNER.spef`` and ``eci_slice_CORNER.spef``
    * - constraints
-     - ``eci_func.sdc``, ``eci_shift.sdc``
+     - ``eci_func.sdc``, ``eci_shift.sdc``, ``eci_slice_func.sdc``,
+       ``eci_slice_shift.sdc``
    * - record
      - ``manifest.txt`` (size and SHA-256 of each file)
 
-Each level is extracted once with the platform's rules, so its three SPEF
-files have the same content. Bits 27 to 31 of each ``req_data`` word have no
+Each level is extracted with the platform's one set of rules in each
+corner's session, so its three SPEF files differ only by round-off. Bits 27 to 31 of each ``req_data`` word have no
 timing arc, because the unit does not use them.
 
-The SRAM macros have a typical timing view only. Slow and fast figures that
+The register files have a typical timing view only. Slow and fast figures that
 involve them are estimates, and sign-off derates them by 10%.
 
-Clocks and resets
------------------
+Limits of the views
+-------------------
 
-``clk`` (800 MHz) and ``egr_clk`` (750 MHz) enter at the middle of the south
-edge and are asynchronous to each other. Every path between them inside the
-block ends in a synchronizer or a FIFO whose pointer is synchronized, and is
-bounded to 1,000 ps. No path of the block's ports crosses between them, so
-the chip needs no exception for the block's ports beyond its own clock
-groups.
+The timing and parasitic views come in three corners: SS at 0.63 V and
+100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. A single extraction
+lies behind each level's SPEF (Views), and no view covers a maximum or
+minimum RC corner. Sign-off of run 16 read 28.35 pF of wire capacitance on
+the top at SS and at FF alike.
 
-``rst_n`` and ``egr_rst_n`` may be asserted and released asynchronously, but
-both clocks must run while a reset is low, for at least 4 cycles of each.
-After ``rst_n`` the block needs 128 cycles for its table sweep and 4,096
-cycles of quiet time before it accepts requests (:doc:`interface`, Resets).
-Power-on sequencing must allow about 5.3 us after ``rst_n`` rises before
-traffic is expected.
+The shift-mode Liberty views are written from the shift constraints, with the
+function mode's parasitics. At 10 ns they differ little from the function
+views. Both SDC files source the
+procedures of the sign-off command that find the register nearest the mean
+clock arrival, and they can be read only where that command is installed. Chip
+timing takes the budgets from Port budgets. The crossing bounds inside the
+slices stand in the slices' constraints, which the hand-off leaves out, and
+Timing exceptions gives them.
 
-Configuration
--------------
+The drop analysis is static only. No dynamic drop was analysed, and sign-off
+does not judge current density. Electromigration in the grid and at the bumps
+is therefore open. Each slice's current is drawn from the middle of its 27 M6
+supply pins.
 
-The configuration stream has no framing signals. After every core reset, the
-sender must send three sync words (``0xFFFFFFFF``) before its first packet,
-and the receiver of the response stream must skip the three sync words that
-precede the first response. Every packet gets a two-word response, and one
-packet is in flight at a time.
+ASAP7 has no antenna rules. The antenna check had nothing to judge in run 16,
+and the LEF gives no antenna figures for the pins.
 
-Software sets the limits and the bucket registers of all slices with writes
-to target 8, and keeps ``RENEW`` at most half of ``LEASE``. After an egress
-reset alone it issues a count clear to every slice, because the
-acknowledgments lost in the FIFOs leave counts too high.
+Before routing, the layout flow estimates wires with fitted values for each
+layer (:doc:`rc_fit`). Sign-off and the views use extraction alone, and the
+open fit on the top (26.0 ps against 25 ps on one endpoint in run 16) touches
+no view.
 
-Test
-----
+The top's views were first built by ``make handoff`` on the layouts of run
+16. The hand-off check compares their pins, outline and corners with the
+netlist, DEF and GDS, but what their arcs hold beyond that, whether they
+carry the derates and how they present the reset inputs was not examined.
+Sign-off of run 16 timed the top on the slices' Liberty
+views, and the project's flat check timed the whole unit on the netlists and
+SPEF of both levels, with 63.5 ps of setup slack at SS and 14.2 ps of hold
+slack at FF.
 
-Scan chains are stitched by location in each slice and in the top. Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains of each slice enter
-and leave on the south edge below that slice; the top's chains 40 to 42
-enter at the west end. No chain crosses a clock domain, and clock gates are
-transparent while ``scan_en`` is high. Chains invert where the scan flops
-have only an inverted output. Their lengths and polarity are in the scan
-report of each level.
-
-Power
------
-
-Power and ground enter on the M9 straps. The block's static drop limit is
-2% at the top and 1% inside each slice, so the 3% per rail of the chip's
-budget for the block is met when the chip grid delivers the nominal supply to
-the M9 feed points named in :doc:`top_floorplan`.
+Both levels passed the sign-off command in run 16, but two of the project's
+checks failed there: the top's wire fit above, and two stage drifts of
+the slice on ``egr_clk``, which keeps 285 ps of slack at the end. The block is
+therefore not signed off.
