@@ -81,6 +81,28 @@ $(pnr_views)/eci_slice_%.lib: $(pnr_stamps)/views.hash
 	echo "pnr: views $* took $$(( $$(date +%s) - start )) s" | tee -a $(pnr_logs)/views_$*.log
 $(pnr_views)/eci_slice.lef: $(pnr_views)/eci_slice_slow.lib
 
+# shift mode, a corner after the function mode's session, whose parasitics it reads
+PNR_SHIFT_SDC ?= $(PNR_ROOT)/constraints/eci_slice_shift.sdc
+pnr_shift_libs := $(foreach corner,$(pnr_view_corners),$(pnr_views)/eci_slice_shift_$(corner).lib)
+
+$(pnr_views)/eci_slice_shift_views.sdc: $(PNR_SHIFT_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(pnr_stamps)/views_shift.hash: $(PNR_ROOT)/flow/views.tcl $(pnr_common) $(pnr_views)/eci_slice_shift_views.sdc pnr-force
+	@mkdir -p $(@D)
+	@cat $(filter-out pnr-force,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(pnr_shift_libs): $(pnr_views)/eci_slice_shift_%.lib: $(pnr_stamps)/views_shift.hash $(pnr_views)/eci_slice_%.lib
+	@mkdir -p $(pnr_logs) $(@D)
+	@echo "pnr: views shift $*"
+	@start=$$(date +%s); \
+	cd $(PNR_ROOT) && $(pnr_env) PNR_SDC=$(pnr_views)/eci_slice_shift_views.sdc VIEW_CORNER=$* VIEW_MODE=shift \
+	  $(PNR_TOOL) -exit flow/views.tcl > $(pnr_logs)/views_shift_$*.log 2>&1 \
+	  || { rm -f $@; tail -30 $(pnr_logs)/views_shift_$*.log; echo "pnr: views shift $* failed, see $(pnr_logs)/views_shift_$*.log"; exit 1; }; \
+	echo "pnr: views shift $* took $$(( $$(date +%s) - start )) s" | tee -a $(pnr_logs)/views_shift_$*.log
+
 # floorplan and scan targets on the placed slice
 $(pnr_stamps)/floorplan_check.hash: $(PNR_ROOT)/checks/floorplan_check.tcl $(PNR_ROOT)/flow/eci_slice.tcl \
     $(PNR_BUILD)/place.def pnr-force
@@ -104,7 +126,8 @@ $(PNR_BUILD)/place.png: $(PNR_BUILD)/place.def $(PNR_ROOT)/flow/image.tcl
 .PHONY: pnr pnr-force pnr-check pnr-image pnr-views pnr-clean slice $(addprefix pnr-,$(pnr_stages))
 pnr-force:
 $(foreach stage,$(pnr_stages),$(eval pnr-$(stage): $(or $(pnr_output_$(stage)),$(PNR_BUILD)/$(stage).odb)))
-pnr-views: $(foreach corner,$(pnr_view_corners),$(pnr_views)/eci_slice_$(corner).lib) $(pnr_views)/eci_slice.lef
+pnr-views: $(foreach corner,$(pnr_view_corners),$(pnr_views)/eci_slice_$(corner).lib) $(pnr_views)/eci_slice.lef \
+  $(pnr_shift_libs)
 slice: pnr-check pnr-finish pnr-views
 pnr-check: $(pnr_stamps)/floorplan_check.passed
 pnr-image: $(PNR_BUILD)/place.png
