@@ -180,9 +180,9 @@ read_constraints $sdc_file
 estimate_parasitics -placement
 report_stage_timing $report_dir/cts_tree_timing.rpt
 
-# setup and limits
+# setup and limits; no rebuilt logic, as at placement
 repair_limits
-repair_timing -setup -setup_margin $stage_margin_cts
+repair_timing -setup -setup_margin $stage_margin_cts -skip_remap
 detailed_placement
 
 estimate_parasitics -placement
@@ -191,7 +191,7 @@ detailed_placement
 
 # hold buffers at the ends of long paths take setup slack back, so setup is repaired once more
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $stage_margin_cts
+repair_timing -setup -setup_margin $stage_margin_cts -skip_remap
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check_placement.rpt
 
@@ -242,6 +242,27 @@ dict for {clock latency} $register_latency {
 }
 close $lead_report
 report_clock_latency -digits 1 >> $report_dir/cts_macro_clock.rpt
+
+# spread of the port registers about the mean arrival that the port budgets count from
+set port_report [open $report_dir/cts_port_clock.rpt w]
+foreach clock $clock_ports {
+  set offsets {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in [concat $clock_ports $scan_enable]} {
+      continue
+    }
+    foreach register [get_fanout -from $port -endpoints_only -only_cells] {
+      set pin [get_pins -quiet [get_full_name $register]/CLK]
+      if {[llength $pin] && [get_full_name [get_property $pin clocks]] eq $clock} {
+        lappend offsets [expr {[get_property $pin arrival_max_rise] - [dict get $register_latency $clock]}]
+      }
+    }
+  }
+  set offsets [lsort -real $offsets]
+  puts $port_report [format "%s: %d input port registers, arrival %.1f to %.1f ps about the mean of %.1f ps at SS" \
+    $clock [llength $offsets] [lindex $offsets 0] [lindex $offsets end] [dict get $register_latency $clock]]
+}
+close $port_report
 report_clock_skew -digits 1 >> $report_dir/cts_macro_clock.rpt
 
 check_constraints $report_dir/check_setup_cts.rpt

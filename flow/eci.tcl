@@ -145,6 +145,12 @@ set clock_max_slew 60
 set hold_margin 20
 set setup_margin 0
 
+# Placement puts in the hold delay of the input ports, as in the slice: the ideal clocks carry
+# the extra uncertainty by which a port register's capture edge at FF follows the launch edge
+# of its budget once the tree is built.
+set hold_uncertainty 8
+set port_hold_allowance 35
+
 # setup margin that each stage must show on its own, for the drift still to come; the top
 # keeps the slice's margins, since its drift to extraction was of the same size
 set stage_margin_place 90

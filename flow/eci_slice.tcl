@@ -91,6 +91,11 @@ set scan_chains {
 }
 set scan_band 5.4
 
+# acknowledgment port registers, held in the rows above their pins before the first placement
+set port_register_ports {ack_valid ack_data ack_ready}
+set port_register_first_row 2
+set port_register_rows 16
+
 # a synchronizer's stages by register name
 set sync_first_stage {([./])stage1([^0-9A-Za-z]|$)}
 set sync_second_stage {\1stage2\2}
@@ -115,6 +120,14 @@ set macro_tap_buffer BUFx16f_ASAP7_75t_L
 # timing at the top reads hold inside the slice 4 to 6 ps worse than the slice alone.
 set hold_margin 15
 set hold_floor 15
+
+# Placement puts in the hold delay of the input ports, whose minimum delay of 0 counts from the
+# mean clock arrival. Once the tree is built a port register's capture edge at FF comes about
+# 27 ps after the launch edge of that budget (the 10% between early and late derates on about
+# 120 ps of latency, and the register's place in the spread about the mean), so the ideal
+# clocks of placement carry that and 8 ps for the later estimates over the constraints' 8 ps.
+set hold_uncertainty 8
+set port_hold_allowance 35
 
 # the ECO stage puts this buffer back in front of any input port whose own buffer repair took
 set port_buffer_cell BUFx2_ASAP7_75t_R

@@ -54,6 +54,7 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_floor && [llength $bare_nets] == 0
   remove_fillers
   global_route -start_incremental
   foreach net_name $bare_nets {
+    [$block findNet $net_name] setDoNotTouch 0
     insert_buffer -buffer_cell $port_buffer_cell -net $net_name -buffer_name port_buffer \
       -net_name port_net
   }

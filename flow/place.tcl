@@ -1,7 +1,11 @@
+set stage_corners {SS FF}
 set previous_stage scan
 source [file join [file dirname [info script]] open_stage.tcl]
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# the fast libraries warn on the first timing, which would read as a gap in the constraints
+report_worst_slack
 check_constraints $report_dir/check_setup_scan.rpt
 
 # global placement, timing driven
@@ -9,13 +13,41 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # a buffer at every port, electrical repair, setup repair, legal placement
 buffer_ports
+
+# Each port keeps its buffer through every later repair, which may still size it. Repair used to
+# take some away, and the ECO stage put them back once no earlier stage could time them.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni [concat $clock_ports $port_buffer_skip]} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_limits
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $stage_margin_place
+# Setup repair sizes and buffers but rebuilds no logic. Its rebuilt cones grew the cell area
+# by up to 2% in one step, which the 52% utilization of the routed slice cannot take, and sizing
+# and buffering alone meet the margin here.
+repair_timing -setup -setup_margin $stage_margin_place -skip_remap
+detailed_placement
+
+# hold of the input ports alone, against the tree still to come
+estimate_parasitics -placement
+set_false_path -hold -from [all_registers]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_allowance}] [all_clocks]
+repair_hold
+unset_path_exceptions -hold -from [all_registers]
+read_constraints $sdc_file
 detailed_placement
 improve_placement -random_seed $place_seed
+
+# the port registers held since the scan stage are left to the legalizer from here on
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 
 # new buffers on the supplies, every supply pin joined

@@ -12,11 +12,14 @@ global_route -guide_file $build_dir/route.guide -congestion_report_file $report_
 estimate_parasitics -global_routing
 read_constraints $sdc_file
 report_stage_timing $report_dir/route_global_timing.rpt
+# Setup repair here only mends. Left free, it resized cells on paths that met, for area, down
+# to this stage's own margin, and so gave away the slack that the earlier stages kept for the
+# wires still to come.
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $stage_margin_route
+repair_timing -setup -setup_margin $stage_margin_route -skip_size_down -skip_vt_swap
 repair_hold
-repair_timing -setup -setup_margin $stage_margin_route
+repair_timing -setup -setup_margin $stage_margin_route -skip_size_down -skip_vt_swap
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -23,10 +23,12 @@ global_route -guide_file $result_dir/route.guide \
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair {slow fast}
 
-# repair on global-route wires; the routes of the cells it touches are redone
+# repair on global-route wires; the routes of the cells it touches are redone. Setup repair
+# only mends, because resizing for area on paths that met gave away the slack that the earlier
+# stages kept for the wires still to come.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] top_common.tcl]
 set_thread_count $threads
 
 read_views
-read_libraries
+read_libraries {slow fast}
 read_db $result_dir/scan.odb
 read_sdc $sdc_file
 
@@ -43,6 +43,18 @@ improve_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# hold of the input ports alone, against the tree still to come
+estimate_parasitics -placement
+set_false_path -hold -from [all_registers]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_allowance}] [all_clocks]
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
+unset_path_exceptions -hold -from [all_registers]
+read_sdc $sdc_file
+unset_case_analysis [get_ports $scan_enable]
 detailed_placement
 check_placement -verbose
 global_connect
