@@ -140,9 +140,11 @@ set route_adjustment 0.25
 # clock tree and repair
 set clock_max_skew 30
 set clock_max_slew 60
-# flat timing with the slices' netlists read the top's input hold at FF 13 ps worse than the top
-# alone (cfg_data to u_cfg at -1.1 ps), so the top keeps 20 ps of hold in hand
+# Flat timing with the slices' netlists reads the top's input hold at FF 13 to 14 ps worse than
+# the top alone (cfg_data to u_cfg), so the top keeps 20 ps of hold in hand, and the ECO stage
+# repairs the routed top again where extraction shows less.
 set hold_margin 20
+set hold_floor 20
 set setup_margin 0
 
 # Placement puts in the hold delay of the input ports, as in the slice: the ideal clocks carry
@@ -151,8 +153,8 @@ set setup_margin 0
 set hold_uncertainty 8
 set port_hold_allowance 35
 
-# setup margin that each stage must show on its own, for the drift still to come; the top
-# keeps the slice's margins, since its drift to extraction was of the same size
+# setup margin that each stage repairs to and must show on its own, for the drift still to
+# come; the top keeps the slice's margins, since its drift to extraction was of the same size
 set stage_margin_place 90
 set stage_margin_cts 60
 set stage_margin_route 25

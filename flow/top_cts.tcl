@@ -29,7 +29,7 @@ report_stage_timing cts_before_repair {slow fast}
 
 # setup at SS, then hold at SS and FF with the delay cells freed
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $stage_margin_cts
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use

@@ -27,8 +27,8 @@ set electrical_faults [regexp {VIOLATED|violat} $electrical]
 puts [format "eco: setup %.1f ps, hold %.1f ps, electrical faults %d" \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $electrical_faults]
 
-# a clean layout is left as it is
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical_faults} {
+# a clean layout whose hold keeps its floor is left as it is
+if {$setup_slack >= 0 && $hold_slack * 1e12 >= $hold_floor && !$electrical_faults} {
   puts "eco: nothing to repair"
   report_stage_timing eco {slow fast}
   exit
@@ -39,7 +39,7 @@ unset_case_analysis [get_ports $scan_enable]
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use

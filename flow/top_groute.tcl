@@ -28,7 +28,7 @@ report_stage_timing groute_before_repair {slow fast}
 # stages kept for the wires still to come.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
+repair_timing -setup -setup_margin $stage_margin_route -skip_size_down -skip_vt_swap
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use

@@ -22,6 +22,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The west block's logic keeps a free site on each side of every cell. Packed, its upper part
+# sent the detailed route of the register read-back mux up to M7 through via stacks where the
+# global route had stayed low, and those paths came out 30 to 42 ps slower than the estimate.
+set west_cells {}
+foreach inst [$block getInsts] {
+  foreach pattern $west_patterns {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend west_cells [$inst getName]
+      break
+    }
+  }
+}
+set_placement_padding -instances [get_cells $west_cells] -left 1 -right 1
+
 global_placement -timing_driven -density $place_density
 
 # The regions place the logic. Cells added later belong to none, and the legalizer would keep
@@ -42,7 +56,7 @@ detailed_placement
 improve_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $stage_margin_place
 detailed_placement
 
 # hold of the input ports alone, against the tree still to come
