@@ -165,16 +165,49 @@ the top finished at 17:29 on its views), and the flow keeps it.
      - 24.9 and 36.3
      - 51.1 and 53.1
 
-"This flow" is the layouts that ``make`` builds from this repository: the
-frozen outline, the top's M7 pairs over the slices' middles and the stage
-margins below. On them fit 1 tracks extraction within 19.9 ps on the slice,
-and within 26.0 ps on the top, where a single endpoint is over 25 ps
-(``u_cfg.rdata[9]``, the response bus that is ORed along the band). Fits 2
-and 3 did better on the layouts they were fitted on, but not on the layouts
-built with them, and with fit 2 the routed slice grew to 52.87% utilization,
-so the flow keeps fit 1. Fit 3 gave the slice and the top a table each,
-fitted on two layouts of the level at once so that it could not follow one
-layout's detours.
+"This flow" first meant the layouts of run 16: the frozen outline, the top's
+M7 pairs over the slices' middles and the stage margins below. On them fit 1
+tracked extraction within 19.9 ps on the slice, and within 26.0 ps on the
+top, where a single endpoint was over 25 ps (``u_cfg.rdata[9]``). Fits 2 and 3
+did better on the layouts they were fitted on, but not on the layouts built
+with them, and with fit 2 the routed slice grew to 52.87% utilization, so the
+flow keeps fit 1. Fit 3 gave the slice and the top a table each, fitted on two
+layouts of the level at once so that it could not follow one layout's
+detours.
+
+The top's misses were then traced to their cause rather than refitted (run
+18). The worst endpoints were always the top's register read-back
+(``u_cfg.rdata``), a wide multiplexer in the upper part of the west block.
+There the cells stood packed, and the detailed route took some of its nets up
+to M7 through via stacks where the global route had kept them on M3 to M5.
+The net from ``_09119_`` to ``_09124_``, for example, carried 5.2 fF
+extracted against 3.8 fF estimated, with 8.6 um of M7. One free site on each
+side of every west-block cell lets those nets route low, as the estimate
+assumes. The table was not changed.
+
+.. list-table:: Fit 1 on the layouts of this session's flow (ps), ``make check-rc-fit``
+   :header-rows: 1
+
+   * - Layout
+     - Slice
+     - Top
+     - Worst top endpoint
+   * - new slice flow, top as before (run 18, build 1)
+     - 10.8
+     - 41.8
+     - ``u_cfg.rdata[7]``
+   * - west block spread (build 2)
+     - 10.8
+     - 21.5
+     - ``u_cfg.rdata``
+   * - top stages repaired to their margins, ECO hold floor (build 3)
+     - 10.8
+     - 14.8
+     - none over 15 ps
+
+On build 3 the slice keeps 14.2 ps and the top 10.2 ps below the 25 ps
+bound. Between builds of the same flow the worst endpoint of a level has moved
+by up to 10 ps, so the top's margin is about one build's variation.
 
 Three causes limit the fits, seen in the paths that set the worst figures:
 
@@ -207,14 +240,82 @@ fail. The margins are ``stage_margin_place``, ``stage_margin_cts`` and
 ``stage_margin_route`` in each level's settings, and each stage repairs to its
 own. The top is timed on the global routes in its ``groute`` stage.
 
-The margins are 90, 60 and 25 ps at both levels. Routing keeps the fit's
-bound of 25 ps. The clock tree adds its wires and skew, which cost the slice
-30 ps of ``clk`` slack on the first full pass, and the port buffers of the
-ECO stage, so it keeps 60 ps. Placement adds the macros' clock advance of
-about 60 ps, which lands on the paths into the macros once the tree is built,
-so it keeps 90 ps.
+Each margin is the sum of the contributors that are still to come after its
+stage, with the sizes measured on the worst path of each clock on build 3 of
+run 18 (slice) and the top built on it, and the fit's bound of 25 ps for the
+step from global routes to extraction. A negative size is a loss of slack.
 
-.. list-table:: Margins and drift at SS on the layouts of this flow (ps), ``make check-margins``
+.. list-table:: Contributors to the drift after each stage (ps)
+   :header-rows: 1
+
+   * - Level, clock
+     - Clock tree (skew, derated port budgets, hold delay the tree adds)
+     - Wires, placement estimate to global routes
+     - Global routes to extraction (bound)
+     - Sum after placement
+     - Sum after the tree
+   * - slice, ``clk``
+     - -31.0
+     - -12.9
+     - -25
+     - -68.9
+     - -37.9
+   * - slice, ``egr_clk``
+     - -88.7
+     - +27.5
+     - -25
+     - -86.2
+     - +2.5
+   * - top, ``clk``
+     - -21.3
+     - +32.1
+     - -25
+     - -14.2
+     - +7.1
+   * - top, ``egr_clk``
+     - -32.8
+     - -30.8
+     - -25
+     - -88.6
+     - -55.8
+
+The margins are therefore 90 ps after placement (the largest sum, 88.6 ps),
+60 ps after the tree (55.8 ps) and 25 ps after routing (the bound), at both
+levels. On the slice's ``egr_clk`` the tree's part is mostly hold delay on the
+scan input ``scan_in[4]`` (about 59 ps) and the late-derated mean arrival
+against the early capture edge (about 30 ps). The global route reads the port
+paths there about 28 ps more pessimistically than the placement estimate, so
+part of that comes back.
+
+Three causes had made the slice's ``egr_clk`` drift more than this, and each
+was removed in run 18 rather than covered by a wider margin:
+
+* Repair took the buffers of some acknowledgment ports away and the ECO stage
+  put them back after routing, so no earlier stage timed them. Every port net
+  is now dont-touch from the placement stage on, so repair sizes the buffer
+  but keeps it, and the ECO stage inserts none (0 on this flow's build).
+* The FIFO write registers stood 65 to 90 um north of their pins. They are now
+  held in the rows above their pins from the scan stage on. Their clock
+  arrives within -3.0 to -0.1 ps of the mean that the port budget counts from
+  (the tree stage's report ``cts_port_clock.rpt``; -2.2 to 4.3 ps for the
+  request registers on ``clk``).
+* The hold delay that input ports with a minimum delay of 0 need came only
+  with the tree. Placement now repairs hold on the input paths alone, with
+  ideal clocks carrying 35 ps of extra hold uncertainty, the 27 ps measured
+  between a port register's capture edge at FF and the launch edge of its
+  budget and 8 ps for the later estimates.
+
+Two other changes keep the stages' slack from moving for reasons that are no
+drift. Setup repair at the routing stage no longer resizes cells on paths
+that meet, which had given 50 ps of ``clk`` slack away for area after the
+tree stage measured it. Setup repair at placement and at the tree rebuilds no
+logic, which had grown the cell area by up to 2% in one step. Holding the
+FIFO registers at their pins costs area (hold delay on short input paths and
+longer wires to the FIFO words): 52.69% against 52.27% without, both with the
+other changes but before the remap change. With no logic rebuilt at placement
+and the tree, the routed slice is at 52.26%.
+
+.. list-table:: Margins and drift at SS on build 3 of run 18 (ps), ``make check-margins``
    :header-rows: 1
 
    * - Level
@@ -229,113 +330,106 @@ so it keeps 90 ps.
      - placement
      - ``clk``
      - 90
-     - 118.3
-     - 63.5
-     - -54.8
+     - 120.3
+     - 79.2
+     - -41.1
      - met
    * - Slice
      - placement
      - ``egr_clk``
      - 90
-     - 429.0
-     - 285.2
-     - -143.8
-     - loss over the margin
+     - 375.4
+     - 314.5
+     - -60.9
+     - met
    * - Slice
      - clock tree
      - ``clk``
      - 60
-     - 95.6
-     - 63.5
-     - -32.1
+     - 89.3
+     - 79.2
+     - -10.1
      - met
    * - Slice
      - clock tree
      - ``egr_clk``
      - 60
-     - 330.4
-     - 285.2
-     - -45.2
+     - 286.7
+     - 314.5
+     - +27.8
      - met
    * - Slice
      - routing
      - ``clk``
      - 25
-     - 48.4
-     - 63.5
-     - +15.1
+     - 76.4
+     - 79.2
+     - +2.8
      - met
    * - Slice
      - routing
      - ``egr_clk``
      - 25
-     - 311.7
-     - 285.2
-     - -26.5
-     - loss over the margin
+     - 314.2
+     - 314.5
+     - +0.3
+     - met
    * - Top
      - placement
      - ``clk``
      - 90
-     - 207.4
-     - 162.6
-     - -44.8
+     - 177.0
+     - 176.5
+     - -0.5
      - met
    * - Top
      - placement
      - ``egr_clk``
      - 90
-     - 367.1
-     - 309.0
-     - -58.1
-     - met
-   * - Top
-     - clock tree
-     - ``clk``
-     - 60
-     - 159.9
-     - 162.6
-     - +2.7
-     - met
-   * - Top
-     - clock tree
-     - ``egr_clk``
-     - 60
-     - 323.2
-     - 309.0
-     - -14.2
-     - met
-   * - Top
-     - routing
-     - ``clk``
-     - 25
-     - 162.0
-     - 162.6
-     - +0.6
-     - met
-   * - Top
-     - routing
-     - ``egr_clk``
-     - 25
+     - 372.6
      - 305.9
+     - -66.7
+     - met
+   * - Top
+     - clock tree
+     - ``clk``
+     - 60
+     - 155.7
+     - 176.5
+     - +20.8
+     - met
+   * - Top
+     - clock tree
+     - ``egr_clk``
+     - 60
+     - 339.8
+     - 305.9
+     - -33.9
+     - met
+   * - Top
+     - routing
+     - ``clk``
+     - 25
+     - 187.8
+     - 176.5
+     - -11.3
+     - met
+   * - Top
+     - routing
+     - ``egr_clk``
+     - 25
      - 309.0
-     - +3.1
+     - 305.9
+     - -3.1
      - met
 
-Every stage meets its own margin, and ten of the twelve drifts stay inside
-it. The two that do not are on ``egr_clk`` in the slice, which keeps 285 ps of
-slack at the end. Its worst path at the end runs from ``ack_valid[3]``
-through the port buffer that the ECO stage puts back at the pin, which drives
-16.7 fF of wire at a slew of 137 ps, and two hold buffers (77 ps) to the
-FIFO's write register, whose clock arrives 35 ps before the mean arrival that
-the port budget counts from. Placement sees neither the hold buffers nor the
-skew, and neither placement nor routing sees the port buffer. Holding the
-port registers under their pins removed the routing drift but not the
-placement drift (run 13). The drift on ``egr_clk`` also changes from build to
-build by tens of picoseconds, because its worst path moves among paths with
-about 300 ps of slack.
+Every stage meets its own margin and every drift stays inside it. The figures
+of the run that signs off are in the README. The drift of a clock with
+hundreds of picoseconds of slack changes from build to build by tens of
+picoseconds, because its worst path moves among many paths of similar slack.
 
-Three sets of margins were tried:
+Before run 18 three sets of margins were tried against the causes above,
+which they could not remove:
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +442,8 @@ Three sets of margins were tried:
      - seven of twelve drifts over on the frozen layouts
    * - 90, 60, 25
      - the drifts of the first full pass
-     - two of twelve over on this flow's layouts (above); none over with
-       fit 2, whose slice grew to 52.87%
+     - two of twelve over on the layouts of run 16, both on the slice's
+       ``egr_clk``
    * - 120, 90, 50
      - the largest drift of any build
      - the top's placement and tree stages short of their own margin (78.4
@@ -384,8 +478,6 @@ levels' own ``final.odb``.
 Open points
 -----------
 
-On the top the fit misses 25 ps by one endpoint (26.0 ps), and the slice's
-``egr_clk`` drifts 143.8 ps from placement and 26.5 ps from routing against
-margins of 90 and 25 ps. Both items stand open with these figures, after
-three attempts each. The fit is checked again on every routed layout, since a
-new layout can move single endpoints by 10 ps or more.
+Both results hold on the layouts of run 18. The fit is checked again on every
+routed layout, since a new layout can move single endpoints by 10 ps or more,
+and the top's margin to the bound is about that.
