@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   regsub {\[[0-9]+\]$} [$bterm getName] {} port
   if {$port in $::env(EQUIV_REMOVE_PORTS)} {
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }
