@@ -59,7 +59,7 @@ include tools/eqcheck.mk
 # continuous integration
 CI_JOBS ?= 14
 CI_LOGS = $(BUILD)/ci
-ci_steps = ci-tools ci-function-eci ci-function-slice ci-flow ci-equiv ci-early-slice ci-early-eci
+ci_steps = ci-tools ci-function-eci ci-function-slice ci-table-pins ci-flow ci-equiv ci-early-slice ci-early-eci
 
 # A sign-off run passes here when it exits 0 and its last line is PASS, OPEN or PARTIAL; OPEN
 # means that all that failed is on the pending list.
@@ -98,6 +98,9 @@ ci-function-eci:
 
 ci-function-slice:
 	$(call ci_signoff,signoff/eci_slice.toml --only lock$(comma)design$(comma)bench -j 4,function_eci_slice)
+
+# the bench with the register files' enables checked at their pins
+ci-table-pins: check-table-pins
 
 # kit, synthesis of both levels, and the slice through placement with its floorplan check
 ci-flow:

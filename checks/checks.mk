@@ -27,10 +27,10 @@ CHECK_HANDOFF_DIR ?= $(BUILD)/handoff
 .PHONY: checks check-cases check-scan check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-synth check-reset-x-slice-final check-reset-x-top-synth check-reset-x-top-final \
   check-flat-timing check-clock-skew check-slice-utilization check-top-floorplan check-ir-split \
-  check-handoff check-handoff-cases
+  check-handoff check-handoff-cases check-table-pins check-table-pins-cases
 
 checks: check-scan check-reset-x check-flat-timing check-clock-skew check-slice-utilization \
-  check-top-floorplan check-ir-split
+  check-top-floorplan check-ir-split check-table-pins
 
 $(CHECK_BUILD)/cells.v: checks/cell_models.py
 	@mkdir -p $(@D)
@@ -144,6 +144,18 @@ check-top-floorplan:
 check-ir-split:
 	$(CHECK_PYTHON) checks/ir_split.py --slice $(CHECK_SLICE_REPORT) --top $(CHECK_TOP_REPORT) --limit 3.0
 
+# The bench with the register files' enables checked at their pins, after Interface, Table
+# accesses. The sign-off bench looks at the ports alone, so this build binds the checker in.
+check-table-pins:
+	tb/run_pins.sh $(CHECK_BUILD)/table_pins
+
+# each enable check fails on a copy of the RTL damaged by a case of tests/cases
+check-table-pins-cases:
+	tb/run_pins.sh $(CHECK_BUILD)/cases/read_enable_forced tests/cases/read_enable_forced.sed eci_ram_64x64.v b2b 'throttle table enables'
+	tb/run_pins.sh $(CHECK_BUILD)/cases/read_enable_late tests/cases/read_enable_late.sed eci_ram_128x64.v b2b 'read in [0-9]+ and written'
+	tb/run_pins.sh $(CHECK_BUILD)/cases/write_enable_late tests/cases/write_enable_late.sed eci_ram_64x64.v b2b 'throttle table read in [0-9]+ and written in'
+	tb/run_pins.sh $(CHECK_BUILD)/cases/pace_writes_count tests/cases/pace_writes_count.sed eci_lane.v b2b 'count table read in [0-9]+ and written in [0-9]+ cycles, expected'
+
 # pins, outline and corners of the hand-off views agree, and the manifest holds
 check-handoff:
 	$(CHECK_PYTHON) checks/handoff_check.py --dir $(CHECK_HANDOFF_DIR) eci_slice eci
@@ -168,7 +180,7 @@ check-handoff-cases:
 	$(call check_case,check-handoff,handoff_library_pin,CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_library_pin,^FAIL eci_slice: eci_slice_shift_fast.lib lacks 1 pin of the netlist: flag_taken)
 	$(call check_case,check-handoff,handoff_lef_size,CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_lef_size,^FAIL eci: eci.lef size [0-9.]+ x [0-9.]+ um against the DEF)
 
-check-cases: check-handoff-cases
+check-cases: check-handoff-cases check-table-pins-cases
 	$(call check_case,check-scan-slice,scan_inverted_output,CHECK_CASE=tests/cases/scan_inverted_output.tcl,^chain 2: bit)
 	$(call check_case,check-scan-slice,scan_enable_cut,CHECK_CASE=tests/cases/scan_enable_cut.tcl,^chain [0-4]: bit)
 	$(call check_case,check-flat-timing,flat_uncertainty,CHECK_SDC=tests/cases/flat_uncertainty.sdc,^flat ss setup: worst slack -)

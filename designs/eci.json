@@ -65,8 +65,8 @@
       "+test=incast2",
       "+test=saturate",
       "+test=expire",
-      "+test=corerst",
-      "+test=egrrst",
+      "+test=corerst +verilator+rand+reset+2",
+      "+test=egrrst +verilator+rand+reset+2",
       "+test=config",
       "+test=renew",
       "+test=pacing",

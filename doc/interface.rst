@@ -413,8 +413,8 @@ Table accesses
 --------------
 
 The register files take most of the slice's dynamic power, so each is
-enabled only for an access that an event needs. The enables are seen at the
-macro pins of each slice, where a bench can check them on every edge.
+enabled only for an access that an event needs. The enables are those at the
+macro pins of each slice, inside the unit and not at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +441,8 @@ macro pins of each slice, where a bench can check them on every edge.
 
 A pace writes no count. Acknowledgments discarded in the quiet time after a
 core reset read and write no table. In every other cycle both enables are
-low, in idle cycles, in reset and while the slice waits for a count clear to
-start. Each read enable is therefore high in at most as many cycles as the
+low: in idle cycles, while the slice waits for a count clear to start, and in
+a core reset from the 31st ``clk`` edge after ``rst_n`` falls until the sweep. Each read enable is therefore high in at most as many cycles as the
 events counted above that have been selected so far, and in exactly as many
 once the lanes are idle.
 

@@ -86,6 +86,11 @@ package eci_ref_pkg;
     // counters
     longint grants[SLICES], paces[SLICES], acks_lo[SLICES], acks_hi[SLICES];
     int casts, flag_full, uncertain;
+
+    // applied acknowledgments of each port and samples of each delay bank, as intervals
+    longint port_acks_lo[PORTS], port_acks_hi[PORTS];
+    longint samples_lo[SLICES][2], samples_hi[SLICES][2];
+    int casts_maybe;
     bit wild_noted[int];
 
     // stamp offset (answer edge minus stamp)
@@ -114,11 +119,16 @@ package eci_ref_pkg;
         for (int l = 0; l < 4; l++) last_ack_at[s][l] = -1000;
         grants[s] = 0; paces[s] = 0; acks_lo[s] = 0; acks_hi[s] = 0;
         clearing[s] = 0;
+        for (int b = 0; b < 2; b++) begin samples_lo[s][b] = 0; samples_hi[s][b] = 0; end
       end
       lease = 64; ct_index = 0;
       cnt_lo.delete(); cnt_hi.delete(); grants_to.delete(); clear_grants.delete();
       avg_lo.delete(); avg_hi.delete();
       track.delete(); wild_noted.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        port_acks_lo[p] = 0;
+        port_acks_hi[p] = 0;
+      end
       for (int p = 0; p < PORTS; p++)
         for (int k = 0; k < NB; k++) begin
           bkt_lo[p][k] = longint'(16'h2000) * 256; bkt_hi[p][k] = bkt_lo[p][k];
@@ -129,7 +139,7 @@ package eci_ref_pkg;
         ct_start_lo[k] = 0; ct_start_hi[k] = 0; ct_free_at[k] = 0;
       end
       acks.delete();
-      casts = 0; flag_full = 0; uncertain = 0;
+      casts = 0; casts_maybe = 0; flag_full = 0; uncertain = 0;
       stamp_known = 0; stamp_offset = 0;
     endfunction
 
@@ -282,6 +292,7 @@ package eci_ref_pkg;
 
     // a verdict that may or may not have been taken: the class may change from then on
     function automatic void maybe_step(int d, int c, longint t);
+      casts_maybe++;
       for (int s = 0; s < SLICES; s++) begin
         class_track tr;
         int n;
@@ -621,6 +632,11 @@ package eci_ref_pkg;
         if (j != l && last_ack_at[s][j] > a.at - SAMPLE_GUARD && last_ack_at[s][j] < a.at + SAMPLE_GUARD) sure = 0;
       foreach (acks[i])
         if (acks[i].port / 4 == s && acks[i].port % 4 != l && acks[i].at < a.at + SAMPLE_GUARD) sure = 0;
+
+      if (!a.maybe_lost) port_acks_lo[a.port]++;
+      port_acks_hi[a.port]++;
+      if (sure) samples_lo[s][a.dest[9]]++;
+      samples_hi[s][a.dest[9]]++;
 
       if (!avg_lo.exists(akey)) begin avg_lo[akey] = 0; avg_hi[akey] = 0; end
       if (a.sample >= 0) begin

@@ -1,8 +1,10 @@
 `timescale 1ns/1ps
 `include "eci_ref.sv"
+`include "eci_tables.sv"
 
 module eci_tb;
   import eci_ref_pkg::*;
+  import eci_tables_pkg::*;
 
   real period_ns = 1.25;
   string test = "workload";
@@ -179,6 +181,19 @@ module eci_tb;
   bit egr_reset_active = 0;
   longint egr_accept_during[32];
 
+  // in Verilator a forked process gets copies of the automatic variables of its task, so the flag that stops
+  // the samplers of the renewal checks, and their sample counts, are module variables
+  bit sampling = 0;
+  int samples[16];
+
+  // enables seen at the macro pins, and the events that allow them, counted from the last rise of rst_n
+  longint ren_n[MACROS], wen_n[MACROS];
+  longint acc_n[32], ans_n[32], pace_n[32], ack_n[32], ack_bank_n[16];
+  longint clear_n[8];
+  longint release_n;
+  bit tables_on = 0;
+  bit pins_watched = 0;
+
   function automatic int urange(int lo, int hi);
     return lo + ($urandom % (hi - lo + 1));
   endfunction
@@ -203,7 +218,11 @@ module eci_tb;
     s_rsp_data = rsp_data;
     if (cyc > judge_from && $isunknown({req_ready, cfg_ready, rsp_valid}))
       fail($sformatf("unknown ready or valid: req_ready %h cfg_ready %b rsp_valid %b", req_ready, cfg_ready, rsp_valid));
+    if (phase == 1 && fall_edges >= 30 && $isunknown({gnt_valid, gnt_pace, rsp_valid}))
+      fail($sformatf("unknown gnt_valid %h, gnt_pace %h or rsp_valid %b on edge %0d after rst_n fell", gnt_valid,
+                     gnt_pace, rsp_valid, fall_edges));
     reset_checks();
+    tables_edge();
   end
 
   always @(negedge egr_clk) begin
@@ -239,6 +258,7 @@ module eci_tb;
       if (req_ready !== 32'h0 && req_ready !== 32'hffffffff)
         fail($sformatf("req_ready rose unevenly: %h", req_ready));
       if (req_ready === 32'hffffffff) begin
+        sweep_check();
         req_rise_at = cyc;
         if (cyc - rst_rise_at > 4250) fail($sformatf("req_ready rose %0d cycles after rst_n", cyc - rst_rise_at));
         if (cyc - cfg_rise_at < 4096 - 8 || cyc - cfg_rise_at > 4096 + 8)
@@ -279,6 +299,167 @@ module eci_tb;
     end
   endfunction
 
+  // table enables
+
+  function automatic void table_fault(int i, string text);
+    fail({table_name(i), " ", text});
+  endfunction
+
+  // the sign-off bench may not reach inside the design, so only a build that binds the pins checks them
+  function automatic void pins_enlisted();
+    int seen[MACROS];
+    pins_watched = enlisted.size() > 0 || strays.size() > 0;
+    if (!pins_watched) begin
+      $display("NOTE table enables unchecked: this build binds no register file pins");
+      return;
+    end
+    foreach (seen[i]) seen[i] = 0;
+    foreach (enlisted[i]) seen[enlisted[i]]++;
+    foreach (strays[i]) fail({"register file outside the known tables: ", strays[i]});
+    foreach (seen[i]) if (seen[i] != 1) table_fault(i, $sformatf("found %0d times", seen[i]));
+  endfunction
+
+  function automatic void tables_zero();
+    for (int i = 0; i < TABLES * (ports / 4); i++) begin
+      ren_n[i] = 0;
+      wen_n[i] = 0;
+    end
+    for (int p = 0; p < ports; p++) begin
+      acc_n[p] = 0;
+      ans_n[p] = 0;
+      pace_n[p] = 0;
+      ack_n[p] = 0;
+    end
+    for (int i = 0; i < ports / 2; i++) ack_bank_n[i] = 0;
+    for (int s = 0; s < ports / 4; s++) clear_n[s] = 0;
+    release_n = 0;
+    tables_on = 1;
+  endfunction
+
+  // on every edge each table has been read and written no more often than the events offered so far allow,
+  // and never in a core reset once it has acted; the allowances only grow, so a table is judged only when an
+  // enable is high
+  function automatic void tables_edge();
+    longint casts_most;
+    if (!pins_watched) return;
+    casts_most = m.uncertain > 0 ? NEVER : 128 + m.casts + m.casts_maybe + release_n;
+    for (int i = 0; i < TABLES * (ports / 4); i++) begin
+      int s, t, p;
+      longint taken, ren_most, wen_most;
+      if (pins[i] === 2'b00) continue;
+      if (pins[i][1] === 1'b1) ren_n[i]++;
+      if (pins[i][0] === 1'b1) wen_n[i]++;
+      s = i / TABLES;
+      t = i % TABLES;
+      p = 4 * s + t / 2;
+      if (t >= 8) begin
+        ren_most = ack_bank_n[2 * s + t - 8];
+        wen_most = ren_n[i] + 128;
+      end else begin
+        taken = acc_n[p] + (req_valid[p] && s_req_ready[p] === 1'b1);
+        ren_most = t % 2 ? taken + ack_n[p] : taken;
+        wen_most = t % 2 ? ren_n[i] + 128 * (1 + clear_n[s]) : casts_most;
+      end
+      if (phase == 1 && fall_edges > 30 && pins[i] !== 2'b00)
+        table_fault(i, $sformatf("enables %b on edge %0d after rst_n fell", pins[i], fall_edges));
+      else if (cyc > judge_from && $isunknown(pins[i]))
+        table_fault(i, $sformatf("enables unknown (%b)", pins[i]));
+      else if (tables_on && (ren_n[i] > ren_most || wen_n[i] > wen_most))
+        table_fault(i, $sformatf("read in %0d and written in %0d cycles, %0d and %0d allowed by the events so far",
+                                 ren_n[i], wen_n[i], ren_most, wen_most));
+    end
+  endfunction
+
+  // when requests may first be taken, the sweep has written every table 128 times and the quiet time none
+  function automatic void sweep_check();
+    if (!pins_watched) return;
+    for (int i = 0; i < TABLES * (ports / 4); i++)
+      if (i % TABLES < 8 && i % 2 == 0 ? ren_n[i] != 0 || wen_n[i] != 128 : wen_n[i] < 128)
+        table_fault(i, $sformatf("read in %0d cycles and written in %0d by the end of the quiet time", ren_n[i],
+                                 wen_n[i]));
+  endfunction
+
+  function automatic bit unit_idle();
+    if (phase != 0 || sampling || m.acks.size() > 0) return 0;
+    for (int p = 0; p < ports; p++)
+      if (rq[p].size() > 0 || pend_word[p].size() > 0 || aq[p].size() > 0 || probe_q[p].size() > 0 || ack_valid[p] ||
+          ack_flood[p] || dummy_ack[p] || (auto_ack[p] && outst[p].size() > 0))
+        return 0;
+    return 1;
+  endfunction
+
+  // at a quiet point the totals are exact: a read for every request and applied acknowledgment, a count
+  // written for every grant and applied acknowledgment, a class for every broadcast, a delay for every sample
+  longint ren_at[MACROS], wen_at[MACROS];
+  longint tables_asked = 0, tables_done = 0;
+
+  // one process serves every check, so that callers stay small
+  task automatic check_tables();
+    longint id;
+    if (!pins_watched) return;
+    id = ++tables_asked;
+    while (tables_done < id) @(posedge clk);
+  endtask
+
+  initial begin
+    forever begin
+      reg [31:0] c0, c1;
+      int waited;
+      while (tables_done >= tables_asked) @(posedge clk);
+      waited = 0;
+      while (!unit_idle() && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(ACK_APPLY_MAX);
+      rd(15, 7, c0);
+      wait_cycles(CAST_SETTLE + 8);
+      ren_at = ren_n;
+      wen_at = wen_n;
+      rd(15, 7, c1);
+      if (!unit_idle()) fail("the unit did not go idle for the check of the table accesses");
+      else tables_compare(c0, c1);
+      tables_done++;
+    end
+  end
+
+  // broadcasts may still reach the slices between the two reads of CASTS
+  function automatic void tables_compare(longint c0, longint c1);
+    for (int i = 0; i < TABLES * (ports / 4); i++) begin
+      int s, t, p;
+      longint r, w, ren_lo, ren_hi, wen_lo, wen_hi;
+      string events;
+      s = i / TABLES;
+      t = i % TABLES;
+      p = 4 * s + t / 2;
+      r = ren_at[i];
+      w = wen_at[i];
+      if (t >= 8) begin
+        ren_lo = m.samples_lo[s][t - 8];
+        ren_hi = m.samples_hi[s][t - 8];
+        wen_lo = r + 128;
+        wen_hi = wen_lo;
+        events = "the samples and the sweep";
+      end else if (t % 2) begin
+        ren_lo = ans_n[p] + m.port_acks_lo[p];
+        ren_hi = ans_n[p] + m.port_acks_hi[p];
+        wen_lo = r - pace_n[p] + 128 * (1 + clear_n[s]);
+        wen_hi = wen_lo;
+        events = $sformatf("%0d requests, %0d paced, %0d to %0d acknowledgments, %0d count clears and the sweep",
+                           ans_n[p], pace_n[p], m.port_acks_lo[p], m.port_acks_hi[p], clear_n[s]);
+      end else begin
+        ren_lo = ans_n[p];
+        ren_hi = ren_lo;
+        wen_lo = 128 + c0;
+        wen_hi = 128 + c1;
+        events = $sformatf("%0d requests, %0d to %0d broadcasts and the sweep", ans_n[p], c0, c1);
+      end
+      if (r < ren_lo || r > ren_hi || w < wen_lo || w > wen_hi)
+        table_fault(i, $sformatf("read in %0d and written in %0d cycles, expected %0d to %0d and %0d to %0d for %s",
+                                 r, w, ren_lo, ren_hi, wen_lo, wen_hi, events));
+    end
+  endfunction
+
   // clk side: transfers, answers and drivers
   always @(posedge clk) begin
     reg [31:0] nv;
@@ -305,6 +486,7 @@ module eci_tb;
           fail($sformatf("port %0d accepted a request while in reset (phase %0d, ready fell at %0d)", p, phase, ready_fall_at[p]));
         pend_word[p].push_back(cur_req[p]);
         pend_at[p].push_back(cyc);
+        acc_n[p]++;
         if (log_on) acc_log[p].push_back(cyc);
         accepted[p]++;
         if (phase == 0 && first_accept[p] < 0) first_accept[p] = cyc;
@@ -372,6 +554,8 @@ module eci_tb;
     pace = s_gnt_pace[p];
     stamp = s_gnt_stamp[16 * p +: 16];
     answers_total++;
+    ans_n[p]++;
+    if (pace) pace_n[p]++;
     if (^{s_gnt_pace[p], s_gnt_dest[10 * p +: 10], s_gnt_stamp[16 * p +: 16]} === 1'bx)
       fail($sformatf("port %0d answer has unknown bits", p));
     if (s_gnt_dest[10 * p +: 10] != d)
@@ -473,6 +657,11 @@ module eci_tb;
         ack_record rec;
         w = cur_ack[p];
         if (phase == 1 && egr_fall_edges >= 10) fail($sformatf("port %0d took an acknowledgment in reset", p));
+        // until the quiet time acknowledgments may still be applied, and from near its end again
+        if (phase != 2 && !(phase == 3 && cyc <= cfg_rise_at + 4096 - 40)) begin
+          ack_n[p]++;
+          ack_bank_n[2 * (p / 4) + w[9]]++;
+        end
         if (egr_phase == 1 && egr_fall_edges >= 10) fail($sformatf("port %0d took an acknowledgment in egress reset", p));
         // the end of the quiet state is seen through synchronizers, so acknowledgments near it may count
         rec = null;
@@ -586,6 +775,7 @@ module eci_tb;
     rst_rise_at = cyc;
     reset_seen = 1;
     m.reset(cyc);
+    tables_zero();
     rsp_q.delete();
     rsp_time.delete();
     rsp_sync_left = 3;
@@ -599,12 +789,13 @@ module eci_tb;
     phase = 2;
   endtask
 
+  // both resets have been low since time 0, and are released after 40 edges of each clock, the power-up minimum
   task automatic bring_up();
     for (int p = 0; p < ports; p++) ready_fall_at[p] = -1;
     rst_n = 0;
     egr_rst_n = 0;
-    judge_from = cyc + 10 + 12 + 2;
-    wait_cycles(16);
+    judge_from = rst_fall_at + 30;
+    while (fall_edges < 40 || egr_fall_edges < 40) @(posedge clk);
     egr_rst_n = 1;
     core_reset_release();
     cfg_q.push_back(32'hffffffff);
@@ -680,6 +871,12 @@ module eci_tb;
     return {op[3:0], target[3:0], addr[7:0], 16'h0000};
   endfunction
 
+  function automatic void allow_write(int target, int addr, reg [31:0] data);
+    if (target == 15 && addr == 4) release_n++;
+    if (phase == 0 && target <= 8 && addr == 6 && data[0])
+      for (int s = 0; s < ports / 4; s++) if (target == 8 || target == s) clear_n[s]++;
+  endfunction
+
   // one process serves every access, so callers stay small
   localparam int OP_WRITE = 0, OP_READ = 1, OP_BAD = 2;
   int op_kind[$], op_target[$], op_addr[$];
@@ -727,6 +924,8 @@ module eci_tb;
         h = header(op_kind[0] == OP_WRITE ? 2 : 1, op_target[0], op_addr[0]);
         bad = m.header_error(h);
       end
+      // a count clear or a software release may act before its response, so it is allowed from here on
+      if (!bad && op_kind[0] == OP_WRITE) allow_write(op_target[0], op_addr[0], op_data[0]);
       cfg_packet(h, op_kind[0] == OP_WRITE || op_flag[0], op_data[0], bad, r, th, tr);
       if (!bad && op_kind[0] == OP_WRITE) model_write(op_target[0], op_addr[0], op_data[0], th, tr);
       if (!bad && op_kind[0] == OP_READ) model_read(op_target[0], op_addr[0], r);
@@ -888,6 +1087,7 @@ module eci_tb;
     rd_expect(15, 6, m.flag_full, "FLAG_FULL");
     rd_expect(15, 7, m.casts, "CASTS");
     rd_expect(15, 8, cfg_errors_expected, "CFG_ERRORS");
+    check_tables();
   endtask
 
   // tests
@@ -1080,6 +1280,54 @@ module eci_tb;
     check_entry(0, 1, d, 8'h01);
     rd_expect(1, 8'h34, 0, "FLAGS_SENT of the cold slice");
     wait_answers();
+    wait fork;
+    paced_counts();
+  endtask
+
+  // lanes of slices 0 to 6 pace a destination that slice 7 owns; a pace that counted would let their samples
+  // pass COUNT_ON and flag it
+  task automatic paced_counts();
+    int d;
+    reg [31:0] f0[8], f1[8];
+    d = 10'h2b7;
+    release_all();
+    setup(2000, 1000, 20, 0, 8'hff, 0, 0);
+    wr(8, 5, 12'hfff);
+    wr(15, 1, 64);
+    send(28, d, 25, 0, 100);
+    wait_answers();
+    ack_delay(28, d, 30000);
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    check_entry(0, 1, d, 8'h80);
+    for (int s = 0; s < 8; s++) rd(s, 8'h34, f0[s]);
+
+    // paces back to back, then one sample on each lane once it is idle
+    for (int p = 0; p < 28; p++) repeat (40) send_flags(p, d, p % 8, 100, WANT_PACE);
+    wait_answers();
+    wait_cycles(20);
+    for (int l = 0; l < 4; l++) begin
+      for (int s = 0; s < 7; s++) ack_delay(4 * s + l, d, 30000);
+      wait_cycles(40);
+    end
+
+    // paces and samples taking turns on each lane
+    for (int l = 0; l < 4; l++) begin
+      for (int s = 0; s < 7; s++) begin
+        repeat (40) send_flags(4 * s + l, d, l, 100, WANT_PACE);
+        repeat (12) ack_delay(4 * s + l, d, 30000);
+      end
+      wait_answers();
+      wait_acks();
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int s = 0; s < 8; s++) begin
+      rd(s, 8'h34, f1[s]);
+      if (f1[s] != f0[s])
+        fail($sformatf("slice %0d sent %0d flags for samples of destination %0d, which its lanes only paced", s,
+                       f1[s] - f0[s], d));
+    end
+    check_entry(0, 1, d, 8'h80);
+    check_counters();
   endtask
 
   task automatic run_saturation();
@@ -1149,9 +1397,10 @@ module eci_tb;
 
   task automatic run_core_reset();
     reg [31:0] v;
+    wait_run();
+    power_up_exact();
     traffic(60, 512, 600);
     acks_auto(1, 1);
-    wait_run();
     wait_cycles(500);
 
     // a write packet cut after its header
@@ -1960,6 +2209,28 @@ module eci_tb;
     for (int l = 0; l < 4; l++) check_entry(l, 1, dest[l], 8'hff);
   endtask
 
+  // after the power-up every lane applies exactly the acknowledgments that it is sent, and its counts show it
+  task automatic power_up_exact();
+    int dest[4];
+    for (int l = 0; l < 4; l++) dest[l] = 10'h0c4 + l;
+    setup(2000, 1000, 255, 0, 8'hff, 0, 1000);
+    wr(8, 5, 12'hfff);
+    for (int p = 0; p < ports; p++) send(p, dest[p % 4], 12, 0, 0);
+    wait_answers();
+    for (int p = 0; p < ports; p++) begin
+      ack_held(p, dest[p % 4], 1);
+      ack_held(p, dest[p % 4], 2);
+      ack_held(p, dest[p % 4], 0);
+    end
+    wait_acks();
+    check_counters();
+    flags_at_count(dest, 9);
+    release_all();
+    for (int p = 0; p < ports; p++) held[p].delete();
+    setup(16'h1000, 16'h0800, 32, 3, 8'hff, 16'h0400, 16'h2000);
+    wr(8, 5, 32);
+  endtask
+
   // after an egress reset and after a core reset the lanes apply exactly the acknowledgments sent since
   task automatic reset_exact();
     int dest[4];
@@ -2034,11 +2305,6 @@ module eci_tb;
     end
     check_counters();
   endtask
-
-  // in Verilator a forked process gets copies of the automatic variables of its task, so the flag that stops
-  // the samplers of the renewal checks, and their sample counts, are module variables
-  bit sampling;
-  int samples[16];
 
   // renewal stays due until a sample of the owned destination uses it, and foreign samples touch no entry
   task automatic renewal_sparse();
@@ -2519,6 +2785,7 @@ module eci_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 7;
     void'($urandom(seed));
     wait_cycles(2);
+    pins_enlisted();
     bring_up();
     // a process for each test keeps the generated coroutines small
     case (test)
@@ -2536,6 +2803,7 @@ module eci_tb;
       "delay": fork run_delay(); join
       default: finish_fail({"unknown test ", test});
     endcase
+    check_tables();
     wait_cycles(20);
     $display("FIGURE cycles %0d", cyc);
     if (m.uncertain > 0) $display("NOTE %0d destinations went unchecked", m.uncertain);
