@@ -2,6 +2,7 @@
 set block [ord::get_db_block]
 set port [$block findBTerm "scan_out\[2\]"]
 set old_net [$port getNet]
+$old_net setDoNotTouch 0
 set new_net [odb::dbNet_create $block case_scan_out_2]
 $port disconnect
 $port connect $new_net
