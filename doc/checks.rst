@@ -40,9 +40,20 @@ report, a line that cannot be read, or a tool that stops early).
    * - ``check-ir-split``
      - slice and top drop added per rail
      - sign-off reports of both levels
+   * - ``check-table-pins``
+     - every bench run with the register files' read and write enables
+       checked at their pins on every edge (Interface, Table accesses)
+     - RTL, with the checker bound to the macro models
    * - ``checks``
      - all of the above
      -
+   * - ``check-top-power``
+     - the top's power settings against the slice's sign-off power (within
+       2%) and the feed points that the top's ir stage writes
+     - ``signoff/eci.power.toml``, the slice's sign-off report
+   * - ``check-handoff``
+     - pins, outline, corners and checksums of the gathered hand-off views
+     - ``build/handoff/``
    * - ``check-cases``
      - every check on its bad input in ``tests/cases/``, each of which must
        fail with its own message
@@ -259,6 +270,40 @@ FF and the slice utilization passes on the unchanged input.
      - static drop
      - ``VDD: 3.100% of the supply is above 3.0%``
 
+   * - ``read_enable_forced.sed``
+     - every read enable of ``eci_ram_64x64`` held high
+     - table enables
+     - ``throttle table enables 10 on edge 31 after rst_n fell``
+   * - ``read_enable_late.sed``
+     - every read enable of ``eci_ram_128x64`` held high from 6 us
+     - table enables
+     - ``count table read in 95 and written in 222 cycles, 94 and 223
+       allowed``
+   * - ``write_enable_late.sed``
+     - every write enable of ``eci_ram_64x64`` held high from 6 us
+     - table enables
+     - ``throttle table read in 87 and written in 133 cycles, 87 and 132
+       allowed``
+   * - ``pace_writes_count.sed``
+     - a pace writes its count as a grant does
+     - table enables
+     - ``count table read in 101 and written in 229 cycles, expected 101 to
+       101 and 226 to 226``
+   * - ``top_power_slice_high.json``
+     - a slice report with 5% more power
+     - top power settings
+     - ``slice power is +5.00% off the committed figure``
+   * - ``top_power_bumps_moved.toml``
+     - the feed points of an older outline
+     - top power settings
+     - ``feed points of VDD differ``
+   * - ``handoff_damage.py``
+     - a pin taken out of a Liberty view, a LEF made 0.054 um wider
+     - hand-off views
+     - ``eci_slice_shift_fast.lib lacks 1 pin of the netlist``, ``eci.lef
+       size 890.028 x 157.14 um against the DEF's die``
+
+The four enable cases damage a copy of the RTL and run one bench run on it.
 The reset check fails on the synthesized netlists themselves (below), so it
 has no case of its own.
 
