@@ -12,14 +12,13 @@ than four macros. The pins that face the top's band (flag, broadcast, bus,
 resets, scan and both clocks) take the middle of the south edge. The top
 level is described in :doc:`top_floorplan`.
 
-No placement constraint holds the FIFOs at the south end yet. In the routed
-slice of this flow their write registers stand 65 to 90 um north of the
-acknowledgment pins, not next to them, and the port buffer that the ECO stage
-puts at each pin drives that wire (16.7 fF on ``ack_valid[3]``). The paths
-keep about 285 ps of slack, but the wire adds to the stage drift on
-``egr_clk`` that the margins of :doc:`rc_fit` do not cover. A trial that held
-the registers in strips under their pins grew the routed slice to 52.69% and
-was not kept (run 13).
+The registers of the acknowledgment ports (``in_valid``, ``in_data`` and
+``ack_ready`` of each FIFO, 136 in all) are held in the rows just above their
+pins from the scan stage on, each at the free place nearest its pin, and are
+released to the legalizer after placement. Left to the placer they stood 65
+to 90 um north, beside the lane logic. The rest of each FIFO is placed
+freely, and a trial that also held the FIFO words in a region above the pins
+grew the routed slice to 53.21% and was not kept (run 18).
 
 Outline
 -------
@@ -108,8 +107,10 @@ outline was cut to 524 rows, where the routed slice reads 52.13% (run of
 :doc:`rc_fit` (clean-checkout run of 4f96f91). One row moves the figure by
 about 0.1 points, so the outline is now frozen while runs keep within the
 check's half point. A refit of the wire rc grew the same netlist to 52.87%,
-so the figure must be read again after any change to the estimate. Tables below marked 528 rows come from the
-runs before that cut.
+so the figure must be read again after any change to the estimate. With the
+port registers held at their pins and no logic rebuilt by setup repair at
+placement and the tree, the routed slice reads 52.26% (run 18). Tables below
+marked 528 rows come from the runs before that cut.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -272,7 +273,12 @@ The leads spread over 16 ps around a mean of 59 ps, against 72 ps of spread
 when each macro took a tap of the register tree by itself. The delay pair,
 furthest from the trunk, leads least.
 
-Hold is repaired at SS and FF with both corners loaded, with a margin of
+Placement already repairs hold on the input ports' paths alone, with ideal
+clocks that carry 35 ps more hold uncertainty than the constraints, so that
+the delay which their minimum input delay of 0 will need stands before the
+tree is built (:doc:`rc_fit`, Stage margins). Every port net is dont-touch
+from then on, so repair sizes the port buffers but never removes one.
+From the tree on, hold is repaired at SS and FF with both corners loaded, with a margin of
 15 ps, because flat timing at the top reads hold inside the slice 4 to 6 ps
 worse than the slice alone. The ECO stage repairs hold again wherever the
 extracted slack is under 15 ps at either corner. ``scan_en`` is released

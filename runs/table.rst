@@ -177,3 +177,33 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 139,851 um2, IR 1.91%
+   * - 17 table enables and power-up
+     - 28e39b0 with the bench changes
+     - slice, top
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 27 of 30 and 29 of 30, control 20 of 20
+   * - 18 stage drift causes, build 3
+     - 28e39b0
+     - slice
+     - routed, ECO
+     - +79.2
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 52.26%, fit 10.8 ps
+   * - 18 stage drift causes, build 3
+     - 28e39b0
+     - top
+     - routed, ECO
+     - +176.5
+     - 0
+     - +22.7
+     - 0
+     - 0
+     - fit 14.8 ps, flat FF hold +12.7 ps
