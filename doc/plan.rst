@@ -29,24 +29,23 @@ Levels
      - ``eci_slice``
      - 8
      - 26,380 and 10 register files
-     - 33,050
+     - 33,304
    * - top
      - ``eci``
      - 1
      - 6,536 of its own
-     - 14,894 of its own
+     - 16,370 of its own
 
-Placed cells leave out taps, fill and macros. The sizes are those of the
-clean sign-off run 16 (commit 4f96f91), counted by ``make instance-counts``
-from each level's synthesized netlist and routed layout, and they agree with
-sign-off's ``synth_cells`` and ``placed_cells``. Logic is every synthesized
-cell still in the layout (26,380 less 774 that repair removed in the slice,
-6,536 less 220 at the top) and the gates that repair remapped. The product
+Placed cells leave out taps, fill and macros. The sizes are those of release
+1.0 (run 19, commit b3ea555), counted by ``make instance-counts`` from each
+level's synthesized netlist and routed layout. Logic is every synthesized
+cell still in the layout (26,380 less 478 that repair removed in the slice,
+6,536 less 136 at the top) and the gates that repair remapped. The product
 plan estimated 212,000 placed instances for the unit (eight slices of 25,000
 and 12,000 at the top). The synthesized logic of the unit is 2.6% over that
-estimate, and its placed cells are 32% over it.
+estimate, and its placed cells are 33% over it.
 
-.. list-table:: Instances by kind, run 16
+.. list-table:: Instances by kind, run 19
    :header-rows: 1
 
    * - Kind
@@ -58,37 +57,42 @@ estimate, and its placed cells are 32% over it.
      - 6,536
      - 217,576
    * - placed logic
-     - 25,864
-     - 6,502
-     - 213,414
+     - 25,902
+     - 6,482
+     - 213,698
    * - repair buffers
-     - 4,248
-     - 5,627
-     - 39,611
+     - 4,657
+     - 5,355
+     - 42,611
    * - hold cells
-     - 2,650
-     - 2,558
-     - 23,758
+     - 2,481
+     - 4,299
+     - 24,147
    * - clock cells
-     - 288
-     - 207
-     - 2,511
+     - 264
+     - 234
+     - 2,346
    * - placed cells
-     - 33,050
-     - 14,894
-     - 279,294
+     - 33,304
+     - 16,370
+     - 282,802
    * - taps
      - 3,182
      - 1,953
      - 27,409
    * - fill and decap
-     - 45,955
-     - 51,543
-     - 419,183
+     - 45,727
+     - 52,060
+     - 417,876
    * - register files
      - 10
      - 0
      - 80
+
+The top's hold cells grew from 2,558 in run 16 to 4,299. Its ECO stage now
+repairs the routed top up to the 20 ps hold floor on extracted parasitics,
+which added 1,822 of them, and placement's repair of the input paths added
+39.
 
 Clocks and modes
 ----------------
@@ -476,4 +480,4 @@ Sizes
 18,335 slice cells at 8 buckets and about 1,250 cells per bucket, and 12 came
 nearest the product plan's first estimate of 25,000 cells a slice. At 12 the
 slice synthesizes to 26,380 cells with registers kept, and the top's own logic
-to 6,536 (run 16). Nothing was added or removed to meet an estimate.
+to 6,536 (runs 16 and 19). Nothing was added or removed to meet an estimate.
