@@ -1,33 +1,33 @@
 name,figure,value
-eci,bench_cycles,8253
+eci,bench_cycles,8277
 eci,bench_grant_latency_cycles,4
 eci,bench_slice_gevents_per_s,3.2
-eci,cell_area_um2,1694.72
+eci,cell_area_um2,1791.58
 eci,core_area_um2,137593
 eci,die_area_um2,139851
 eci,excepted_endpoints,16
 eci,exceptions,6
-eci,hold_slack_ns,0.008258
+eci,hold_slack_ns,0.021288
 eci,max_delays_ns,1
 eci,period_ns,1.25
-eci,power_mw,506.343
-eci,setup_slack_ns,0.159901
+eci,power_mw,507.295
+eci,setup_slack_ns,0.178966
 eci,synth_cells,6536
 eci,timed_endpoints,13774
-eci,wire_length_um,184141
-eci_slice,bench_cycles,8253
+eci,wire_length_um,185575
+eci_slice,bench_cycles,8277
 eci_slice,bench_grant_latency_cycles,4
 eci_slice,bench_slice_gevents_per_s,3.2
-eci_slice,cell_area_um2,4651.37
+eci_slice,cell_area_um2,4679.2
 eci_slice,core_area_um2,14149.1
 eci_slice,die_area_um2,14411.1
 eci_slice,excepted_endpoints,644
 eci_slice,exceptions,10
-eci_slice,hold_slack_ns,0.016362
+eci_slice,hold_slack_ns,0.015482
 eci_slice,max_delays_ns,1
 eci_slice,period_ns,1.25
-eci_slice,power_mw,62.9779
-eci_slice,setup_slack_ns,0.073597
+eci_slice,power_mw,63.0515
+eci_slice,setup_slack_ns,0.091894
 eci_slice,synth_cells,26380
 eci_slice,timed_endpoints,23268
-eci_slice,wire_length_um,266752
+eci_slice,wire_length_um,258217

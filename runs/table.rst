@@ -207,3 +207,23 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - fit 14.8 ps, flat FF hold +12.7 ps
+   * - 19 release 1.0, clean checkout
+     - b3ea555
+     - slice
+     - sign-off, PASS
+     - +91.9
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 14,411 um2, 26,380 cells, 52.26%
+   * - 19 release 1.0, clean checkout
+     - b3ea555
+     - top
+     - sign-off, PASS
+     - +179.0
+     - 0
+     - +21.3
+     - 0
+     - 0
+     - 139,851 um2, IR 1.92%
