@@ -311,9 +311,10 @@ Results
 -------
 
 The figures below come from the project's checks in ``make signoff`` on a
-fresh clone of 4f96f91 (run 16): the slice's ``final.odb`` and hand-off
-views, and the top's ``final.odb``, ``final.v`` and ``results/final.spef``,
-all rebuilt from their sources in that run.
+fresh clone of b3ea555, release 1.0 (run 19): the slice's ``final.odb`` and
+hand-off views, and the top's ``final.odb``, ``final.v`` and
+``results/final.spef``, all rebuilt from their sources in that run. Every
+check passed.
 
 .. list-table::
    :header-rows: 1
@@ -323,31 +324,38 @@ all rebuilt from their sources in that run.
      - Figure
    * - scan shift, slice
      - pass
-     - chains of 924, 924, 924, 924 and 1,284 flops, 256 bits each, no
+     - chains of 928, 920, 924, 924 and 1,284 flops, 256 bits each, no
        mismatch
    * - scan shift, top
      - pass
-     - 43 chains, 41,577 scan flops in all
+     - 43 chains, no mismatch
    * - reset from unknown, all four netlists
      - pass
      - no control output, ``ack_ready`` or data output unknown after reset;
        ``req_ready`` rises after 4,229 cycles at the slice and 4,235 at the top
    * - flat timing
      - pass
-     - SS setup 63.5 ps, SS hold 35.3 ps, FF hold 14.2 ps
+     - SS setup 79.2 ps, SS hold 32.9 ps, FF hold 12.7 ps
    * - clock skew
      - pass
-     - 65.5 ps at SS (464.2 to 529.8 ps), 54.2 ps at FF, 31,279 registers
+     - 58.1 ps at SS, 48.1 ps at FF, 31,279 registers
    * - slice utilization
      - pass
-     - 52.06% of a core of 14,149 um2; SLVT 21.6%
+     - 52.26% of a core of 14,149 um2; SLVT 23.5%
    * - top floorplan
      - pass
      - widest channel 6.048 um, 1,984 north, 1,170 south and 77 west pins
-       where they belong, SLVT 0.8%
+       where they belong, SLVT 1.2%
    * - IR split
      - pass
-     - VDD 0.433% + 1.910% = 2.344%, VSS 0.502% + 1.799% = 2.301%, limit 3%
+     - VDD 0.433% + 1.921% = 2.354%, VSS 0.502% + 1.786% = 2.288%, limit 3%
+   * - table enables
+     - pass
+     - all 12 bench runs with the checker at the register file pins
+   * - top power settings
+     - pass
+     - slice power 63.05 mW in its sign-off run and in the settings; 720 and
+       756 feed points unchanged
 
 .. list-table:: Flat timing and skew by pass (ps)
    :header-rows: 1
@@ -382,6 +390,12 @@ all rebuilt from their sources in that run.
      - 14.2
      - 65.5
      - 54.2
+   * - release 1.0, b3ea555
+     - 79.2
+     - 32.9
+     - 12.7
+     - 58.1
+     - 48.1
 
 At the clock tree stage of the first pass the top's registers were clocked
 190 ps before the slices', which failed both hold and skew. In the first
@@ -391,7 +405,10 @@ into the lanes). Their minimum delay counts from the mean clock arrival, and
 with 5% on every cell and net and no common path credit between the
 reference register and the capturing one, the flat unit saw about 10 ps less
 hold than the slice alone. The top's hold margin of 20 ps covers that since
-the second pass.
+the second pass. In run 18 the top alone came out at 6.0 ps of hold at FF
+once extracted, and flat timing failed at -2.8 ps on ``cfg_data[18]``, so
+the top's ECO stage now repairs the routed top wherever extracted hold is
+below 20 ps.
 
 In the second pass the reset check failed on every netlist: the core reset
 sequencer of ``eci_slice_regs`` held its state in registers with no reset of

@@ -13,70 +13,84 @@ register-file macros in all, and the shared logic at the top.
 
 ## Status
 
-**Both levels give SIGNOFF PASS from a clean checkout, but the block is not
-signed off:** two of the project's own checks still fail (the top's wire rc
-fit and two stage drifts of the slice), as listed below. The figures come
-from `make signoff` on a fresh clone of commit `4f96f91` on 2026-12-20 (run
-16 in `runs/`), which rebuilt both levels from their sources and ran the
-sign-off command on each; the wire fit and margins come from the same run.
-The RTL is frozen at commit f05fffe: later RTL changes need a reason from a
-report, a review or a failing test.
+**The block is signed off at release 1.0, commit `b3ea555`.** `make signoff`
+on a fresh clone of that commit, beside the locked limits (run 19 in `runs/`,
+2026-12-21), rebuilt both levels from their sources to GDS, gave SIGNOFF PASS
+on `eci_slice` (28 checks) and on `eci` (29 checks, the lock and the levels
+included), and passed every one of the project's own checks, the wire fit and
+the stage margins included. The figures below come from that run. The RTL is
+frozen at commit f05fffe and the outline is locked: later changes need a
+reason from a report, a review or a failing test.
 
 | Target | Limit | Slice `eci_slice` | Top `eci` | Measured by |
 |---|---|---|---|---|
-| Core clock at SS, setup | 800 MHz | +73.6 ps | +159.9 ps | sign-off `slack` |
-| Egress clock at SS, setup | 750 MHz | +285.2 ps | +309.0 ps | flow, extracted |
-| Hold at SS and FF | 0 ps | +16.4 ps | +8.3 ps | sign-off `slack` |
-| Flat timing, slices and top | 0 ps | setup +63.5, hold +14.2 ps at FF | | own check |
-| Core-clock skew, flat | 100 ps | 65.5 ps at SS, 54.2 ps at FF | | own check |
-| Utilization, routed slice | 52% | 52.06% | | own check |
-| Channels between slices | 10 um | | 6.048 um | own check |
-| SLVT share | 28% | 21.6% | 0.8% | own check |
-| Static IR, per rail | 1% slice, 2% top | 0.43% VDD, 0.50% VSS | 1.91% VDD, 1.80% VSS | sign-off `ir` |
-| Throughput | 3.2 G events/s | 3.2 | | bench `workload` |
-| Decision latency | 5 cycles | 4 | | bench `workload` |
-| RC fit, 1,000 worst endpoints | 25 ps | 19.9 ps | 26.0 ps (miss) | own check |
-| Stage margins met | drift inside margin | 4 of 6 drifts inside (miss) | 6 of 6 | own check |
+| Core clock `clk`, setup at SS, both modes | 800 MHz, 0 ps | +91.9 ps | +179.0 ps | sign-off `slack` |
+| Egress clock `egr_clk`, setup at SS | 750 MHz, 0 ps | +314.5 ps | +305.9 ps | flow, extracted |
+| Scan shift, setup at SS in shift mode | 100 MHz, 0 ps | +684.5 ps | +892.9 ps | sign-off `slack`, shift mode |
+| Hold at SS and FF, both modes | 0 ps | +15.5 ps (FF) | +21.3 ps (FF) | sign-off `slack` |
+| Uncertainty | setup 35 ps `clk`, 40 ps `egr_clk`; hold 8 ps | held at 3 corners | held at 3 corners | sign-off `sdc` |
+| Requests in, setup and hold | 500 ps |  | +346.7 ps, +30.2 ps | flow, extracted |
+| Grants out | 625 ps |  | +198.6 ps, +51.9 ps | flow, extracted |
+| Acknowledgments in, on `egr_clk` | 600 ps |  | +337.0 ps, +28.7 ps | flow, extracted |
+| Configuration in | 550 ps |  | +187.3 ps, +54.5 ps | flow, extracted |
+| Responses out | 550 ps |  | +379.6 ps, +28.0 ps | flow, extracted |
+| Port registers' skew about the mean arrival, SS | 62.5 ps `clk`, 66.7 ps `egr_clk` | 9.7 ps, 4.1 ps | 5.1 ps, 2.4 ps | sign-off `clocks` |
+| Core-clock skew across slices and top, flat | 100 ps | 58.1 ps at SS, 48.1 ps at FF |  | own check |
+| Flat timing of the unit | 0 ps | setup +79.2, hold +12.7 ps at FF |  | own check |
+| SLVT share | 28% | 23.5% | 1.2% | own check |
+| Outline | strip of about 6:1, locked | 101.088 x 142.560 um | 889.974 x 157.140 um (5.7:1) | sign-off `goals` |
+| Utilization, routed slice | 52% | 52.26% |  | own check |
+| Channels between slices | 10 um |  | 6.048 um | own check |
+| Pin edges | requests and grants north, acknowledgments south, configuration west | as planned | 1,984 north, 1,170 south, 77 west | own checks |
+| Layers | slice M1 to M6, top M7, power M8 and M9 | no net above M6 | no net above M7, supply to M9 | sign-off `routing` |
+| Static IR, per rail | 1% slice, 2% top | 0.43% VDD, 0.50% VSS | 1.92% VDD, 1.79% VSS | sign-off `ir` |
+| Static IR, levels added | 3% per rail | 2.35% VDD, 2.29% VSS |  | own check |
+| Throughput | 3.2 G events/s a slice | 3.2 |  | bench `workload` |
+| Decision latency | 5 cycles | 4 |  | bench `workload` |
+| RC fit, 1,000 worst endpoints | 25 ps | 10.8 ps | 14.8 ps | own check |
+| Stage margins (90, 60, 25 ps) | drift inside the margin | 6 of 6 | 6 of 6 | own check |
 | Mutants caught | 85% of 30 | 27 of 30 | 29 of 30 | sign-off `mutants` |
 | DRC and LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
-| Router violations | 0 | 0 | 0 | flow; sign-off `routing` |
-| Outline | strip of about 6:1 | 101.088 x 142.560 um | 889.974 x 157.140 um (5.7:1) | layout |
-| Cells | 25,000 and 12,000 planned | 26,380 synthesized | 6,536 synthesized, of its own | sign-off `size` |
+| Cells, synthesized | ceiling 75,000 and 36,000 | 26,380 | 6,536 of its own | sign-off `size` |
+| Placed instances | 212,000 estimated for the unit | 33,304 and 10 macros | 16,370 of its own; 282,802 and 80 macros in the unit | `make instance-counts` |
 
-Closed: sign-off of both levels in both modes (DRC, LVS, bench, gate-level
-simulation, coverage, mutants, equivalence and RTL match, crossings,
-structure, timing at both corners, electrical, grid, IR and routing), and
-the project's own checks of scan shift, four-state reset, flat timing, skew,
-utilization, channels, pin edges, SLVT and the IR split between the levels
-(2.34% and 2.30% of the chip's 3%).
+The port rows give the worst setup slack at SS and hold slack at FF of each
+interface at the top, on the routed top of run 19 with its extracted
+parasitics. The flow's figures for `egr_clk` and the ports are its own timing
+of the same layout; the sign-off command judges them within its `slack`
+check, which passes.
 
-Open, each with its figure in `signoff/pending`:
+Closed: every target above, the sign-off of both levels in both modes (bench,
+gate-level simulation, coverage, mutants, equivalence and RTL match,
+crossings, structure, timing at both corners, electrical, grid, IR, routing,
+DRC, LVS, goals and levels), and the project's own checks of scan shift,
+four-state reset, flat timing, skew, utilization, channels, pin edges, SLVT,
+the IR split, the register files' enables, the wire fit and the stage
+margins. `signoff/pending` is empty.
 
-- The wire rc fit on the top: 26.0 ps against 25 ps, one endpoint over (the
-  response bus that is ORed along the band). The slice meets it at 19.9 ps.
-  Two refits did better on the layouts they were fitted on and worse on the
-  layouts built with them (`runs/13-wire-fit-and-margins.rst`).
-- The stage margins: on `egr_clk` the slice loses 143.8 ps from placement
-  (margin 90) and 26.5 ps from routing (margin 25), with 285 ps of slack at
-  the end. The worst path is an acknowledgment input: after the tree it gains
-  hold buffers (about 77 ps) and 35 ps of clock skew that placement does not
-  see, and the ECO stage's port buffer drives 16.7 fF to a FIFO write register
-  65 to 90 um from its pin, where the plan puts it next to the pin. A trial
-  that held those registers under their pins removed the routing drift but not
-  the placement drift, and grew the slice to 52.69%.
-- Three of the slice's mutants survive (a reset path that only a start from
-  unknown flops uses, and two register-file read enables held high while
-  idle). The draw passes at 27 of 30.
-- The flow's own drop estimate spreads a slice's current over its pins and
-  reads 1.28% where sign-off reads 1.91%, so only the sign-off figure counts.
+Known weaknesses, none of which fails a check:
 
-CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed in 10.5
-minutes on this machine at its default of 14 jobs on commit 02ae2e8; the
-bench now builds in under two minutes.
+- Three of the slice's 30 mutants survive the sign-off's draw (27 of 30
+  passes). Two hold a register file's read enable high while idle and change
+  no output; the project's own bench build with a checker at the register
+  file pins (`make check-table-pins`) catches both, but the sign-off bench may
+  not look inside the unit. The third cuts the long-reset path of one
+  acknowledgment FIFO and shows only from a four-state start from unknown
+  flops, which the sign-off's mutant runs do not make. One top mutant (a bit
+  of a broadcast's destination compare in slice 0) survives two trial tests.
+- The top's wire fit keeps 10.2 ps to its 25 ps bound, about the variation of
+  one endpoint between builds, so a new layout must be checked again.
+- The register files have typical timing only, so slow and fast figures that
+  involve them are estimates, derated 10% by sign-off.
+
+CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed all eight
+steps in 11 minutes on this machine at its default of 14 jobs, on commit
+02324af, the flow of the release.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
 sign-off; only SIGNOFF PASS at every level with the project's own checks
-passing signs the block off.
+passing signs the block off. The hand-off of release 1.0 and how to rebuild
+it are in [Release 1.0](doc/release.rst).
 
 ## Use
 
@@ -88,13 +102,14 @@ OpenROAD-flow-scripts (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants, the slice flow through global placement, equivalence of the placed slice, and early sign-off of both levels |
+| `make ci` | the test command: function, coverage and mutants, the table-enable bench, the slice flow through global placement, equivalence of the placed slice, and early sign-off of both levels |
 | `make slice` | the slice from synthesis to GDS and its views |
 | `make top` | the top on the slice's views, to GDS |
-| `make checks` | the project's own checks (scan shift, four-state reset, flat timing, skew, utilization, channels, SLVT, IR split) |
+| `make checks` | the project's own checks (scan shift, four-state reset, flat timing, skew, utilization, channels, SLVT, IR split, table enables) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, DEF, Liberty of both modes at three corners, netlist, SPEF, SDC) with their manifest and check |
 | `make rc-fit`, `make check-rc-fit`, `make check-margins` | the wire rc fit, its check, and the stage margins against their drift |
+| `make check-cases` | every own check on its bad input in `tests/cases/` |
 | `make images` | the README's pictures, from the routed levels |
 
 `build/` is a cache. A stage reruns when the content of its inputs changes.
@@ -109,5 +124,6 @@ OpenROAD-flow-scripts (`$FLOW_HOME`).
 - [RC fit and stage margins](doc/rc_fit.rst)
 - [Design review](doc/design_review.rst): findings and their cover
 - [Integration notes](doc/integration.rst)
+- [Release 1.0](doc/release.rst)
 - [Runs](runs/table.rst): the run table and the records of the runs that decided something
 - [Tools](tools/README.rst): the synthesis, place-and-route, simulation and equivalence tools, their versions and steps
