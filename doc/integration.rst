@@ -13,9 +13,10 @@ pair, ``VDD`` and ``VSS``, at 0.7 V nominal.
 Pins
 ----
 
-The places below are those of the routed top of run 16. The signal pins
-stand on the die edge, 0.024 um wide and 0.084 um deep, on M5 at the north
-and south edges and on M4 at the west edge. The east edge has no pin.
+The places below are those of the routed top of run 19 (release 1.0). The
+signal pins stand on the die edge, 0.024 um wide and 0.084 um deep, on M5 at
+the north and south edges and on M4 at the west edge. The east edge has no
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +130,7 @@ uncertainties above, which must also cover the jitter of the chip's clocks.
 
 The port budgets count from the mean clock arrival at the top's registers, as
 the sign-off method defines it (the slices are left out of the mean). Sign-off
-of run 16 measured that mean after the clock pin as follows.
+of run 19 measured that mean after the clock pin as follows.
 
 .. list-table::
    :header-rows: 1
@@ -139,16 +140,16 @@ of run 16 measured that mean after the clock pin as follows.
      - TT
      - FF
    * - ``clk``
-     - 483.7 ps
-     - 367.2 ps
-     - 300.9 ps
+     - 429.6 ps
+     - 332.9 ps
+     - 278.0 ps
    * - ``egr_clk``
-     - 399.7 ps
-     - 305.4 ps
-     - 251.3 ps
+     - 423.8 ps
+     - 328.4 ps
+     - 272.8 ps
 
-The flat check of run 16 found ``clk`` at the registers of the whole unit, the
-slices' included, between 464.2 and 529.8 ps at SS. Chip registers that face
+The flat check of run 19 found ``clk`` at the registers of the whole unit, the
+slices' included, between 393.6 and 451.7 ps at SS. Chip registers that face
 the block meet the budgets as given when they are clocked at about these
 times.
 
@@ -231,11 +232,11 @@ section Power.
      - 5.952
      - the whole strip, one pair over the middle of every slice
 
-Sign-off of run 16 put the block at 506.3 mW at TT on the bench workload in
-function mode, about 0.72 A on each rail. Of this, 503.6 mW are the eight
-slices at 62.95 mW each, the figure that the top's sign-off configuration
-gives them (the slice's own sign-off read 62.98 mW in the same run), and
-2.7 mW are the top's own cells.
+Sign-off of run 19 put the block at 507.3 mW at TT on the bench workload in
+function mode, about 0.72 A on each rail. Of this, 504.4 mW are the eight
+slices at 63.05 mW each, the figure of the slice's own sign-off in the same
+run, which the top's sign-off configuration gives them, and 2.9 mW are the
+top's own cells.
 
 Feed points
 ~~~~~~~~~~~
@@ -255,11 +256,11 @@ their nearest neighbours.
      - Straps
      - Bumps
    * - ``VSS``
-     - 11.07, 49.95, 88.83, 127.71
+     - 10.53, 49.41, 88.29, 127.17
      - 21
      - 84
    * - ``VDD``
-     - 30.51, 69.39, 108.27, 147.15
+     - 29.97, 68.85, 107.73, 146.61
      - 20
      - 80
 
@@ -269,18 +270,16 @@ these sites. A plan with fewer bumps, or bumps farther apart, voids the
 figures below and needs a new analysis. The reasons for micro-bumps rather
 than C4 bumps are given in :doc:`top_floorplan`, section Feed points.
 
-The rows above are those of the sign-off configuration, which was taken when
-the die was 1.08 um taller. For the present outline the flow writes the rows
-0.54 um lower (y 10.53 to 146.61 um), and the sign-off copy was not taken
-again before run 16. The effect of this offset on the drop has not been
-measured and stands open.
+The layout flow writes these points for the present outline, and the top's
+sign-off configuration is generated from them. In run 19 the check of that
+configuration found its 1,476 points equal to those of the flow.
 
 Static drop
 ~~~~~~~~~~~
 
 The static drop allowed per rail is 3% of the supply, from the chip's supply
 to the cells. The block takes its share in two parts, and sign-off holds each
-part to the limit below. The figures are those of run 16, at TT and 0.7 V,
+part to the limit below. The figures are those of run 19, at TT and 0.7 V,
 with ideal supplies at the bump points and the power given above.
 
 .. list-table::
@@ -296,21 +295,21 @@ with ideal supplies at the bump points and the power given above.
      - 0.50% (3.5 mV)
    * - top, from the bumps to the slices' pins and the top's rails
      - 2%
-     - 1.91% (13.4 mV)
-     - 1.80% (12.6 mV)
+     - 1.92% (13.4 mV)
+     - 1.79% (12.5 mV)
    * - block, both parts added
      -
-     - 2.34% (16.4 mV)
-     - 2.30% (16.1 mV)
+     - 2.35% (16.5 mV)
+     - 2.29% (16.0 mV)
    * - chip, from its supply to the bumps
      - the rest of 3%
-     - 0.66% (4.6 mV)
-     - 0.70% (4.9 mV)
+     - 0.65% (4.5 mV)
+     - 0.71% (5.0 mV)
 
 The two parts are added although their worst places lie apart (the top's at
 ``u_slice7`` for ``VDD`` and ``u_slice6`` for ``VSS``, the slice's at a
 throttle macro of lane 0), and the block's figure errs on the safe side. The
-chip's grid has 0.66% of the supply left on ``VDD`` and 0.70% on ``VSS``.
+chip's grid has 0.65% of the supply left on ``VDD`` and 0.71% on ``VSS``.
 
 Port budgets
 ------------
@@ -318,7 +317,8 @@ Port budgets
 The block was closed against the budgets below. Delays are in ps, in the
 sense of the SDC's input and output delays, and count from the mean clock
 arrival given under Clocks. The minimum delays are those that the SDC sets
-for hold.
+for hold. The last two columns are the worst slack of each row's ports at
+the top in sign-off of run 19, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -328,51 +328,71 @@ for hold.
      - Input, max
      - Output, max
      - Minimum
+     - Setup slack, SS
+     - Hold slack, FF
    * - ``req_valid``, ``req_data``
      - ``clk``
      - 500
      -
      - 0
+     - 342.3
+     - 28.4
    * - ``req_ready``
      - ``clk``
      -
      - 500
      - 0
+     - 399.9
+     - 76.3
    * - ``gnt_*``
      - ``clk``
      -
      - 625
      - 0
+     - 259.9
+     - 73.1
    * - ``ack_valid``, ``ack_data``
      - ``egr_clk``
      - 600
      -
      - 0
+     - 338.0
+     - 32.9
    * - ``ack_ready``
      - ``egr_clk``
      -
      - 600
      - 0
+     - 387.4
+     - 57.8
    * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
      - ``clk``
      - 550
      -
      - 0
+     - 179.0
+     - 51.7
    * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
      - ``clk``
      -
      - 550
      - 0
+     - 433.0
+     - 59.5
    * - ``scan_in``, ``scan_out``
      - ``egr_clk`` for chains 5s+4 and 42, else ``clk``
      - 625
      - 625
      - 0
+     - 229.0
+     - 29.1
    * - every port above, shift mode
      - as in function mode
      - 5,000
      - 5,000
      - 0
+     - 4,479.0
+     - 28.4
 
 Inputs were timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs with a load
 of 5 fF, within a transition limit of 200 ps and a fanout limit of 32.
@@ -381,11 +401,21 @@ only (Timing exceptions). ``scan_en`` is held constant by case analysis in
 both modes and no path from it is timed. The time that it needs to settle
 between shift and capture is open.
 
-In run 16 the top's worst setup path at SS was an input (``cfg_data[12]``,
-159.9 ps of slack), and so was its worst hold path at FF (``req_data[481]``
-into ``u_slice3``, 8.3 ps). The outputs kept 288.6 ps of setup at SS
-(``gnt_dest[193]``) and 60.4 ps of hold at FF (``ack_ready[6]``). The minimum
-input delay of 0 ps therefore has only 8.3 ps of margin behind it.
+In run 19 the top's worst setup path at SS was an input (``rsp_ready`` into
+``u_cfg.rsp_data[9]``, 179.0 ps of slack). Its worst hold path at FF ran
+between two registers of the top (21.3 ps), and of the ports ``req_data[13]``
+into ``u_slice0`` kept the least hold slack, 28.4 ps. The outputs kept
+259.9 ps of setup at SS (``gnt_stamp[145]``) and 57.8 ps of hold at FF
+(``ack_ready[19]``). The minimum input delay of 0 ps therefore has 28.4 ps of
+margin behind it.
+
+A session of the layout tool that timed run 19's top with the same
+constraints on the flow's extraction found the inputs within 5 ps of the
+figures above but the outputs 21 to 61 ps tighter, down to 198.6 ps of setup
+at SS on ``gnt_*`` and 28.0 ps of hold at FF on ``rsp_data``. Reading the
+constraints after the clocks were propagated did not change that. The cause
+has not been found, so the lower output figures are the safer ones to plan
+with.
 
 Timing exceptions
 -----------------
@@ -438,7 +468,7 @@ Scan
 Each chain shifts one bit per edge of its clock while ``scan_en`` is high,
 and the clock gates are open then. The scan flops have only an inverting
 output, and a chain of odd length returns its pattern inverted. The lengths
-are those of the scan shift check of run 16, 41,577 flops in all.
+are those of the scan shift check of run 19, 41,577 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +478,17 @@ are those of the scan shift check of run 16, 41,577 flops in all.
      - Flops
      - Pins
      - Output
-   * - 5s to 5s+3, slice s
+   * - 5s, slice s
+     - ``clk``
+     - 928
+     - south, under slice s
+     - as shifted in
+   * - 5s+1, slice s
+     - ``clk``
+     - 920
+     - south, under slice s
+     - as shifted in
+   * - 5s+2 and 5s+3, slice s
      - ``clk``
      - 924 each
      - south, under slice s
@@ -516,7 +556,7 @@ Limits of the views
 The timing and parasitic views come in three corners: SS at 0.63 V and
 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. A single extraction
 lies behind each level's SPEF (Views), and no view covers a maximum or
-minimum RC corner. Sign-off of run 16 read 28.35 pF of wire capacitance on
+minimum RC corner. Sign-off of run 19 read 29.05 pF of wire capacitance on
 the top at SS and at FF alike.
 
 The shift-mode Liberty views are written from the shift constraints, with the
@@ -533,24 +573,26 @@ does not judge current density. Electromigration in the grid and at the bumps
 is therefore open. Each slice's current is drawn from the middle of its 27 M6
 supply pins.
 
-ASAP7 has no antenna rules. The antenna check had nothing to judge in run 16,
+ASAP7 has no antenna rules. The antenna check had nothing to judge in run 19,
 and the LEF gives no antenna figures for the pins.
 
 Before routing, the layout flow estimates wires with fitted values for each
-layer (:doc:`rc_fit`). Sign-off and the views use extraction alone, and the
-open fit on the top (26.0 ps against 25 ps on one endpoint in run 16) touches
-no view.
+layer (:doc:`rc_fit`). Sign-off and the views use extraction alone. In run 19
+the fit held on both levels, with at most 14.8 ps between estimated and
+extracted setup slack on the top's 1,000 worst endpoints at SS and 10.8 ps on
+the slice's, against a bound of 25 ps.
 
-The top's views were first built by ``make handoff`` on the layouts of run
-16. The hand-off check compares their pins, outline and corners with the
-netlist, DEF and GDS, but what their arcs hold beyond that, whether they
+The views of both levels are built by ``make handoff`` on the layouts of
+release 1.0. The hand-off check compares their pins, outline and corners with
+the netlist, DEF and GDS, but what their arcs hold beyond that, whether they
 carry the derates and how they present the reset inputs was not examined.
-Sign-off of run 16 timed the top on the slices' Liberty
-views, and the project's flat check timed the whole unit on the netlists and
-SPEF of both levels, with 63.5 ps of setup slack at SS and 14.2 ps of hold
-slack at FF.
+Sign-off of run 19 timed the top on the slices' Liberty views, and the
+project's flat check timed the whole unit on the netlists and SPEF of both
+levels, with 79.2 ps of setup slack at SS and 12.7 ps of hold slack at FF.
 
-Both levels passed the sign-off command in run 16, but two of the project's
-checks failed there: the top's wire fit above, and two stage drifts of
-the slice on ``egr_clk``, which keeps 285 ps of slack at the end. The block is
-therefore not signed off.
+In run 19 both levels passed the sign-off command (``SIGNOFF PASS`` for
+``eci_slice`` and ``eci``), and every check of the project's own passed too:
+the top's power settings, the scan chains, the reset and pin benches, flat
+timing and clock skew (58.1 ps at SS against 100 ps), the floorplan checks,
+the drop split, the wire fit and the stage margins. The block is signed off at
+release 1.0.

@@ -29,11 +29,11 @@ reason from a report, a review or a failing test.
 | Scan shift, setup at SS in shift mode | 100 MHz, 0 ps | +684.5 ps | +892.9 ps | sign-off `slack`, shift mode |
 | Hold at SS and FF, both modes | 0 ps | +15.5 ps (FF) | +21.3 ps (FF) | sign-off `slack` |
 | Uncertainty | setup 35 ps `clk`, 40 ps `egr_clk`; hold 8 ps | held at 3 corners | held at 3 corners | sign-off `sdc` |
-| Requests in, setup and hold | 500 ps |  | +346.7 ps, +30.2 ps | flow, extracted |
-| Grants out | 625 ps |  | +198.6 ps, +51.9 ps | flow, extracted |
-| Acknowledgments in, on `egr_clk` | 600 ps |  | +337.0 ps, +28.7 ps | flow, extracted |
-| Configuration in | 550 ps |  | +187.3 ps, +54.5 ps | flow, extracted |
-| Responses out | 550 ps |  | +379.6 ps, +28.0 ps | flow, extracted |
+| Requests: `req_valid`, `req_data` in, `req_ready` out | 500 ps |  | in +342.3, +28.4 ps; out +399.9, +76.3 ps | sign-off `slack`, per port |
+| Grants out | 625 ps |  | +259.9, +73.1 ps | sign-off `slack`, per port |
+| Acknowledgments on `egr_clk`: `ack_valid`, `ack_data` in, `ack_ready` out | 600 ps |  | in +338.0, +32.9 ps; out +387.4, +57.8 ps | sign-off `slack`, per port |
+| Configuration: `cfg_valid`, `cfg_data` in, `cfg_ready` out | 550 ps |  | in +188.3, +51.7 ps; out +462.6, +73.0 ps | sign-off `slack`, per port |
+| Responses: `rsp_valid`, `rsp_data` out, `rsp_ready` in | 550 ps |  | out +433.0, +59.5 ps; in +179.0, +55.3 ps | sign-off `slack`, per port |
 | Port registers' skew about the mean arrival, SS | 62.5 ps `clk`, 66.7 ps `egr_clk` | 9.7 ps, 4.1 ps | 5.1 ps, 2.4 ps | sign-off `clocks` |
 | Core-clock skew across slices and top, flat | 100 ps | 58.1 ps at SS, 48.1 ps at FF |  | own check |
 | Flat timing of the unit | 0 ps | setup +79.2, hold +12.7 ps at FF |  | own check |
@@ -55,10 +55,9 @@ reason from a report, a review or a failing test.
 | Placed instances | 212,000 estimated for the unit | 33,304 and 10 macros | 16,370 of its own; 282,802 and 80 macros in the unit | `make instance-counts` |
 
 The port rows give the worst setup slack at SS and hold slack at FF of each
-interface at the top, on the routed top of run 19 with its extracted
-parasitics. The flow's figures for `egr_clk` and the ports are its own timing
-of the same layout; the sign-off command judges them within its `slack`
-check, which passes.
+interface at the top, from the sign-off command's table of every port in run
+19. The `egr_clk` row is the flow's own extracted timing of the same layout,
+which the sign-off's `slack` check covers within its worst figures.
 
 Closed: every target above, the sign-off of both levels in both modes (bench,
 gate-level simulation, coverage, mutants, equivalence and RTL match,
@@ -82,6 +81,10 @@ Known weaknesses, none of which fails a check:
   one endpoint between builds, so a new layout must be checked again.
 - The register files have typical timing only, so slow and fast figures that
   involve them are estimates, derated 10% by sign-off.
+- A session of the layout tool that timed the routed top on the flow's own
+  extraction read the outputs' slack 21 to 61 ps below sign-off's (grants
+  +198.6 ps at SS, responses +28.0 ps of hold at FF) and the inputs within
+  5 ps. The cause is not known; the integration notes give both.
 
 CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed all eight
 steps in 11 minutes on this machine at its default of 14 jobs, on commit
