@@ -80,7 +80,8 @@ are the ``+test=`` runs of the top-level testbench.
        frozen from the routed first pass; utilization is measured routed.
      - utilization on the routed slice: 52.13% on the frozen outline of 524
        rows (run record Port buffers, slice outline and top hold), 52.06% in
-       the clean-checkout sign-off run
+       the clean-checkout sign-off run, and 52.26% in the sign-off run of
+       release 1.0, with the acknowledgment port registers held at their pins
    * - R9
      - Subtract, shift and add in series after the macro read do not fit the
        cycle.
