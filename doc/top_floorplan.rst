@@ -106,6 +106,12 @@ moved to the trunk rows, up to 400 um from its net, as it was in a trial run.
 Cells added after global placement are legalized next to the place that the
 repair or the tree builder gave them.
 
+Every cell of the west block keeps one free site on each side during
+placement. Packed, the block's upper part sent the detailed route of the
+register read-back multiplexer up to M7 through via stacks where the global
+route had kept it low, and those paths came out 30 to 42 ps slower extracted
+than estimated, over the wire fit's bound (:doc:`rc_fit`, run 18).
+
 Band height
 -----------
 
