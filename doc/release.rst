@@ -9,8 +9,8 @@ levels as ``make handoff`` gathers them from that build.
 Rebuilding it
 -------------
 
-The release builds from its own checkout with the machine's tools (see the
-README and ``tools/README.rst``)::
+The release builds from its own checkout with the tools that the README
+names::
 
    git clone REPOSITORY eci && cd eci && git checkout b3ea555
    make signoff
@@ -27,7 +27,43 @@ checksum changes with every build.
 Sign-off
 --------
 
-RELEASE_SIGNOFF
+``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of b3ea555, beside
+the locked limits so that the lock check applied, on 2026-12-21 from 03:26 to
+04:26 (run 19). Then ``signoff run --release`` on each level, from the same
+build, from 04:26 to 05:22. Each command's last line:
+
+.. code-block:: text
+
+   make signoff
+   SIGNOFF PASS eci_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: check-top-power passed
+   SIGNOFF PASS eci: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: signoff-checks passed
+
+   signoff run signoff/eci_slice.toml --release
+   SIGNOFF PASS eci_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/eci.toml --release
+   SIGNOFF PASS eci: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs add the ``record`` check, which compares each level's main
+figures with ``runs/signoff.csv`` as ``make signoff`` recorded it; both pass
+with 18 of 18 figures. The project's own checks of the same run:
+
+.. code-block:: text
+
+   scan shift: 5 chains of the slice and 43 of the top, 256 bits each, no mismatch
+   reset from unknown: no control output unknown after reset, all four netlists
+   flat timing: passed at ss (setup +79.2 ps, hold +32.9 ps) and ff (hold +12.7 ps)
+   flat clk skew: 58.1 ps at ss, 48.1 ps at ff (limit 100 ps)
+   slice utilization 52.26% (target 52%, within 0.5 points); SLVT 23.5%
+   slices: 8, widest channel 6.048 um; pins: 1984 north, 1170 south, 77 west; top SLVT 1.2%
+   ir split: VDD 2.354%, VSS 2.288% (limit 3%)
+   table enables: 12 of 12 runs pass
+   rc fit: slice 10.8 ps, top 14.8 ps (limit 25 ps)
+   margins: passed, 0 faults
+
+``make signoff`` exited 0: the block is signed off at release 1.0.
 
 Hand-off
 --------
@@ -137,4 +173,22 @@ in agreement (pins, outline, corners and checksums).
 Open items
 ----------
 
-RELEASE_OPEN
+No item is open: ``signoff/pending`` is empty and no check fails or is
+waived. These weaknesses stand, none of which fails a check:
+
+* Three of the slice's 30 mutants and one of the top's survive the sign-off
+  command's draw, which passes at 27 and 29 of 30. Two of the slice's hold a
+  register file's read enable high while idle; the bench with the checker at
+  the register file pins (``make check-table-pins``) catches them, but the
+  sign-off bench may not look inside the unit. The third shows only from a
+  four-state start from unknown flops. The top's compares one bit of a
+  broadcast's destination in slice 0 as 1.
+* The top's wire fit keeps 10.2 ps to its 25 ps bound, about one build's
+  variation of its worst endpoint.
+* The register files have typical timing only, so slow and fast figures that
+  involve them are estimates.
+* A timing of the top's outputs in a session of the layout tool read 21 to 61
+  ps less slack than sign-off's table of every port. The cause is not known.
+
+The release commit is not changed by later work, and ``make signoff`` on its
+own checkout rebuilds it.

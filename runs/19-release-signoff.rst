@@ -88,5 +88,10 @@ Mutants 6 and 10 change only reads that no output uses; the own bench build
 with the checker at the register file pins catches both, but the sign-off
 bench may not look inside the unit. Mutant 3 shows only from a four-state
 start from unknown flops, which the sign-off's mutant check, run in
-Verilator, does not make (run 17). The release runs of the sign-off command
-and the hand-off are recorded in the Release 1.0 chapter of the documents.
+Verilator, does not make (run 17).
+
+``signoff run --release`` on each level from the same build then passed,
+``SIGNOFF PASS eci_slice: 29 passed`` and ``SIGNOFF PASS eci: 30 passed``,
+each with ``record`` at 18 of 18 figures, and ``make handoff`` gathered and
+checked the 30 views of both levels (the Release 1.0 chapter gives their
+checksums).
