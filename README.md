@@ -20,9 +20,8 @@ on `eci_slice` (28 checks) and on `eci` (29 checks, the lock and the levels
 included), and passed every one of the project's own checks, the wire fit and
 the stage margins included. `signoff run --release` then passed on both
 levels from the same build (29 and 30 checks). The figures below come from
-that run. The RTL is
-frozen at commit f05fffe and the outline is locked: later changes need a
-reason from a report, a review or a failing test.
+run 19. The RTL is frozen at commit f05fffe and the outline is locked: later
+changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Slice `eci_slice` | Top `eci` | Measured by |
 |---|---|---|---|---|
