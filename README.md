@@ -88,8 +88,8 @@ Known weaknesses, none of which fails a check:
   5 ps. The cause is not known; the integration notes give both.
 
 CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed all eight
-steps in 11 minutes on this machine at its default of 14 jobs, on commit
-02324af, the flow of the release.
+steps in 12 minutes on this machine at its default of 14 jobs, on commit
+f85bdab (and in 11 minutes on 02324af, the flow of the release).
 
 The sign-off command (`signoff`, installed on the machine) is the project's
 sign-off; only SIGNOFF PASS at every level with the project's own checks
