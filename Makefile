@@ -54,7 +54,7 @@ $(BUILD)/eci/synth.v: $(BUILD)/eci/inputs.sha
 	$(call synth_run,eci,$(BUILD)/eci)
 
 # equivalence of the placed slice, after the sources are listed
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # continuous integration
 CI_JOBS ?= 14
@@ -107,7 +107,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j 2 kit synth
 	$(MAKE) --no-print-directory pnr
 
-ci-equiv: eqcheck-slice eqcheck-slice-bad
+ci-equiv: equiv-slice equiv-slice-bad
 
 # constraints of every level, the slice on its placement and the top on its netlist
 ci-early-slice:
