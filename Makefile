@@ -169,6 +169,21 @@ check-top-power-cases:
 	$(call check_case,check-top-power,top_power_slice_high,TOP_POWER_SLICE_REPORT=tests/cases/top_power_slice_high.json,^FAIL slice power)
 	$(call check_case,check-top-power,top_power_bumps_moved,TOP_POWER_SETTINGS=tests/cases/top_power_bumps_moved.toml,^FAIL feed points of VDD)
 
+# The drop at the specification's register-file power, 1.5 and 0.8 mW a macro. Sign-off adds those
+# figures to the macros' own Liberty power, so this run gives the register files Liberty copies
+# without power and repeats sign-off's power and ir checks on the same layouts, slice first. The
+# split is then added as for sign-off's figures. Run it after make signoff.
+SPEC_POWER_DIR ?= $(BUILD)/ir_spec
+
+.PHONY: ir-spec-power
+ir-spec-power:
+	python3 flow/spec_power.py eci_slice --out $(SPEC_POWER_DIR)
+	$(call ci_signoff,$(SPEC_POWER_DIR)/eci_slice.toml --only power$(comma)ir -j $(SIGNOFF_JOBS) --out $(SPEC_POWER_DIR)/signoff/eci_slice,ir_spec_eci_slice)
+	python3 flow/spec_power.py eci --out $(SPEC_POWER_DIR) --slice-report $(SPEC_POWER_DIR)/signoff/eci_slice/report.json
+	$(call ci_signoff,$(SPEC_POWER_DIR)/eci.toml --only power$(comma)ir -j $(SIGNOFF_JOBS) --out $(SPEC_POWER_DIR)/signoff/eci,ir_spec_eci)
+	$(MAKE) --no-print-directory check-ir-split CHECK_SLICE_REPORT=$(SPEC_POWER_DIR)/signoff/eci_slice/report.json \
+	  CHECK_TOP_REPORT=$(SPEC_POWER_DIR)/signoff/eci/report.json
+
 # instances of each level and of the whole unit by kind, from the netlists and routed layouts
 .PHONY: instance-counts
 instance-counts:
