@@ -376,6 +376,16 @@ the register files.
      - 0.50%
      - lane 0 throttle macro (21.4, 115.4 um), 3.03 and 3.51 mV
 
+The power above is sign-off's, which adds the specification's 1.5 and
+0.8 mW to each register file's own power from its Liberty view, about
+4.4 mW a macro. At the specification's figures alone the register files draw
+12.2 mW. A repeat of sign-off's ``power`` and ``ir`` checks on release 1.0's
+layout with the register files given Liberty views without power of their own
+(``make ir-spec-power``, run 21) put the slice at 18.7 mW and its drop at
+0.36% on VDD and 0.39% on VSS, worst at the buffer that drives the register
+files' clock pins (89.2, 127.2 um). Sign-off judges the larger figures of run
+19 (0.43% and 0.50%), and the grid is sized for them.
+
 Trial solutions of the grid on the routed slice as it stood before the
 change, with the instance powers of the first run and sign-off's layer
 resistances, gave sign-off's figures with the core straps alone (1.19% and

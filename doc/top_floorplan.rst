@@ -436,6 +436,15 @@ the band's top rows, just under the slices, where 2.8 mW for the whole top
 already gives 3.8 mV, so the rails there are fed poorly and will add to the
 slices' share.
 
+In sign-off each slice draws 63.05 mW, of which 56.55 mW is in its register
+files, because sign-off adds the specification's macro power to the register
+files' own Liberty power. With the register files at the specification's 1.5
+and 0.8 mW alone (``make ir-spec-power``, run 21) each slice draws 18.7 mW and
+the unit 152.5 mW. The top's drop is then 0.79% on VDD and 0.53% on VSS, and
+with the slice's own the levels add to 1.14% and 0.92%. Sign-off judges the
+figures of run 19, 1.92% and 1.79% at the top and 2.35% and 2.29% added, and
+the grid is sized and kept for them.
+
 The ``ir`` stage now writes the feed points only, and the drop is sign-off's
 alone. The flow's estimate gave each slice its power as an instance power, and
 the router's grid analysis spreads that current over the slice's M6 pins,
