@@ -1239,6 +1239,7 @@ module eci_tb;
     wait_answers();
     check_counters();
     neighbour_casts();
+    bit4_neighbours();
   endtask
 
   task automatic run_two_slice_incast();
@@ -2651,6 +2652,67 @@ module eci_tb;
     end
     wait_cycles(FLAG_LATENCY + CAST_SETTLE);
     for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
+    check_counters();
+  endtask
+
+  // slice 0 flags the destinations one by one into entries 0 upwards
+  task automatic flag_in_order(int dest[16]);
+    for (int k = 0; k < NB; k++) begin
+      ack_delay(k % 4, dest[k], 30000);
+      wait_cycles(40);
+    end
+    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+    for (int k = 0; k < NB; k++) check_entry(k, 1, dest[k], 8'h01);
+  endtask
+
+  // every bucket of every port full, then emptied by one grant of the burst
+  task automatic buckets_full(int dest[16]);
+    for (int p = 0; p < ports; p++)
+      for (int k = 0; k < NB; k++) begin
+        send_flags(p, dest[k], (p + k) % 8, 1000, WANT_GRANT);
+        send_flags(p, dest[k], (p + k) % 8, 1, WANT_PACE);
+      end
+    wait_answers();
+  endtask
+
+  // A freed destination clears the local entry that holds it and leaves the one that holds its neighbour in bit 4.
+  // Every entry of the table takes a destination with bit 4 set in one half and one with bit 4 clear in the other.
+  task automatic bit4_neighbours();
+    int dest[16], first;
+    first = (NB + 1) / 2;
+    release_all();
+    setup(2000, 1000, 1, 0, 8'hff, 0, 1000);
+    wr(8, 5, 12'hfff);
+    wr(15, 1, 12'hfff);
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < NB; k++) begin
+        int i;
+        i = k < first ? k : k - first;
+        dest[k] = 10'h20a + 32 * i + ((k < first) == (half == 0) ? 16 : 0);
+      end
+      for (int p = 0; p < ports; p++) for (int k = 0; k < NB; k++) send(p, dest[k], 1, 0, 0);
+      wait_answers();
+      flag_in_order(dest);
+      buckets_full(dest);
+
+      // software frees the low ones, then slice 0 still owns the high ones and releases them
+      for (int k = 0; k < NB; k++) if (!dest[k][4]) wr(15, 4, k);
+      wait_cycles(60);
+      for (int k = 0; k < NB; k++)
+        if (dest[k][4]) begin
+          ack_delay(k % 4, dest[k], 10);
+          wait_cycles(40);
+        end
+      wait_cycles(FLAG_LATENCY + CAST_SETTLE);
+      for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
+      for (int p = 0; p < ports; p++) for (int k = 0; k < NB; k++) send_flags(p, dest[k], p % 8, 5000, WANT_GRANT);
+      wait_answers();
+
+      // flagged again into the same entries, every bucket refills because slice 0 no longer holds them
+      flag_in_order(dest);
+      buckets_full(dest);
+      release_all();
+    end
     check_counters();
   endtask
 
