@@ -30,7 +30,7 @@ CHECK_HANDOFF_DIR ?= $(BUILD)/handoff
   check-handoff check-handoff-cases check-table-pins check-table-pins-cases
 
 checks: check-scan check-reset-x check-flat-timing check-clock-skew check-slice-utilization \
-  check-top-floorplan check-ir-split check-table-pins
+  check-top-floorplan check-ir-split check-table-pins check-port-timing
 
 $(CHECK_BUILD)/cells.v: checks/cell_models.py
 	@mkdir -p $(@D)
@@ -160,6 +160,49 @@ check-table-pins-cases:
 check-handoff:
 	$(CHECK_PYTHON) checks/handoff_check.py --dir $(CHECK_HANDOFF_DIR) eci_slice eci
 
+# Every port of both levels in both modes, setup at SS and hold at FF, in the router on sign-off's
+# own extraction. The router's timer takes an output budget's reference register as a capture
+# clock, with its early arrival for setup, its late one for hold and credit for the clock path
+# that it shares with the launch. It stands in for sign-off's port table, which counts from the
+# late arrival for setup and the early one for hold (run 20, Output budgets and the reference
+# register's arrival).
+PORT_SIGNOFF_DIR ?= $(BUILD)/signoff
+PORT_SDC_eci_func ?= constraints/eci_func.sdc
+PORT_SDC_eci_shift ?= constraints/eci_shift.sdc
+PORT_SDC_eci_slice_func ?= constraints/eci_slice_func.sdc
+PORT_SDC_eci_slice_shift ?= constraints/eci_slice_shift.sdc
+port_db_eci = $(CHECK_TOP_DB)
+port_db_eci_slice = $(CHECK_SLICE_DB)
+port_spef_ss = SS
+port_spef_ff = FF
+port_lib_func_ss = eci_slice_slow.lib
+port_lib_func_ff = eci_slice_fast.lib
+port_lib_shift_ss = eci_slice_shift_slow.lib
+port_lib_shift_ff = eci_slice_shift_fast.lib
+# scan_en is held by case analysis in both modes; the top's resets are synchronized on entry
+# and have no hold check; bits 27 to 31 of each request word and 16 to 31 of the slice's bus
+# write word are read by nothing
+port_untimed_ss = scan_en
+port_untimed_ff_eci = scan_en rst_n egr_rst_n
+port_untimed_ff_eci_slice = scan_en
+port_reserved_eci = req_data 32 27 31
+port_reserved_eci_slice = req_data 32 27 31 bus_wdata 32 16 31
+
+# $(call port_session,LEVEL,MODE,CORNER)
+port_session = $(call check_router,PORT_LEVEL=$(1) PORT_CORNER=$(3) PORT_DB=$(port_db_$(1)) \
+  PORT_SPEF=$(PORT_SIGNOFF_DIR)/$(1)/parasitics/$(port_spef_$(3)).spef PORT_SDC=$(PORT_SDC_$(1)_$(2)) \
+  PORT_TABLE=$(CHECK_BUILD)/ports/$(1)_$(2)_$(3).tsv PORT_SLICE_LIB=$(BUILD)/eci_slice/views/$(port_lib_$(2)_$(3)) \
+  PORT_UNTIMED='$(or $(port_untimed_$(3)),$(port_untimed_$(3)_$(1)))' PORT_RESERVED='$(port_reserved_$(1))',\
+  checks/port_timing.tcl,$(CHECK_BUILD)/ports/$(1)_$(2)_$(3).log)
+
+.PHONY: check-port-timing
+check-port-timing:
+	@mkdir -p $(CHECK_BUILD)/ports
+	@status=0; $(foreach level,eci_slice eci,$(foreach mode,func shift,$(foreach corner,ss ff,\
+	  echo "$(level) $(mode) $(corner):"; $(call port_session,$(level),$(mode),$(corner)) || status=1; \
+	  grep -E '^(port |FAIL|Error)' $(CHECK_BUILD)/ports/$(level)_$(mode)_$(corner).log \
+	    || { tail -3 $(CHECK_BUILD)/ports/$(level)_$(mode)_$(corner).log; status=1; };))) exit $$status
+
 # every check fails on its case, with the message named
 # $(call check_case,TARGET,CASE NAME,ARGUMENTS,PATTERN)
 define check_case
@@ -181,6 +224,9 @@ check-handoff-cases:
 	$(call check_case,check-handoff,handoff_lef_size,CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_lef_size,^FAIL eci: eci.lef size [0-9.]+ x [0-9.]+ um against the DEF)
 
 check-cases: check-handoff-cases check-table-pins-cases
+	@mkdir -p $(CHECK_BUILD)/cases
+	sed -f tests/cases/port_grant_budget.sed constraints/eci_func.sdc > $(CHECK_BUILD)/cases/port_grant_budget.sdc
+	$(call check_case,check-port-timing,port_grant_budget,PORT_SDC_eci_func=$(CHECK_BUILD)/cases/port_grant_budget.sdc,^FAIL setup gnt_)
 	$(call check_case,check-scan-slice,scan_inverted_output,CHECK_CASE=tests/cases/scan_inverted_output.tcl,^chain 2: bit)
 	$(call check_case,check-scan-slice,scan_enable_cut,CHECK_CASE=tests/cases/scan_enable_cut.tcl,^chain [0-4]: bit)
 	$(call check_case,check-flat-timing,flat_uncertainty,CHECK_SDC=tests/cases/flat_uncertainty.sdc,^flat ss setup: worst slack -)
