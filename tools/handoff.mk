@@ -52,33 +52,74 @@ $(handoff_shift_stamps): $(ECI_STAMPS)/views_shift_%.$(ECI_HASH_shift_views): $(
 	echo "eci: views shift $* took $$(( $$(date +%s) - start )) s" | tee -a $(ECI_LOGS)/views_shift_$*.log
 	@touch $@
 
-# hand-off of both levels: layout, die, netlist with scan, timing of both modes, parasitics and
-# the constraints of both modes
-# $(call handoff_level,LEVEL,GDS,DEF,VIEWS,FUNCTION SDC,SHIFT SDC)
+# hand-off of both levels: layout, die, netlist with scan, timing of both modes, sign-off's
+# parasitics and the constraints of both modes at each corner
+HANDOFF_SIGNOFF_DIR ?= $(CURDIR)/build/signoff
+HANDOFF_TIMER ?= laypnr -exit
+HANDOFF_JOBS ?= 4
+HANDOFF_LOGS ?= $(CURDIR)/build/checks/handoff_sdc
+handoff_signoff_corner_slow := SS
+handoff_signoff_corner_typical := TT
+handoff_signoff_corner_fast := FF
+
+# $(call handoff_level,LEVEL,GDS,DEF,VIEWS)
 handoff_level = $(1).gds=$(2) $(1).def=$(3) $(1).lef=$(4)/$(1).lef \
   $(foreach corner,$(handoff_corners),$(1)_$(corner).lib=$(4)/$(1)_$(corner).lib \
-    $(1)_shift_$(corner).lib=$(4)/$(1)_shift_$(corner).lib $(1)_$(corner).spef=$(4)/$(1)_$(corner).spef) \
-  $(1)_func.sdc=$(5) $(1)_shift.sdc=$(6)
+    $(1)_shift_$(corner).lib=$(4)/$(1)_shift_$(corner).lib \
+    $(1)_$(corner).spef=$(HANDOFF_SIGNOFF_DIR)/$(1)/parasitics/$(handoff_signoff_corner_$(corner)).spef)
 
 handoff_sources := \
-  $(call handoff_level,eci_slice,$(PNR_BUILD)/final.gds,$(PNR_BUILD)/final.def,$(pnr_views),$(PNR_SDC),$(PNR_SHIFT_SDC)) \
+  $(call handoff_level,eci_slice,$(PNR_BUILD)/final.gds,$(PNR_BUILD)/final.def,$(pnr_views)) \
   eci_slice.v=$(pnr_views)/eci_slice.v \
-  $(call handoff_level,eci,$(ECI_BUILD)/final.gds,$(ECI_BUILD)/final.def,$(HANDOFF_VIEWS),$(ECI_SDC),$(ECI_SHIFT_SDC)) \
+  $(call handoff_level,eci,$(ECI_BUILD)/final.gds,$(ECI_BUILD)/final.def,$(HANDOFF_VIEWS)) \
   eci.v=$(ECI_BUILD)/final.v
 
-.PHONY: top-views handoff
-top-views: $(handoff_view_stamps) $(handoff_shift_stamps)
+# sign-off's extraction must be of the layout handed off, so no SPEF may be older than its DEF
+handoff_spef_ages := $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_DIR)/eci_slice/parasitics/$(corner).spef:$(PNR_BUILD)/final.def \
+  $(HANDOFF_SIGNOFF_DIR)/eci/parasitics/$(corner).spef:$(ECI_BUILD)/final.def)
 
-# A file that is missing or empty stops the target before anything is copied, and the folder
-# is written anew, so that it never mixes two runs. The gathered set is then checked.
+# Each level, mode and corner gets its own SDC, in which the timer has resolved the reference
+# register of the port budgets on the hand-off's netlist and parasitics.
+# $(call handoff_sdc,LEVEL,MODE,CORNER,PROJECT SDC,SLICE LEVEL)
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(ECI_ROOT)/flow/handoff_sdc.tcl $(4) $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_$(3).spef
+	@mkdir -p $(HANDOFF_LOGS)
+	@cd $(ECI_ROOT) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_SDC=$(4) HANDOFF_BLOCKS="$(5)" HANDOFF_OUTPUT=$$@ \
+	  HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF_DIR)/$(1)/timing/$(2)/$(handoff_signoff_corner_$(3))/effective.sdc \
+	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; echo "handoff: $$(@F) failed, see $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log"; exit 1; }
+	@grep '^handoff sdc: $(1) ' $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log
+endef
+$(foreach corner,$(handoff_corners), \
+  $(eval $(call handoff_sdc,eci_slice,func,$(corner),$(PNR_SDC),)) \
+  $(eval $(call handoff_sdc,eci_slice,shift,$(corner),$(PNR_SHIFT_SDC),)) \
+  $(eval $(call handoff_sdc,eci,func,$(corner),$(ECI_SDC),eci_slice)) \
+  $(eval $(call handoff_sdc,eci,shift,$(corner),$(ECI_SHIFT_SDC),eci_slice)))
+handoff_sdc_files := $(foreach level,eci_slice eci,$(foreach mode,func shift,$(foreach corner,$(handoff_corners),\
+  $(HANDOFF_DIR)/$(level)_$(mode)_$(corner).sdc)))
+handoff_names := $(foreach pair,$(handoff_sources),$(firstword $(subst =, ,$(pair)))) $(notdir $(handoff_sdc_files))
+
+.PHONY: top-views handoff handoff-sdc
+top-views: $(handoff_view_stamps) $(handoff_shift_stamps)
+handoff-sdc: $(handoff_sdc_files)
+
+# A file that is missing or empty, or a SPEF older than its layout, stops the target before
+# anything is copied, and the folder is written anew, so that it never mixes two runs. The
+# constraints are generated into it from the copied files, and the gathered set is then checked.
 handoff: top-views pnr-views $(pnr_output_finish)
 	@missing=0; for pair in $(handoff_sources); do \
 	  test -s $${pair#*=} || { echo "handoff: missing $${pair#*=}"; missing=1; }; done; \
+	for pair in $(handoff_spef_ages); do \
+	  if [ -e $${pair%%:*} ] && [ $${pair%%:*} -ot $${pair#*:} ]; then \
+	    echo "handoff: $${pair%%:*} is older than $${pair#*:}"; missing=1; fi; done; \
 	test $$missing -eq 0
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for pair in $(handoff_sources); do cp $${pair#*=} $(HANDOFF_DIR)/$${pair%%=*}; done
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc && \
+	  echo "handoff: constraints of both levels took $$(( $$(date +%s) - start )) s"
 	@cd $(HANDOFF_DIR) && { printf '%-28s %12s  %s\n' file bytes sha256; \
-	  for pair in $(handoff_sources); do name=$${pair%%=*}; \
+	  for name in $(handoff_names); do \
 	    printf '%-28s %12d  %s\n' $$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -d' ' -f1); done; } > manifest.txt
 	@echo "handoff: $$(( $$(wc -l < $(HANDOFF_DIR)/manifest.txt) - 1 )) files in $(HANDOFF_DIR)"
 	@$(MAKE) --no-print-directory check-handoff CHECK_HANDOFF_DIR=$(HANDOFF_DIR)
