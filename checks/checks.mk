@@ -21,8 +21,11 @@ CHECK_TOP_REPORT ?= $(BUILD)/signoff/eci/report.json
 # a file of tests/cases applied to the database before a check, to see it fail
 CHECK_CASE ?=
 
-# the gathered hand-off views of both levels
+# the gathered hand-off views of both levels, the folder of their timing tables, and the
+# sign-off command's folder, which the plain timing sessions must not see
 CHECK_HANDOFF_DIR ?= $(BUILD)/handoff
+CHECK_HANDOFF_TABLES ?= $(CHECK_BUILD)/handoff
+CHECK_HANDOFF_HIDE ?= /opt/signoff
 
 .PHONY: checks check-cases check-scan check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-synth check-reset-x-slice-final check-reset-x-top-synth check-reset-x-top-final \
@@ -156,9 +159,12 @@ check-table-pins-cases:
 	tb/run_pins.sh $(CHECK_BUILD)/cases/write_enable_late tests/cases/write_enable_late.sed eci_ram_64x64.v b2b 'throttle table read in [0-9]+ and written in'
 	tb/run_pins.sh $(CHECK_BUILD)/cases/pace_writes_count tests/cases/pace_writes_count.sed eci_lane.v b2b 'count table read in [0-9]+ and written in [0-9]+ cycles, expected'
 
-# pins, outline and corners of the hand-off views agree, and the manifest holds
+# Pins, outline and corners of the hand-off views agree, and the manifest holds. The hand-off's
+# constraints stand alone and time every port as the project's own do, setup at slow and hold
+# at fast.
 check-handoff:
-	$(CHECK_PYTHON) checks/handoff_check.py --dir $(CHECK_HANDOFF_DIR) eci_slice eci
+	$(CHECK_PYTHON) checks/handoff_check.py --dir $(CHECK_HANDOFF_DIR) --tables $(CHECK_HANDOFF_TABLES) \
+	  --timer '$(HANDOFF_TIMER)' --hide '$(CHECK_HANDOFF_HIDE)' --jobs 4 eci_slice eci
 
 # Every port of both levels in both modes, setup at SS and hold at FF, in the router on sign-off's
 # own extraction. The router's timer takes an output budget's reference register as a capture
@@ -214,14 +220,17 @@ define check_case
 	@echo "case $(2): $(1) failed: $$(grep -m1 -E '$(4)' $(CHECK_BUILD)/cases/$(2).log)"
 endef
 
-# the hand-off's cases are damaged copies of the gathered set
-handoff_cases := library_pin lef_size
+# the hand-off's cases are damaged copies of the gathered set, each with its own timing tables
+handoff_cases := library_pin lef_size sdc_source sdc_budget
+handoff_case = CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_$(1) CHECK_HANDOFF_TABLES=$(CHECK_BUILD)/cases/handoff_$(1).timing
 
 check-handoff-cases:
 	@for case in $(handoff_cases); do $(CHECK_PYTHON) tests/cases/handoff_damage.py --case $$case \
 	  --source $(CHECK_HANDOFF_DIR) --output $(CHECK_BUILD)/cases/handoff_$$case || exit 1; done
-	$(call check_case,check-handoff,handoff_library_pin,CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_library_pin,^FAIL eci_slice: eci_slice_shift_fast.lib lacks 1 pin of the netlist: flag_taken)
-	$(call check_case,check-handoff,handoff_lef_size,CHECK_HANDOFF_DIR=$(CHECK_BUILD)/cases/handoff_lef_size,^FAIL eci: eci.lef size [0-9.]+ x [0-9.]+ um against the DEF)
+	$(call check_case,check-handoff,handoff_library_pin,$(call handoff_case,library_pin),^FAIL eci_slice: eci_slice_shift_fast.lib lacks 1 pin of the netlist: flag_taken)
+	$(call check_case,check-handoff,handoff_lef_size,$(call handoff_case,lef_size),^FAIL eci: eci.lef size [0-9.]+ x [0-9.]+ um against the DEF)
+	$(call check_case,check-handoff,handoff_sdc_source,$(call handoff_case,sdc_source),^FAIL eci_slice: eci_slice_func_slow.sdc line [0-9]+ sources eci_slice_budgets.tcl)
+	$(call check_case,check-handoff,handoff_sdc_budget,$(call handoff_case,sdc_budget),^FAIL eci: func slow: [0-9]+ ports differ by more than 1 ps in setup slack)
 
 check-cases: check-handoff-cases check-table-pins-cases
 	@mkdir -p $(CHECK_BUILD)/cases

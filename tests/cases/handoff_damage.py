@@ -28,9 +28,26 @@ def widen(text, step):
     return text[:size.start()] + size.group(1) + width + size.group(3) + text[size.end():]
 
 
+def source_after_header(text, name):
+    lines = text.splitlines(keepends=True)
+    header = 0
+    while header < len(lines) and lines[header].startswith("#"):
+        header += 1
+    return "".join(lines[:header] + [f"source {name}\n"] + lines[header:])
+
+
+def replace_once(text, old, new):
+    if text.count(old) != 1:
+        sys.exit(f"case: '{old}' is not there exactly once")
+    return text.replace(old, new)
+
+
 damages = {
     "library_pin": ("eci_slice_shift_fast.lib", lambda text: drop_pin(text, "flag_taken")),
     "lef_size": ("eci.lef", lambda text: widen(text, 0.054)),
+    "sdc_source": ("eci_slice_func_slow.sdc", lambda text: source_after_header(text, "eci_slice_budgets.tcl")),
+    "sdc_budget": ("eci_func_slow.sdc", lambda text: replace_once(
+        text, "-max 625 [get_ports gnt_*]", "-max 600 [get_ports gnt_*]")),
 }
 
 parser = argparse.ArgumentParser()
