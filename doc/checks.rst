@@ -44,6 +44,11 @@ report, a line that cannot be read, or a tool that stops early).
      - every bench run with the register files' read and write enables
        checked at their pins on every edge (Interface, Table accesses)
      - RTL, with the checker bound to the macro models
+   * - ``check-port-timing``
+     - every port of both levels in both modes, setup at SS and hold at FF,
+       with each output budget's reference register taken as a capture
+       clock
+     - routed database of each level, sign-off's extraction
    * - ``checks``
      - all of the above
      -
@@ -52,7 +57,9 @@ report, a line that cannot be read, or a tool that stops early).
        2%) and the feed points that the top's ir stage writes
      - ``signoff/eci.power.toml``, the slice's sign-off report
    * - ``check-handoff``
-     - pins, outline, corners and checksums of the gathered hand-off views
+     - pins, outline, corners and checksums of the gathered hand-off views,
+       and each hand-off SDC file timed on the hand-off's own files against
+       the project's constraints
      - ``build/handoff/``
    * - ``check-cases``
      - every check on its bad input in ``tests/cases/``, each of which must
@@ -220,6 +227,57 @@ from the sign-off reports ``build/signoff/eci_slice/report.json`` and
 ``build/signoff/eci/report.json``, adds the two levels' figures for each net
 and fails when a sum exceeds 3%, or when a report has no figure for a net.
 
+Port timing
+-----------
+
+Sign-off's table of every port counts an output budget from the reference
+register's late clock arrival for setup and its early arrival for hold, with
+no credit for the clock path that the register shares with the launch. A
+timer that takes the reference as a capture clock, as chip timing does,
+counts setup from its early arrival and hold from its late one, with that
+credit. On release 1.0's top that made sign-off's grants 51.7 ps looser at SS
+and its responses 10.7 ps looser at FF (run 20). The project can't change
+sign-off's timer, so the difference stands as an open row of
+``signoff/pending`` whose reason starts with ``tool:``, and this check stands
+in for sign-off's port figures.
+
+``checks/port_timing.tcl`` reads a level's routed database, sign-off's own
+extraction of it (``build/signoff/LEVEL/parasitics/SS.spef`` or
+``FF.spef``), the kit's libraries of the corner (for the top, the slice's
+Liberty view of the mode and corner) and the level's constraints of one mode,
+with the clocks propagated. It writes the worst slack of every port to
+``build/checks/ports/LEVEL_MODE_CORNER.tsv`` and prints the worst port of
+each bus. It fails on a negative slack, on a port without a timed path, and
+on any warning while the constraints are read. The ports that have no timed
+path by design are named to it: ``scan_en``, which case analysis holds, the
+top's resets ``rst_n`` and ``egr_rst_n`` at FF, which are synchronized on
+entry and have no hold check, and the bits that nothing reads, 27 to 31 of
+each request word and 16 to 31 of the slice's bus write word. The make
+target runs eight sessions, two levels by two modes by two corners.
+
+Hand-off constraints
+--------------------
+
+``make handoff`` writes each level's SDC for each mode and corner
+(``flow/handoff_sdc.tcl``). The session reads the hand-off's netlist, the
+hand-off's SPEF of the corner (sign-off's extraction), the kit's cells of the
+corner and, for the top, the slice's Liberty view, and then the project's
+constraints of the mode. The registers that those constraints pick as
+nearest each clock's mean arrival are written into the project's text in
+place of the call that picked them, so the file sources nothing and needs no
+procedure of the sign-off command. It is the same timer and the same
+reference register as in ``check-port-timing``.
+
+``check-handoff`` then times each handed-off SDC at SS (setup) and FF (hold)
+on the hand-off's netlist, Liberty and SPEF alone. That session runs with
+the sign-off command's folder hidden under an empty one, with ``source`` and
+the sign-off procedures replaced by ones that stop the session, and fails
+on any message while the file is read. A second session reads the project's
+own constraints of the mode on the same files. The check fails when a port
+is unconstrained in either session (no timed path, no constant and no
+exception that explains it), or when any port's worst slack differs between
+the two by more than 1 ps.
+
 Bad inputs
 ----------
 
@@ -298,10 +356,20 @@ FF and the slice utilization passes on the unchanged input.
      - top power settings
      - ``feed points of VDD differ``
    * - ``handoff_damage.py``
-     - a pin taken out of a Liberty view, a LEF made 0.054 um wider
-     - hand-off views
+     - a pin taken out of a Liberty view, a LEF made 0.054 um wider, an SDC
+       file that sources a file, the grant budget of an SDC file changed
+       from 625 to 600 ps
+     - hand-off views and constraints
      - ``eci_slice_shift_fast.lib lacks 1 pin of the netlist``, ``eci.lef
-       size 890.028 x 157.14 um against the DEF's die``
+       size 890.028 x 157.14 um against the DEF's die``, ``eci_slice_func_slow.sdc line 4 sources
+       eci_slice_budgets.tcl``,
+       ``func slow: 896 ports differ by more than 1
+       ps in setup slack``
+   * - ``port_grant_budget.sed``
+     - the grants' output budget raised from 625 to 900 ps
+     - port timing
+     - ``setup gnt_stamp slack -66.8 ps at
+       gnt_stamp[145]``
 
 The four enable cases damage a copy of the RTL and run one bench run on it.
 The reset check fails on the synthesized netlists themselves (below), so it

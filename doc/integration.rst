@@ -238,6 +238,16 @@ slices at 63.05 mW each, the figure of the slice's own sign-off in the same
 run, which the top's sign-off configuration gives them, and 2.9 mW are the
 top's own cells.
 
+Of each slice's 63.05 mW, 56.55 mW are its ten register files. Sign-off adds
+the specification's register-file power for the drop analysis, 1.5 mW a
+128x64 and 0.8 mW a 64x64 macro (12.2 mW a slice), to the 4.43 mW a macro
+that it takes from the register files' own timing view. With the register
+files at the specification's figures alone, ``make ir-spec-power`` (run 21,
+on layouts byte for byte those of release 1.0) put each slice at 18.7 mW and
+the block at 152.5 mW. Sign-off judged the larger figure, the grid is sized
+for it, and the chip should plan its supply for 507.3 mW until the register
+files' power is known from their own characterization.
+
 Feed points
 ~~~~~~~~~~~
 
@@ -311,6 +321,30 @@ The two parts are added although their worst places lie apart (the top's at
 throttle macro of lane 0), and the block's figure errs on the safe side. The
 chip's grid has 0.65% of the supply left on ``VDD`` and 0.71% on ``VSS``.
 
+These are the figures that sign-off judged. At the specification's
+register-file power alone (run 21, Power above) the same analysis on the
+same layouts gave the following; they are given for planning only, and the
+grid was not thinned on their strength.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``VDD``
+     - ``VSS``
+   * - slice
+     - 0.36% (2.5 mV)
+     - 0.39% (2.7 mV)
+   * - top
+     - 0.79% (5.5 mV)
+     - 0.53% (3.7 mV)
+   * - block, both parts added
+     - 1.14%
+     - 0.92%
+
+The slice's worst place then moves from the register files' rails to the
+buffer that drives their clock pins, whose current does not change.
+
 Port budgets
 ------------
 
@@ -318,7 +352,9 @@ The block was closed against the budgets below. Delays are in ps, in the
 sense of the SDC's input and output delays, and count from the mean clock
 arrival given under Clocks. The minimum delays are those that the SDC sets
 for hold. The last two columns are the worst slack of each row's ports at
-the top in sign-off of run 19, setup at SS and hold at FF.
+the top, setup at SS and hold at FF, from the project's port timing
+(``make check-port-timing``) in run 22 on sign-off's extraction of the
+routed top.
 
 .. list-table::
    :header-rows: 1
@@ -335,64 +371,64 @@ the top in sign-off of run 19, setup at SS and hold at FF.
      - 500
      -
      - 0
-     - 342.3
-     - 28.4
+     - 342.2
+     - 29.0
    * - ``req_ready``
      - ``clk``
      -
      - 500
      - 0
-     - 399.9
-     - 76.3
+     - 348.2
+     - 44.8
    * - ``gnt_*``
      - ``clk``
      -
      - 625
      - 0
-     - 259.9
-     - 73.1
+     - 208.2
+     - 36.9
    * - ``ack_valid``, ``ack_data``
      - ``egr_clk``
      - 600
      -
      - 0
-     - 338.0
+     - 337.9
      - 32.9
    * - ``ack_ready``
      - ``egr_clk``
      -
      - 600
      - 0
-     - 387.4
-     - 57.8
+     - 350.6
+     - 26.8
    * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
      - ``clk``
      - 550
      -
      - 0
-     - 179.0
-     - 51.7
+     - 178.9
+     - 51.5
    * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
      - ``clk``
      -
      - 550
      - 0
-     - 433.0
-     - 59.5
+     - 381.3
+     - 48.9
    * - ``scan_in``, ``scan_out``
      - ``egr_clk`` for chains 5s+4 and 42, else ``clk``
      - 625
      - 625
      - 0
      - 229.0
-     - 29.1
+     - 29.7
    * - every port above, shift mode
      - as in function mode
      - 5,000
      - 5,000
      - 0
-     - 4,479.0
-     - 28.4
+     - 4,478.9
+     - 26.8
 
 Inputs were timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs with a load
 of 5 fF, within a transition limit of 200 ps and a fanout limit of 32.
@@ -401,21 +437,31 @@ only (Timing exceptions). ``scan_en`` is held constant by case analysis in
 both modes and no path from it is timed. The time that it needs to settle
 between shift and capture is open.
 
-In run 19 the top's worst setup path at SS was an input (``rsp_ready`` into
-``u_cfg.rsp_data[9]``, 179.0 ps of slack). Its worst hold path at FF ran
-between two registers of the top (21.3 ps), and of the ports ``req_data[13]``
-into ``u_slice0`` kept the least hold slack, 28.4 ps. The outputs kept
-259.9 ps of setup at SS (``gnt_stamp[145]``) and 57.8 ps of hold at FF
-(``ack_ready[19]``). The minimum input delay of 0 ps therefore has 28.4 ps of
-margin behind it.
+These are the figures to plan with. An output budget counts from a reference
+register, the one nearest the clock's mean arrival, which the hand-off's SDC
+files name (Views). The port timing takes that register as the capture clock
+of the output, as chip timing does: its early arrival for setup, its late
+arrival for hold, with credit for the clock path that it shares with the
+launching register. Sign-off's table of every port takes the register's late
+arrival for setup and its early arrival for hold, without that credit, and so
+read the outputs up to 51.7 ps looser at SS and 10.7 ps looser at FF than the
+table above (grants +259.9 ps of setup, responses +59.5 ps of hold). Run 20
+(Output budgets and the reference register's arrival) gives both sessions
+term by term. The difference is a fault of the sign-off command's port
+table, listed as open, and the figures above stand in for its output
+figures. Its input figures agree with the table above within 1 ps. A timer
+that reads the hand-off's SDC files as sign-off does will show the looser
+output figures.
 
-A session of the layout tool that timed run 19's top with the same
-constraints on the flow's extraction found the inputs within 5 ps of the
-figures above but the outputs 21 to 61 ps tighter, down to 198.6 ps of setup
-at SS on ``gnt_*`` and 28.0 ps of hold at FF on ``rsp_data``. Reading the
-constraints after the clocks were propagated did not change that. The cause
-has not been found, so the lower output figures are the safer ones to plan
-with.
+In run 22, of the top's ports ``rsp_ready`` kept the least setup slack at
+SS, 178.9 ps, ``ack_ready[19]`` the least hold slack at FF, 26.8 ps, and
+``req_data[13]`` the least hold slack of the inputs, 29.0 ps. The minimum input delay of 0 ps therefore has 29.0 ps
+of margin behind it. The outputs kept 208.2 ps of setup at SS
+(``gnt_stamp[145]``).
+
+On the slice alone, which chip integration does not see, the same check gave
++213.6 ps of setup at SS (``gnt_valid[3]``) and +23.9 ps of hold at FF
+(``ack_data[0]``) as the least of its ports.
 
 Timing exceptions
 -----------------
@@ -532,20 +578,62 @@ Views
    * - timing
      - ``eci_CORNER.lib`` and ``eci_slice_CORNER.lib`` (function mode),
        ``eci_shift_CORNER.lib`` and ``eci_slice_shift_CORNER.lib`` (shift
-       mode), where CORNER is slow, typical or fast
+       mode), where CORNER is slow, typical or fast, written by the layout
+       flow on its own extraction
    * - netlist
      - ``eci.v`` and ``eci_slice.v``, with scan
    * - parasitics
-     - ``eci_CORNER.spef`` and ``eci_slice_CORNER.spef``
+     - ``eci_CORNER.spef`` and ``eci_slice_CORNER.spef``, sign-off's
+       extraction
    * - constraints
-     - ``eci_func.sdc``, ``eci_shift.sdc``, ``eci_slice_func.sdc``,
-       ``eci_slice_shift.sdc``
+     - ``LEVEL_MODE_CORNER.sdc``, where LEVEL is ``eci`` or ``eci_slice``
+       and MODE is ``func`` or ``shift``, twelve files (such as
+       ``eci_func_slow.sdc``)
    * - record
      - ``manifest.txt`` (size and SHA-256 of each file)
 
-Each level is extracted with the platform's one set of rules in each
-corner's session, so its three SPEF files differ only by round-off. Bits 27 to 31 of each ``req_data`` word have no
+The SPEF files are copies of sign-off's own extraction of each level, from
+the sign-off folder that ``HANDOFF_SIGNOFF_DIR`` names (``build/signoff`` by
+default), and ``make handoff`` stops when one is older than the level's
+routed DEF. Sign-off extracts with the platform's one set of rules, so a
+level's three SPEF files are the same file. The Liberty views come from the
+layout flow's own extraction. Bits 27 to 31 of each ``req_data`` word have no
 timing arc, because the unit does not use them.
+
+Each SDC file holds the project's constraints of its level and mode with the
+register that the port budgets count from, the one nearest each clock's mean
+arrival, written out for its corner as ``-reference_pin``. The files source
+no other file and need no procedure of the sign-off command, and their first
+lines say from what they were generated. The register was found on the
+hand-off's own netlist and SPEF of the corner, for the top with the slice's
+Liberty view of the same mode and corner, in the timer of the project's port
+timing. Registers within a few tenths of a ps of the mean are many, so the
+register differs between corners and can differ from the one that sign-off
+picked; in run 22 every register named had an arrival within 0.2 ps of
+sign-off's pick.
+
+.. list-table:: Reference registers of the top's function-mode SDC files, run 22
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``egr_clk``
+   * - slow
+     - ``u_pipe3.slice_cast_own``, 429.8 ps
+     - ``u_pipe0.core_rst_egr_n``, 423.3 ps
+   * - typical
+     - ``u_cfg.rdata[2]``, 332.9 ps
+     - ``u_pipe4.egr_rst_egr_n``, 327.3 ps
+   * - fast
+     - ``u_cfg.errors_count[26]``, 278.0 ps
+     - ``u_pipe2.egr_rst_egr_n``, 274.0 ps
+
+The shift-mode files name the same registers. The hand-off check times every
+SDC file at SS (setup) and FF (hold) on the hand-off's netlist, Liberty and
+SPEF alone, with the sign-off command's folder hidden, and compares each
+port's slack with the same session on the project's own constraints. In
+run 22 all eight comparisons agreed to 0.000 ps, with no port left
+unconstrained, and the worst slacks were those of Port budgets.
 
 The register files have a typical timing view only. Slow and fast figures that
 involve them are estimates, and sign-off derates them by 10%.
@@ -561,12 +649,16 @@ the top at SS and at FF alike.
 
 The shift-mode Liberty views are written from the shift constraints, with the
 function mode's parasitics. At 10 ns they differ little from the function
-views. Both SDC files source the
-procedures of the sign-off command that find the register nearest the mean
-clock arrival, and they can be read only where that command is installed. Chip
-timing takes the budgets from Port budgets. The crossing bounds inside the
-slices stand in the slices' constraints, which the hand-off leaves out, and
-Timing exceptions gives them.
+views. The Liberty views and the SPEF files come from two extractions of the
+same layout, the flow's and sign-off's: over the top's nets the median net
+has 9% less capacitance and 8% more resistance in sign-off's (run 20).
+
+The SDC files' reference registers are resolved per corner for the layouts of
+this hand-off. A changed layout needs them written again (``make handoff``).
+A timer that takes an output's reference register on the same side as the
+data path, as sign-off's does, reads the outputs looser than the figures of
+Port budgets. The crossing bounds inside the slices are in the slices' own
+SDC files, which the hand-off includes, and Timing exceptions gives them.
 
 The drop analysis is static only. No dynamic drop was analysed, and sign-off
 does not judge current density. Electromigration in the grid and at the bumps
@@ -583,9 +675,11 @@ extracted setup slack on the top's 1,000 worst endpoints at SS and 10.8 ps on
 the slice's, against a bound of 25 ps.
 
 The views of both levels are built by ``make handoff`` on the layouts of
-release 1.0. The hand-off check compares their pins, outline and corners with
-the netlist, DEF and GDS, but what their arcs hold beyond that, whether they
-carry the derates and how they present the reset inputs was not examined.
+release 1.0, which release 1.0.1 keeps byte for byte. The hand-off check
+compares their pins, outline and corners with the netlist, DEF and GDS, and
+times the SDC files as Views says, but what the Liberty views' arcs hold
+beyond that, whether they carry the derates and how they present the reset
+inputs was not examined.
 Sign-off of run 19 timed the top on the slices' Liberty views, and the
 project's flat check timed the whole unit on the netlists and SPEF of both
 levels, with 79.2 ps of setup slack at SS and 12.7 ps of hold slack at FF.
