@@ -113,6 +113,77 @@ Hold of ``rsp_data[7]`` at FF
      - 48.9
      - 59.5
 
+Parasitics of each net
+----------------------
+
+The table gives each net of the setup path's launch clock and data path in
+sessions A and C, as the router's full clock report prints them on the same
+routed top (a rebuild on bed4d1d whose DEF is release 1.0's byte for byte):
+the driver's load in fF and the wire's delay to the next pin in ps. The
+derates (5% on cells and nets) and the load (5 fF) are the same in all
+sessions.
+
+.. list-table:: ``gnt_stamp[145]`` at SS, A and C
+   :header-rows: 1
+
+   * - Net, by its driver
+     - Load A
+     - Load C
+     - Wire A
+     - Wire C
+   * - ``clk`` port
+     - 3.8
+     - 3.8
+     - 0.8
+     - 0.8
+   * - ``clkbuf_0_clk/Y``
+     - 39.5
+     - 41.7
+     - 17.3
+     - 20.7
+   * - ``clkbuf_1_0_0_clk/Y``
+     - 27.9
+     - 30.4
+     - 6.0
+     - 6.5
+   * - ``clkbuf_2_1_0_clk/Y``
+     - 8.1
+     - 9.0
+     - 4.5
+     - 5.7
+   * - ``clkbuf_3_1__f_clk/Y``
+     - 19.4
+     - 20.8
+     - 6.2
+     - 8.1
+   * - ``clkbuf_leaf_2_clk/Y``
+     - 19.6
+     - 19.6
+     - 1.7
+     - 1.9
+   * - ``u_slice2/gnt_stamp[17]``
+     - 0.7
+     - 0.7
+     - 0.0
+     - 0.0
+   * - five hold buffers' outputs
+     - 0.4 to 1.0
+     - 0.4 to 0.9
+     - 0.0 to 0.1
+     - 0.0 to 0.1
+   * - ``output4536/Y`` (with the 5 fF load)
+     - 5.3
+     - 5.2
+     - 0.5
+     - 0.6
+
+The launch clock's nets carry 1 to 3 fF more and up to 3.4 ps more wire
+delay in sign-off's extraction, which makes the 9.9 ps between the clock
+arrivals of A and C at ``u_slice2/clk``; the data path's nets differ by
+under 0.5 ps in all. On the hold path of ``rsp_data[7]`` at FF the launch
+clock's wires are likewise slower in C (``clkbuf_2_0_0_clk`` to its load 20.2
+against 26.4 ps), and the data nets agree within 0.1 fF.
+
 Cause
 -----
 

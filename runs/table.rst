@@ -227,3 +227,23 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 139,851 um2, IR 1.92%
+   * - 20 output reference arrival
+     - fd6ef0f
+     - top
+     - port timing
+     - +178.9
+     - 0
+     - +26.8
+     - -
+     - -
+     - outputs +208.2 and +26.8 ps; sign-off's table +259.9 and +59.5 ps
+   * - 21 register-file power
+     - 14d783a
+     - slice, top
+     - power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18.7 and 152.5 mW, drop 1.14% VDD, 0.92% VSS
