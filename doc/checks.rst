@@ -379,10 +379,13 @@ Results
 -------
 
 The figures below come from the project's checks in ``make signoff`` on a
-fresh clone of b3ea555, release 1.0 (run 19): the slice's ``final.odb`` and
+fresh clone of bed4d1d, release 1.0.1 (run 22): the slice's ``final.odb`` and
 hand-off views, and the top's ``final.odb``, ``final.v`` and
-``results/final.spef``, all rebuilt from their sources in that run. Every
-check passed.
+``results/final.spef``, all rebuilt from their sources in that run, with
+sign-off's extraction of both levels for port timing, and from
+``make handoff`` on the same build. Every check passed. The layouts are those
+of release 1.0 byte for byte, and every figure that run 19 also measured
+came out the same.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +420,17 @@ check passed.
    * - IR split
      - pass
      - VDD 0.433% + 1.921% = 2.354%, VSS 0.502% + 1.786% = 2.288%, limit 3%
+   * - port timing
+     - pass
+     - least setup at SS +178.9 ps at the top (``rsp_ready``), +213.6 ps on
+       the slice (``gnt_valid[3]``); least hold at FF +26.8 ps
+       (``ack_ready[19]``) and +23.9 ps (``ack_data[0]``); shift mode over
+       4,478 ps of setup, the same hold; no port untimed
+   * - hand-off
+     - pass
+     - 38 files; the twelve SDC files source nothing, and in the eight
+       timing comparisons every port's slack equals the project's
+       constraints' to 0.000 ps, with no port unconstrained
    * - table enables
      - pass
      - all 12 bench runs with the checker at the register file pins

@@ -43,7 +43,12 @@ Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the registers, as the
-sign-off's ``at_mean_arrival`` gives it. Every minimum delay is 0.
+sign-off's ``at_mean_arrival`` gives it: the register whose arrival is
+nearest the mean serves as the reference pin of every input and output
+delay. Every minimum delay is 0. The hand-off's SDC files name that register
+for each corner in place of the call (:doc:`integration`, section Views), and
+``make check-port-timing`` times every port with the register as a capture
+clock (:doc:`checks`, section Port timing).
 
 .. list-table:: Top, function mode
    :header-rows: 1

@@ -684,9 +684,10 @@ Sign-off of run 19 timed the top on the slices' Liberty views, and the
 project's flat check timed the whole unit on the netlists and SPEF of both
 levels, with 79.2 ps of setup slack at SS and 12.7 ps of hold slack at FF.
 
-In run 19 both levels passed the sign-off command (``SIGNOFF PASS`` for
+In run 22 both levels passed the sign-off command (``SIGNOFF PASS`` for
 ``eci_slice`` and ``eci``), and every check of the project's own passed too:
 the top's power settings, the scan chains, the reset and pin benches, flat
 timing and clock skew (58.1 ps at SS against 100 ps), the floorplan checks,
-the drop split, the wire fit and the stage margins. The block is signed off at
-release 1.0.
+the drop split, port timing, the wire fit and the stage margins, and
+``make handoff`` with its check. The block is signed off at release 1.0.1,
+whose layouts are release 1.0's byte for byte.

@@ -247,3 +247,23 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - -
      - -
      - 18.7 and 152.5 mW, drop 1.14% VDD, 0.92% VSS
+   * - 22 release 1.0.1, clean checkout
+     - bed4d1d
+     - slice
+     - sign-off, PASS
+     - +91.9
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 14,411 um2, 26,380 cells, 52.26%; DEF equal to run 19's
+   * - 22 release 1.0.1, clean checkout
+     - bed4d1d
+     - top
+     - sign-off, PASS
+     - +179.0
+     - 0
+     - +21.3
+     - 0
+     - 0
+     - 139,851 um2, IR 1.92%; DEF equal to run 19's; mutants 30 of 30
