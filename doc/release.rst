@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the unit ``eci`` is commit ``b3ea555``. It holds the frozen
 RTL of f05fffe, the flow that builds both levels, the eight slices
@@ -7,7 +10,7 @@ RTL of f05fffe, the flow that builds both levels, the eight slices
 levels as ``make handoff`` gathers them from that build.
 
 Rebuilding it
--------------
+~~~~~~~~~~~~~
 
 The release builds from its own checkout with the tools that the README
 names::
@@ -25,7 +28,7 @@ byte for byte. A GDS file records the time at which it was written, so its
 checksum changes with every build.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of b3ea555, beside
 the locked limits so that the lock check applied, on 2026-12-21 from 03:26 to
@@ -66,7 +69,7 @@ with 18 of 18 figures. The project's own checks of the same run:
 ``make signoff`` exited 0: the block is signed off at release 1.0.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` on the build of run 19 gathered 30 files, and its check
 found the netlist, LEF, DEF, the six Liberty views and the GDS of each level
@@ -171,7 +174,7 @@ in agreement (pins, outline, corners and checksums).
 
 
 Open items
-----------
+~~~~~~~~~~
 
 No item is open: ``signoff/pending`` is empty and no check fails or is
 waived. These weaknesses stand, none of which fails a check:
@@ -189,6 +192,279 @@ waived. These weaknesses stand, none of which fails a check:
   involve them are estimates.
 * A timing of the top's outputs in a session of the layout tool read 21 to 61
   ps less slack than sign-off's table of every port. The cause is not known.
+
+The release commit is not changed by later work, and ``make signoff`` on its
+own checkout rebuilds it.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ``bed4d1d``. It keeps release 1.0's RTL, flow and
+layouts: the final DEF of each level is equal byte for byte to release 1.0's
+(below). It changes what is handed off, how the port figures are measured,
+and one run of the bench.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Hand-off constraints that stand alone. Release 1.0's four SDC files sourced
+  the sign-off command's procedures to find the reference register of the
+  port budgets, so chip timing could not read them. ``make handoff`` now
+  writes one SDC file per level, mode and corner (twelve files) with that
+  register written out as a named pin, and the hand-off check times each
+  file on the hand-off's own netlist, Liberty and SPEF, with the sign-off
+  command's folder hidden, against the project's constraints. The hand-off's
+  SPEF files are now sign-off's extraction of each level.
+* One set of port figures. Sign-off's table of every port counts an output
+  budget from the reference register's late arrival for setup and its early
+  arrival for hold, without shared-path credit, and read the top's outputs
+  up to 51.7 ps looser than a timer that takes that register as a capture
+  clock (run 20). ``make check-port-timing`` times every port of both levels
+  in both modes that way on sign-off's extraction and stands in for those
+  figures; ``signoff/pending`` lists the difference as a fault of the
+  sign-off command (reason starting ``tool:``).
+* The top's mutant 28 (one bit of a broadcast's destination compare in
+  slice 0 forced to 1) is caught: the bench's ``classchg`` run fills slice
+  0's local entries with destinations one bit apart. Sign-off's draw now
+  catches 30 of the top's 30 mutants.
+* The equivalence targets are named after the check (``equiv-slice``,
+  ``equiv-slice-bad``), and no file outside ``tools/`` names a tool.
+* ``make ir-spec-power`` gives both levels' drop with the register files at
+  the specification's 1.5 and 0.8 mW alone (run 21), beside the figures that
+  sign-off judged, in the floorplan chapters and the integration notes.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+::
+
+   git clone REPOSITORY eci && cd eci && git checkout bed4d1d
+   make signoff
+   make handoff
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of bed4d1d, beside
+the locked limits so that the lock check applied, on 2026-12-21 from 10:26 to
+12:13 (run 22, beside a CI run for its first 23 minutes). Then
+``signoff run --release`` on each level from the same build, each with its
+own ``--out``, from 12:13 to 13:50 (26 and 71 minutes). Each command's last line:
+
+.. code-block:: text
+
+   make signoff
+   SIGNOFF PASS eci_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: check-top-power passed
+   SIGNOFF PASS eci: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: signoff-checks passed
+
+.. code-block:: text
+
+   signoff run signoff/eci_slice.toml --release -j 8 --out build/signoff_release/eci_slice
+   SIGNOFF PASS eci_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/eci.toml --release -j 8 --out build/signoff_release/eci
+   SIGNOFF PASS eci: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs add the ``record`` check, which passed at both levels with
+18 of 18 figures.
+
+The record that ``make signoff`` wrote equals the committed
+``runs/signoff.csv``, so the working tree of the clone stayed clean. The
+project's own checks of the same run:
+
+.. code-block:: text
+
+   scan shift: 5 chains of the slice and 43 of the top, 256 bits each, no mismatch
+   reset from unknown: no control output unknown after reset, all four netlists
+   flat timing: passed at ss (setup +79.2 ps, hold +32.9 ps) and ff (hold +12.7 ps)
+   flat clk skew: 58.1 ps at ss, 48.1 ps at ff (limit 100 ps)
+   slice utilization 52.26% (target 52%, within 0.5 points); SLVT 23.5%
+   slices: 8, widest channel 6.048 um; pins: 1984 north, 1170 south, 77 west; top SLVT 1.2%
+   ir split: VDD 2.354%, VSS 2.288% (limit 3%)
+   table enables: 12 of 12 runs pass
+   port timing: 8 sessions passed; top outputs +208.2 ps setup at SS, +26.8 ps hold at FF
+   rc fit: slice 10.8 ps, top 14.8 ps (limit 25 ps)
+   margins: passed, 0 faults
+
+``make signoff`` exited 0. The final DEF of each level is equal byte for
+byte to release 1.0's:
+
+.. code-block:: text
+
+   9d24f46f7c7a10e4c1b907299b3d134b94ffbca4d26e3d390dc8b033e2743d15  eci_slice final.def
+   5bc71f74ab299c23b3b4c8b4b7c5c2cbac8ccc64be3ee14033e506a7ec20acec  eci final.def
+
+Sign-off's mutant draw caught 27 of the slice's 30 mutants and all 30 of the
+top's.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` on the build of run 22, started once sign-off had written the
+top's extraction, gathered 38 files in 4 minutes. Its
+check found the netlist, LEF, DEF, the six Liberty views and the GDS of each
+level in agreement, the twelve SDC files free of any sourced file or sign-off
+procedure, and in each of the eight timing comparisons (two levels, two
+modes, setup at SS and hold at FF) every port's slack equal to the project's
+constraints' to 0.000 ps, with no port unconstrained:
+
+.. code-block:: text
+
+   eci_slice: func slow setup: 503 ports (466 timed, 1 constant, 0 asynchronous, 36 unread, 0 unconstrained), worst 213.6 ps at gnt_valid[3]
+   eci_slice: func fast hold: 503 ports (466 timed, 1 constant, 0 asynchronous, 36 unread, 0 unconstrained), worst 23.9 ps at ack_data[0]
+   eci: func slow setup: 3229 ports (3068 timed, 1 constant, 0 asynchronous, 160 unread, 0 unconstrained), worst 178.9 ps at rsp_ready
+   eci: func fast hold: 3229 ports (3066 timed, 1 constant, 2 asynchronous, 160 unread, 0 unconstrained), worst 26.8 ps at ack_ready[19]
+   handoff check: eci_slice and eci agree
+
+The DEF, LEF, Liberty, netlist and SDC files are equal byte for byte to those
+of an earlier build of the same flow on the same day. The GDS and SPEF files record the time
+at which they were written, so their checksums change with every build; the
+SPEF files differ in their ``*DATE`` line only.
+
+.. list-table:: Hand-off manifest of release 1.0.1 (``build/handoff/manifest.txt``, run 22)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``eci_slice.gds``
+     - 48,651,798
+     - ``0cb58e108b7e6c1cb84ae1326a5b7fa29ba1762e489871bdb8ba89191debd6de``
+   * - ``eci_slice.def``
+     - 40,956,736
+     - ``9d24f46f7c7a10e4c1b907299b3d134b94ffbca4d26e3d390dc8b033e2743d15``
+   * - ``eci_slice.lef``
+     - 127,880
+     - ``54314354a238b3914fff40a27e3053c6c4046ca9f0c44e1da454f8bc501c37af``
+   * - ``eci_slice_slow.lib``
+     - 1,264,557
+     - ``1a7150da8f214e18e466d7a459542ba30dcd990d28674f9cd7db4f3457ef04b1``
+   * - ``eci_slice_shift_slow.lib``
+     - 1,264,533
+     - ``841044dc09a1ea5879b1c4fd66c1819fba839b381e582fdf1dc6b6e871545522``
+   * - ``eci_slice_slow.spef``
+     - 60,571,299
+     - ``a52134a8839e170691502c9e1c4326a993f593508e7b3d07598cc1a7d994705a``
+   * - ``eci_slice_typical.lib``
+     - 1,260,482
+     - ``a03f8cfa325ec524178e7db92b5a6720a08241e702f626b3accd1426c1669ad8``
+   * - ``eci_slice_shift_typical.lib``
+     - 1,260,588
+     - ``55c5a76f1aad8c2f7cf890f2b7e20b196b9642427264d6fae591134e31379943``
+   * - ``eci_slice_typical.spef``
+     - 60,571,299
+     - ``a52134a8839e170691502c9e1c4326a993f593508e7b3d07598cc1a7d994705a``
+   * - ``eci_slice_fast.lib``
+     - 1,278,518
+     - ``8ceaf3a1c8eea7b00249562a04cb81a118df6b382a56cef681aa8e8b14629acd``
+   * - ``eci_slice_shift_fast.lib``
+     - 1,278,742
+     - ``27d285811bac6ece5916e4994ff871cb388e859b19f67288454e6ade36519c23``
+   * - ``eci_slice_fast.spef``
+     - 60,571,299
+     - ``a52134a8839e170691502c9e1c4326a993f593508e7b3d07598cc1a7d994705a``
+   * - ``eci_slice.v``
+     - 6,052,115
+     - ``4f14be5c40427c7d63b393cc169b507a34bc6cfa53749ddd940665ce716bd12a``
+   * - ``eci.gds``
+     - 75,525,734
+     - ``66d3973372fa9c4f0c6d77bf5e4c1197c1b1631f85bba4d5cd3e4115f385f773``
+   * - ``eci.def``
+     - 22,367,907
+     - ``5bc71f74ab299c23b3b4c8b4b7c5c2cbac8ccc64be3ee14033e506a7ec20acec``
+   * - ``eci.lef``
+     - 862,596
+     - ``7c6ac616758fbb0958a4fd3fed68f113db114489d15ef8c864e20bc1bcad202c``
+   * - ``eci_slow.lib``
+     - 8,246,513
+     - ``12e257af115aaf0380da9cba3e8d3e1854e0317f471d8601d89eb3a7126692b9``
+   * - ``eci_shift_slow.lib``
+     - 8,245,874
+     - ``71a566f99acbc93ba38fea46d3242315880b5252010a826bac3c486fd10469bc``
+   * - ``eci_slow.spef``
+     - 22,237,555
+     - ``4149438310cdf7d0835d5c67ecf91f41fd3618ff2ea925951e5e1ce0448d655b``
+   * - ``eci_typical.lib``
+     - 8,166,308
+     - ``83eeeb2eb688b7fa597e8615d1e1c645b49a56941dc7c26496566c071ebddcf8``
+   * - ``eci_shift_typical.lib``
+     - 8,165,883
+     - ``1495d096b4622605d464407117b55b4cb814a34091139b451c78ca6ea1fe1d86``
+   * - ``eci_typical.spef``
+     - 22,237,555
+     - ``4149438310cdf7d0835d5c67ecf91f41fd3618ff2ea925951e5e1ce0448d655b``
+   * - ``eci_fast.lib``
+     - 8,052,156
+     - ``b5f4939937b36e382a3689d6693ae5a248be10722ff71cd1d5a5f1d42f3d3d1f``
+   * - ``eci_shift_fast.lib``
+     - 8,051,770
+     - ``5a8854b02f4e26ad1281b6e97c394c66290ad60a8688f7610f243f65b17fc55a``
+   * - ``eci_fast.spef``
+     - 22,237,555
+     - ``4149438310cdf7d0835d5c67ecf91f41fd3618ff2ea925951e5e1ce0448d655b``
+   * - ``eci.v``
+     - 3,904,826
+     - ``3c38b4048e6446d71eea8a2b142ecc6873570fc39e37be7af7bfd7f454d98985``
+   * - ``eci_slice_func_slow.sdc``
+     - 4,360
+     - ``9e9a0556219984d8afabc55d24e38ca0e3583efe4a3f7094b4843cfb72299800``
+   * - ``eci_slice_func_typical.sdc``
+     - 4,365
+     - ``65234b2ebb587f5953ac97119007ca667e2b29b528561f24881711226e75822e``
+   * - ``eci_slice_func_fast.sdc``
+     - 4,346
+     - ``4abf6d5c0e863bc6d7b6032a8c2d6ae506c1f2bddc49ff09f319956251be3090``
+   * - ``eci_slice_shift_slow.sdc``
+     - 3,160
+     - ``249b488e2326282259c18a8d54785a59eef3a11c5d7275b4cc45ff2ad0609293``
+   * - ``eci_slice_shift_typical.sdc``
+     - 3,165
+     - ``c87442acbdfa4b94773ab6a939472f2680593b222922d1ea43d81e07e15aac15``
+   * - ``eci_slice_shift_fast.sdc``
+     - 3,146
+     - ``55371f909e4cfeace461ab3575a891fd4a673b3db754204ac1ef6d354acf0915``
+   * - ``eci_func_slow.sdc``
+     - 4,237
+     - ``25fc4e303a138fe0323e42b2d16b7ea8ab462089afb823c6c1905f4622655c33``
+   * - ``eci_func_typical.sdc``
+     - 4,239
+     - ``11bd4c19d897a3dac0acf0c1dd443f0357f1ad058246249468a1c645c51f2146``
+   * - ``eci_func_fast.sdc``
+     - 4,236
+     - ``a30e44df021d9c11734383bf1a8869e3a648ce57d5c545b9003ad348722725e4``
+   * - ``eci_shift_slow.sdc``
+     - 3,450
+     - ``778d53d43c536f196cd93f8acf4c4033be7d13537b3fe3682ab9b2cf450d713b``
+   * - ``eci_shift_typical.sdc``
+     - 3,452
+     - ``77655218b46e74ae4d067669fa99c9fe66b5e426d25f388adb0d19c10b3d53ce``
+   * - ``eci_shift_fast.sdc``
+     - 3,449
+     - ``7dd97f325e43e6612eea715f2cf83d5f9fecfc58ef602479f8250b094229fdf5``
+
+
+Open items
+~~~~~~~~~~
+
+One row of ``signoff/pending`` is open, ``check-port-timing``, whose reason
+starts with ``tool:``: sign-off's port table and the project's port timing
+differ on the outputs as described above, and the own check stands in. The
+sign-off verdict does not rest on it. These weaknesses stand, none of which
+fails a check:
+
+* Three of the slice's 30 mutants survive the sign-off command's draw, which
+  passes at 27 of 30. Two hold a register file's read enable high while
+  idle; the bench with the checker at the register file pins
+  (``make check-table-pins``) catches them, but the sign-off bench may not
+  look inside the unit. The third shows only from a four-state start from
+  unknown flops.
+* The top's wire fit keeps 10.2 ps to its 25 ps bound.
+* The register files have typical timing only, so slow and fast figures that
+  involve them are estimates.
+* The drop and the unit's 507.3 mW rest on sign-off's register-file power,
+  which is larger than the specification's (run 21).
 
 The release commit is not changed by later work, and ``make signoff`` on its
 own checkout rebuilds it.
