@@ -136,3 +136,62 @@ are the ``+test=`` runs of the top-level testbench.
        sends three before its first response (:doc:`interface`, Framing
        after reset).
      - bench ``corerst``
+
+Release 1.1: flag mask
+----------------------
+
+The plan's release 1.1 change, the register ``FLAG_MASK`` made as a
+functional ECO on the routed top (:doc:`release`, Release 1.1), was reviewed
+from the plan, the requirements, the frozen RTL and the sign-off method's
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - ``LEASE`` and ``CT_INDEX`` are clocked through ``u_bank_gate``,
+       whose enable is the reset or a top write, so their next-state logic
+       tests only the address. A ``FLAG_MASK`` flop beside them on a
+       free-running clock loads ``wdata`` whenever the address is 0x09:
+       after writing 0xFE and then ``LEASE`` = 0x40, a read of
+       ``FLAG_MASK`` stores its header and the mask becomes 0x40, and an
+       erroneous write to 0x09 loads too.
+     - high
+     - The new flops take ``u_bank_gate``'s gated clock in the RTL and in
+       the layout, listed among the frozen clock tree's exceptions.
+     - bench ``config`` (a write of ``LEASE`` then a read of ``FLAG_MASK``,
+       an erroneous write to 0x09); the ECO's equivalence check
+   * - E2
+     - Copying the changed registers' cones (``u_cfg.error``,
+       ``u_cfg.rdata[7:0]``, ``u_flag_arb.req_valid``) leaves old gates
+       without a load, and sweeping them fails the frozen placement check,
+       which counts a removed start cell.
+     - medium
+     - The cone copy reuses every existing net of equal function, so only
+       terms are added; each removed cell is listed with its reason, and
+       ``cells_removed`` has a goal.
+     - the ECO's ``frozen`` check and its figures
+   * - E3
+     - The top's worst wire-fit endpoint was ``u_cfg.rdata[7]`` (41.8 ps in
+       run 18, 14.8 ps once a free site was kept beside every west-block
+       cell). Rebuilding the read-back multiplexer on free sites of that
+       packed block can push the fit past 25 ps.
+     - medium
+     - The patch adds one term per read-data bit and one decode, and new
+       cells keep the one-site spacing.
+     - the RC fit and stage margins of the ECO'd top
+   * - E4
+     - A gate ``valid & mask[owner]`` discards releases too. Slice 2 alone
+       flags D, software clears bit 2, slice 2's average falls below
+       ``AVG_OFF``, its release is dropped, and D stays paced on all 32
+       ports until the lease ends (65,536 cycles at the reset ``LEASE``).
+     - high
+     - The arbiter takes ``stream_valid & (stream_release |
+       mask[stream_owner])``.
+     - bench run in which a masked slice releases its only entry

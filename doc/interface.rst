@@ -345,6 +345,45 @@ goes first. A lease that runs out, or a software release, waits for a cycle
 without one; a flag of that destination in the meantime restarts the lease
 and the entry stays.
 
+Flag mask
+~~~~~~~~~
+
+From release 1.1 the top register ``FLAG_MASK`` decides which slices' flag
+requests the class table takes, so that software can keep one slice's flags
+out of the table while that slice's ports are diagnosed. A flag request from
+slice s with bit s of ``FLAG_MASK`` clear is discarded at the west end of the
+flag stream, before the class table. It is not counted in ``FLAGS``, takes or
+restarts no entry, sets no mask bit and causes no broadcast. The slice is not
+told: it counts the request in its own ``FLAGS_SENT`` as before, its own bit
+stays as it was, and it repeats the flag with later samples as the Verdict
+rules say. Renewals are flag requests, so the renewals of a masked slice are
+discarded too, and an entry that only masked slices hold runs out with its
+lease.
+
+Release requests are taken from every slice, whatever ``FLAG_MASK`` holds. A
+masked slice can therefore still free an entry that it flagged before, and a
+destination that only that slice flagged stops being paced when the slice
+releases it, not when its lease runs out. ``FLAG_MASK`` changes no entry,
+mask bit or lease when it is written.
+
+A write of ``FLAG_MASK`` is applied on the ``clk`` edge that ends its
+execution, the edge on which its response starts. Each request is judged on
+the edge on which it leaves the west end of the flag stream for the class
+table. A request judged on the edge on which the write is applied, or on an
+earlier one, is judged by the old value; a request judged on a later edge is
+judged by the new value. Each request is judged by exactly one value and is
+either taken whole or discarded whole. At the ports the order is free for
+requests on the flag stream while the write executes. Every flag request
+caused by an acknowledgment that is accepted after the write's response
+header has left ``rsp_data`` is judged by the new value.
+
+``rst_n`` sets ``FLAG_MASK`` to 0xFF, so after a core reset the unit takes
+every slice's flags, as release 1.0.1 does, until software writes the
+register. A read in the first access after the sweep returns 0xFF.
+``egr_rst_n`` alone leaves ``FLAG_MASK`` as it is. An erroneous packet to
+address 0x09 (for example with reserved header bits set) changes nothing, and
+a write or read of any other register leaves ``FLAG_MASK`` as it is.
+
 Class changes
 ~~~~~~~~~~~~~
 
@@ -393,6 +432,10 @@ Events meeting on one resource
        new value; earlier ones use either value
    * - count clear during traffic
      - see Count clear
+   * - a write of ``FLAG_MASK`` and a flag request on the stream
+     - as in Flag mask: judged on the edge on which the request leaves the
+       stream, by the old value on the write's edge and earlier; free at the
+       ports while the write executes
 
 Count clear
 ~~~~~~~~~~~
@@ -681,6 +724,16 @@ Top registers (target 15):
      - 32
      - 0
      - malformed packets
+   * - 0x09
+     - ``FLAG_MASK``
+     - RW
+     - 8
+     - 0xFF
+     - bit s set: flag requests of slice s are taken (from release 1.1)
+
+``FLAG_MASK`` exists from release 1.1. In release 1.0.1 top address 0x09 is
+not listed, so any access to it is an error there. Bits ``[31:8]`` of a write
+to ``FLAG_MASK`` are ignored and read as 0.
 
 An address not listed for the target, or a ``CT_INDEX`` at or above
 ``BUCKETS`` when ``CT_ENTRY`` is read, is an error. ``CT_INDEX`` takes any
