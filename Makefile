@@ -53,6 +53,33 @@ $(BUILD)/eci_slice/synth.v: $(BUILD)/eci_slice/inputs.sha
 $(BUILD)/eci/synth.v: $(BUILD)/eci/inputs.sha
 	$(call synth_run,eci,$(BUILD)/eci)
 
+# release 1.1: the flag-mask change as patches to a copy of the frozen RTL and bench
+ECO_SRC = $(BUILD)/eco/src
+ECO_PATCHES = eco/flag_mask_rtl.patch $(wildcard eco/flag_mask_bench.patch)
+ECO_SRC_INPUTS = $(RTL) $(sort $(wildcard tb/*)) $(ECO_PATCHES)
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SRC)/applied
+
+$(BUILD)/eco/src.sha: FORCE
+	$(call refresh,sha256sum $(ECO_SRC_INPUTS))
+
+$(ECO_SRC)/applied: $(BUILD)/eco/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	sha256sum $(ECO_PATCHES) > $@
+
+# the patched top, synthesized as the frozen top was
+eco-synth: $(BUILD)/eco/synth/synth.v
+
+$(BUILD)/eco/synth/inputs.sha: FORCE $(ECO_SRC)/applied $(BUILD)/kit/kit.tcl
+	$(call refresh,sha256sum $(ECO_SRC)/applied tools/synth.tcl $(BUILD)/kit/kit.tcl $(BUILD)/kit/inputs.sha constraints/eci_func.sdc; echo '$(SYNTH_VERSION)')
+
+$(BUILD)/eco/synth/synth.v: $(BUILD)/eco/synth/inputs.sha
+	$(call synth_run,eci,$(BUILD)/eco/synth,$(ECO_SRC)/rtl)
+
 # equivalence of the placed slice, after the sources are listed
 include tools/equiv.mk
 
