@@ -2,7 +2,25 @@
 # pnr.mk and pnr_top.mk, whose variables and stamps it reads
 
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
-HANDOFF_VIEWS ?= $(ECI_BUILD)/views
+
+# the top handed off: the ECO'd top of release 1.1 (tools/eco.mk), or with HANDOFF_TOP=eci
+# release 1.0.1's routed top
+HANDOFF_TOP ?= eco
+ifeq ($(HANDOFF_TOP),eco)
+HANDOFF_TOP_BUILD := $(CURDIR)/build/eco
+HANDOFF_TOP_RUN := eci_eco
+HANDOFF_TOP_READY := $(HANDOFF_TOP_BUILD)/final.def
+HANDOFF_TOP_HASH = $(call eci_hash,$(HANDOFF_TOP_READY) $(HANDOFF_TOP_BUILD)/final.gds,eco)
+else
+HANDOFF_TOP_BUILD := $(ECI_BUILD)
+HANDOFF_TOP_RUN := eci
+HANDOFF_TOP_READY := $(call eci_stamp,finish)
+HANDOFF_TOP_HASH = $(ECI_HASH_finish)
+endif
+HANDOFF_VIEWS ?= $(HANDOFF_TOP_BUILD)/views
+HANDOFF_STAMPS := $(HANDOFF_TOP_BUILD)/stamps
+HANDOFF_LOGS_TOP := $(HANDOFF_TOP_BUILD)/logs
+handoff_top_env = RESULT_DIR=$(HANDOFF_TOP_BUILD)/results REPORT_DIR=$(HANDOFF_TOP_BUILD)/reports
 handoff_corners := slow typical fast
 
 # each corner in a session of its own and from constraints without set_driving_cell, which
@@ -13,43 +31,43 @@ $(HANDOFF_VIEWS)/eci_views.sdc: $(ECI_SDC)
 
 # each corner's stamp is named by a hash of the script, the typical slice view, the view folder
 # and the finish stage
-ECI_HASH_views := $(call eci_hash,$(ECI_ROOT)/flow/top_views.tcl $(ECI_ROOT)/flow/abstract_edges.tcl $(ECI_SLICE_LIB_TYPICAL),$(ECI_HASH_finish) $(HANDOFF_VIEWS))
-handoff_view_stamps := $(foreach corner,$(handoff_corners),$(ECI_STAMPS)/views_$(corner).$(ECI_HASH_views))
+ECI_HASH_views := $(call eci_hash,$(ECI_ROOT)/flow/top_views.tcl $(ECI_ROOT)/flow/abstract_edges.tcl $(ECI_SLICE_LIB_TYPICAL),$(HANDOFF_TOP_HASH) $(HANDOFF_VIEWS))
+handoff_view_stamps := $(foreach corner,$(handoff_corners),$(HANDOFF_STAMPS)/views_$(corner).$(ECI_HASH_views))
 
-$(handoff_view_stamps): $(ECI_STAMPS)/views_%.$(ECI_HASH_views): $(call eci_stamp,finish) $(HANDOFF_VIEWS)/eci_views.sdc \
+$(handoff_view_stamps): $(HANDOFF_STAMPS)/views_%.$(ECI_HASH_views): $(HANDOFF_TOP_READY) $(HANDOFF_VIEWS)/eci_views.sdc \
     $(ECI_SLICE_LEF) $(ECI_SLICE_LIB) $(ECI_SLICE_LIB_FAST) $(ECI_SLICE_LIB_TYPICAL)
-	@mkdir -p $(ECI_LOGS) $(ECI_STAMPS) $(HANDOFF_VIEWS)
-	@rm -f $(ECI_STAMPS)/views_$*.*
+	@mkdir -p $(HANDOFF_LOGS_TOP) $(HANDOFF_STAMPS) $(HANDOFF_VIEWS)
+	@rm -f $(HANDOFF_STAMPS)/views_$*.*
 	@echo "eci: views $*"
 	@start=$$(date +%s); \
-	cd $(ECI_BUILD) && $(eci_env) SDC_FILE=$(HANDOFF_VIEWS)/eci_views.sdc VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_VIEWS) \
-	  $(ECI_PNR) -exit $(ECI_ROOT)/flow/top_views.tcl > $(ECI_LOGS)/views_$*.log 2>&1 \
-	  || { tail -20 $(ECI_LOGS)/views_$*.log; echo "views $* failed, see $(ECI_LOGS)/views_$*.log"; exit 1; }; \
-	echo "eci: views $* took $$(( $$(date +%s) - start )) s" | tee -a $(ECI_LOGS)/views_$*.log
+	cd $(HANDOFF_TOP_BUILD) && $(eci_env) $(handoff_top_env) SDC_FILE=$(HANDOFF_VIEWS)/eci_views.sdc VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_VIEWS) \
+	  $(ECI_PNR) -exit $(ECI_ROOT)/flow/top_views.tcl > $(HANDOFF_LOGS_TOP)/views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS_TOP)/views_$*.log; echo "views $* failed, see $(HANDOFF_LOGS_TOP)/views_$*.log"; exit 1; }; \
+	echo "eci: views $* took $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_LOGS_TOP)/views_$*.log
 	@touch $@
 
 # shift mode, a corner after the function mode's session, whose parasitics it reads, and with
 # the slice's shift view of that corner
 ECI_SHIFT_SDC ?= $(ECI_ROOT)/constraints/eci_shift.sdc
 ECI_HASH_shift_views := $(call eci_hash,,shift $(ECI_HASH_views))
-handoff_shift_stamps := $(foreach corner,$(handoff_corners),$(ECI_STAMPS)/views_shift_$(corner).$(ECI_HASH_shift_views))
+handoff_shift_stamps := $(foreach corner,$(handoff_corners),$(HANDOFF_STAMPS)/views_shift_$(corner).$(ECI_HASH_shift_views))
 
 $(HANDOFF_VIEWS)/eci_shift_views.sdc: $(ECI_SHIFT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(handoff_shift_stamps): $(ECI_STAMPS)/views_shift_%.$(ECI_HASH_shift_views): $(ECI_STAMPS)/views_%.$(ECI_HASH_views) \
+$(handoff_shift_stamps): $(HANDOFF_STAMPS)/views_shift_%.$(ECI_HASH_shift_views): $(HANDOFF_STAMPS)/views_%.$(ECI_HASH_views) \
     $(HANDOFF_VIEWS)/eci_shift_views.sdc $(pnr_views)/eci_slice_shift_%.lib
-	@mkdir -p $(ECI_LOGS) $(ECI_STAMPS) $(HANDOFF_VIEWS)
-	@rm -f $(ECI_STAMPS)/views_shift_$*.*
+	@mkdir -p $(HANDOFF_LOGS_TOP) $(HANDOFF_STAMPS) $(HANDOFF_VIEWS)
+	@rm -f $(HANDOFF_STAMPS)/views_shift_$*.*
 	@echo "eci: views shift $*"
 	@start=$$(date +%s); \
-	cd $(ECI_BUILD) && $(eci_env) SDC_FILE=$(HANDOFF_VIEWS)/eci_shift_views.sdc \
+	cd $(HANDOFF_TOP_BUILD) && $(eci_env) $(handoff_top_env) SDC_FILE=$(HANDOFF_VIEWS)/eci_shift_views.sdc \
 	  SLICE_LIB=$(pnr_views)/eci_slice_shift_slow.lib SLICE_LIB_TYPICAL=$(pnr_views)/eci_slice_shift_typical.lib \
 	  SLICE_LIB_FAST=$(pnr_views)/eci_slice_shift_fast.lib VIEW_CORNER=$* VIEW_MODE=shift VIEW_DIR=$(HANDOFF_VIEWS) \
-	  $(ECI_PNR) -exit $(ECI_ROOT)/flow/top_views.tcl > $(ECI_LOGS)/views_shift_$*.log 2>&1 \
-	  || { tail -20 $(ECI_LOGS)/views_shift_$*.log; echo "views shift $* failed, see $(ECI_LOGS)/views_shift_$*.log"; exit 1; }; \
-	echo "eci: views shift $* took $$(( $$(date +%s) - start )) s" | tee -a $(ECI_LOGS)/views_shift_$*.log
+	  $(ECI_PNR) -exit $(ECI_ROOT)/flow/top_views.tcl > $(HANDOFF_LOGS_TOP)/views_shift_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS_TOP)/views_shift_$*.log; echo "views shift $* failed, see $(HANDOFF_LOGS_TOP)/views_shift_$*.log"; exit 1; }; \
+	echo "eci: views shift $* took $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_LOGS_TOP)/views_shift_$*.log
 	@touch $@
 
 # hand-off of both levels: layout, die, netlist with scan, timing of both modes, sign-off's
@@ -62,21 +80,23 @@ handoff_signoff_corner_slow := SS
 handoff_signoff_corner_typical := TT
 handoff_signoff_corner_fast := FF
 
-# $(call handoff_level,LEVEL,GDS,DEF,VIEWS)
+# $(call handoff_level,LEVEL,GDS,DEF,VIEWS,SIGN-OFF RUN)
 handoff_level = $(1).gds=$(2) $(1).def=$(3) $(1).lef=$(4)/$(1).lef \
   $(foreach corner,$(handoff_corners),$(1)_$(corner).lib=$(4)/$(1)_$(corner).lib \
     $(1)_shift_$(corner).lib=$(4)/$(1)_shift_$(corner).lib \
-    $(1)_$(corner).spef=$(HANDOFF_SIGNOFF_DIR)/$(1)/parasitics/$(handoff_signoff_corner_$(corner)).spef)
+    $(1)_$(corner).spef=$(HANDOFF_SIGNOFF_DIR)/$(5)/parasitics/$(handoff_signoff_corner_$(corner)).spef)
+handoff_run_eci_slice := eci_slice
+handoff_run_eci := $(HANDOFF_TOP_RUN)
 
 handoff_sources := \
-  $(call handoff_level,eci_slice,$(PNR_BUILD)/final.gds,$(PNR_BUILD)/final.def,$(pnr_views)) \
+  $(call handoff_level,eci_slice,$(PNR_BUILD)/final.gds,$(PNR_BUILD)/final.def,$(pnr_views),eci_slice) \
   eci_slice.v=$(pnr_views)/eci_slice.v \
-  $(call handoff_level,eci,$(ECI_BUILD)/final.gds,$(ECI_BUILD)/final.def,$(HANDOFF_VIEWS)) \
-  eci.v=$(ECI_BUILD)/final.v
+  $(call handoff_level,eci,$(HANDOFF_TOP_BUILD)/final.gds,$(HANDOFF_TOP_BUILD)/final.def,$(HANDOFF_VIEWS),$(HANDOFF_TOP_RUN)) \
+  eci.v=$(HANDOFF_TOP_BUILD)/final.v
 
 # sign-off's extraction must be of the layout handed off, so no SPEF may be older than its DEF
 handoff_spef_ages := $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_DIR)/eci_slice/parasitics/$(corner).spef:$(PNR_BUILD)/final.def \
-  $(HANDOFF_SIGNOFF_DIR)/eci/parasitics/$(corner).spef:$(ECI_BUILD)/final.def)
+  $(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_TOP_RUN)/parasitics/$(corner).spef:$(HANDOFF_TOP_BUILD)/final.def)
 
 # Each level, mode and corner gets its own SDC, in which the timer has resolved the reference
 # register of the port budgets on the hand-off's netlist and parasitics.
@@ -86,7 +106,7 @@ $(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(ECI_ROOT)/flow/handoff_sdc.tcl $(4) $(HANDO
 	@mkdir -p $(HANDOFF_LOGS)
 	@cd $(ECI_ROOT) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_SDC=$(4) HANDOFF_BLOCKS="$(5)" HANDOFF_OUTPUT=$$@ \
-	  HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF_DIR)/$(1)/timing/$(2)/$(handoff_signoff_corner_$(3))/effective.sdc \
+	  HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF_DIR)/$(handoff_run_$(1))/timing/$(2)/$(handoff_signoff_corner_$(3))/effective.sdc \
 	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; echo "handoff: $$(@F) failed, see $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log"; exit 1; }
 	@grep '^handoff sdc: $(1) ' $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log
