@@ -7,6 +7,7 @@ export FLOW_HOME
 include tools/tools.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/checks.mk
 include checks/checks.mk
@@ -86,7 +87,8 @@ include tools/equiv.mk
 # continuous integration
 CI_JOBS ?= 14
 CI_LOGS = $(BUILD)/ci
-ci_steps = ci-tools ci-function-eci ci-function-slice ci-table-pins ci-flow ci-equiv ci-early-slice ci-early-eci
+ci_steps = ci-tools ci-function-eci ci-function-slice ci-function-eco ci-table-pins ci-flow ci-equiv ci-equiv-eco \
+  ci-early-slice ci-early-eci
 
 # A sign-off run passes here when it exits 0 and its last line is PASS, OPEN or PARTIAL; OPEN
 # means that all that failed is on the pending list.
@@ -126,6 +128,14 @@ ci-function-eci:
 ci-function-slice:
 	$(call ci_signoff,signoff/eci_slice.toml --only lock$(comma)design$(comma)bench -j 4,function_eci_slice)
 
+# release 1.1: lock, design and bench of the patched copy, and the patched top's synthesis proved
+# equal to the patched RTL
+ci-function-eco:
+	$(MAKE) --no-print-directory eco-sources
+	$(call ci_signoff,signoff/eci_eco.toml --only lock$(comma)design$(comma)bench -j $(CI_JOBS),function_eci_eco)
+
+ci-equiv-eco: equiv-eco
+
 # the bench with the register files' enables checked at their pins
 ci-table-pins: check-table-pins
 
@@ -154,7 +164,9 @@ images: $(BUILD)/eci/final.png $(BUILD)/eci_slice/final.png
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD=--record writes each level's main figures to runs/signoff.csv, to be committed
 SIGNOFF_RECORD ?=
-signoff_parts = signoff-build signoff-slice check-top-power signoff-eci signoff-checks
+# Release 1.1: both levels of release 1.0.1 are rebuilt and held to its DEF files, the ECO is
+# applied to the top, and the slice and the ECO'd top are signed off and checked.
+signoff_parts = signoff-build check-release-defs signoff-slice check-top-power signoff-eci-eco signoff-checks-eco
 
 .PHONY: signoff $(signoff_parts)
 signoff:
@@ -167,12 +179,44 @@ signoff-build:
 	$(MAKE) --no-print-directory kit synth
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory eco
 
 signoff-slice:
 	$(call ci_signoff,signoff/eci_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci_slice)
 
 signoff-eci:
 	$(call ci_signoff,signoff/eci.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci)
+
+signoff-eci-eco:
+	$(call ci_signoff,signoff/eci_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci_eco)
+
+# the frozen layouts that the ECO starts from are release 1.0.1's, byte for byte
+RELEASE_DEFS ?= eco/release_1.0.1_def.sha256
+
+.PHONY: check-release-defs check-release-defs-case
+check-release-defs:
+	@sha256sum --check --strict $(RELEASE_DEFS) || { echo "FAIL a final DEF differs from release 1.0.1's"; exit 1; }
+
+check-release-defs-case:
+	$(call check_case,check-release-defs,release_defs_changed,RELEASE_DEFS=tests/cases/release_defs_changed.sha256,^FAIL a final DEF differs)
+
+# The own checks on the ECO'd top with the slices, in folders of their own. The stage margins
+# take the frozen top's stages and the ECO'd top's extracted slack.
+ECO_CHECKS = CHECK_BUILD=$(BUILD)/checks_eco RC_FIT_BUILD=$(BUILD)/rcfit_eco CHECK_TOP_DB=$(BUILD)/eco/final.odb \
+  CHECK_TOP_NETLIST=$(BUILD)/eco/final.v CHECK_TOP_SYNTH=$(BUILD)/eco/synth/synth.v \
+  CHECK_TOP_SPEF_ss=$(BUILD)/eco/results/final.spef CHECK_TOP_SPEF_ff=$(BUILD)/eco/results/final.spef \
+  CHECK_TOP_REPORT=$(BUILD)/signoff/eci_eco/report.json PORT_RUN_eci=eci_eco RC_FIT_TOP_DB=$(BUILD)/eco/final.odb \
+  MARGIN_TOP_REPORTS=$(BUILD)/eco/margins
+
+.PHONY: eco-margin-reports signoff-checks-eco
+eco-margin-reports:
+	@rm -rf $(BUILD)/eco/margins
+	@mkdir -p $(BUILD)/eco/margins
+	cp $(BUILD)/eci/reports/place_timing.rpt $(BUILD)/eci/reports/cts_timing.rpt $(BUILD)/eci/reports/groute_timing.rpt \
+	  $(BUILD)/eco/reports/finish_timing.rpt $(BUILD)/eco/margins/
+
+signoff-checks-eco: eco-margin-reports
+	$(MAKE) --no-print-directory -k checks check-rc-fit check-margins $(ECO_CHECKS)
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks check-rc-fit check-margins

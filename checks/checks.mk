@@ -10,6 +10,8 @@ CHECK_SLICE_DB ?= $(BUILD)/eci_slice/final.odb
 CHECK_TOP_DB ?= $(BUILD)/eci/final.odb
 CHECK_SLICE_NETLIST ?= $(BUILD)/eci_slice/views/eci_slice.v
 CHECK_TOP_NETLIST ?= $(BUILD)/eci/final.v
+CHECK_SLICE_SYNTH ?= $(BUILD)/eci_slice/synth.v
+CHECK_TOP_SYNTH ?= $(BUILD)/eci/synth.v
 CHECK_SLICE_SPEF_ss ?= $(BUILD)/eci_slice/views/eci_slice_slow.spef
 CHECK_SLICE_SPEF_ff ?= $(BUILD)/eci_slice/views/eci_slice_fast.spef
 CHECK_TOP_SPEF_ss ?= $(BUILD)/eci/results/final.spef
@@ -83,9 +85,9 @@ reset_x_lines = ^(req_ready|unknown)
 
 check-reset-x-slice-synth: $(CHECK_BUILD)/cells.v
 	@mkdir -p $(CHECK_BUILD)/reset_x_slice_synth
-	@test -f $(BUILD)/eci_slice/synth.v || { echo "missing $(BUILD)/eci_slice/synth.v"; exit 1; }
+	@test -f $(CHECK_SLICE_SYNTH) || { echo "missing $(CHECK_SLICE_SYNTH)"; exit 1; }
 	@$(call check_sim,$(CHECK_BUILD)/reset_x_slice_synth,reset_x_slice_tb,,$(CHECK_BUILD)/cells.v $(CHECK_MACRO_MODELS) \
-	  $(BUILD)/eci_slice/synth.v tests/bench/reset_x_slice_tb.sv,$(CHECK_BUILD)/reset_x_slice_synth/sim.log) \
+	  $(CHECK_SLICE_SYNTH) tests/bench/reset_x_slice_tb.sv,$(CHECK_BUILD)/reset_x_slice_synth/sim.log) \
 	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/reset_x_slice_synth/sim.log
 	$(call check_bench_result,$(CHECK_BUILD)/reset_x_slice_synth/sim.log,$(reset_x_lines),reset check: done)
 
@@ -98,9 +100,9 @@ check-reset-x-slice-final: $(CHECK_BUILD)/cells.v
 
 check-reset-x-top-synth: $(CHECK_BUILD)/cells.v
 	@mkdir -p $(CHECK_BUILD)/reset_x_top_synth
-	@test -f $(BUILD)/eci/synth.v -a -f $(BUILD)/eci_slice/synth.v || { echo "missing a synthesized netlist"; exit 1; }
+	@test -f $(CHECK_TOP_SYNTH) -a -f $(CHECK_SLICE_SYNTH) || { echo "missing a synthesized netlist"; exit 1; }
 	@$(call check_sim,$(CHECK_BUILD)/reset_x_top_synth,reset_x_top_tb,,$(CHECK_BUILD)/cells.v $(CHECK_MACRO_MODELS) \
-	  $(BUILD)/eci_slice/synth.v $(BUILD)/eci/synth.v tests/bench/reset_x_top_tb.sv,$(CHECK_BUILD)/reset_x_top_synth/sim.log) \
+	  $(CHECK_SLICE_SYNTH) $(CHECK_TOP_SYNTH) tests/bench/reset_x_top_tb.sv,$(CHECK_BUILD)/reset_x_top_synth/sim.log) \
 	  || echo "simulator exit status $$?" >> $(CHECK_BUILD)/reset_x_top_synth/sim.log
 	$(call check_bench_result,$(CHECK_BUILD)/reset_x_top_synth/sim.log,$(reset_x_lines),reset check: done)
 
@@ -179,6 +181,9 @@ PORT_SDC_eci_slice_func ?= constraints/eci_slice_func.sdc
 PORT_SDC_eci_slice_shift ?= constraints/eci_slice_shift.sdc
 port_db_eci = $(CHECK_TOP_DB)
 port_db_eci_slice = $(CHECK_SLICE_DB)
+# the sign-off run of each level whose extraction is read
+PORT_RUN_eci ?= eci
+PORT_RUN_eci_slice ?= eci_slice
 port_spef_ss = SS
 port_spef_ff = FF
 port_lib_func_ss = eci_slice_slow.lib
@@ -196,7 +201,7 @@ port_reserved_eci_slice = req_data 32 27 31 bus_wdata 32 16 31
 
 # $(call port_session,LEVEL,MODE,CORNER)
 port_session = $(call check_router,PORT_LEVEL=$(1) PORT_CORNER=$(3) PORT_DB=$(port_db_$(1)) \
-  PORT_SPEF=$(PORT_SIGNOFF_DIR)/$(1)/parasitics/$(port_spef_$(3)).spef PORT_SDC=$(PORT_SDC_$(1)_$(2)) \
+  PORT_SPEF=$(PORT_SIGNOFF_DIR)/$(PORT_RUN_$(1))/parasitics/$(port_spef_$(3)).spef PORT_SDC=$(PORT_SDC_$(1)_$(2)) \
   PORT_TABLE=$(CHECK_BUILD)/ports/$(1)_$(2)_$(3).tsv PORT_SLICE_LIB=$(BUILD)/eci_slice/views/$(port_lib_$(2)_$(3)) \
   PORT_UNTIMED='$(or $(port_untimed_$(3)),$(port_untimed_$(3)_$(1)))' PORT_RESERVED='$(port_reserved_$(1))',\
   checks/port_timing.tcl,$(CHECK_BUILD)/ports/$(1)_$(2)_$(3).log)

@@ -38,23 +38,39 @@
    wire        slice_write_ok;
    wire        top_read_ok;
    wire        top_write_ok;
-+  wire        mask_addr;
++  wire        mask_ok;
    wire        access_ok;
    wire        word_in;
    wire        word_sync;
-@@ -122,8 +124,9 @@
-   // address map
-   assign slice_read_ok = addr <= 8'h05 || addr == 8'h07 || (addr >= 8'h10 && addr < RATE_END) || (addr >= 8'h20 && addr < BURST_END) || (addr >= 8'h30 && addr <= 8'h35);
-   assign slice_write_ok = addr <= 8'h06 || (addr >= 8'h10 && addr < RATE_END) || (addr >= 8'h20 && addr < BURST_END);
--  assign top_read_ok = addr <= 8'h08 && addr != 8'h04 && !(addr == 8'h03 && ct_index >= TABLE_SIZE);
--  assign top_write_ok = addr == 8'h01 || addr == 8'h02 || addr == 8'h04;
-+  assign mask_addr = addr == 8'h09;
-+  assign top_read_ok = (addr <= 8'h08 && addr != 8'h04 && !(addr == 8'h03 && ct_index >= TABLE_SIZE)) || mask_addr;
-+  assign top_write_ok = addr == 8'h01 || addr == 8'h02 || addr == 8'h04 || mask_addr;
+@@ -126,6 +128,18 @@
+   assign top_write_ok = addr == 8'h01 || addr == 8'h02 || addr == 8'h04;
    assign access_ok = header[15:0] == 16'd0 && ((is_read && ((to_top && top_read_ok) || (to_slice && slice_read_ok))) || (is_write && ((to_top && top_write_ok) || ((to_slice || to_all) && slice_write_ok))));
  
++  // flag mask terms
++  // These stay nets of their own in synthesis, so that the change is made in the layout as terms
++  // added to the frozen decode and read-back logic.
++  (* keep *) wire       mask_addr;
++  (* keep *) wire       mask_check;
++  (* keep *) wire [7:0] mask_read;
++
++  assign mask_addr = addr == 8'h09;
++  assign mask_ok = header[15:0] == 16'd0 && to_top && mask_addr && (is_read || is_write);
++  assign mask_check = state == S_CHECK && mask_ok;
++  assign mask_read = flag_mask & {8{rst_n && state == S_EXEC && !error && to_top && is_read && mask_addr}};
++
    // packet words
-@@ -276,6 +279,7 @@
+   assign word_in = cfg_valid && cfg_ready;
+   assign word_sync = &cfg_data;
+@@ -199,7 +213,7 @@
+         end
+ 
+         S_CHECK: begin
+-          error <= !access_ok;
++          error <= !access_ok && !mask_check;
+           state <= S_EXEC;
+         end
+ 
+@@ -276,6 +290,7 @@
      if (!rst_n) begin
        lease <= 12'd64;
        ct_index <= 4'd0;
@@ -62,7 +78,7 @@
      end else begin
        if (addr == 8'h01 && wdata[11:0] != 12'd0) begin
          lease <= wdata[11:0];
-@@ -283,6 +287,9 @@
+@@ -283,6 +298,9 @@
        if (addr == 8'h02) begin
          ct_index <= wdata[3:0];
        end
@@ -72,14 +88,15 @@
      end
    end
  
-@@ -370,6 +377,7 @@
-       8'h06: top_value = full_count;
-       8'h07: top_value = casts_count;
-       8'h08: top_value = errors_count;
-+      8'h09: top_value = {24'd0, flag_mask};
-       default: top_value = 32'd0;
-     endcase
-   end
+@@ -379,7 +397,7 @@
+       rdata <= 32'd0;
+     end else if (state == S_EXEC) begin
+       if (!error && to_top && is_read) begin
+-        rdata <= top_value;
++        rdata <= top_value | {24'd0, mask_read};
+       end else begin
+         rdata <= 32'd0;
+       end
 --- a/rtl/eci_flag_arb.v
 +++ b/rtl/eci_flag_arb.v
 @@ -8,6 +8,9 @@
@@ -92,12 +109,24 @@
    // one request per cycle into the class table
    output reg       req_valid,
    output reg       req_release,
-@@ -21,7 +24,7 @@
+@@ -15,13 +18,19 @@
+   output reg [7:0] req_slice
+ );
+ 
++  // kept for the layout change, as mask_addr in eci_cfg
++  (* keep *) wire taken;
++
+   integer i;
+ 
++  // releases pass whatever the mask holds
++  assign taken = stream_release || flag_mask[stream_owner];
++
+   always @(posedge clk) begin
      if (!rst_n) begin
        req_valid <= 1'b0;
      end else begin
 -      req_valid <= stream_valid;
-+      req_valid <= stream_valid && (stream_release || flag_mask[stream_owner]);
++      req_valid <= stream_valid && taken;
      end
    end
  
