@@ -412,6 +412,13 @@ delivers at most one request per cycle to ``eci_flag_arb`` at the west end,
 which passes it to the class table. Each slice can send one request every
 eight cycles, and no ready is needed.
 
+From release 1.1 the arbiter takes a request only when it is a release or
+its owner's bit of ``FLAG_MASK`` is set, so a masked slice's flags stop at the
+west end while its releases still pass (:doc:`interface`, Flag mask). The
+register sits in ``eci_cfg`` beside ``LEASE`` and ``CT_INDEX``, in the bank
+that ``u_bank_gate`` clocks, so its flops load only on a top write or a reset
+and their next-state logic needs no enable of its own.
+
 Broadcast and bus
 ~~~~~~~~~~~~~~~~~
 
