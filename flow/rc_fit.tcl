@@ -69,8 +69,38 @@ source $::env(RC_RC)
 # the port budgets count from the mean clock arrival of the built tree, so the constraints are
 # read again whenever the parasitics change
 set ::clock_tree_built 1
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
 proc read_constraints {} {
   read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# the constraints with the extraction's reference registers written in
+proc read_constraints_as_extracted {} {
+  set references [dict create]
+  foreach line [split [string trim [read_file $::out_dir/reference.txt]] "\n"] {
+    dict set references [lindex $line 0] [lindex $line 1]
+  }
+  set text [read_file $::sdc_file]
+  foreach {match clock} [regexp -all -inline -- {\[at_mean_arrival (\w+)\]} $text] {
+    if {![dict exists $references $clock]} {
+      error "rc fit: no reference register of $clock from the extraction"
+    }
+    set name [string map {[ \\[ ] \\]} [dict get $references $clock]]
+    if {[llength [get_pins -quiet $name]] != 1} {
+      error "rc fit: the reference register $name of $clock is not one pin of the design"
+    }
+    set text [string map [list $match "\[list -clock $clock -reference_pin \[get_pins {$name}\]\]"] $text]
+  }
+  set channel [open $::out_dir/constraints.sdc w]
+  puts $channel $text
+  close $channel
+  read_sdc $::out_dir/constraints.sdc
   set_propagated_clock [all_clocks]
 }
 
@@ -136,6 +166,17 @@ if {$mode eq "extract"} {
   write_spef $out_dir/extracted.spef
   read_spef $out_dir/extracted.spef
   read_constraints
+
+  # The port budgets' reference registers as the extraction sets them. Left to pick their own,
+  # the global-route sessions took another register on the ECO'd top and moved every output's
+  # budget by up to 20 ps, which no wire caused.
+  set channel [open $out_dir/reference.txt w]
+  foreach clock [lsort -unique [regexp -all -inline -- {at_mean_arrival \w+} [read_file $::sdc_file]]] {
+    set clock [lindex $clock 1]
+    puts $channel "$clock [get_full_name [lindex [at_mean_arrival $clock] 3]]"
+  }
+  close $channel
+
   set channel [open $out_dir/extracted.tsv w]
   puts $channel "endpoint\tslack_ps"
   foreach path_end [worst_endpoints $endpoint_count] {
@@ -169,7 +210,7 @@ foreach trial $trials {
   # the global route is redone for each trial, since the router's choice of layers follows the rc
   global_route -allow_congestion
   estimate_parasitics -global_routing
-  read_constraints
+  read_constraints_as_extracted
   set slacks [lmap name $endpoints { endpoint_slack $name }]
   puts $channel "[lindex $trial 0]\t[join [lmap slack $slacks { if {$slack eq "nan"} { set slack } else { format %.2f $slack } }] \t]"
   flush $channel
