@@ -201,7 +201,7 @@ check-release-defs-case:
 	$(call check_case,check-release-defs,release_defs_changed,RELEASE_DEFS=tests/cases/release_defs_changed.sha256,^FAIL a final DEF differs)
 
 # The own checks on the ECO'd top with the slices, in folders of their own. The stage margins
-# take the frozen top's stages and the ECO'd top's extracted slack.
+# take the frozen top's stages and the ECO'd top's extracted slack after the ECO stage.
 ECO_CHECKS = CHECK_BUILD=$(BUILD)/checks_eco RC_FIT_BUILD=$(BUILD)/rcfit_eco CHECK_TOP_DB=$(BUILD)/eco/final.odb \
   CHECK_TOP_NETLIST=$(BUILD)/eco/final.v CHECK_TOP_SYNTH=$(BUILD)/eco/synth/synth.v \
   CHECK_TOP_SPEF_ss=$(BUILD)/eco/results/final.spef CHECK_TOP_SPEF_ff=$(BUILD)/eco/results/final.spef \
@@ -213,7 +213,8 @@ eco-margin-reports:
 	@rm -rf $(BUILD)/eco/margins
 	@mkdir -p $(BUILD)/eco/margins
 	cp $(BUILD)/eci/reports/place_timing.rpt $(BUILD)/eci/reports/cts_timing.rpt $(BUILD)/eci/reports/groute_timing.rpt \
-	  $(BUILD)/eco/reports/finish_timing.rpt $(BUILD)/eco/margins/
+	  $(BUILD)/eco/margins/
+	cp $(BUILD)/eco/reports/eco_after_timing.rpt $(BUILD)/eco/margins/finish_timing.rpt
 
 signoff-checks-eco: eco-margin-reports
 	$(MAKE) --no-print-directory -k checks check-rc-fit check-margins $(ECO_CHECKS)

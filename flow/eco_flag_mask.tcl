@@ -88,7 +88,10 @@ proc find_inst {name} {
   return $inst
 }
 
+# Names read from the netlist keep their brackets escaped in the database, as the DEF and the
+# extraction write them; a new register's name is stored the same way.
 proc eco_cell {name master pins} {
+  set name [string map {[ \\[ ] \\]} $name]
   set lib_cell [$::db findMaster $master]
   if {$lib_cell eq "NULL"} {
     error "eco: no master $master"
@@ -195,17 +198,77 @@ if {[llength $unplaced]} {
   error "eco: no placed neighbour for [llength $unplaced] new cells"
 }
 
+proc new_cells {} {
+  return [get_cells [lmap inst $::new_insts { $inst getName }]]
+}
+
+# Synthesis sized the copied gates without wires. A new cell whose net breaks the slew limit is
+# swapped for a stronger cell of its kind, and no buffer is added, so that the nets around the
+# change keep their routes.
+proc drive_strength {name} {
+  if {![regexp {x(\d*)(p(\d+))?_ASAP7} $name -> whole - fraction]} {
+    return 0
+  }
+  if {$whole eq ""} {
+    set whole 0
+  }
+  return [expr {$whole + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+}
+proc stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*x)[0-9p]+(_ASAP7_75t_\w+)$} $name -> family flavour]} {
+    return ""
+  }
+  set best ""
+  foreach lib [$::db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [$candidate getName]
+      if {[regexp "^$family\[0-9p\]+$flavour\$" $other] && [drive_strength $other] > [drive_strength $name]
+          && ($best eq "" || [drive_strength $other] < [drive_strength [$best getName]])} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+# the estimate before routing gets a margin of 30 ps on the slew limit
+set_max_transition 170 [current_design]
+set resized 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  with_output_to_variable slews {
+    report_check_types -max_slew -violators
+  }
+  set drivers {}
+  foreach {match pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && $driver in $new_insts && $driver ni $drivers} {
+        lappend drivers $driver
+      }
+    }
+  }
+  if {![llength $drivers]} {
+    break
+  }
+  foreach inst $drivers {
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+}
+puts "eco: $resized new cells resized for slew"
+
 # the start cells hold their places; new cells keep a free site on each side, as the west block does
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
-}
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-proc new_cells {} {
-  return [get_cells [lmap inst $::new_insts { escaped [$inst getName] }]]
 }
 set_placement_padding -instances [new_cells] -left 1 -right 1
 detailed_placement
@@ -323,7 +386,7 @@ foreach line $chain_lines {
   lassign $line index clock name
   if {$index == $chain && !$inserted} {
     foreach flop $order {
-      puts $handle "$index $clock [escaped [$flop getName]]"
+      puts $handle "$index $clock [$flop getName]"
     }
     set inserted 1
   }
