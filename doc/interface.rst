@@ -366,6 +366,11 @@ destination that only that slice flagged stops being paced when the slice
 releases it, not when its lease runs out. ``FLAG_MASK`` changes no entry,
 mask bit or lease when it is written.
 
+An entry that a masked slice and an unmasked one both hold keeps both mask
+bits. The unmasked slice's renewals keep its lease running, and the masked
+slice's bit is cleared only by that slice's release or when the entry is
+freed.
+
 A write of ``FLAG_MASK`` is applied on the ``clk`` edge that ends its
 execution, the edge on which its response starts. Each request is judged on
 the edge on which it leaves the west end of the flag stream for the class
