@@ -165,8 +165,10 @@ notes.
      - high
      - The new flops take ``u_bank_gate``'s gated clock in the RTL and in
        the layout, listed among the frozen clock tree's exceptions.
-     - bench ``config`` (a write of ``LEASE`` then a read of ``FLAG_MASK``,
-       an erroneous write to 0x09); the ECO's equivalence check
+     - bench ``config`` (writes of ``LEASE``, ``CT_INDEX`` and
+       ``CT_RELEASE`` then reads of ``FLAG_MASK``, eight erroneous packets to
+       0x09); the ECO'd top's ``equiv``, ``rtl`` and ``frozen`` clock-tree
+       checks (run 24)
    * - E2
      - Copying the changed registers' cones (``u_cfg.error``,
        ``u_cfg.rdata[7:0]``, ``u_flag_arb.req_valid``) leaves old gates
@@ -176,7 +178,8 @@ notes.
      - The cone copy reuses every existing net of equal function, so only
        terms are added; each removed cell is listed with its reason, and
        ``cells_removed`` has a goal.
-     - the ECO's ``frozen`` check and its figures
+     - the ECO's ``frozen`` check and its figures: 71 cells added, none
+       removed or moved (runs 23 and 24)
    * - E3
      - The top's worst wire-fit endpoint was ``u_cfg.rdata[7]`` (41.8 ps in
        run 18, 14.8 ps once a free site was kept beside every west-block
@@ -185,7 +188,9 @@ notes.
      - medium
      - The patch adds one term per read-data bit and one decode, and new
        cells keep the one-site spacing.
-     - the RC fit and stage margins of the ECO'd top
+     - the RC fit and stage margins of the ECO'd top: 13.0 ps and 6 of 6
+       (run 24); layouts 1 and 2 of run 23 failed the fit at 29.7 and
+       26.0 ps
    * - E4
      - A gate ``valid & mask[owner]`` discards releases too. Slice 2 alone
        flags D, software clears bit 2, slice 2's average falls below
@@ -194,4 +199,5 @@ notes.
      - high
      - The arbiter takes ``stream_valid & (stream_release |
        mask[stream_owner])``.
-     - bench run in which a masked slice releases its only entry
+     - bench ``expire``, in which masked slice 3 releases its only entry and
+       every port grants the destination at once
