@@ -15,6 +15,22 @@ eci,setup_slack_ns,0.178966
 eci,synth_cells,6536
 eci,timed_endpoints,13774
 eci,wire_length_um,185575
+eci_eco,bench_cycles,8277
+eci_eco,bench_grant_latency_cycles,4
+eci_eco,bench_slice_gevents_per_s,3.2
+eci_eco,cell_area_um2,1800.18
+eci_eco,core_area_um2,137593
+eci_eco,die_area_um2,139851
+eci_eco,excepted_endpoints,16
+eci_eco,exceptions,6
+eci_eco,hold_slack_ns,0.021288
+eci_eco,max_delays_ns,1
+eci_eco,period_ns,1.25
+eci_eco,power_mw,507.319
+eci_eco,setup_slack_ns,0.179085
+eci_eco,synth_cells,6639
+eci_eco,timed_endpoints,13806
+eci_eco,wire_length_um,187747
 eci_slice,bench_cycles,8277
 eci_slice,bench_grant_latency_cycles,4
 eci_slice,bench_slice_gevents_per_s,3.2
