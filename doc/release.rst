@@ -468,3 +468,138 @@ fails a check:
 
 The release commit is not changed by later work, and ``make signoff`` on its
 own checkout rebuilds it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the top register ``FLAG_MASK`` (:doc:`interface`, Flag
+mask), so that software can keep one slice's flags out of the class table
+while that slice's ports are diagnosed. It is made as a functional ECO on
+release 1.0.1's routed top. The frozen RTL, bench and flow stay as they are,
+so ``make`` still rebuilds release 1.0.1's layouts from them, and the slices,
+their layout and their sign-off are not touched.
+
+The ECO's plan
+~~~~~~~~~~~~~~
+
+The change is two patches in ``eco/``, one to a copy of the RTL and one to a
+copy of the bench and reference model, which ``make eco-sources`` applies
+under ``build/eco/src``. The patched top is synthesized as the frozen top is.
+The ECO stage then starts from release 1.0.1's routed top as ``make`` builds
+it and copies the fan-in cones of the changed registers from the patched
+netlist into the database. A cone is cut wherever the routed design already
+has a net of the same function, so the change adds terms to the existing
+logic and the read-back multiplexer is not rebuilt (design review E3). The
+new cells go on free sites near their fan-in, with one free site beside each
+as in the rest of the west block, and no start cell moves. The eight new
+flops are scan flops on ``u_bank_gate``'s gated clock (E1), stitched at the
+west end of a top ``clk`` chain. The touched nets are routed incrementally,
+then fill, extraction, GDS and the hand-off views follow.
+
+The goals of the ECO's sign-off configuration were derived from the change
+before its first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - at most 90
+     - 8 flops; 2 cells a bit for their reset and load (16); the address
+       decode (3); a select and one term a bit into ``rdata[7:0]`` (18); the
+       decode's term into ``error`` (3); the mask select by owner and the
+       release term into the arbiter's valid (10). That is 58, and hold
+       buffers on the new paths and the scan stitch may add up to half again
+   * - ``cells_removed``
+     - at most 20
+     - a term added to a register's next state can leave that register's
+       old last gate without a load: 10 registers change, at most 2 gates
+       each
+   * - ``cells_moved``
+     - 0
+     - no start cell moves
+   * - ``nets_rerouted``
+     - at most 200
+     - about 60 new nets, about 25 existing nets that gain a load (address,
+       write data, state, owner, valid, reset, clock and scan enable), 10
+       next-state nets and 2 scan nets, about 100 in all; the router may
+       reroute as many neighbours again where it clears its own violations
+
+The ECO's figures
+~~~~~~~~~~~~~~~~~
+
+The ECO stage (run 23, layout 7) derives the patch from the patched top's
+synthesis in 31 s and applies, places and routes it in 15 s. Each of the ten
+changed registers gets a term: ``rdata[7:0]`` an OR term of the kept
+``mask_read`` bit, ``error`` an AND term of the kept ``mask_check``, and the
+arbiter's ``req_valid`` an AND term of the kept ``taken``. Equal gates are
+merged and a routed net that feeds several new gates feeds them through one
+buffer. The patch is checked against the patched synthesis at every end point
+before it is written, by simulation and by proof of the ends that it
+touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Run 24
+   * - cells added
+     - at most 90
+     - 71 (8 scan flops, 19 inverters, 9 AND3, 9 OR2, 8 AO32,
+       6 buffers, 12 others)
+   * - cells removed
+     - at most 20
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - at most 200
+     - 120
+   * - new cells resized for slew
+     -
+     - 13, to the next drive strength or two
+   * - hold cells added
+     -
+     - 0 (no repair round was needed)
+
+.. list-table:: Sign-off's worst slack, release 1.0.1's top (run 22) and the ECO'd top (run 24), ps
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Release 1.0.1
+     - Release 1.1
+   * - ``func`` SS setup
+     - +179.0
+     - +179.1
+   * - ``func`` SS hold
+     - +51.4
+     - +51.4
+   * - ``func`` FF setup
+     - +404.5
+     - +406.5
+   * - ``func`` FF hold
+     - +21.3
+     - +21.3
+   * - ``shift`` SS setup
+     - +892.9
+     - +892.8
+   * - ``shift`` SS hold
+     - +51.4
+     - +51.4
+   * - ``shift`` FF setup
+     - +948.4
+     - +948.4
+   * - ``shift`` FF hold
+     - +21.3
+     - +21.3
+
+The frozen check held the ports, pin shapes, pin order, outline, placement
+and clock tree of release 1.0.1's routed top, with the eight ``FLAG_MASK``
+flops listed as the clock tree's only change (``frozen`` passed 7 of 7
+items). Added cells are no change of what is kept, and the ECO removes none,
+so they need no entry: the sign-off command fails an entry that matches
+nothing.

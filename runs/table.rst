@@ -267,3 +267,33 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 139,851 um2, IR 1.92%; DEF equal to run 19's; mutants 30 of 30
+   * - 23 flag-mask ECO, layouts 1 to 6
+     - working tree, 7857289 to aa1b04f
+     - top
+     - ECO stage
+     - +176.0 to +176.5
+     - 0
+     - +21.8
+     - -
+     - 0
+     - 71 to 170 cells added; wire fit 26.0 to 30.5 ps, or slew over the limit
+   * - 23 flag-mask ECO, layout 7
+     - aa1b04f
+     - top
+     - ECO stage
+     - +176.0
+     - 0
+     - +21.8
+     - -
+     - 0
+     - 71 cells added, 0 removed or moved; wire fit 13.0 ps
+   * - 24 ECO'd top, working build
+     - aa1b04f
+     - top
+     - sign-off, PASS
+     - +179.1
+     - 0
+     - +21.3
+     - 0
+     - 0
+     - 139,851 um2, IR 1.92%; 120 nets rerouted; mutants 30 of 30
