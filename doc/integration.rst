@@ -13,7 +13,9 @@ pair, ``VDD`` and ``VSS``, at 0.7 V nominal.
 Pins
 ----
 
-The places below are those of the routed top of run 19 (release 1.0). The
+The places below are those of the routed top of run 19 (release 1.0), which
+release 1.1's ECO keeps with every pin's shape and order (its frozen check,
+run 24). The
 signal pins stand on the die edge, 0.024 um wide and 0.084 um deep, on M5 at
 the north and south edges and on M4 at the west edge. The east edge has no
 pin.
@@ -232,7 +234,8 @@ section Power.
      - 5.952
      - the whole strip, one pair over the middle of every slice
 
-Sign-off of run 19 put the block at 507.3 mW at TT on the bench workload in
+Sign-off of run 19, and of run 24 on the ECO'd top, put the block at
+507.3 mW at TT on the bench workload in
 function mode, about 0.72 A on each rail. Of this, 504.4 mW are the eight
 slices at 63.05 mW each, the figure of the slice's own sign-off in the same
 run, which the top's sign-off configuration gives them, and 2.9 mW are the
@@ -353,8 +356,8 @@ sense of the SDC's input and output delays, and count from the mean clock
 arrival given under Clocks. The minimum delays are those that the SDC sets
 for hold. The last two columns are the worst slack of each row's ports at
 the top, setup at SS and hold at FF, from the project's port timing
-(``make check-port-timing``) in run 22 on sign-off's extraction of the
-routed top.
+(``make check-port-timing``) in run 24 on sign-off's extraction of the
+ECO'd top of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -371,28 +374,28 @@ routed top.
      - 500
      -
      - 0
-     - 342.2
-     - 29.0
+     - 342.1
+     - 28.8
    * - ``req_ready``
      - ``clk``
      -
      - 500
      - 0
-     - 348.2
-     - 44.8
+     - 348.3
+     - 44.4
    * - ``gnt_*``
      - ``clk``
      -
      - 625
      - 0
-     - 208.2
-     - 36.9
+     - 208.3
+     - 36.6
    * - ``ack_valid``, ``ack_data``
      - ``egr_clk``
      - 600
      -
      - 0
-     - 337.9
+     - 337.8
      - 32.9
    * - ``ack_ready``
      - ``egr_clk``
@@ -406,28 +409,28 @@ routed top.
      - 550
      -
      - 0
-     - 178.9
-     - 51.5
+     - 179.1
+     - 51.0
    * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
      - ``clk``
      -
      - 550
      - 0
-     - 381.3
-     - 48.9
+     - 380.3
+     - 50.6
    * - ``scan_in``, ``scan_out``
      - ``egr_clk`` for chains 5s+4 and 42, else ``clk``
      - 625
      - 625
      - 0
-     - 229.0
-     - 29.7
+     - 215.9
+     - 29.6
    * - every port above, shift mode
      - as in function mode
      - 5,000
      - 5,000
      - 0
-     - 4,478.9
+     - 4,479.1
      - 26.8
 
 Inputs were timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs with a load
@@ -444,8 +447,9 @@ of the output, as chip timing does: its early arrival for setup, its late
 arrival for hold, with credit for the clock path that it shares with the
 launching register. Sign-off's table of every port takes the register's late
 arrival for setup and its early arrival for hold, without that credit, and so
-read the outputs up to 51.7 ps looser at SS and 10.7 ps looser at FF than the
-table above (grants +259.9 ps of setup, responses +59.5 ps of hold). Run 20
+read the outputs up to 51.7 ps looser at SS and 7.0 ps looser at FF than the
+table above (grants +260.0 ps of setup, responses +57.6 ps of hold, run 24;
+10.7 ps at FF on release 1.0.1's top). Run 20
 (Output budgets and the reference register's arrival) gives both sessions
 term by term. The difference is a fault of the sign-off command's port
 table, listed as open, and the figures above stand in for its output
@@ -453,11 +457,13 @@ figures. Its input figures agree with the table above within 1 ps. A timer
 that reads the hand-off's SDC files as sign-off does will show the looser
 output figures.
 
-In run 22, of the top's ports ``rsp_ready`` kept the least setup slack at
-SS, 178.9 ps, ``ack_ready[19]`` the least hold slack at FF, 26.8 ps, and
-``req_data[13]`` the least hold slack of the inputs, 29.0 ps. The minimum input delay of 0 ps therefore has 29.0 ps
-of margin behind it. The outputs kept 208.2 ps of setup at SS
-(``gnt_stamp[145]``).
+In run 24, of the top's ports ``rsp_ready`` kept the least setup slack at
+SS, 179.1 ps, ``ack_ready[19]`` the least hold slack at FF, 26.8 ps, and
+``req_data[13]`` the least hold slack of the inputs, 28.8 ps. The minimum
+input delay of 0 ps therefore has 28.8 ps of margin behind it. The outputs
+kept 208.3 ps of setup at SS (``gnt_stamp[145]``). Release 1.0.1's top gave
+the same figures within 1 ps, and 229.0 ps for ``scan_in``, whose chain 40
+now starts at the eight ``FLAG_MASK`` flops.
 
 On the slice alone, which chip integration does not see, the same check gave
 +213.6 ps of setup at SS (``gnt_valid[3]``) and +23.9 ps of hold at FF
@@ -514,7 +520,8 @@ Scan
 Each chain shifts one bit per edge of its clock while ``scan_en`` is high,
 and the clock gates are open then. The scan flops have only an inverting
 output, and a chain of odd length returns its pattern inverted. The lengths
-are those of the scan shift check of run 19, 41,577 flops in all.
+are those of the scan shift check of run 24 on release 1.1's ECO'd top,
+41,585 flops in all. Chain 40 starts with the eight ``FLAG_MASK`` flops.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +553,7 @@ are those of the scan shift check of run 19, 41,577 flops in all.
      - as shifted in
    * - 40
      - ``clk``
-     - 856
+     - 864
      - west
      - as shifted in
    * - 41
@@ -609,30 +616,30 @@ hand-off's own netlist and SPEF of the corner, for the top with the slice's
 Liberty view of the same mode and corner, in the timer of the project's port
 timing. Registers within a few tenths of a ps of the mean are many, so the
 register differs between corners and can differ from the one that sign-off
-picked; in run 22 every register named had an arrival within 0.2 ps of
-sign-off's pick.
+picked; in runs 22 and 24 every register named had an arrival within 0.2 ps
+of sign-off's pick.
 
-.. list-table:: Reference registers of the top's function-mode SDC files, run 22
+.. list-table:: Reference registers of the ECO'd top's function-mode SDC files, run 24
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``egr_clk``
    * - slow
-     - ``u_pipe3.slice_cast_own``, 429.8 ps
+     - ``u_pipe3.bus_out_wdata[16]``, 429.9 ps
      - ``u_pipe0.core_rst_egr_n``, 423.3 ps
    * - typical
-     - ``u_cfg.rdata[2]``, 332.9 ps
+     - ``u_cfg.rdata[9]``, 333.0 ps
      - ``u_pipe4.egr_rst_egr_n``, 327.3 ps
    * - fast
-     - ``u_cfg.errors_count[26]``, 278.0 ps
+     - ``u_cfg.flag_mask[0]``, 278.1 ps
      - ``u_pipe2.egr_rst_egr_n``, 274.0 ps
 
 The shift-mode files name the same registers. The hand-off check times every
 SDC file at SS (setup) and FF (hold) on the hand-off's netlist, Liberty and
 SPEF alone, with the sign-off command's folder hidden, and compares each
 port's slack with the same session on the project's own constraints. In
-run 22 all eight comparisons agreed to 0.000 ps, with no port left
+runs 22 and 24 all eight comparisons agreed to 0.000 ps, with no port left
 unconstrained, and the worst slacks were those of Port budgets.
 
 The register files have a typical timing view only. Slow and fast figures that
@@ -669,13 +676,15 @@ ASAP7 has no antenna rules. The antenna check had nothing to judge in run 19,
 and the LEF gives no antenna figures for the pins.
 
 Before routing, the layout flow estimates wires with fitted values for each
-layer (:doc:`rc_fit`). Sign-off and the views use extraction alone. In run 19
-the fit held on both levels, with at most 14.8 ps between estimated and
-extracted setup slack on the top's 1,000 worst endpoints at SS and 10.8 ps on
-the slice's, against a bound of 25 ps.
+layer (:doc:`rc_fit`). Sign-off and the views use extraction alone. On
+release 1.1's ECO'd top the fit held, with at most 13.0 ps between estimated
+and extracted setup slack on the top's 1,000 worst endpoints at SS and
+10.8 ps on the slice's, against a bound of 25 ps (run 24, both sessions on
+the extraction's reference registers; run 23 gives why).
 
-The views of both levels are built by ``make handoff`` on the layouts of
-release 1.0, which release 1.0.1 keeps byte for byte. The hand-off check
+The views of both levels are built by ``make handoff`` on the slice of
+release 1.0, which releases 1.0.1 and 1.1 keep byte for byte, and on
+release 1.1's ECO'd top. The hand-off check
 compares their pins, outline and corners with the netlist, DEF and GDS, and
 times the SDC files as Views says, but what the Liberty views' arcs hold
 beyond that, whether they carry the derates and how they present the reset
@@ -691,3 +700,9 @@ timing and clock skew (58.1 ps at SS against 100 ps), the floorplan checks,
 the drop split, port timing, the wire fit and the stage margins, and
 ``make handoff`` with its check. The block is signed off at release 1.0.1,
 whose layouts are release 1.0's byte for byte.
+
+In run 24 the ECO'd top of release 1.1 passed the sign-off command
+(``SIGNOFF PASS`` for ``eci_eco``, 30 checks, the frozen check against
+release 1.0.1's top and its goals included) in the working build, and every
+check of the project's own passed on it with the slice. Release 1.1's run
+from a clean checkout is given in :doc:`release`.
