@@ -155,8 +155,8 @@ ci-early-eci:
 
 # pictures of the routed levels for the README, scaled from the finish stages' images
 .PHONY: images
-images: $(BUILD)/eci/final.png $(BUILD)/eci_slice/final.png
-	convert $(BUILD)/eci/final.png -resize 1200x -colors 256 doc/images/eci.png
+images: $(BUILD)/eco/final.png $(BUILD)/eci_slice/final.png
+	convert $(BUILD)/eco/final.png -resize 1200x -colors 256 doc/images/eci.png
 	convert $(BUILD)/eci_slice/final.png -resize 500x -colors 256 doc/images/eci_slice.png
 
 # sign-off: every level from its sources to GDS, the sign-off command on each level, slice first,
