@@ -603,3 +603,61 @@ flops listed as the clock tree's only change (``frozen`` passed 7 of 7
 items). Added cells are no change of what is kept, and the ECO removes none,
 so they need no entry: the sign-off command fails an entry that matches
 nothing.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* ``FLAG_MASK`` (top address 0x09), so that software can keep one slice's
+  flags out of the class table while that slice's ports are diagnosed
+  (:doc:`interface`, Flag mask), without a respin of the slices. Releases
+  pass from every slice (review E4), and the register loads only on a top
+  write or a reset (review E1).
+* The change is made as an ECO on release 1.0.1's routed top (The ECO's
+  plan), with its own sign-off configuration, ``signoff/eci_eco.toml``: the
+  same locked limits, the patched copy's design description, a frozen table
+  against release 1.0.1's routed top and the goals above.
+* ``make signoff`` rebuilds both levels of release 1.0.1, checks their final
+  DEF files against the checksums in ``eco/release_1.0.1_def.sha256``, applies
+  the ECO, signs off the slice and the ECO'd top, and runs the own checks on
+  the ECO'd top with the slice. ``make handoff`` hands off the ECO'd top.
+* CI adds the patched copy's lock, design and bench (``ci-function-eco``) and
+  the equivalence proof of the patched top's synthesis against the patched
+  RTL (``ci-equiv-eco``).
+* The wire fit check gives its global-route sessions the reference registers
+  of the port budgets that its extraction took (run 23). Release 1.0.1's top
+  reads 17.2 ps that way.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+::
+
+   git clone REPOSITORY eci && cd eci && git checkout RELEASE-COMMIT
+   make signoff
+   make handoff
+
+The ECO stage needs the Z3 solver for its proofs and GNU patch for the
+patched copy, beside the tools that release 1.0.1 needs.
+
+Sign-off in the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24 signed off the ECO'd top in the working build at aa1b04f:
+
+.. code-block:: text
+
+   signoff run signoff/eci_eco.toml -j 8 --record
+   SIGNOFF PASS eci_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every own check passed on the ECO'd top with the slice (run 24 lists them),
+and ``make handoff`` gathered 38 files whose check passed, with all eight
+comparisons of the hand-off's constraints at 0.000 ps.
+
+Release run
+~~~~~~~~~~~
+
+The release is made from a clean checkout beside the locked limits:
+``make signoff``, then ``signoff run --release`` on ``eci_slice`` and
+``eci_eco``, then ``make handoff``. That run was started on a61499a on
+2026-12-21 at 17:53 and is open here; until it passes, release 1.1 has no
+release commit, and the block is signed off at release 1.0.1.
