@@ -26,7 +26,11 @@ route (``estimate_parasitics -global_routing``), with the routing layers of
 the level's routing stage (M2 to M6 on the slice, M2 to M7 on the top, 25% of
 every layer held back). The constraints are read after the parasitics in
 both cases, because the port budgets count from the mean clock arrival. The
-difference is the global-route slack less the extracted slack.
+extracted session writes the register that each budget counts from, the one
+nearest the mean arrival, and the global-route sessions read the constraints
+with those registers written in, so that both time the ports against the
+same register. The difference is the global-route slack less the extracted
+slack.
 
 The quantities fitted are the resistance and capacitance scales of M2 to M7
 and one resistance scale for all vias, each over the platform's value. M1
@@ -449,6 +453,38 @@ which they could not remove:
      - the top's placement and tree stages short of their own margin (78.4
        and 88.8 ps on ``clk``)
 
+The fit on release 1.1's ECO'd top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until run 23 each session picked its own reference register. On release
+1.0.1's top the two picks were close (``u_pipe2.bus_out_addr[0]`` and
+``[4]``), but on the ECO'd top the eight new registers on ``u_bank_gate``'s
+clock moved the mean arrival, the extraction took ``u_cfg.errors_count[30]``
+and the global route ``u_pipe2.bus_out_addr[1]``, and every output's budget
+differed by up to 20 ps between the two sessions with no wire at fault. The
+check now gives the global-route sessions the extraction's registers.
+
+.. list-table:: Fit 1, worst difference (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Each session its own register
+     - The extraction's register
+   * - release 1.0.1, slice
+     - 10.8
+     - 10.8
+   * - release 1.0.1, top
+     - 14.8
+     - 17.2
+   * - release 1.1, ECO'd top (run 24)
+     - 27.9
+     - 13.0
+
+Before that change, two layouts of the ECO failed the fit on their own
+wires: the one that rebuilt the read-back multiplexer (29.7 ps at
+``u_cfg.rdata[7]``) and the one whose terms loaded shared nets with eight new
+gates each (26.0 ps at ``u_cfg.rdata[17]``). Run 23 gives all seven.
+
 Checks
 ------
 
@@ -478,6 +514,8 @@ levels' own ``final.odb``.
 Open points
 -----------
 
-Both results hold on the layouts of run 18. The fit is checked again on every
-routed layout, since a new layout can move single endpoints by 10 ps or more,
-and the top's margin to the bound is about that.
+Both results hold on the layouts of run 18 and on release 1.1's ECO'd top
+(run 24: top 13.0 ps, stage margins 6 of 6, the frozen top's stages against
+the ECO'd top's extracted slack). The fit is checked again on every routed
+layout, since a new layout can move single endpoints by 10 ps or more, and
+the top's margin to the bound is about that.
