@@ -237,7 +237,7 @@ check-handoff-cases:
 	$(call check_case,check-handoff,handoff_sdc_source,$(call handoff_case,sdc_source),^FAIL eci_slice: eci_slice_func_slow.sdc line [0-9]+ sources eci_slice_budgets.tcl)
 	$(call check_case,check-handoff,handoff_sdc_budget,$(call handoff_case,sdc_budget),^FAIL eci: func slow: [0-9]+ ports differ by more than 1 ps in setup slack)
 
-check-cases: check-handoff-cases check-table-pins-cases
+check-cases: check-handoff-cases check-table-pins-cases check-release-defs-case
 	@mkdir -p $(CHECK_BUILD)/cases
 	sed -f tests/cases/port_grant_budget.sed constraints/eci_func.sdc > $(CHECK_BUILD)/cases/port_grant_budget.sdc
 	$(call check_case,check-port-timing,port_grant_budget,PORT_SDC_eci_func=$(CHECK_BUILD)/cases/port_grant_budget.sdc,^FAIL setup gnt_)

@@ -65,6 +65,16 @@ report, a line that cannot be read, or a tool that stops early).
      - every check on its bad input in ``tests/cases/``, each of which must
        fail with its own message
      -
+   * - ``check-release-defs``
+     - the final DEF files that the ECO starts from are release 1.0.1's,
+       by the SHA-256 sums of ``eco/release_1.0.1_def.sha256``
+     - ``build/eci/final.def``, ``build/eci_slice/final.def``
+   * - ``signoff-checks-eco``
+     - ``checks``, ``check-rc-fit`` and ``check-margins`` on release 1.1's
+       ECO'd top with the slice, in ``build/checks_eco`` and
+       ``build/rcfit_eco``; the stage margins take the frozen top's stage
+       reports and the ECO'd top's extracted slack
+     - ``build/eco/``, the ``eci_eco`` sign-off run
 
 The routed databases are ``build/eci_slice/final.odb`` and
 ``build/eci/final.odb``. Another database is named on the command line, for
@@ -375,6 +385,13 @@ The four enable cases damage a copy of the RTL and run one bench run on it.
 The reset check fails on the synthesized netlists themselves (below), so it
 has no case of its own.
 
+``make check-release-defs-case`` runs the DEF check against
+``tests/cases/release_defs_changed.sha256``, whose first sum has one digit
+changed, and passes only if the check fails with ``FAIL a final DEF differs
+from release 1.0.1's``; it did so in this session. The equivalence proof of
+the patched synthesis (``make equiv-eco``) has its own failing case,
+``make equiv-eco-bad``, described in ``tools/README.rst``.
+
 Results
 -------
 
@@ -386,6 +403,13 @@ sign-off's extraction of both levels for port timing, and from
 ``make handoff`` on the same build. Every check passed. The layouts are those
 of release 1.0 byte for byte, and every figure that run 19 also measured
 came out the same.
+
+On release 1.1's ECO'd top (run 24) the same checks, run by ``make
+signoff-checks-eco`` in the working build, passed with the top's figures
+within 1 ps of those above, except chain 40 of the top's scan, which now
+holds 864 flops (the eight ``FLAG_MASK`` flops at its west end, no
+mismatch), port timing's ``scan_in`` setup at 215.9 ps, and the top's wire
+fit at 13.0 ps (:doc:`rc_fit`).
 
 .. list-table::
    :header-rows: 1
