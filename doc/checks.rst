@@ -388,7 +388,7 @@ has no case of its own.
 ``make check-release-defs-case`` runs the DEF check against
 ``tests/cases/release_defs_changed.sha256``, whose first sum has one digit
 changed, and passes only if the check fails with ``FAIL a final DEF differs
-from release 1.0.1's``; it did so in this session. The equivalence proof of
+from release 1.0.1's``; it did so on 2026-12-21. The equivalence proof of
 the patched synthesis (``make equiv-eco``) has its own failing case,
 ``make equiv-eco-bad``, described in ``tools/README.rst``.
 
