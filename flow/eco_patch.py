@@ -518,7 +518,7 @@ class Design:
             return []
         pins = self.pins(inst)
         cell = self.cells[self.master(inst)]
-        return [pins[name] for name in variables(cell.functions[pin]) if name in pins]
+        return [pins[name] for name in sorted(variables(cell.functions[pin])) if name in pins]
 
     def gate(self, net):
         inst, pin = self.driver.get(net, (None, None))
