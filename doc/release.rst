@@ -658,6 +658,12 @@ Release run
 
 The release is made from a clean checkout beside the locked limits:
 ``make signoff``, then ``signoff run --release`` on ``eci_slice`` and
-``eci_eco``, then ``make handoff``. That run was started on a61499a on
-2026-12-21 at 17:53 and is open here; until it passes, release 1.1 has no
-release commit, and the block is signed off at release 1.0.1.
+``eci_eco``, then ``make handoff``. A first start on a61499a rebuilt
+release 1.0.1's DEF files byte for byte, but its ECO'd top differed from
+run 24's in the inputs of one AND3 of the read terms, because the patch
+derivation read a gate's inputs in the order of a Python set. That start
+was stopped after 11 minutes, and 648793e reads them in sorted order: three
+hash seeds then gave the edits of run 24. The release run was started again
+on 648793e on 2026-12-21 at 18:07 and is open here; until it passes,
+release 1.1 has no release commit, and the block is signed off at release
+1.0.1.

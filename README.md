@@ -32,8 +32,10 @@ commit `bed4d1d`.**
   38 files from the ECO'd top and the slice, and its check passed.
 - Open for release 1.1: `make signoff` on a fresh clone beside the locked
   limits, then `signoff run --release` on the slice and the ECO'd top, and
-  the release's hand-off. That run was started on a61499a and had not ended
-  when these figures were written.
+  the release's hand-off. That run was started on 648793e and had not ended
+  when these figures were written. A first start on a61499a was stopped when
+  its ECO'd top came out different from run 24's: the patch derivation
+  depended on Python's string hashing, which 648793e fixes.
 - Release 1.0.1 (run 22): `make signoff` on a fresh clone of `bed4d1d` gave
   SIGNOFF PASS on `eci_slice` (28) and `eci` (29) and every own check passed;
   `signoff run --release` passed on both.
@@ -99,7 +101,7 @@ wire fit and the stage margins.
 Open:
 
 - Release 1.1's run from a clean checkout (`make signoff`, `signoff run
-  --release` on both levels, `make handoff`), started on a61499a.
+  --release` on both levels, `make handoff`), started on 648793e.
 - One row of `signoff/pending`, `check-port-timing`, whose reason starts with
   `tool:`. The sign-off command's per-port table counts output budgets from
   the reference register on the data path's side, which reads outputs up to
