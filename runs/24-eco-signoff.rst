@@ -7,7 +7,8 @@ followed up to a61499a changing no input of the run. ``signoff run
 signoff/eci_eco.toml -j 8 --record`` ran from 16:41 to 17:52, beside a CI
 run in a fresh clone for 31 of its 71 minutes. The slice's sign-off
 run that ``levels`` read is that of release 1.0.1's layouts in the same
-build.
+build. Commit 648793e, which makes the patch derivation independent of
+Python's string hashing, derives the same edits as this run's build.
 
 .. code-block:: text
 
