@@ -149,3 +149,11 @@ The new cells stand between x = 5.5 and 133.5 um: the mask, decode and read
 terms in the west block, and the arbiter's term beside the flag stream's
 registers in the band. The ECO stage's detailed route left no violation, and
 no DRT-1231 stop occurred, so its retry was not exercised.
+
+The patch derivation stops on what it cannot map, and was seen to: with a
+Liberty set that lacks the clock-gate cell it stopped with "no Liberty
+function for ICGx1...", and with one register renamed in the patched
+netlist with "1 end points of the routed design are missing in the new
+netlist". Before it writes the edits it checks the patched netlist against
+the patched synthesis at all 5,435 end points, by simulation, and proves the
+18 that the patch touches.
