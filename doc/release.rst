@@ -658,12 +658,153 @@ Release run
 
 The release is made from a clean checkout beside the locked limits:
 ``make signoff``, then ``signoff run --release`` on ``eci_slice`` and
-``eci_eco``, then ``make handoff``. A first start on a61499a rebuilt
-release 1.0.1's DEF files byte for byte, but its ECO'd top differed from
-run 24's in the inputs of one AND3 of the read terms, because the patch
-derivation read a gate's inputs in the order of a Python set. That start
-was stopped after 11 minutes, and 648793e reads them in sorted order: three
-hash seeds then gave the edits of run 24. The release run was started again
-on 648793e on 2026-12-21 at 18:07 and is open here; until it passes,
-release 1.1 has no release commit, and the block is signed off at release
+``eci_eco``, then ``make handoff`` (run 25). A first start on a61499a
+rebuilt release 1.0.1's DEF files byte for byte, but its ECO'd top differed
+from run 24's in the inputs of one AND3 of the read terms, because the patch
+derivation read a gate's inputs in the order of a Python set. That start was
+stopped after 11 minutes, and 648793e reads them in sorted order.
+
+``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8`` on a fresh clone of
+648793e ran on 2026-12-21 from 18:07 to 19:51 and passed every part:
+
+.. code-block:: text
+
+   signoff: signoff-build passed
+   signoff: check-release-defs passed
+   SIGNOFF PASS eci_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: signoff-slice passed
+   signoff: check-top-power passed
+   SIGNOFF PASS eci_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff: signoff-eci-eco passed
+   signoff: signoff-checks-eco passed
+
+The final DEF files were release 1.0.1's for both levels and run 24's for
+the ECO'd top, byte for byte, and ``--record`` left ``runs/signoff.csv``
+unchanged. ``make handoff`` on the same build gathered 38 files and its
+check passed, with all eight comparisons of the constraints at 0.000 ps.
+
+``signoff run --release`` on the same build, first on ``eci_eco`` (from
+19:54) and then on ``eci_slice``, is open here: until both pass, release 1.1
+has no release commit, and the block as released is signed off at release
 1.0.1.
+
+.. list-table:: Hand-off manifest of release 1.1 (``build/handoff/manifest.txt``, run 25)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``eci_slice.gds``
+     - 48,651,798
+     - ``d0aae7daf6877f08e7eff14d45d51e61988b3cd1c87d78a630a49ac38c4dfabb``
+   * - ``eci_slice.def``
+     - 40,956,736
+     - ``9d24f46f7c7a10e4c1b907299b3d134b94ffbca4d26e3d390dc8b033e2743d15``
+   * - ``eci_slice.lef``
+     - 127,880
+     - ``54314354a238b3914fff40a27e3053c6c4046ca9f0c44e1da454f8bc501c37af``
+   * - ``eci_slice_slow.lib``
+     - 1,264,557
+     - ``1a7150da8f214e18e466d7a459542ba30dcd990d28674f9cd7db4f3457ef04b1``
+   * - ``eci_slice_shift_slow.lib``
+     - 1,264,533
+     - ``841044dc09a1ea5879b1c4fd66c1819fba839b381e582fdf1dc6b6e871545522``
+   * - ``eci_slice_slow.spef``
+     - 60,571,299
+     - ``18aaa26fc04a331e1965afc6ea1d0698966fd3635fb9f7714622d0fef2630deb``
+   * - ``eci_slice_typical.lib``
+     - 1,260,482
+     - ``a03f8cfa325ec524178e7db92b5a6720a08241e702f626b3accd1426c1669ad8``
+   * - ``eci_slice_shift_typical.lib``
+     - 1,260,588
+     - ``55c5a76f1aad8c2f7cf890f2b7e20b196b9642427264d6fae591134e31379943``
+   * - ``eci_slice_typical.spef``
+     - 60,571,299
+     - ``18aaa26fc04a331e1965afc6ea1d0698966fd3635fb9f7714622d0fef2630deb``
+   * - ``eci_slice_fast.lib``
+     - 1,278,518
+     - ``8ceaf3a1c8eea7b00249562a04cb81a118df6b382a56cef681aa8e8b14629acd``
+   * - ``eci_slice_shift_fast.lib``
+     - 1,278,742
+     - ``27d285811bac6ece5916e4994ff871cb388e859b19f67288454e6ade36519c23``
+   * - ``eci_slice_fast.spef``
+     - 60,571,299
+     - ``18aaa26fc04a331e1965afc6ea1d0698966fd3635fb9f7714622d0fef2630deb``
+   * - ``eci_slice.v``
+     - 6,052,115
+     - ``4f14be5c40427c7d63b393cc169b507a34bc6cfa53749ddd940665ce716bd12a``
+   * - ``eci.gds``
+     - 75,679,628
+     - ``d39b57e096a6fbc49d4b9c63214c080d56fda74def4f4865c347f08b2e55aba5``
+   * - ``eci.def``
+     - 21,748,012
+     - ``fd79a0630fe5671a26711eed7524a56649fdd0741ccf3a88965769cc6ffa8a5f``
+   * - ``eci.lef``
+     - 862,596
+     - ``7c6ac616758fbb0958a4fd3fed68f113db114489d15ef8c864e20bc1bcad202c``
+   * - ``eci_slow.lib``
+     - 8,246,357
+     - ``4591d97b7040aec7e5db889ed11cf3226e444135608d1b6c4b1ee9bb62cf020c``
+   * - ``eci_shift_slow.lib``
+     - 8,245,672
+     - ``fb32844e7ff418a15d3ed1deb9b587880749f85c3baa7caa884e2bd738d1ee74``
+   * - ``eci_slow.spef``
+     - 22,432,597
+     - ``4f72fc65c3ec6feb38c222d2b2110a1bbd7be0ef7f6669211e1ff7fe7cdccd28``
+   * - ``eci_typical.lib``
+     - 8,166,363
+     - ``58564afd31f5c0a6ca1b6dbfe62750fa902635ffee5283330b42e40efe179c74``
+   * - ``eci_shift_typical.lib``
+     - 8,165,935
+     - ``04d2f3e62599689153e5a35240797ba6caead4a75029495185f2744f0e5386ad``
+   * - ``eci_typical.spef``
+     - 22,432,597
+     - ``4f72fc65c3ec6feb38c222d2b2110a1bbd7be0ef7f6669211e1ff7fe7cdccd28``
+   * - ``eci_fast.lib``
+     - 8,052,683
+     - ``e9a8a4348a105b4631d0195811738212ea9f8b2bbcdcb538f60bc4deaaf36b09``
+   * - ``eci_shift_fast.lib``
+     - 8,052,304
+     - ``e2bc633e56850add4f2d217252c9158bb0d7d3c9417e611a689466176330408b``
+   * - ``eci_fast.spef``
+     - 22,432,597
+     - ``4f72fc65c3ec6feb38c222d2b2110a1bbd7be0ef7f6669211e1ff7fe7cdccd28``
+   * - ``eci.v``
+     - 3,917,777
+     - ``6e200af86161f59404fde17b89266e3e747cfb986aa55d98015673a85cbe94ec``
+   * - ``eci_slice_func_slow.sdc``
+     - 4,360
+     - ``9e9a0556219984d8afabc55d24e38ca0e3583efe4a3f7094b4843cfb72299800``
+   * - ``eci_slice_func_typical.sdc``
+     - 4,365
+     - ``65234b2ebb587f5953ac97119007ca667e2b29b528561f24881711226e75822e``
+   * - ``eci_slice_func_fast.sdc``
+     - 4,346
+     - ``4abf6d5c0e863bc6d7b6032a8c2d6ae506c1f2bddc49ff09f319956251be3090``
+   * - ``eci_slice_shift_slow.sdc``
+     - 3,160
+     - ``249b488e2326282259c18a8d54785a59eef3a11c5d7275b4cc45ff2ad0609293``
+   * - ``eci_slice_shift_typical.sdc``
+     - 3,165
+     - ``c87442acbdfa4b94773ab6a939472f2680593b222922d1ea43d81e07e15aac15``
+   * - ``eci_slice_shift_fast.sdc``
+     - 3,146
+     - ``55371f909e4cfeace461ab3575a891fd4a673b3db754204ac1ef6d354acf0915``
+   * - ``eci_func_slow.sdc``
+     - 4,237
+     - ``bb6e587e00f28197045f6b4e5ecc5021adef76b85427814ad1dd85804b284093``
+   * - ``eci_func_typical.sdc``
+     - 4,239
+     - ``91b1690c08bcb816da18649bf028237d902010e6f9679478d85af37ae1118ffd``
+   * - ``eci_func_fast.sdc``
+     - 4,234
+     - ``d78b19d2148ce0b38d9b366ebfe224613bfd2d0005d0c9113ff73625ad9f5024``
+   * - ``eci_shift_slow.sdc``
+     - 3,450
+     - ``06f517b7d418c8bf5edc5a43003c641cc32534b83b1eb52ddbcbc361098680a6``
+   * - ``eci_shift_typical.sdc``
+     - 3,452
+     - ``2e05e1425f033335b465f717653f047f375c81a24bade61932db75747c72ebb1``
+   * - ``eci_shift_fast.sdc``
+     - 3,447
+     - ``19c3b845100135675c8272136874ed336a8082ebb89f9ead6e3e2dd32c1e74fe``

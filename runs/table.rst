@@ -297,3 +297,23 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 139,851 um2, IR 1.92%; 120 nets rerouted; mutants 30 of 30
+   * - 25 release 1.1, clean checkout
+     - 648793e
+     - slice
+     - sign-off, PASS
+     - +91.9
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - DEF equal to run 22's
+   * - 25 release 1.1, clean checkout
+     - 648793e
+     - top, ECO'd
+     - sign-off, PASS
+     - +179.1
+     - 0
+     - +21.3
+     - 0
+     - 0
+     - DEF equal to run 24's; hand-off of 38 files

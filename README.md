@@ -14,9 +14,9 @@ register-file macros in all, and the shared logic at the top.
 ## Status
 
 **Release 1.1 (the `FLAG_MASK` register, made as a functional ECO on the
-routed top) is signed off in the working build; its release run from a clean
-checkout is open. The block as released is signed off at release 1.0.1,
-commit `bed4d1d`.**
+routed top) passes `make signoff` from a clean checkout of 648793e with
+SIGNOFF PASS on the slice and the ECO'd top; its `--release` runs are open.
+The block as released is signed off at release 1.0.1, commit `bed4d1d`.**
 
 - Release 1.1 adds one top register, `FLAG_MASK`, so that software can keep
   one slice's flags out of the class table without a respin of the slices. The
@@ -30,12 +30,13 @@ commit `bed4d1d`.**
   project's own checks passed on the ECO'd top with the slice. The slice is
   release 1.0.1's, whose sign-off of run 22 stands. `make handoff` gathered
   38 files from the ECO'd top and the slice, and its check passed.
-- Open for release 1.1: `make signoff` on a fresh clone beside the locked
-  limits, then `signoff run --release` on the slice and the ECO'd top, and
-  the release's hand-off. That run was started on 648793e and had not ended
-  when these figures were written. A first start on a61499a was stopped when
-  its ECO'd top came out different from run 24's: the patch derivation
-  depended on Python's string hashing, which 648793e fixes.
+- Release 1.1 from a clean checkout (run 25): `make signoff` on a fresh clone
+  of 648793e beside the locked limits rebuilt release 1.0.1's DEF files and
+  run 24's ECO'd top byte for byte, gave SIGNOFF PASS on `eci_slice` (28) and
+  `eci_eco` (30), and every own check passed; `make handoff` passed with 38
+  files. Open: `signoff run --release` on both, started at 19:54. A first
+  start on a61499a was stopped when its ECO'd top differed from run 24's: the
+  patch derivation depended on Python's string hashing, which 648793e fixes.
 - Release 1.0.1 (run 22): `make signoff` on a fresh clone of `bed4d1d` gave
   SIGNOFF PASS on `eci_slice` (28) and `eci` (29) and every own check passed;
   `signoff run --release` passed on both.
@@ -100,8 +101,9 @@ wire fit and the stage margins.
 
 Open:
 
-- Release 1.1's run from a clean checkout (`make signoff`, `signoff run
-  --release` on both levels, `make handoff`), started on 648793e.
+- `signoff run --release` on the slice and the ECO'd top of release 1.1's
+  clean build (run 25), started at 19:54; until both pass, release 1.1 has no
+  release commit.
 - One row of `signoff/pending`, `check-port-timing`, whose reason starts with
   `tool:`. The sign-off command's per-port table counts output budgets from
   the reference register on the data path's side, which reads outputs up to
