@@ -704,5 +704,7 @@ whose layouts are release 1.0's byte for byte.
 In run 24 the ECO'd top of release 1.1 passed the sign-off command
 (``SIGNOFF PASS`` for ``eci_eco``, 30 checks, the frozen check against
 release 1.0.1's top and its goals included) in the working build, and every
-check of the project's own passed on it with the slice. Release 1.1's run
-from a clean checkout is given in :doc:`release`.
+check of the project's own passed on it with the slice. Release 1.1 was then
+built from a clean checkout of 648793e and passed ``make signoff``, ``signoff
+run --release`` on both levels and ``make handoff`` (run 25). The block is
+signed off at release 1.1.

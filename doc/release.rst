@@ -472,8 +472,8 @@ own checkout rebuilds it.
 Release 1.1
 -----------
 
-Release 1.1 adds the top register ``FLAG_MASK`` (:doc:`interface`, Flag
-mask), so that software can keep one slice's flags out of the class table
+Release 1.1 is commit ``648793e``. It adds the top register ``FLAG_MASK``
+(:doc:`interface`, Flag mask), so that software can keep one slice's flags out of the class table
 while that slice's ports are diagnosed. It is made as a functional ECO on
 release 1.0.1's routed top. The frozen RTL, bench and flow stay as they are,
 so ``make`` still rebuilds release 1.0.1's layouts from them, and the slices,
@@ -632,7 +632,7 @@ Rebuilding it
 
 ::
 
-   git clone REPOSITORY eci && cd eci && git checkout RELEASE-COMMIT
+   git clone REPOSITORY eci && cd eci && git checkout 648793e
    make signoff
    make handoff
 
@@ -683,10 +683,18 @@ the ECO'd top, byte for byte, and ``--record`` left ``runs/signoff.csv``
 unchanged. ``make handoff`` on the same build gathered 38 files and its
 check passed, with all eight comparisons of the constraints at 0.000 ps.
 
-``signoff run --release`` on the same build, first on ``eci_eco`` (from
-19:54) and then on ``eci_slice``, is open here: until both pass, release 1.1
-has no release commit, and the block as released is signed off at release
-1.0.1.
+``signoff run --release`` then ran on the same build, each with its own
+``--out``: ``eci_eco`` from 19:54 to 20:52 and ``eci_slice`` from 20:53 to
+21:18, each with the record of its figures against
+``runs/signoff.csv``. Each command's last line:
+
+.. code-block:: text
+
+   signoff run signoff/eci_eco.toml --release -j 8 --out build/signoff_release/eci_eco
+   SIGNOFF PASS eci_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+   signoff run signoff/eci_slice.toml --release -j 8 --out build/signoff_release/eci_slice
+   SIGNOFF PASS eci_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table:: Hand-off manifest of release 1.1 (``build/handoff/manifest.txt``, run 25)
    :header-rows: 1

@@ -48,3 +48,9 @@ figures of run 24: chain 40 of 864 flops shifted without a mismatch, flat
 setup +79.2 ps and hold +12.8 ps, ``clk`` skew 58.3 ps, channels 6.048 um,
 SLVT 23.5% and 1.2%, IR split 2.354% and 2.288%, port timing passed on both
 levels and modes, and the wire fit 10.8 and 13.0 ps.
+
+``signoff run --release`` then ran on the same build, each with its own
+``--out``: ``eci_eco`` from 19:54 to 20:52, ``SIGNOFF PASS eci_eco: 31
+passed`` with the record of 18 figures, and ``eci_slice`` from 20:53 to
+21:18, ``SIGNOFF PASS eci_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. ``make handoff`` on the same build gathered
+38 files and its check passed, all eight comparisons at 0.000 ps.

@@ -13,10 +13,8 @@ register-file macros in all, and the shared logic at the top.
 
 ## Status
 
-**Release 1.1 (the `FLAG_MASK` register, made as a functional ECO on the
-routed top) passes `make signoff` from a clean checkout of 648793e with
-SIGNOFF PASS on the slice and the ECO'd top; its `--release` runs are open.
-The block as released is signed off at release 1.0.1, commit `bed4d1d`.**
+**The block is signed off at release 1.1, commit `648793e`: the `FLAG_MASK`
+register, made as a functional ECO on release 1.0.1's routed top.**
 
 - Release 1.1 adds one top register, `FLAG_MASK`, so that software can keep
   one slice's flags out of the class table without a respin of the slices. The
@@ -34,7 +32,8 @@ The block as released is signed off at release 1.0.1, commit `bed4d1d`.**
   of 648793e beside the locked limits rebuilt release 1.0.1's DEF files and
   run 24's ECO'd top byte for byte, gave SIGNOFF PASS on `eci_slice` (28) and
   `eci_eco` (30), and every own check passed; `make handoff` passed with 38
-  files. Open: `signoff run --release` on both, started at 19:54. A first
+  files. `signoff run --release` then passed on `eci_eco` (31 checks) and
+  `eci_slice` (29), the record of their figures included. A first
   start on a61499a was stopped when its ECO'd top differed from run 24's: the
   patch derivation depended on Python's string hashing, which 648793e fixes.
 - Release 1.0.1 (run 22): `make signoff` on a fresh clone of `bed4d1d` gave
@@ -42,7 +41,8 @@ The block as released is signed off at release 1.0.1, commit `bed4d1d`.**
   `signoff run --release` passed on both.
 
 The slice column comes from run 22 and the top column from run 24 (the ECO'd
-top), except where a row names another run.
+top), except where a row names another run; run 25, the release run, gave
+the same figures.
 
 | Target | Limit | Slice `eci_slice` | Top `eci`, ECO'd | Measured by |
 |---|---|---|---|---|
@@ -101,9 +101,6 @@ wire fit and the stage margins.
 
 Open:
 
-- `signoff run --release` on the slice and the ECO'd top of release 1.1's
-  clean build (run 25), started at 19:54; until both pass, release 1.1 has no
-  release commit.
 - One row of `signoff/pending`, `check-port-timing`, whose reason starts with
   `tool:`. The sign-off command's per-port table counts output budgets from
   the reference register on the data path's side, which reads outputs up to
