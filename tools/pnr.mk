@@ -3,9 +3,9 @@
 # the one before, and views writes the slice's LEF, Liberty and SPEF for the top, one corner a session
 
 PNR_ROOT ?= $(CURDIR)
-PNR_BUILD ?= $(PNR_ROOT)/build/eci_slice
+PNR_BUILD ?= $(PNR_ROOT)/$(BUILD)/eci_slice
 PNR_NETLIST ?= $(PNR_BUILD)/synth.v
-PNR_SDC ?= $(PNR_ROOT)/constraints/eci_slice_func.sdc
+PNR_SDC ?= $(PNR_ROOT)/constraints/eci_slice_func$(grade_suffix).sdc
 PNR_KIT ?= build/kit
 PNR_TOOL ?= laypnr
 PNR_IMAGER ?= openroad
@@ -13,12 +13,12 @@ PNR_IMAGER ?= openroad
 pnr_stages := floorplan pdn pins scan place cts route eco finish
 pnr_logs := $(PNR_BUILD)/logs
 pnr_stamps := $(PNR_BUILD)/stamps
-pnr_env := PNR_BUILD=$(PNR_BUILD) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_KIT=$(PNR_KIT)
-pnr_common := $(PNR_ROOT)/flow/eci_slice.tcl $(PNR_ROOT)/flow/open_stage.tcl \
+pnr_env := PNR_BUILD=$(PNR_BUILD) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_KIT=$(PNR_KIT) PNR_GRADE=$(GRADE)
+pnr_common := $(PNR_ROOT)/flow/eci_slice.tcl $(wildcard $(PNR_ROOT)/flow/eci_slice_$(GRADE).tcl) $(PNR_ROOT)/flow/open_stage.tcl \
   $(PNR_ROOT)/$(PNR_KIT)/kit.tcl $(PNR_ROOT)/$(PNR_KIT)/layer_rc.tcl $(wildcard $(PNR_ROOT)/$(PNR_KIT)/inputs.sha)
 
 # the default netlist is the synthesis output, which the Makefile names by its relative path
-ifeq ($(PNR_NETLIST),$(CURDIR)/build/eci_slice/synth.v)
+ifeq ($(PNR_NETLIST),$(CURDIR)/$(BUILD)/eci_slice/synth.v)
 $(PNR_NETLIST): $(BUILD)/eci_slice/synth.v
 endif
 
@@ -117,6 +117,16 @@ $(pnr_stamps)/floorplan_check.passed: $(pnr_stamps)/floorplan_check.hash
 	  || { grep -E '^(FAIL|Error)' $(pnr_logs)/floorplan_check.log | head -40; exit 1; }
 	@grep -E '^(die|utilization|chain)' $(pnr_logs)/floorplan_check.log
 	@touch $@
+
+# the worst clk path of each group (bucket loop, table loops, macro writes, ports) at a stage
+$(PNR_BUILD)/reports/%_path_groups.rpt: $(PNR_BUILD)/%.odb $(PNR_ROOT)/flow/path_groups.tcl
+	@mkdir -p $(pnr_logs)
+	cd $(PNR_ROOT) && $(pnr_env) GROUP_STAGE=$* $(PNR_TOOL) -exit flow/path_groups.tcl > $(pnr_logs)/path_groups_$*.log 2>&1 \
+	  || { tail -20 $(pnr_logs)/path_groups_$*.log; exit 1; }
+	@cat $@
+
+.PHONY: pnr-path-groups
+pnr-path-groups: $(PNR_BUILD)/reports/place_path_groups.rpt $(PNR_BUILD)/reports/cts_path_groups.rpt
 
 # picture of the placed slice; the router draws none, so OpenROAD reads its DEF
 $(PNR_BUILD)/place.png: $(PNR_BUILD)/place.def $(PNR_ROOT)/flow/image.tcl

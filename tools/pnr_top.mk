@@ -2,10 +2,10 @@
 # stages: floorplan, pdn, pins, scan, place, cts, groute, route, eco, finish, ir; images of the placement
 
 ECI_ROOT ?= $(CURDIR)
-ECI_BUILD ?= $(ECI_ROOT)/build/eci
+ECI_BUILD ?= $(ECI_ROOT)/$(BUILD)/eci
 ECI_NETLIST ?= $(ECI_BUILD)/synth.v
-ECI_SDC ?= $(ECI_ROOT)/constraints/eci_func.sdc
-ECI_KIT ?= $(ECI_ROOT)/build/kit
+ECI_SDC ?= $(ECI_ROOT)/constraints/eci_func$(grade_suffix).sdc
+ECI_KIT ?= $(ECI_ROOT)/$(KIT_BUILD)
 
 # the slice's own views; ECI_SLICE=provisional takes the stand-in abstract, which has no GDS
 ECI_SLICE ?= views
@@ -14,12 +14,12 @@ ECI_SLICE_LEF ?= $(ECI_BUILD)/provisional/eci_slice.lef
 ECI_SLICE_LIB ?= $(ECI_BUILD)/provisional/eci_slice.lib
 ECI_SLICE_LIB_FAST ?= $(ECI_BUILD)/provisional/eci_slice.lib
 else
-ECI_SLICE_LEF ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice.lef
-ECI_SLICE_LIB ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_slow.lib
-ECI_SLICE_LIB_FAST ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_fast.lib
+ECI_SLICE_LEF ?= $(ECI_ROOT)/$(BUILD)/eci_slice/views/eci_slice.lef
+ECI_SLICE_LIB ?= $(ECI_ROOT)/$(BUILD)/eci_slice/views/eci_slice_slow.lib
+ECI_SLICE_LIB_FAST ?= $(ECI_ROOT)/$(BUILD)/eci_slice/views/eci_slice_fast.lib
 endif
-ECI_SLICE_GDS ?= $(ECI_ROOT)/build/eci_slice/final.gds
-ECI_SLICE_LIB_TYPICAL ?= $(ECI_ROOT)/build/eci_slice/views/eci_slice_typical.lib
+ECI_SLICE_GDS ?= $(ECI_ROOT)/$(BUILD)/eci_slice/final.gds
+ECI_SLICE_LIB_TYPICAL ?= $(ECI_ROOT)/$(BUILD)/eci_slice/views/eci_slice_typical.lib
 
 ECI_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ECI_PNR ?= laypnr
@@ -35,11 +35,12 @@ ECI_STAMPS := $(ECI_BUILD)/stamps
 
 eci_env = PLATFORM_DIR=$(ECI_PLATFORM_DIR) NETLIST=$(ECI_NETLIST) SDC_FILE=$(ECI_SDC) KIT_DIR=$(ECI_KIT) \
   SLICE_LEF=$(ECI_SLICE_LEF) SLICE_LIB=$(ECI_SLICE_LIB) SLICE_LIB_FAST=$(ECI_SLICE_LIB_FAST) \
-  SLICE_LIB_TYPICAL=$(ECI_SLICE_LIB_TYPICAL) SLICE_GDS=$(ECI_SLICE_GDS) RESULT_DIR=$(ECI_RESULTS) REPORT_DIR=$(ECI_REPORTS)
+  SLICE_LIB_TYPICAL=$(ECI_SLICE_LIB_TYPICAL) SLICE_GDS=$(ECI_SLICE_GDS) RESULT_DIR=$(ECI_RESULTS) REPORT_DIR=$(ECI_REPORTS) \
+  GRADE=$(GRADE)
 
 # each stamp is named by a hash of its inputs and of the stage before it
 eci_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | { cat; echo '$(2)'; } | sha256sum))
-eci_views := $(ECI_ROOT)/flow/eci.tcl $(ECI_NETLIST) $(ECI_SDC) $(ECI_SLICE_LEF) $(ECI_SLICE_LIB) $(ECI_SLICE_LIB_FAST) \
+eci_views := $(ECI_ROOT)/flow/eci.tcl $(wildcard $(ECI_ROOT)/flow/eci_$(GRADE).tcl) $(ECI_NETLIST) $(ECI_SDC) $(ECI_SLICE_LEF) $(ECI_SLICE_LIB) $(ECI_SLICE_LIB_FAST) \
   $(ECI_KIT)/kit.tcl $(ECI_KIT)/layer_rc.tcl
 eci_common := $(ECI_ROOT)/flow/top_common.tcl
 ECI_HASH_floorplan := $(call eci_hash,$(eci_views) $(ECI_ROOT)/flow/top_floorplan.tcl,$(ECI_PNR))

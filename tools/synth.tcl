@@ -47,9 +47,15 @@ foreach cell [get_cells -hierarchical *] {
 }
 if {[llength $gates]} { set_dont_touch $gates }
 
-read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+# a speed grade names its own constraints
+set sdc constraints/${top}_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} { set sdc $::env(SYNTH_SDC) }
+read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages [file join $out stages]
+# a speed grade may ask for more effort than the default
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} { set effort [list -effort $::env(SYNTH_EFFORT)] }
+synthesize {*}$effort -stages [file join $out stages]
 
 # netlist and equivalence reference
 write_netlist [file join $out synth.v]
