@@ -1,5 +1,26 @@
 BUILD = build
+KIT_BUILD = build/kit
 comma := ,
+
+# Speed grades. GRADE=850 builds the 850 MHz grade in build/850: release 1.1's function, from the
+# frozen sources with the flag-mask patches and the grade's own, under the grade's constraints and
+# flow settings. The default grade is release 1.1's 800 MHz.
+GRADE ?= 800
+ifneq ($(GRADE),800)
+BUILD = build/$(GRADE)
+grade_suffix = _$(GRADE)
+CHECK_SDC = constraints/eci_func$(grade_suffix).sdc
+PORT_SDC_eci_func = constraints/eci_func$(grade_suffix).sdc
+PORT_SDC_eci_slice_func = constraints/eci_slice_func$(grade_suffix).sdc
+CHECK_SLICE_REPORT = build/signoff/eci_slice$(grade_suffix)/report.json
+CHECK_TOP_REPORT = build/signoff/eci$(grade_suffix)/report.json
+PORT_SIGNOFF_DIR = build/signoff
+PORT_RUN_eci = eci$(grade_suffix)
+PORT_RUN_eci_slice = eci_slice$(grade_suffix)
+# At 1176 ps the default synthesis built the bucket loops as ripple adders that met the clock
+# with no slack by its own estimate, and placement bought the margin with larger cells.
+SYNTH_EFFORT = high
+endif
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
@@ -29,57 +50,78 @@ endef
 KIT_INPUTS = kit/make_kit.tcl kit/layer_rc_fit.tcl $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules \
 	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*.lib* $(PLATFORM)/lib/NLDM/fakeregfile_*.lib $(PLATFORM)/lef/*.lef)
 
-kit: $(BUILD)/kit/kit.tcl
+kit: $(KIT_BUILD)/kit.tcl
 
-$(BUILD)/kit/inputs.sha: FORCE
+$(KIT_BUILD)/inputs.sha: FORCE
 	$(call refresh,sha256sum $(KIT_INPUTS))
 
-$(BUILD)/kit/kit.tcl: $(BUILD)/kit/inputs.sha
-	tclsh kit/make_kit.tcl $(BUILD)/kit
+$(KIT_BUILD)/kit.tcl: $(KIT_BUILD)/inputs.sha
+	tclsh kit/make_kit.tcl $(KIT_BUILD)
 
-# synthesis, the slice on its own and the top with the slice as a black box
+# copies of the frozen RTL and bench with patches applied
 RTL = $(sort $(wildcard rtl/*.v rtl/*.vh))
-SYNTH_INPUTS = $(RTL) tools/synth.tcl $(BUILD)/kit/kit.tcl $(BUILD)/kit/inputs.sha
+
+# $(call patched_sources,FOLDER,PATCHES)
+define patched_sources
+$(1).sha: FORCE
+	$$(call refresh,sha256sum $(RTL) $(sort $(wildcard tb/*)) $(2))
+
+$(1)/applied: $(1).sha
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -p1 -s -d $(1) < $$$$patch || exit 1; done
+	sha256sum $(2) > $$@
+endef
+
+# release 1.1: the flag-mask change
+ECO_SRC = $(BUILD)/eco/src
+ECO_PATCHES = eco/flag_mask_rtl.patch $(wildcard eco/flag_mask_bench.patch)
+$(eval $(call patched_sources,$(ECO_SRC),$(ECO_PATCHES)))
+
+# a speed grade: the flag-mask change and the grade's own restructured logic
+GRADE_SRC = $(BUILD)/src
+GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/$(GRADE)/*.patch))
+$(eval $(call patched_sources,$(GRADE_SRC),$(GRADE_PATCHES)))
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SRC)/applied
+
+# synthesis, the slice on its own and the top with the slice as a black box; a grade
+# synthesizes its own sources
+ifeq ($(GRADE),800)
+SYNTH_RTL = $(RTL)
+SYNTH_RTL_DIR =
+else
+SYNTH_RTL = $(GRADE_SRC)/applied
+SYNTH_RTL_DIR = $(GRADE_SRC)/rtl
+endif
+SYNTH_INPUTS = $(SYNTH_RTL) tools/synth.tcl $(KIT_BUILD)/kit.tcl $(KIT_BUILD)/inputs.sha
 
 synth: synth-slice synth-top
 synth-slice: $(BUILD)/eci_slice/synth.v
 synth-top: $(BUILD)/eci/synth.v
 
-$(BUILD)/%/inputs.sha: FORCE $(BUILD)/kit/kit.tcl
-	$(call refresh,sha256sum $(SYNTH_INPUTS) constraints/$*_func.sdc; echo '$(SYNTH_VERSION)')
+$(BUILD)/%/inputs.sha: FORCE $(KIT_BUILD)/kit.tcl $(SYNTH_RTL)
+	$(call refresh,sha256sum $(SYNTH_INPUTS) constraints/$*_func$(grade_suffix).sdc; echo '$(SYNTH_VERSION)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))')
 
 $(BUILD)/eci_slice/synth.v: $(BUILD)/eci_slice/inputs.sha
-	$(call synth_run,eci_slice,$(BUILD)/eci_slice)
+	$(call synth_run,eci_slice,$(BUILD)/eci_slice,$(SYNTH_RTL_DIR),constraints/eci_slice_func$(grade_suffix).sdc)
 
 $(BUILD)/eci/synth.v: $(BUILD)/eci/inputs.sha
-	$(call synth_run,eci,$(BUILD)/eci)
-
-# release 1.1: the flag-mask change as patches to a copy of the frozen RTL and bench
-ECO_SRC = $(BUILD)/eco/src
-ECO_PATCHES = eco/flag_mask_rtl.patch $(wildcard eco/flag_mask_bench.patch)
-ECO_SRC_INPUTS = $(RTL) $(sort $(wildcard tb/*)) $(ECO_PATCHES)
+	$(call synth_run,eci,$(BUILD)/eci,$(SYNTH_RTL_DIR),constraints/eci_func$(grade_suffix).sdc)
 
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SRC)/applied
 
-$(BUILD)/eco/src.sha: FORCE
-	$(call refresh,sha256sum $(ECO_SRC_INPUTS))
-
-$(ECO_SRC)/applied: $(BUILD)/eco/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	sha256sum $(ECO_PATCHES) > $@
-
 # the patched top, synthesized as the frozen top was
 eco-synth: $(BUILD)/eco/synth/synth.v
 
-$(BUILD)/eco/synth/inputs.sha: FORCE $(ECO_SRC)/applied $(BUILD)/kit/kit.tcl
-	$(call refresh,sha256sum $(ECO_SRC)/applied tools/synth.tcl $(BUILD)/kit/kit.tcl $(BUILD)/kit/inputs.sha constraints/eci_func.sdc; echo '$(SYNTH_VERSION)')
+$(BUILD)/eco/synth/inputs.sha: FORCE $(ECO_SRC)/applied $(KIT_BUILD)/kit.tcl
+	$(call refresh,sha256sum $(ECO_SRC)/applied tools/synth.tcl $(KIT_BUILD)/kit.tcl $(KIT_BUILD)/inputs.sha constraints/eci_func.sdc; echo '$(SYNTH_VERSION)')
 
 $(BUILD)/eco/synth/synth.v: $(BUILD)/eco/synth/inputs.sha
-	$(call synth_run,eci,$(BUILD)/eco/synth,$(ECO_SRC)/rtl)
+	$(call synth_run,eci,$(BUILD)/eco/synth,$(ECO_SRC)/rtl,constraints/eci_func.sdc)
 
 # equivalence of the placed slice, after the sources are listed
 include tools/equiv.mk
@@ -88,7 +130,7 @@ include tools/equiv.mk
 CI_JOBS ?= 14
 CI_LOGS = $(BUILD)/ci
 ci_steps = ci-tools ci-function-eci ci-function-slice ci-function-eco ci-table-pins ci-flow ci-equiv ci-equiv-eco \
-  ci-early-slice ci-early-eci
+  ci-early-slice ci-early-eci ci-function-850 ci-equiv-850 ci-early-850
 
 # A sign-off run passes here when it exits 0 and its last line is PASS, OPEN or PARTIAL; OPEN
 # means that all that failed is on the pending list.
@@ -135,6 +177,20 @@ ci-function-eco:
 	$(call ci_signoff,signoff/eci_eco.toml --only lock$(comma)design$(comma)bench -j $(CI_JOBS),function_eci_eco)
 
 ci-equiv-eco: equiv-eco
+
+# the 850 MHz grade: lock, design and bench of its sources at 1176 ps, its RTL proved equal to
+# release 1.1's, and the constraints of both levels on their synthesized netlists
+ci-function-850:
+	$(MAKE) --no-print-directory GRADE=850 grade-sources
+	$(call ci_signoff,signoff/eci_850.toml --only lock$(comma)design$(comma)bench -j $(CI_JOBS),function_eci_850)
+
+ci-equiv-850:
+	$(MAKE) --no-print-directory GRADE=850 equiv-grade-rtl equiv-grade-rtl-bad
+
+ci-early-850:
+	$(MAKE) --no-print-directory GRADE=850 synth
+	$(call ci_signoff,signoff/eci_slice_850.toml --early build/850/eci_slice/synth.v -j 4,early_eci_slice_850)
+	$(call ci_signoff,signoff/eci_850.toml --early build/850/eci/synth.v -j 4,early_eci_850)
 
 # the bench with the register files' enables checked at their pins
 ci-table-pins: check-table-pins

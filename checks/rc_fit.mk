@@ -7,7 +7,7 @@ RC_FIT_PYTHON ?= python3
 RC_FIT_SLICE_DB ?= $(BUILD)/eci_slice/final.odb
 RC_FIT_TOP_DB ?= $(BUILD)/eci/final.odb
 RC_FIT_SLICE_LIB ?= $(BUILD)/eci_slice/views/eci_slice_slow.lib
-RC_FIT_KIT ?= $(BUILD)/kit
+RC_FIT_KIT ?= $(KIT_BUILD)
 # the check times the flow's own estimate; tests/cases/rc_fit_platform.tcl gives the platform's values
 RC_FIT_RC ?= $(RC_FIT_KIT)/layer_rc.tcl
 RC_FIT_LIMIT ?= 25

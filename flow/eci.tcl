@@ -158,3 +158,8 @@ set port_hold_allowance 35
 set stage_margin_place 90
 set stage_margin_cts 60
 set stage_margin_route 25
+
+# a speed grade's own settings by stage, over these
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "800"} {
+  source [file join $flow_dir eci_$::env(GRADE).tcl]
+}

@@ -105,6 +105,8 @@ set routing_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set place_seed 1
+# steering of sizing and buffering from placement on, as set_opt_config takes it
+set place_opt_config {}
 
 # clock tree
 # rclk and wclk of the register files are taken off the clock before the tree is built and
@@ -154,3 +156,8 @@ set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap vt {L R SL} {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
 set gds_allow_empty {fakeregfile_.*}
 
+
+# a speed grade's own settings by stage, over these
+if {[info exists ::env(PNR_GRADE)] && $::env(PNR_GRADE) ne "800"} {
+  source [file join $flow_dir eci_slice_$::env(PNR_GRADE).tcl]
+}

@@ -29,6 +29,9 @@ estimate_parasitics -placement
 # Setup repair sizes and buffers but rebuilds no logic. Its rebuilt cones grew the cell area
 # by up to 2% in one step, which the 52% utilization of the routed slice cannot take, and sizing
 # and buffering alone meet the margin here.
+if {[llength $place_opt_config]} {
+  set_opt_config {*}$place_opt_config
+}
 repair_timing -setup -setup_margin $stage_margin_place -skip_remap
 detailed_placement
 

@@ -1,0 +1,1 @@
+# 850 MHz grade: settings by stage over the top's own
