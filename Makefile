@@ -211,9 +211,11 @@ ci-early-eci:
 
 # pictures of the routed levels for the README, scaled from the finish stages' images
 .PHONY: images
-images: $(BUILD)/eco/final.png $(BUILD)/eci_slice/final.png
-	convert $(BUILD)/eco/final.png -resize 1200x -colors 256 doc/images/eci.png
-	convert $(BUILD)/eci_slice/final.png -resize 500x -colors 256 doc/images/eci_slice.png
+# release 1.1 shows the ECO'd top, a grade its own top
+image_top = $(if $(grade_suffix),$(BUILD)/eci/final.png,$(BUILD)/eco/final.png)
+images: $(image_top) $(BUILD)/eci_slice/final.png
+	convert $(image_top) -resize 1200x -colors 256 doc/images/eci$(grade_suffix).png
+	convert $(BUILD)/eci_slice/final.png -resize 500x -colors 256 doc/images/eci_slice$(grade_suffix).png
 
 # sign-off: every level from its sources to GDS, the sign-off command on each level, slice first,
 # then the project's own checks. Every part runs even after one fails; the target fails if any did.
@@ -222,14 +224,31 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 # Release 1.1: both levels of release 1.0.1 are rebuilt and held to its DEF files, the ECO is
 # applied to the top, and the slice and the ECO'd top are signed off and checked.
-signoff_parts = signoff-build check-release-defs signoff-slice check-top-power signoff-eci-eco signoff-checks-eco
+# The 850 MHz grade follows: both levels built from its sources, signed off on its own
+# configurations and checked in build/850.
+signoff_parts = signoff-build check-release-defs signoff-slice check-top-power signoff-eci-eco signoff-checks-eco \
+  signoff-850
+grade_signoff_parts = signoff-build-grade signoff-slice check-top-power signoff-eci signoff-checks
 
-.PHONY: signoff $(signoff_parts)
-signoff:
-	@failed=0; for part in $(signoff_parts); do \
-	  if $(MAKE) --no-print-directory $$part; then echo "signoff: $$part passed"; \
-	  else failed=$$((failed + 1)); echo "signoff: $$part FAILED"; fi; \
+# $(call signoff_each,PARTS,MAKE ARGUMENTS)
+define signoff_each
+	@failed=0; for part in $(1); do \
+	  if $(MAKE) --no-print-directory $(2) $$part; then echo "signoff: $(2) $$part passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $(2) $$part FAILED"; fi; \
 	done; test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-build-grade $(signoff_parts)
+signoff:
+	$(call signoff_each,$(signoff_parts),)
+
+signoff-850:
+	$(call signoff_each,$(grade_signoff_parts),GRADE=850)
+
+signoff-build-grade:
+	$(MAKE) --no-print-directory kit synth
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory top
 
 signoff-build:
 	$(MAKE) --no-print-directory kit synth
@@ -238,10 +257,10 @@ signoff-build:
 	$(MAKE) --no-print-directory eco
 
 signoff-slice:
-	$(call ci_signoff,signoff/eci_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci_slice)
+	$(call ci_signoff,signoff/eci_slice$(grade_suffix).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci_slice$(grade_suffix))
 
 signoff-eci:
-	$(call ci_signoff,signoff/eci.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci)
+	$(call ci_signoff,signoff/eci$(grade_suffix).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci$(grade_suffix))
 
 signoff-eci-eco:
 	$(call ci_signoff,signoff/eci_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD),signoff_eci_eco)
@@ -280,10 +299,10 @@ signoff-checks:
 
 # the top's [power] settings: each slice's power from the slice's sign-off run, and the feed points
 # from the top's ir stage. The check holds the committed file to both.
-TOP_POWER_SETTINGS ?= signoff/eci.power.toml
-TOP_POWER_SLICE_REPORT ?= $(BUILD)/signoff/eci_slice/report.json
+TOP_POWER_SETTINGS ?= signoff/eci$(grade_suffix).power.toml
+TOP_POWER_SLICE_REPORT ?= build/signoff/eci_slice$(grade_suffix)/report.json
 TOP_POWER_SOURCES ?= $(BUILD)/eci/power_sources.toml
-top_power = python3 flow/top_power_settings.py $(1) --slice-report $(TOP_POWER_SLICE_REPORT) \
+top_power = python3 flow/top_power_settings.py $(1) --slice-report $(TOP_POWER_SLICE_REPORT) --slice-run eci_slice$(grade_suffix) \
   --slice-gds $(BUILD)/eci_slice/final.gds --sources $(TOP_POWER_SOURCES) --settings $(TOP_POWER_SETTINGS)
 
 .PHONY: top-power-settings check-top-power check-top-power-cases

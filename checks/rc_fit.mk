@@ -31,11 +31,13 @@ MARGIN_TOP_SETTINGS ?= flow/eci.tcl
 
 rc_fit_db_slice = $(RC_FIT_SLICE_DB)
 rc_fit_db_top = $(RC_FIT_TOP_DB)
+rc_fit_sdc_slice = constraints/eci_slice_func$(grade_suffix).sdc
+rc_fit_sdc_top = constraints/eci_func$(grade_suffix).sdc
 
 # $(call rc_fit_router,LEVEL,MODE,FOLDER,RC,TRIALS), one shell command
 rc_fit_router = mkdir -p $(3) && test -f $(rc_fit_db_$(1)) && \
   $(call check_router,RC_LEVEL=$(1) RC_DB=$(rc_fit_db_$(1)) RC_SLICE_LIB=$(RC_FIT_SLICE_LIB) RC_KIT=$(RC_FIT_KIT) \
-  RC_MODE=$(2) RC_OUT=$(3) RC_RC=$(4) RC_TRIALS=$(5),flow/rc_fit.tcl,$(3)/$(2).log) \
+  RC_MODE=$(2) RC_OUT=$(3) RC_RC=$(4) RC_TRIALS=$(5) RC_SDC=$(rc_fit_sdc_$(1)),flow/rc_fit.tcl,$(3)/$(2).log) \
   || { test -f $(3)/$(2).log && tail -20 $(3)/$(2).log; echo "rc fit: $(1) $(2) failed on $(rc_fit_db_$(1)), see $(3)/$(2).log"; exit 1; }
 
 # extraction at the centre and global routes under every trial of fit/trials.txt, both levels

@@ -47,6 +47,10 @@ switch $level {
     error "rc fit: RC_LEVEL must be slice or top"
   }
 }
+# a speed grade names its own constraints
+if {[info exists ::env(RC_SDC)] && $::env(RC_SDC) ne ""} {
+  set sdc_file $::env(RC_SDC)
+}
 foreach lib $libs {
   read_liberty $lib
 }

@@ -10,12 +10,12 @@ import tomllib
 SLICE = "eci_slice"
 
 
-def slice_power(report_path, gds_path):
+def slice_power(report_path, gds_path, run_name):
     with open(report_path) as stream:
         report = json.load(stream)
     faults = []
-    if report.get("name") != SLICE:
-        faults.append(f"{report_path} is a run of {report.get('name', 'no design')}, not of {SLICE}")
+    if report.get("name") != run_name:
+        faults.append(f"{report_path} is a run of {report.get('name', 'no design')}, not of {run_name}")
     verdict = report.get("verdict", "")
     if verdict not in ("PASS", "OPEN", "FAIL") or report.get("not_run"):
         faults.append(f"{report_path} is not of a whole run (verdict {verdict or 'none'}, "
@@ -44,7 +44,7 @@ def read_sources(path):
 
 
 def write(arguments):
-    figure, verdict, faults = slice_power(arguments.slice_report, arguments.slice_gds)
+    figure, verdict, faults = slice_power(arguments.slice_report, arguments.slice_gds, arguments.slice_run)
     if faults:
         for fault in faults:
             print(f"FAIL {fault}")
@@ -67,7 +67,7 @@ def write(arguments):
 
 def check(arguments):
     failures = 0
-    figure, verdict, faults = slice_power(arguments.slice_report, arguments.slice_gds)
+    figure, verdict, faults = slice_power(arguments.slice_report, arguments.slice_gds, arguments.slice_run)
     for fault in faults:
         print(f"FAIL {fault}")
         failures += 1
@@ -104,6 +104,7 @@ def main():
     parser.add_argument("mode", choices=["write", "check"])
     parser.add_argument("--slice-report", required=True, help="report.json of the slice's whole sign-off run")
     parser.add_argument("--slice-gds", required=True, help="the slice's GDS, as the report names it")
+    parser.add_argument("--slice-run", default=SLICE, help="name of the slice's sign-off run, a speed grade's own")
     parser.add_argument("--sources", required=True, help="feed points written by the top's ir stage")
     parser.add_argument("--settings", required=True, help="the committed settings file")
     parser.add_argument("--tolerance", type=float, default=2.0, help="slice power change allowed, in %%")
