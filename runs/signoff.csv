@@ -47,3 +47,19 @@ eci_slice,setup_slack_ns,0.091894
 eci_slice,synth_cells,26380
 eci_slice,timed_endpoints,23268
 eci_slice,wire_length_um,258217
+eci_slice_850,bench_cycles,8279
+eci_slice_850,bench_grant_latency_cycles,4
+eci_slice_850,bench_slice_gevents_per_s,3.401
+eci_slice_850,cell_area_um2,4687.57
+eci_slice_850,core_area_um2,14149.1
+eci_slice_850,die_area_um2,14411.1
+eci_slice_850,excepted_endpoints,644
+eci_slice_850,exceptions,10
+eci_slice_850,hold_slack_ns,0.016373
+eci_slice_850,max_delays_ns,1
+eci_slice_850,period_ns,1.176
+eci_slice_850,power_mw,66.8857
+eci_slice_850,setup_slack_ns,0.089948
+eci_slice_850,synth_cells,25506
+eci_slice_850,timed_endpoints,23268
+eci_slice_850,wire_length_um,265405
