@@ -136,6 +136,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 set min_route_layer M2
 set max_route_layer M7
 set route_adjustment 0.25
+# a non-default spacing for nets longer than this along the band, none when empty
+set band_net_spacing {}
+set band_net_length 50.0
 
 # clock tree and repair
 set clock_max_skew 30

@@ -5,3 +5,10 @@
 # stay under the 1.805 um width above which a via needs two cuts nearby.
 set m8_width 1.8
 set m8_pitch 5.6
+
+# global route
+# The grade's worst top path was the reset broadcast along the band, 800 um in 15 buffers, whose
+# extracted delay came out 110 ps over the global-route estimate: the band's packed M4 and M6
+# wires couple more than the per-layer rc holds. Long band nets at twice the spacing brought the
+# wire fit to 21.4 ps.
+set band_net_spacing *2

@@ -12,6 +12,37 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use
 
+# Long nets along the band take the spacing of a non-default rule where the settings give one,
+# so that their coupling to packed neighbours stays near what the per-layer rc assumes.
+if {$band_net_spacing ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set band_top [expr {round(($core_margin + $band_height) * $dbu)}]
+  set band_long [expr {round($band_net_length * $dbu)}]
+  create_ndr -name band_spacing -spacing $band_net_spacing
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[tcl::mathfunc::max {*}$ys] < $band_top && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $band_long} {
+      assign_ndr -ndr band_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+  puts "groute: $spaced band nets over $band_net_length um take the rule band_spacing"
+}
+
 # the layer adjustment holds every layer to 75% of its tracks, so overflow
 # here means the band is over its sizing rule
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
