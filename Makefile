@@ -42,8 +42,7 @@ all: synth
 # its date moves with the content and never with a touch or a fresh checkout.
 define refresh
 	@mkdir -p $(@D)
-	@{ $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(1); } > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # kit
@@ -187,18 +186,30 @@ ci-function-850:
 ci-equiv-850:
 	$(MAKE) --no-print-directory GRADE=850 equiv-grade-rtl equiv-grade-rtl-bad
 
+# the grade's levels side by side, on the netlists that ci-flow synthesized
 ci-early-850:
-	$(MAKE) --no-print-directory GRADE=850 synth
+	@$(MAKE) --no-print-directory -j 2 ci-early-850-slice ci-early-850-eci
+
+.PHONY: ci-early-850-slice ci-early-850-eci
+ci-early-850-slice:
 	$(call ci_signoff,signoff/eci_slice_850.toml --early build/850/eci_slice/synth.v -j 4,early_eci_slice_850)
+
+ci-early-850-eci:
 	$(call ci_signoff,signoff/eci_850.toml --early build/850/eci/synth.v -j 4,early_eci_850)
 
 # the bench with the register files' enables checked at their pins
 ci-table-pins: check-table-pins
 
-# kit, synthesis of both levels, and the slice through placement with its floorplan check
+# kit, synthesis of both levels of both grades, and the slice through placement with its
+# floorplan check
 ci-flow:
-	$(MAKE) --no-print-directory -j 2 kit synth
+	$(MAKE) --no-print-directory kit
+	$(MAKE) --no-print-directory -j 2 synth grade-synth
 	$(MAKE) --no-print-directory pnr
+
+.PHONY: grade-synth
+grade-synth:
+	$(MAKE) --no-print-directory GRADE=850 synth
 
 ci-equiv: equiv-slice equiv-slice-bad
 

@@ -76,6 +76,16 @@ report, a line that cannot be read, or a tool that stops early).
        reports and the ECO'd top's extracted slack
      - ``build/eco/``, the ``eci_eco`` sign-off run
 
+   * - ``equiv-grade-rtl``, with ``GRADE=850``
+     - the 850 MHz grade's RTL equal to release 1.1's patched RTL at both
+       levels, register by register (:doc:`grade_850`)
+     - ``build/850/src/rtl``, ``build/eco/src/rtl``
+
+With ``GRADE=850`` every check above reads the 850 MHz grade: its routed
+levels and views in ``build/850``, its constraint files, and its sign-off
+runs ``eci_slice_850`` and ``eci_850``. It writes under ``build/850/checks``
+and ``build/850/rcfit``. The checks and their limits are the same.
+
 The routed databases are ``build/eci_slice/final.odb`` and
 ``build/eci/final.odb``. Another database is named on the command line, for
 example ``CHECK_SLICE_DB=build/eci_slice/place.odb``. For the scan and reset
@@ -391,6 +401,11 @@ changed, and passes only if the check fails with ``FAIL a final DEF differs
 from release 1.0.1's``; it did so on 2026-12-21. The equivalence proof of
 the patched synthesis (``make equiv-eco``) has its own failing case,
 ``make equiv-eco-bad``, described in ``tools/README.rst``.
+The grade's RTL proof has one too: ``make GRADE=850 equiv-grade-rtl-bad``
+applies ``tests/cases/equiv_grade_pacer_strict.patch``, which makes one
+comparison of the pacer strict, and passes only if the slice's proof ends
+as not equivalent. It did so on 2026-12-21, at
+``gen_lane[0].u_lane.s3_pace``.
 
 Results
 -------

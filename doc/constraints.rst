@@ -143,6 +143,19 @@ In shift mode every slice port has 5100 ps, the top's 5000 ps plus the same
 100 ps. The slice's configuration for sign-off must list these budgets as its
 port limits, since the locked limits give none for the slice.
 
+850 MHz grade
+~~~~~~~~~~~~~
+
+The grade's function-mode files, ``eci_slice_func_850.sdc`` and
+``eci_func_850.sdc``, differ from release 1.1's in two places: ``clk`` has a
+period of 1176 ps, and the slice's ``clk`` ports that face a band register
+(``bus_*``, ``flag_*``, ``cast_*``, ``core_rst_clk_n``, ``egr_rst_clk_n``)
+take half of it, 588 ps. Every other budget stays in ps, so the top's ports
+and the slice ports that face them keep the figures above. The egress band
+resets keep 625 ps against the unchanged ``egr_clk``. Shift mode uses the
+same files in both grades. :doc:`grade_850` derives the budgets inside the
+block.
+
 Exceptions
 ----------
 

@@ -201,3 +201,73 @@ notes.
        mask[stream_owner])``.
      - bench ``expire``, in which masked slice 3 releases its only entry and
        every port grants the destination at once
+
+Release 1.2 plan: the 850 MHz grade
+-----------------------------------
+
+One reviewer read the plan for a faster grade, first at 900 MHz, with the
+requirements, the earlier findings and the released design's documents. The
+grade was moved to 850 MHz after S1. :doc:`grade_850` carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Each stage must meet its own margin before sign-off. The slice's
+       ``clk`` stage slacks of release 1.1 (+120.3, +89.3 and +76.4 ps
+       against 90, 60 and 25 ps) lose the period's difference at every
+       stage, 139 ps at 900 MHz, which no sizing recovers without a deeper
+       pipeline that the bench's latency forbids.
+     - high
+     - The grade runs at 850 MHz (1.176 ns), where the slice is about 45,
+       45 and 25 ps short on release 1.1's numbers. The loops keep every
+       register, and any restructure is proved equal to release 1.1's RTL.
+     - the slice trial with its path groups (run 26): release 1.1's
+       settings met every stage margin at 1.176 ns, so nothing was
+       restructured; the grade's stage margins and the RTL proof ``make
+       GRADE=850 equiv-grade-rtl`` (run 28)
+   * - S2
+     - A read launches at the macro's clock pin, so a clock lead of L gains
+       L on reads and costs L of setup on the paths into the macro while
+       giving them L of hold. Cutting the lead from 60 to 40 ps leaves the
+       1,432 macro inputs about 10 ps short of hold, about 104 um2 of
+       buffers against about 35 um2 of room.
+     - medium
+     - The lead is set from the grade's read paths against its write paths,
+       and hold cells are not counted as a source of area.
+     - the grade's clock-tree report of the lead (49.7 to 65.1 ps), the
+       throttle read at 121.3 ps and the worst macro write at 248.6 ps after
+       the tree (run 26); the lead stays 60 ps; utilization of the routed
+       slice (run 28)
+   * - S3
+     - Only ``VDD`` was counted, and wider or denser M9 straps were offered.
+       Scaled by 850/800 the top's drop reaches about 2.04% on ``VDD`` and
+       1.90% on ``VSS``, the M9 straps are the LEF's supply pins and their
+       positions the chip's bump plan, and the M9 width is capped by the
+       cut rule above 1.8 um.
+     - high
+     - M9 and the bump plan stay. Both rails are closed with the M8 straps
+       and their vias; otherwise the integration notes give new pins and the
+       chip's remaining share.
+     - run 27: release 1.1's grid read 2.041% and 1.898% at the grade's
+       slice power, and M8 straps of 1.8 um at a 5.6 um pitch 1.874% and
+       1.893%; the grade's sign-off ``ir`` and the IR split check (run 28)
+   * - S4
+     - The delay loop's spare time was given at 900 MHz on a basis without
+       OCV, about 60 ps where the plan's own basis gives about 30 ps.
+     - low
+     - Restated on one basis: at 850 MHz about 1,081 ps are available
+       against R9's 985 ps.
+     - the grade's placed timing of the loop, 207.7 ps of slack (run 26)
+   * - S5
+     - Flat timing, 12.7 ps below the slice alone at 800 MHz, was not among
+       the grade's targets.
+     - medium
+     - The grade's flat check is a target with its own figure.
+     - the grade's flat timing check (run 28)

@@ -708,3 +708,38 @@ check of the project's own passed on it with the slice. Release 1.1 was then
 built from a clean checkout of 648793e and passed ``make signoff``, ``signoff
 run --release`` on both levels and ``make handoff`` (run 25). The block is
 signed off at release 1.1.
+
+850 MHz grade
+-------------
+
+The 850 MHz grade (:doc:`grade_850`) is a separate build of the same block.
+Its outlines, pins, pin order and M9 supply pins are release 1.1's, so the
+chip's floorplan, bump plan and routing to the block do not change between
+the grades. What the chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - 850 MHz grade
+   * - ``clk`` in function mode
+     - 1.25 ns
+     - 1.176 ns
+   * - Port budgets outside the block
+     - 500, 625, 600, 550 and 550 ps
+     - the same
+   * - M8 straps of the top
+     - 1.6 um at a pitch of 5.4 um a pair
+     - 1.8 um at a pitch of 5.6 um a pair
+   * - Register-file power for the drop analysis
+     - 1.5 and 0.8 mW a macro
+     - 1.6 and 0.85 mW a macro
+   * - Slice power in the top's drop analysis
+     - 63.05 mW
+     - 66.89 mW
+
+The M8 straps lie under the M9 supply pins and inside the block, so they
+change nothing at the boundary. The grade builds its slice views in
+``build/850/eci_slice/views`` as release 1.1 does. The hand-off of the grade
+(``make handoff`` on its levels) has not been run.

@@ -46,7 +46,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 800 MHz
+     - core clock, 800 MHz (850 MHz in the 850 MHz grade)
    * - ``egr_clk``
      - 1
      - in
@@ -229,7 +229,7 @@ A lane handles one event per cycle: an injection or the application of one
 acknowledgment. When both are waiting, the lane takes the kind that it
 did not take in its last event, however long ago that was, so each gets half
 of the cycles. A slice therefore applies four events per cycle, 3.2 G
-events/s at 800 MHz. The bench figure ``slice_gevents_per_s`` measures this
+events/s at 800 MHz and 3.4 G events/s in the 850 MHz grade. The bench figure ``slice_gevents_per_s`` measures this
 with both kinds offered on every port.
 
 Because a request has the turn after an acknowledgment, ``req_ready`` of a

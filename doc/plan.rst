@@ -488,3 +488,11 @@ Sizes
 nearest the product plan's first estimate of 25,000 cells a slice. At 12 the
 slice synthesizes to 26,380 cells with registers kept, and the top's own logic
 to 6,536 (runs 16 and 19). Nothing was added or removed to meet an estimate.
+
+Speed grades
+------------
+
+Release 1.1 runs ``clk`` at 800 MHz. The 850 MHz grade builds the same
+function at 1.176 ns with its own constraints, flow settings and sign-off
+configurations, and keeps every register, port cycle and outline. It is
+described in :doc:`grade_850`.

@@ -317,3 +317,43 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - DEF equal to run 24's; hand-off of 38 files
+   * - 26 grade trial, slice at 1176 ps
+     - 155ff87
+     - slice
+     - finish stage, 8 trials
+     - +78.6
+     - 0
+     - -
+     - 0
+     - -
+     - 52.31% with the grade's settings, 52.62% with release 1.1's
+   * - 27 grade top grid
+     - 7c08e5a
+     - top
+     - power and IR, 6 grids
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - drop 2.041% to 1.874% on VDD with M8 at 1.8 um
+   * - 28 grade first pass, slice
+     - 155ff87
+     - slice
+     - sign-off, PASS
+     - +89.9
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 14,411 um2, 52.31%; IR 0.46%; 3.401 G events/s
+   * - 28 grade first pass, top A
+     - 7c08e5a
+     - top
+     - sign-off, FAIL (levels)
+     - +93.5
+     - 0
+     - +22.0
+     - 0
+     - 0
+     - IR 1.87% and 1.89%; wire fit 110.0 ps

@@ -28,6 +28,8 @@ name = "eci_slice"
 lef = "build/850/eci_slice/views/eci_slice.lef"
 gds = "build/850/eci_slice/final.gds"
 lib = { slow = "build/850/eci_slice/views/eci_slice_slow.lib", typical = "build/850/eci_slice/views/eci_slice_typical.lib", fast = "build/850/eci_slice/views/eci_slice_fast.lib" }
+# the grade's slice is signed off under its own name
+report = "build/signoff/eci_slice_850/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,194 @@
+850 MHz grade
+=============
+
+The 850 MHz grade is a faster build of release 1.1 for switches whose port
+schedulers run at 850 MHz. It implements release 1.1's function, the frozen
+RTL with the flag-mask patch, from synthesis to sign-off at both levels. Every
+register, every port cycle and the testbench stay as they are, and the modules
+keep their names ``eci_slice`` and ``eci``. Only ``clk`` in function mode
+changes, from 1.25 to 1.176 ns.
+
+``make GRADE=850`` builds the grade in ``build/850``. The variable selects the
+grade's constraint files (``constraints/eci_slice_func_850.sdc`` and
+``constraints/eci_func_850.sdc``), its flow settings
+(``flow/eci_slice_850.tcl`` and ``flow/eci_850.tcl``, read over the
+settings of each level) and its synthesis effort. The grade has its own design
+descriptions (``designs/eci_slice_850.json``, ``designs/eci_850.json``), so
+the testbench runs at 1.176 ns and prints its figures for 850 MHz, and its own
+sign-off configurations (``signoff/eci_slice_850.toml``,
+``signoff/eci_850.toml``) on the specification's limits of the grade. Release
+1.1 builds as before, and ``make signoff`` rebuilds both releases and then the
+grade.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1.176 ns
+     - 10 ns
+     - 35 ps
+     - 8 ps
+   * - ``egr_clk``
+     - 1.333 ns
+     - 10 ns
+     - 40 ps
+     - 8 ps
+
+The egress pipes keep their clock, so ``egr_clk`` is unchanged. Uncertainty,
+OCV, corners and the port budgets outside the block are the same in ps as in
+release 1.1, so every ``clk`` budget inside the block is 74 ps shorter. With
+four events a cycle a slice handles 3.4 G events/s, and a grant still takes at
+most 5 cycles.
+
+Budgets
+-------
+
+.. list-table:: Budgets at SS, ``clk`` paths
+   :header-rows: 1
+
+   * - Path
+     - 800 MHz
+     - 850 MHz
+   * - Register to register (count, throttle and delay loops), less
+       uncertainty and about 60 ps of OCV and setup
+     - about 1155 ps
+     - about 1081 ps
+   * - Request input to first register, 1176 - 500 - 35
+     - 715 ps
+     - 641 ps
+   * - Grant register to output, 1176 - 625 - 35
+     - 590 ps
+     - 516 ps
+   * - Configuration input and response output, 1176 - 550 - 35
+     - 665 ps
+     - 591 ps
+   * - Acknowledgment input to first register (``egr_clk``)
+     - 693 ps
+     - 693 ps
+
+The delay loop needs about 985 ps in carry-save form (design review R9), so it
+keeps about 96 ps on this basis. Its placed path in the grade's build has
+207.7 ps of slack (run 26).
+
+A slice port that faces a top port keeps the top's budget plus 100 ps, as in
+:doc:`constraints`. A port that faces a band register splits the cycle with
+it, so the ``clk`` band ports of the slice (``bus_*``, ``flag_*``,
+``cast_*``, ``core_rst_clk_n``, ``egr_rst_clk_n``) take 588 ps on each side.
+The egress band resets keep 625 ps.
+
+Stage margins and wire fit
+--------------------------
+
+The grade keeps release 1.1's rule. Each stage repairs to its own margin, 90 ps
+of setup after placement, 60 ps after the clock tree and 25 ps after routing,
+and the drift from each stage to extracted timing must stay inside it. The
+per-layer RC must track extraction within 25 ps on the 1,000 worst endpoints
+of each level. The margins were set for the drift still to come, which does
+not scale with the clock, so they stay in ps. At 1.176 ns the slice's stages
+of release 1.1 would have come about 45, 45 and 25 ps short (design review
+S1), and the grade's synthesis and placement settings below make that up.
+
+Macro clock lead
+----------------
+
+A read launches at a register file's clock pin, so a lead of L gains L on
+every read path and costs L of setup on the address, data and enable paths
+into the macro while giving them L of hold (design review S2). The lead stays
+at 60 ps. After the tree the grade's throttle read into the bucket select has
+121.3 ps of slack and its worst macro write path 248.6 ps, while the slice's
+worst path, the bucket loop, has no macro (run 26). A larger lead would
+therefore gain nothing, and a smaller one would add hold cells on the 1,432
+macro inputs.
+
+Settings by stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Release 1.1
+     - Grade
+     - Reason
+   * - Synthesis
+     - effort
+     - default (medium)
+     - high
+     - at the default the bucket loops came out as ripple adders, 38 cells
+       deep, that met 1.176 ns by synthesis's own estimate with no slack, and
+       placement bought the margin with larger cells
+   * - Placement and later repair
+     - sizing limit (``set_opt_config -limit_sizing_area``)
+     - none
+     - 1.2 times a cell's area
+     - repair sized the heads of the bucket paths from SDFHx1 to SDFHx4
+       (1.24 times the area) on about 150 more flops than at 800 MHz and
+       took the routed slice over 52.5%; held to 1.2 the paths take x2 and
+       x3 flops and faster threshold voltages
+   * - Placement
+     - threshold voltages
+     - all three
+     - all three
+     - the SLVT share of the routed slice is 24.4%, inside the 28% limit, so
+       no threshold voltage is barred
+   * - Clock tree
+     - macro clock lead
+     - 60 ps
+     - 60 ps
+     - see above
+   * - Top power grid
+     - M8 straps
+     - 1.6 um at 5.4 um
+     - 1.8 um at 5.6 um
+     - release 1.1's grid left ``VDD`` at 2.04% under ``u_slice7`` at the
+       grade's power, and M9 stays (run 27); see Power
+   * - Top global route
+     - spacing of band nets longer than 50 um
+     - the layer's own
+     - twice the layer's own
+     - the top's worst path, the reset broadcast along the band (800 um in
+       15 buffers), came out 110 ps slower extracted than the global-route
+       estimate, because the band's packed wires couple more than the
+       per-layer rc holds, and the top's wire fit failed (run 28)
+   * - Clock tree, routing and ECO
+     - hold floor, slice and top
+     - 15 and 20 ps
+     - 15 and 20 ps
+     - the floors cover the flat-to-level difference, the flow's extraction
+       against sign-off's and the spread between builds (design review P3);
+       the grade's measured figures are under `Results`_
+
+Power
+-----
+
+Dynamic power on ``clk`` rises by 850/800. For the drop analysis each
+``fakeregfile_128x64`` takes 1.6 mW and each ``fakeregfile_64x64`` 0.85 mW,
+the specification's figures scaled by the same ratio with the access rate.
+The 3% static IR limit keeps its split, 1% in a slice and 2% at the top, on
+each rail. The M9 straps are the block's supply pins and the chip's bump
+plan (:doc:`integration`, section Power), so they do not move.
+
+At the grade's slice power, 66.89 mW from the slice's sign-off, release 1.1's
+grid put the top's drop at about 2.04% on ``VDD``, over the top's 2% share
+(design review S3). The M8 straps therefore widen from 1.6 to 1.8 um, and
+their pair pitch grows from 5.4 to 5.6 um to keep the 1.0 um that the
+technology asks between straps over 1 um wide. Straps of 1.805 um and more
+would need two cuts in every nearby via, so the width stops at 1.8 um. The
+M7 to M8 vias already fill each crossing, and the M8 to M9 vias keep the cut
+pitch of 0.114 um that the GDS check needs. Run 27 gives the trials.
+
+Outline
+-------
+
+The grade keeps release 1.1's outlines, because the routed slice stays inside
+the utilization target: ``eci_slice`` 101.088 by 142.560 um (524 rows) and
+``eci`` 889.974 by 157.140 um, with the same pin plan and supply pins.
