@@ -192,3 +192,56 @@ Outline
 The grade keeps release 1.1's outlines, because the routed slice stays inside
 the utilization target: ``eci_slice`` 101.088 by 142.560 um (524 rows) and
 ``eci`` 889.974 by 157.140 um, with the same pin plan and supply pins.
+
+Results
+-------
+
+The grade's first full pass is run 28, with both levels built from commit
+2192880 (the slice as at 155ff87, the top as at 8b3750d, layout B). The
+slice gave ``SIGNOFF PASS`` on ``signoff/eci_slice_850.toml`` (28 checks)
+and the top on ``signoff/eci_850.toml`` (29 checks). The project's own checks
+all passed except the stage margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slice
+     - Top
+   * - ``clk`` setup at SS, sign-off
+     - +89.9 ps, bucket loop
+     - +93.2 ps, ``cfg_data[14]`` into ``u_cfg``
+   * - Hold at FF, sign-off
+     - +16.4 ps
+     - +22.0 ps
+   * - Stage slack after placement, tree, routing (``clk``)
+     - +90.4, +86.1, +77.5 ps
+     - +139.5, +118.4, +108.0 ps
+   * - Extracted ``clk`` slack of the finish stage
+     - +78.6 ps
+     - +87.2 ps
+   * - Wire fit, 1,000 worst endpoints
+     - 17.0 ps
+     - 21.4 ps
+   * - Static drop, ``VDD`` and ``VSS``
+     - 0.46%, 0.53%
+     - 1.87%, 1.89%
+   * - Utilization, SLVT share
+     - 52.31%, 24.4%
+     - 0.2% SLVT
+   * - Flat timing of the unit
+     - setup +76.8 ps at SS, hold +17.0 ps at FF
+     -
+   * - Flat ``clk`` skew
+     - 56.6 ps at SS, 45.4 ps at FF
+     -
+
+Flat hold at FF (17.0 ps) is not below the slice's own figure at sign-off
+(16.4 ps), so the hold floors of 15 ps in the slice and 20 ps at the top stay
+as release 1.1 measured them.
+
+Open: the stage margins on ``egr_clk`` miss twice (``check-margins-850`` in
+``signoff/pending``), the grade's hand-off views have not been built, and no
+``make signoff`` from a clean checkout has been run. The ports of the top
+read +89.3 ps on the grants, +93.1 ps on the configuration input and +97.7
+ps on ``rsp_ready`` by the project's port check (``check-port-timing``).

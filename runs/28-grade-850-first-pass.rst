@@ -188,3 +188,63 @@ egress chain. At the top, the ``egr_clk`` path of the tree stage was
 ``scan_in[9]`` into ``u_slice1`` (362.3 ps) and after extraction
 ``u_slice6``'s ``scan_out`` to ``scan_out[34]`` (269.0 ps). Both stand in
 ``signoff/pending``.
+
+Sign-off of layout B
+--------------------
+
+Both levels were rebuilt at 2192880 with ``make GRADE=850 kit synth slice
+top`` into an empty build folder. Every stage report of both levels came out
+as in the runs above (the slice's finish stage +78.6 ps, the top's +87.2 ps on
+``clk`` and +269.0 ps on ``egr_clk``), and the own checks read the same
+figures. ``signoff run signoff/eci_slice_850.toml -j 8`` passed again, with
+the figures of its first run and the record of them:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS eci_slice_850: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``signoff run signoff/eci_850.toml -j 8 --record`` on layout B:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.093172 ns, cfg_data[14] to u_cfg.cfg_ready$_SDFFE_PP0P_/D
+                      output_setup/func/SS: 0.14706 ns, u_slice1/gnt_stamp[13] to gnt_stamp[77]
+                      hold/func/FF: 0.02198 ns, u_pipe1.slice_bus_valid$_SDFF_PP0_/QN to u_pipe1.slice_cast_own$_SDFF_PP0_/SI
+   PASS  ir           drop/VDD 1.8706 % (at most 2), 13.1 mV at u_slice7;
+                      drop/VSS 1.89 %, 13.2 mV at u_slice6
+   PASS  mutants      30 of 30 caught; control 20 of 20
+   PASS  coverage     lines 99.348 %, branches 99.433 %
+   PASS  drc          0 violations; 348651 markers in 14 rules that stock blocks break too;
+                      the deck ran on 285 of the die's 1424 windows
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS eci_850: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The supply grid is layout A's, so the drop on both rails is the same. The
+own checks on layout B with sign-off's parasitics, ``make GRADE=850
+signoff-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - port timing
+     - every port of both levels and modes met; at SS grants +89.3 ps at
+       ``gnt_stamp[435]``, configuration +93.1 ps at ``cfg_data[14]``,
+       responses +97.7 ps at ``rsp_ready``; least hold at FF +29.4 ps at
+       ``ack_data[17]``
+   * - IR split
+     - 2.330% on ``VDD``, 2.423% on ``VSS`` (limit 3%)
+   * - stage margins
+     - 10 of 12, the two ``egr_clk`` faults above
+
+The grants read 34.7 ps less than on layout A (+124.0 ps) and below the
+plan's estimate of about +134 ps. Layout A's port tables were not kept, so
+the cause was not traced. The sign-off command's own
+output figure for ``gnt_stamp[435]`` is +148.3 ps, 59.0 ps looser than the
+project's port check, which is the fault that the ``check-port-timing`` row
+of ``signoff/pending`` describes; retried here with sign-off 1.6d, the row
+stands.
+
+With the stage-margin check failing, the grade is not signed off.

@@ -18,19 +18,19 @@ eci,wire_length_um,185575
 eci_850,bench_cycles,8279
 eci_850,bench_grant_latency_cycles,4
 eci_850,bench_slice_gevents_per_s,3.401
-eci_850,cell_area_um2,1833.93
+eci_850,cell_area_um2,1814.31
 eci_850,core_area_um2,137593
 eci_850,die_area_um2,139851
 eci_850,excepted_endpoints,16
 eci_850,exceptions,6
-eci_850,hold_slack_ns,0.022027
+eci_850,hold_slack_ns,0.02198
 eci_850,max_delays_ns,1
 eci_850,period_ns,1.176
-eci_850,power_mw,538.044
-eci_850,setup_slack_ns,0.09347
+eci_850,power_mw,538.025
+eci_850,setup_slack_ns,0.093172
 eci_850,synth_cells,6438
 eci_850,timed_endpoints,13806
-eci_850,wire_length_um,186463
+eci_850,wire_length_um,196648
 eci_eco,bench_cycles,8277
 eci_eco,bench_grant_latency_cycles,4
 eci_eco,bench_slice_gevents_per_s,3.2

@@ -357,3 +357,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - IR 1.87% and 1.89%; wire fit 110.0 ps
+   * - 28 grade first pass, top B
+     - 2192880
+     - top
+     - sign-off, PASS
+     - +93.2
+     - 0
+     - +22.0
+     - 0
+     - 0
+     - IR 1.87% and 1.89%; wire fit 21.4 ps; margins 10 of 12

@@ -36,6 +36,8 @@ register, made as a functional ECO on release 1.0.1's routed top.**
   `eci_slice` (29), the record of their figures included. A first
   start on a61499a was stopped when its ECO'd top differed from run 24's: the
   patch derivation depended on Python's string hashing, which 648793e fixes.
+- The 850 MHz grade of the same function is at its first full pass and is
+  not signed off (section [850 MHz grade](#850-mhz-grade)).
 - Release 1.0.1 (run 22): `make signoff` on a fresh clone of `bed4d1d` gave
   SIGNOFF PASS on `eci_slice` (28) and `eci` (29) and every own check passed;
   `signoff run --release` passed on both.
@@ -140,10 +142,74 @@ Known weaknesses, none of which fails a check:
   block draws 152.5 mW and the levels' drops add to 1.14% on `VDD` (run 21);
   the grid stays sized for the larger figure.
 
-CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed all ten
-steps in 31 minutes on 7c42f81 with `CI_JOBS=4`, beside the sign-off run of
-run 24; on an idle machine at its default of 14 jobs it took 12 minutes on
-f85bdab, before the two steps of release 1.1 (about 3 minutes) were added.
+CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed all 13
+steps in 20 minutes (1,195 s) on 2192880, from a fresh clone with
+`CI_JOBS=8`, beside the grade's builds of both levels and the slice's
+sign-off run. Its longest step is the top's bench, coverage and mutants
+(461 s), and the grade's three steps took 179 s. It has not been timed on an
+idle machine at its default of 14 jobs since f85bdab (12 minutes, before
+release 1.1's and the grade's steps).
+
+## 850 MHz grade
+
+A faster grade of the same block runs `clk` at 850 MHz (1.176 ns) for
+switches whose port schedulers run at that rate. It builds release 1.1's
+function from synthesis to sign-off at both levels with `make GRADE=850`,
+in `build/850`, with its own constraints, flow settings and sign-off
+configurations ([850 MHz grade](doc/grade_850.rst)). Every register, port
+cycle, outline, pin and M9 supply pin is release 1.1's. The grade is at its
+first full pass and is **not signed off**: both levels give SIGNOFF PASS
+(`eci_slice_850` 28 checks, `eci_850` 29), and every own check passes except
+the stage margins, which miss twice on `egr_clk`. Figures come from run 28:
+both levels built with `make GRADE=850` at 2192880 in an empty build folder,
+which gave the slice of 155ff87 and the top of 8b3750d (layout B) again, and
+signed off there.
+
+![The routed top of the 850 MHz grade](doc/images/eci_850.png)
+
+| Target | Limit | Slice `eci_slice` | Top `eci` | Measured by |
+|---|---|---|---|---|
+| Core clock `clk`, setup at SS, both modes | 850 MHz, 0 ps | +89.9 ps | +93.2 ps | sign-off `slack` |
+| Hold at SS and FF, both modes | 0 ps | +16.4 ps (FF) | +22.0 ps (FF) | sign-off `slack` |
+| Flat timing of the unit | 0 ps | setup +76.8 ps, hold +17.0 ps at FF |  | own check |
+| Core-clock skew across slices and top, flat | 100 ps | 56.6 ps at SS, 45.4 ps at FF |  | own check |
+| Ports, worst setup slack at SS | budgets as release 1.1 |  | grants +89.3 ps, configuration +93.1 ps, responses +97.7 ps | own check |
+| Static IR, per rail | 1% slice, 2% top | 0.46% VDD, 0.53% VSS | 1.87% VDD, 1.89% VSS | sign-off `ir` |
+| Static IR, levels added | 3% per rail | 2.33% VDD, 2.42% VSS |  | own check |
+| Throughput | 3.4 G events/s a slice | 3.401 |  | bench `workload` |
+| Decision latency | 5 cycles | 4 |  | bench `workload` |
+| Utilization, routed slice | 52% (51.5 to 52.5) | 52.31% |  | own check |
+| SLVT share | 28% | 24.4% | 0.2% | own check |
+| Outline | release 1.1's | 101.088 x 142.560 um | 889.974 x 157.140 um | sign-off `goals` |
+| RC fit, 1,000 worst endpoints | 25 ps | 17.0 ps | 21.4 ps | own check |
+| Stage margins (90, 60, 25 ps) | drift inside the margin | 5 of 6 | 5 of 6 | own check |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.35%, 99.43% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
+
+What the grade changed, each with its reason in the grade's chapter: synthesis
+at high effort and sizing held to 1.2 times a cell's area, which kept the
+routed slice at 52.31% where release 1.1's settings gave 52.62% (run 26); M8
+straps of 1.8 um on a 5.6 um pitch, which took the top's drop on `VDD` from
+2.04% to 1.87% with M9 unchanged (run 27); and twice the spacing on long band
+nets, which took the top's wire fit from 110.0 to 21.4 ps (run 28). No logic
+was restructured: release 1.1's RTL met every `clk` stage margin at 1.176 ns, and
+the grade's RTL is proved equal to it register by register (`make GRADE=850
+equiv-grade-rtl`, in CI).
+
+Open for the grade:
+
+- `check-margins-850` in `signoff/pending`: the slice's routing stage loses
+  38.3 ps on `egr_clk` against its 25 ps margin, and the top's clock-tree
+  stage 93.3 ps against 60 ps. Both are scan-port paths timed in function
+  mode, with 269 to 327 ps of slack, that hold repair slowed after the
+  stage.
+- The port figures are the project's own check. Sign-off's port table reads
+  the grants 59.0 ps looser (`gnt_stamp[435]`, +148.3 against +89.3 ps), the
+  fault that the `tool:` row `check-port-timing` describes.
+- The grade's hand-off views (`make handoff`) and a release run from a clean
+  checkout (`make signoff`) have not been made.
+- `make signoff` includes the grade and fails until the open items close.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
 sign-off; only SIGNOFF PASS at every level with the project's own checks
@@ -187,5 +253,6 @@ the Z3 solver (for the ECO's patch derivation), GNU patch and ImageMagick (for
 - [Design review](doc/design_review.rst): findings and their cover
 - [Integration notes](doc/integration.rst)
 - [Releases 1.0, 1.0.1 and 1.1](doc/release.rst)
+- [850 MHz grade](doc/grade_850.rst): the faster grade's clocks, budgets, settings and results
 - [Runs](runs/table.rst): the run table and the records of the runs that decided something
 - [Tools](tools/README.rst): the synthesis, place-and-route, simulation and equivalence tools, their versions and steps
