@@ -367,3 +367,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - IR 1.87% and 1.89%; wire fit 21.4 ps; margins 10 of 12
+   * - 29 grade egr_clk margins, slice hold margin 18 ps (not kept)
+     - 2192880 and one setting
+     - both
+     - finish stage, own checks
+     - +80.2 slice, +111.1 top
+     - 0
+     - +15.8 slice
+     - 0
+     - 0
+     - 52.19%; slice margins 6 of 6, top 4 of 6; wire fit 28.5 and 27.0 ps, FAIL
