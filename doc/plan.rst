@@ -494,5 +494,7 @@ Speed grades
 
 Release 1.1 runs ``clk`` at 800 MHz. The 850 MHz grade builds the same
 function at 1.176 ns with its own constraints, flow settings and sign-off
-configurations, and keeps every register, port cycle and outline. It is
-described in :doc:`grade_850`.
+configurations, and keeps every register, port cycle and outline. Its
+outlines were fixed at its first full pass (run 28): ``eci_slice`` 101.088 by
+142.560 um and ``eci`` 889.974 by 157.140 um, release 1.1's. It is described
+in :doc:`grade_850`.

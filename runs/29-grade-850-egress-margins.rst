@@ -5,8 +5,8 @@ Run 28 left two stage-margin faults on ``egr_clk``: the slice's routing stage
 (365.0 ps, then 326.7 ps extracted, 38.3 ps lost against a 25 ps margin) and
 the top's clock-tree stage (362.3 ps, then 269.0 ps, 93.3 ps lost against
 60 ps). This run traced both on layout B and tried one change in the slice on
-a copy of commit 2192880 in a build folder of its own. The change was not
-kept.
+copies of commits 2192880 and 8c58c19 in build folders of their own. Neither
+change was kept.
 
 Causes
 ------
@@ -110,6 +110,20 @@ buffers to BUFx2 (from BUFx12f, BUFx4f and BUFx3, most of them SLVT) and
 added seven slew buffers, so the path read 188.0 ps on global
 routes and 268.2 ps extracted. Which of that stage's repairs made the smaller
 cells was not separated.
+
+Trial: routing stage alone at 18 ps
+-----------------------------------
+
+A second copy changed only the routing stage's hold repair, to 18 ps, and
+left the tree stage at 15 ps, so that placement and the tree stayed as in
+layout B. The routing stage read 18.0 ps on both clocks, but extraction read
+14.5 ps on ``clk`` and 13.5 ps on ``egr_clk``, 3.5 and 4.5 ps lower, so the
+ECO stage repaired hold again and the routing stage's ``egr_clk`` figure lost
+44.5 ps (365.0 to 320.5 ps). The slice's wire fit passed (16.4 ps) and its
+utilization came to 52.46%. The step from the routing stage's estimate to
+extraction is 1 to 4.5 ps from one layout to the next, so a larger routing
+margin does not keep the ECO stage idle, and the change was not kept. The top
+was not built on this slice.
 
 What follows
 ------------

@@ -377,3 +377,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 52.19%; slice margins 6 of 6, top 4 of 6; wire fit 28.5 and 27.0 ps, FAIL
+   * - 29 grade egr_clk margins, routing stage hold margin 18 ps (not kept)
+     - 8c58c19 and a routing-stage setting
+     - slice
+     - finish stage, own checks
+     - +78.1
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 52.46%; slice margins 5 of 6 (routing egr_clk -44.5 ps); wire fit 16.4 ps

@@ -204,7 +204,8 @@ Open for the grade:
   stage 93.3 ps against 60 ps. Both are scan-port paths timed in function
   mode, with 269 to 327 ps of slack, that hold repair slowed after the
   stage (run 29). A slice hold margin of 18 ps closed the slice's fault but
-  failed both wire fits, and was not kept.
+  failed both wire fits, and 18 ps at the routing stage alone did not close
+  it; neither was kept.
 - The port figures are the project's own check. Sign-off's port table reads
   the grants 59.0 ps looser (`gnt_stamp[435]`, +148.3 against +89.3 ps), the
   fault that the `tool:` row `check-port-timing` describes.
