@@ -241,7 +241,9 @@ Flat hold at FF (17.0 ps) is not below the slice's own figure at sign-off
 as release 1.1 measured them.
 
 Open: the stage margins on ``egr_clk`` miss twice (``check-margins-850`` in
-``signoff/pending``), the grade's hand-off views have not been built, and no
-``make signoff`` from a clean checkout has been run. The ports of the top
-read +89.3 ps on the grants, +93.1 ps on the configuration input and +97.7
-ps on ``rsp_ready`` by the project's port check (``check-port-timing``).
+``signoff/pending``), and the grade's hand-off views have not been built.
+``make signoff-850`` on a fresh clone of 8c58c19 rebuilt both levels' DEF
+files byte for byte, gave ``SIGNOFF PASS`` on both with run 28's figures and
+failed only the stage margins. The top's ports read +89.3 ps on the grants,
++93.1 ps on the configuration input and +97.7 ps on ``rsp_ready`` by the
+project's port check (``check-port-timing``).

@@ -247,4 +247,15 @@ project's port check, which is the fault that the ``check-port-timing`` row
 of ``signoff/pending`` describes; retried here with sign-off 1.6d, the row
 stands.
 
+From a clean checkout
+---------------------
+
+``make signoff-850`` on a fresh clone of 8c58c19, with an empty build folder
+and outside the folder of the locked limits (so sign-off's ``lock`` check did
+not apply), took 3,519 s. Both levels' final DEF files were byte for byte
+those above (slice ``d6943136...``, top ``1db47ff8...``), both sign-off runs
+passed with the same figures (``eci_slice_850`` 27 checks, ``eci_850`` 29,
+``record`` included), and every own check passed except the stage margins,
+which failed with the two faults above.
+
 With the stage-margin check failing, the grade is not signed off.

@@ -209,8 +209,11 @@ Open for the grade:
 - The port figures are the project's own check. Sign-off's port table reads
   the grants 59.0 ps looser (`gnt_stamp[435]`, +148.3 against +89.3 ps), the
   fault that the `tool:` row `check-port-timing` describes.
-- The grade's hand-off views (`make handoff`) and a release run from a clean
-  checkout (`make signoff`) have not been made.
+- The grade's hand-off views have not been made (`make handoff` serves
+  release 1.1). `make signoff-850` on a fresh clone of 8c58c19, not beside
+  the locked limits, rebuilt both levels' DEF files byte for byte as run
+  28's, gave SIGNOFF PASS on both with the same figures, and failed only
+  the stage margins (59 minutes).
 - `make signoff` includes the grade and fails until the open items close.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
@@ -229,11 +232,12 @@ the Z3 solver (for the ECO's patch derivation), GNU patch and ImageMagick (for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants, the bench of the patched copy, the table-enable bench, the slice flow through global placement, equivalence of the placed slice and of the patched top's synthesis, and early sign-off of both levels |
+| `make ci` | the test command: function, coverage and mutants, the bench of the patched copy, the table-enable bench, the slice flow through global placement, equivalence of the placed slice and of the patched top's synthesis, and early sign-off of both levels; for the 850 MHz grade its lock, design and bench, its RTL proof and early sign-off of both levels |
 | `make slice` | the slice from synthesis to GDS and its views |
 | `make top` | the top on the slice's views, to GDS |
 | `make checks` | the project's own checks (scan shift, four-state reset, flat timing, skew, utilization, channels, SLVT, IR split, table enables, port timing) |
-| `make signoff` | both levels of release 1.0.1 from a clean checkout to GDS (held to release 1.0.1's DEF checksums), the release 1.1 ECO on the top, then `signoff run` on the slice and the ECO'd top and the own checks on the ECO'd top; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels of release 1.0.1 from a clean checkout to GDS (held to release 1.0.1's DEF checksums), the release 1.1 ECO on the top, then `signoff run` on the slice and the ECO'd top and the own checks on the ECO'd top, then the same for the 850 MHz grade (`make signoff-850` alone); `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make GRADE=850 slice top checks` | the 850 MHz grade's levels and own checks, in `build/850` |
 | `make eco` | the release 1.1 ECO: the patched copy (`make eco-sources`), its synthesis, and the ECO stage on the routed top into `build/eco` |
 | `make handoff` | the hand-off views of the slice and the ECO'd top (`HANDOFF_TOP=eci` for release 1.0.1's top) (GDS, LEF, DEF, Liberty of both modes at three corners, netlist, sign-off's SPEF, an SDC per mode and corner that stands alone) with their manifest, and the check that times each SDC against the project's constraints |
 | `make check-port-timing` | every port of both levels and modes, setup at SS and hold at FF, on sign-off's extraction (part of `make checks`) |
