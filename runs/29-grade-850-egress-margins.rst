@@ -5,8 +5,8 @@ Run 28 left two stage-margin faults on ``egr_clk``: the slice's routing stage
 (365.0 ps, then 326.7 ps extracted, 38.3 ps lost against a 25 ps margin) and
 the top's clock-tree stage (362.3 ps, then 269.0 ps, 93.3 ps lost against
 60 ps). This run traced both on layout B and tried one change in the slice on
-copies of commits 2192880 and 8c58c19 in build folders of their own. Neither
-change was kept.
+copies of commits 2192880, 8c58c19 and 1ce1a62 in build folders of their
+own. No change was kept.
 
 Causes
 ------
@@ -125,12 +125,32 @@ extraction is 1 to 4.5 ps from one layout to the next, so a larger routing
 margin does not keep the ECO stage idle, and the change was not kept. The top
 was not built on this slice.
 
+Trial: the ECO stage mends only what misses
+-------------------------------------------
+
+In layout B the ECO stage found 28 endpoints under its 15 ps floor and
+inserted 780 hold buffers and resized 120 cells, because hold repair also
+pads endpoints that meet the margin narrowly. A third copy gave the ECO
+stage's hold repair ``-hold_missed_only``, so that only the 28 endpoints were
+mended, and left every earlier stage as in layout B. The repair then inserted
+28 hold buffers and resized one cell, hold came to 15.1 ps on both clocks,
+``clk`` setup stayed at +78.6 ps, the slice's utilization fell to 52.01% and
+its wire fit stayed at 17.0 ps. ``scan_in[4]`` was one of the 28, and its
+port buffer again became an HB1xp67 (73.8 ps at SS) followed by an HB3xp67
+(105.9 ps at SS), so the routing stage's ``egr_clk`` figure still lost
+38.4 ps and the fault stayed. The top was not built on this slice.
+
 What follows
 ------------
 
 Both faults come from repairs after the stage that add delay to ``egr_clk``
 paths with 270 ps or more of setup slack: hold repair on scan ports, and, at
-the top, the global-route stage's repairs on the long reset broadcast. The
-next attempt has to move that work into the stage that is measured, or keep
-it off paths with that much setup slack, and hold both wire fits. Neither
-was tried here.
+the top, the global-route stage's repairs on the long reset broadcast. In the
+slice, three attempts left the fault open with both wire fits passing, at
+-38.3 ps against the 25 ps margin: the hold cells that extraction calls for
+on ``scan_in[4]`` after routing cost more setup at SS than the margin, and
+the step from the
+routing stage's hold estimate to extraction (1 to 4.5 ps) decides whether
+that cell is needed. Closing it needs the egress scan ports' hold delay in
+place before the routing stage is measured, and at the top the output ports'
+hold judged before the tree stage's figure is taken.

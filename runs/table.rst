@@ -387,3 +387,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 52.46%; slice margins 5 of 6 (routing egr_clk -44.5 ps); wire fit 16.4 ps
+   * - 29 grade egr_clk margins, ECO stage mends only missed ends (not kept)
+     - 1ce1a62 and an ECO-stage setting
+     - slice
+     - finish stage, own checks
+     - +78.6
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 52.01%; 28 hold buffers in the ECO stage instead of 780; routing egr_clk -38.4 ps; wire fit 17.0 ps

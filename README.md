@@ -203,9 +203,10 @@ Open for the grade:
   38.3 ps on `egr_clk` against its 25 ps margin, and the top's clock-tree
   stage 93.3 ps against 60 ps. Both are scan-port paths timed in function
   mode, with 269 to 327 ps of slack, that hold repair slowed after the
-  stage (run 29). A slice hold margin of 18 ps closed the slice's fault but
-  failed both wire fits, and 18 ps at the routing stage alone did not close
-  it; neither was kept.
+  stage (run 29). Three attempts on the slice did not close its fault with
+  both wire fits passing: a hold margin of 18 ps closed it but failed both
+  fits, 18 ps at the routing stage alone and an ECO stage that mends only
+  the missed ends left it at -44.5 and -38.4 ps. None was kept.
 - The port figures are the project's own check. Sign-off's port table reads
   the grants 59.0 ps looser (`gnt_stamp[435]`, +148.3 against +89.3 ps), the
   fault that the `tool:` row `check-port-timing` describes.
