@@ -215,6 +215,9 @@ Open for the grade:
   the locked limits, rebuilt both levels' DEF files byte for byte as run
   28's, gave SIGNOFF PASS on both with the same figures, and failed only
   the stage margins (59 minutes).
+- The top's wire fit (21.4 ps) is close to its 25 ps limit and went over it
+  with a small change in the slice (run 29). The grants read +89.3 ps, below
+  the plan's estimate of about +134 ps, and the cause was not traced.
 - `make signoff` includes the grade and fails until the open items close.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
