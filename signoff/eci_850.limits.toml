@@ -96,3 +96,6 @@ min = 3.4
 figure = "bench_grant_latency_cycles"
 max = 5
 
+[[goal]]
+figure = "die_area_um2"
+max = 139851
