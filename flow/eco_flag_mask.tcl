@@ -445,38 +445,21 @@ filler_placement -prefix eco_fill_ $fill_cells
 global_connect
 check_placement -verbose
 
-# A detailed route can stop on a pin without an access point on a net that the edits did not
-# touch (DRT-1231). Such nets lose their wires too, and the route is run again.
-set route_rounds 0
-while {1} {
-  incr route_rounds
-  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_route_layer \
-      -top_routing_layer $max_route_layer -verbose 1} message]} {
-    break
+# A stop on a pin without an access point (DRT-1231) was never met, and a retry that clears more
+# nets would change routes that no run has checked, so the stage stops with the router's message.
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_route_layer \
+    -top_routing_layer $max_route_layer -verbose 1} message]} {
+  if {[regexp {DRT-1231} $message]} {
+    error "eco: detailed route stopped on a pin without an access point ($message, named in the router's message above), and the stage does not route again"
   }
-  if {![regexp {DRT-1231} $message] || $route_rounds >= 3} {
-    error "eco: detailed route failed: $message"
-  }
-  set stuck {}
-  foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([A-Za-z0-9_]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-      lappend stuck [[[$inst findITerm $pin_name] getNet] getName]
-    }
-  }
-  if {![llength $stuck]} {
-    error "eco: detailed route stopped on a pin without access and named no net: $message"
-  }
-  puts "eco: DRT-1231 on [llength $stuck] nets, their wires go too"
-  clear_wires $stuck
-  lappend touched {*}$stuck
+  error "eco: detailed route failed ($message, see the router's message above)"
 }
 set handle [open $report_dir/eco_nets.txt w]
 foreach name [lsort -unique $touched] {
   puts $handle $name
 }
 close $handle
-puts "eco: [llength [lsort -unique $touched]] nets routed again in $route_rounds detailed routes"
+puts "eco: [llength [lsort -unique $touched]] nets routed again in one detailed route"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

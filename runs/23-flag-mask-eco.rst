@@ -157,3 +157,22 @@ netlist with "1 end points of the routed design are missing in the new
 netlist". Before it writes the edits it checks the patched netlist against
 the patched synthesis at all 5,435 end points, by simulation, and proves the
 18 that the patch touches.
+
+The retry after a DRT-1231 stop was taken in none of these layouts nor in
+run 24. It would also have had little to work with: in the router the
+message that the stage catches holds the message code alone (a scratch
+session that started a detailed route on an empty database caught
+``ORD-0081``), and had that been so for DRT-1231 too, the retry would have
+found no pin in it and stopped. The ECO stage therefore no longer retries. A
+failed detailed route stops the stage with an error that gives the code,
+says for DRT-1231 that a pin has no access point, and points to the router's
+own message above it in the log. The stage's edits, placement and single
+route are as before. On the files of f934152 with this change, ``make eco
+ECO_THREADS=4`` rebuilt the ECO'd top's DEF equal to release 1.1's
+(``fd79a0630fe5671a...``). The same build had first run ``make kit synth
+slice top``, on which ``make check-release-defs`` passed, and ``make eco
+ECO_THREADS=4`` with the stage as before, which gave the same DEF.
+Release 1.1's DEF was made at the stage's default of 8 threads. Both
+versions of the stage reported 115 nets routed again on this build, where
+layout 7's report above has 116. The cause of that difference was not
+looked into.
