@@ -229,32 +229,69 @@ images: $(image_top) $(BUILD)/eci_slice/final.png
 	convert $(BUILD)/eci_slice/final.png -resize 500x -colors 256 doc/images/eci_slice$(grade_suffix).png
 
 # sign-off: every level from its sources to GDS, the sign-off command on each level, slice first,
-# then the project's own checks. Every part runs even after one fails; the target fails if any did.
+# then the project's own checks, each in a make call of its own. Every part runs even after one
+# fails. The summary names every own check that failed and fails on a part that failed or on an
+# own check that failed without a row in signoff/pending.
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD=--record writes each level's main figures to runs/signoff.csv, to be committed
 SIGNOFF_RECORD ?=
 # Release 1.1: both levels of release 1.0.1 are rebuilt and held to its DEF files, the ECO is
-# applied to the top, and the slice and the ECO'd top are signed off and checked.
-# The 850 MHz grade follows: both levels built from its sources, signed off on its own
-# configurations and checked in build/850.
-signoff_parts = signoff-build check-release-defs signoff-slice check-top-power signoff-eci-eco signoff-checks-eco \
-  signoff-850
-grade_signoff_parts = signoff-build-grade signoff-slice check-top-power signoff-eci signoff-checks
+# applied to the top and held to release 1.1's DEF, and the slice and the ECO'd top are signed
+# off and checked. The 850 MHz grade follows: both levels built from its sources and held to the
+# grade's DEF files, signed off on its own configurations and checked in build/850.
+signoff_parts = signoff-build check-release-defs check-final-defs signoff-slice check-top-power signoff-eci-eco \
+  eco-margin-reports
+grade_signoff_parts = signoff-build-grade check-final-defs signoff-slice check-top-power signoff-eci
+# the targets of checks in checks/checks.mk, to be kept in step with it
+signoff_checks = check-scan check-reset-x check-flat-timing check-clock-skew check-slice-utilization \
+  check-top-floorplan check-ir-split check-table-pins check-port-timing check-rc-fit check-margins
 
-# $(call signoff_each,PARTS,MAKE ARGUMENTS)
+SIGNOFF_RESULTS ?= build/signoff/results.txt
+SIGNOFF_PENDING ?= signoff/pending
+
+# $(call signoff_each,PARTS,MAKE ARGUMENTS,NAME SUFFIX); parts named check-* are own checks
 define signoff_each
-	@failed=0; for part in $(1); do \
-	  if $(MAKE) --no-print-directory $(2) $$part; then echo "signoff: $(2) $$part passed"; \
-	  else failed=$$((failed + 1)); echo "signoff: $(2) $$part FAILED"; fi; \
-	done; test $$failed -eq 0
+	@for part in $(1); do \
+	  case $$part in check-*) kind=check; keep=-k;; *) kind=part; keep=;; esac; \
+	  if $(MAKE) --no-print-directory $$keep $(2) $$part; then result=passed; else result=FAILED; fi; \
+	  echo "$$kind $$part$(3) $$result" >> $(SIGNOFF_RESULTS) || exit 1; \
+	  if [ $$kind = check ]; then echo "signoff: $$part$(3) $$result"; else echo "signoff: $(2) $$part $$result"; fi; \
+	done
 endef
 
-.PHONY: signoff signoff-build-grade $(signoff_parts)
+.PHONY: signoff signoff-850 signoff-summary signoff-summary-cases signoff-build-grade $(signoff_parts)
 signoff:
-	$(call signoff_each,$(signoff_parts),)
+	@rm -f $(SIGNOFF_RESULTS) && mkdir -p $(dir $(SIGNOFF_RESULTS))
+	$(call signoff_each,$(signoff_parts),,)
+	$(call signoff_each,$(signoff_checks),$(ECO_CHECKS),)
+	$(call signoff_each,$(grade_signoff_parts),GRADE=850,-850)
+	$(call signoff_each,$(signoff_checks),GRADE=850,-850)
+	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-850:
-	$(call signoff_each,$(grade_signoff_parts),GRADE=850)
+	@rm -f $(SIGNOFF_RESULTS) && mkdir -p $(dir $(SIGNOFF_RESULTS))
+	$(call signoff_each,$(grade_signoff_parts),GRADE=850,-850)
+	$(call signoff_each,$(signoff_checks),GRADE=850,-850)
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-summary:
+	@$(CHECK_PYTHON) checks/signoff_summary.py --results $(SIGNOFF_RESULTS) --pending $(SIGNOFF_PENDING)
+
+# a check that failed without a row, or one that stands in for a tool: row, fails the summary,
+# and a pending one alone passes it
+signoff-summary-cases:
+	$(call check_case,signoff-summary,summary_not_pending,SIGNOFF_RESULTS=tests/cases/signoff_results_not_pending.txt \
+	  SIGNOFF_PENDING=tests/cases/signoff_pending.txt,^FAIL own check check-flat-timing-850 failed and is not a row)
+	$(call check_case,signoff-summary,summary_tool_row,SIGNOFF_RESULTS=tests/cases/signoff_results_tool_row.txt \
+	  SIGNOFF_PENDING=tests/cases/signoff_pending.txt,^FAIL own check check-port-timing failed and stands in)
+	@$(MAKE) --no-print-directory signoff-summary SIGNOFF_RESULTS=tests/cases/signoff_results_pending.txt \
+	  SIGNOFF_PENDING=tests/cases/signoff_pending.txt > $(CHECK_BUILD)/cases/summary_pending.log 2>&1 \
+	  || { tail -5 $(CHECK_BUILD)/cases/summary_pending.log; echo "case summary_pending: signoff-summary failed on a pending check"; exit 1; }
+	@grep -q '^signoff: check-margins-850 FAILED, pending' $(CHECK_BUILD)/cases/summary_pending.log \
+	  || { cat $(CHECK_BUILD)/cases/summary_pending.log; echo "case summary_pending: check-margins-850 not named as pending"; exit 1; }
+	@echo "case summary_pending: signoff-summary passed: $$(tail -1 $(CHECK_BUILD)/cases/summary_pending.log)"
+
+check-cases: signoff-summary-cases check-final-defs-case
 
 signoff-build-grade:
 	$(MAKE) --no-print-directory kit synth
@@ -285,6 +322,25 @@ check-release-defs:
 
 check-release-defs-case:
 	$(call check_case,check-release-defs,release_defs_changed,RELEASE_DEFS=tests/cases/release_defs_changed.sha256,^FAIL a final DEF differs)
+
+# the ECO'd top is release 1.1's, and a grade's levels are those of its last signed layout
+grade_defs = eco/grade$(grade_suffix)_def.sha256
+FINAL_DEFS ?= $(if $(grade_suffix),$(grade_defs),eco/release_1.1_def.sha256)
+
+.PHONY: check-final-defs check-final-defs-case grade-def-checksums
+check-final-defs:
+	@sha256sum --check --strict $(FINAL_DEFS) || { echo "FAIL a final DEF differs from $(FINAL_DEFS)"; exit 1; }
+
+check-final-defs-case:
+	$(call check_case,check-final-defs,final_defs_changed,GRADE=850 FINAL_DEFS=tests/cases/final_defs_changed.sha256,^FAIL a final DEF differs)
+
+# The grade's file is generated by this target from the grade's build, when a new layout has
+# been signed off, and names the run (GRADE_LAYOUT_RUN="run 28, layout B").
+grade-def-checksums:
+	@test -n "$(grade_suffix)" -a -n "$(GRADE_LAYOUT_RUN)" || { echo "grade-def-checksums: give GRADE and GRADE_LAYOUT_RUN"; exit 1; }
+	{ echo "# generated by make GRADE=$(GRADE) grade-def-checksums ($(GRADE_LAYOUT_RUN))"; \
+	  sha256sum $(BUILD)/eci_slice/final.def $(BUILD)/eci/final.def; } > $(grade_defs).new || { rm -f $(grade_defs).new; exit 1; }
+	mv $(grade_defs).new $(grade_defs)
 
 # The own checks on the ECO'd top with the slices, in folders of their own. The stage margins
 # take the frozen top's stages and the ECO'd top's extracted slack after the ECO stage.

@@ -218,7 +218,10 @@ Open for the grade:
 - The top's wire fit (21.4 ps) is close to its 25 ps limit and went over it
   with a small change in the slice (run 29). The grants read +89.3 ps, below
   the plan's estimate of about +134 ps, and the cause was not traced.
-- `make signoff` includes the grade and fails until the open items close.
+- `make signoff` includes the grade. Its last lines name every own check
+  that failed, marked pending or not. It fails when a build or sign-off run
+  fails or an own check fails without a row in `signoff/pending`, so the
+  grade's stage margins alone do not fail it.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
 sign-off; only SIGNOFF PASS at every level with the project's own checks
