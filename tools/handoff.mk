@@ -1,11 +1,14 @@
 # views of the top with laypnr, and the hand-off of both levels; included by the Makefile after
 # pnr.mk and pnr_top.mk, whose variables and stamps it reads
 
-HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_DIR ?= $(CURDIR)/$(BUILD)/handoff
 
 # the top handed off: the ECO'd top of release 1.1 (tools/eco.mk), or with HANDOFF_TOP=eci
-# release 1.0.1's routed top
-HANDOFF_TOP ?= eco
+# release 1.0.1's routed top. A speed grade has no ECO and hands off its own routed top.
+HANDOFF_TOP ?= $(if $(grade_suffix),eci,eco)
+ifeq ($(HANDOFF_TOP)$(grade_suffix),eco_$(GRADE))
+$(error HANDOFF_TOP=eco is release 1.1's top, and the $(GRADE) MHz grade has none)
+endif
 ifeq ($(HANDOFF_TOP),eco)
 HANDOFF_TOP_BUILD := $(CURDIR)/build/eco
 HANDOFF_TOP_RUN := eci_eco
@@ -13,7 +16,7 @@ HANDOFF_TOP_READY := $(HANDOFF_TOP_BUILD)/final.def
 HANDOFF_TOP_HASH = $(call eci_hash,$(HANDOFF_TOP_READY) $(HANDOFF_TOP_BUILD)/final.gds,eco)
 else
 HANDOFF_TOP_BUILD := $(ECI_BUILD)
-HANDOFF_TOP_RUN := eci
+HANDOFF_TOP_RUN := eci$(grade_suffix)
 HANDOFF_TOP_READY := $(call eci_stamp,finish)
 HANDOFF_TOP_HASH = $(ECI_HASH_finish)
 endif
@@ -75,7 +78,7 @@ $(handoff_shift_stamps): $(HANDOFF_STAMPS)/views_shift_%.$(ECI_HASH_shift_views)
 HANDOFF_SIGNOFF_DIR ?= $(CURDIR)/build/signoff
 HANDOFF_TIMER ?= laypnr -exit
 HANDOFF_JOBS ?= 4
-HANDOFF_LOGS ?= $(CURDIR)/build/checks/handoff_sdc
+HANDOFF_LOGS ?= $(CURDIR)/$(BUILD)/checks/handoff_sdc
 handoff_signoff_corner_slow := SS
 handoff_signoff_corner_typical := TT
 handoff_signoff_corner_fast := FF
@@ -85,17 +88,17 @@ handoff_level = $(1).gds=$(2) $(1).def=$(3) $(1).lef=$(4)/$(1).lef \
   $(foreach corner,$(handoff_corners),$(1)_$(corner).lib=$(4)/$(1)_$(corner).lib \
     $(1)_shift_$(corner).lib=$(4)/$(1)_shift_$(corner).lib \
     $(1)_$(corner).spef=$(HANDOFF_SIGNOFF_DIR)/$(5)/parasitics/$(handoff_signoff_corner_$(corner)).spef)
-handoff_run_eci_slice := eci_slice
+handoff_run_eci_slice := eci_slice$(grade_suffix)
 handoff_run_eci := $(HANDOFF_TOP_RUN)
 
 handoff_sources := \
-  $(call handoff_level,eci_slice,$(PNR_BUILD)/final.gds,$(PNR_BUILD)/final.def,$(pnr_views),eci_slice) \
+  $(call handoff_level,eci_slice,$(PNR_BUILD)/final.gds,$(PNR_BUILD)/final.def,$(pnr_views),$(handoff_run_eci_slice)) \
   eci_slice.v=$(pnr_views)/eci_slice.v \
   $(call handoff_level,eci,$(HANDOFF_TOP_BUILD)/final.gds,$(HANDOFF_TOP_BUILD)/final.def,$(HANDOFF_VIEWS),$(HANDOFF_TOP_RUN)) \
   eci.v=$(HANDOFF_TOP_BUILD)/final.v
 
 # sign-off's extraction must be of the layout handed off, so no SPEF may be older than its DEF
-handoff_spef_ages := $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_DIR)/eci_slice/parasitics/$(corner).spef:$(PNR_BUILD)/final.def \
+handoff_spef_ages := $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_DIR)/$(handoff_run_eci_slice)/parasitics/$(corner).spef:$(PNR_BUILD)/final.def \
   $(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_TOP_RUN)/parasitics/$(corner).spef:$(HANDOFF_TOP_BUILD)/final.def)
 
 # Each level, mode and corner gets its own SDC, in which the timer has resolved the reference
