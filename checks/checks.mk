@@ -166,7 +166,8 @@ check-table-pins-cases:
 # at fast.
 check-handoff:
 	$(CHECK_PYTHON) checks/handoff_check.py --dir $(CHECK_HANDOFF_DIR) --tables $(CHECK_HANDOFF_TABLES) \
-	  --timer '$(HANDOFF_TIMER)' --hide '$(CHECK_HANDOFF_HIDE)' --jobs 4 eci_slice eci
+	  --timer '$(HANDOFF_TIMER)' --hide '$(CHECK_HANDOFF_HIDE)' --jobs 4 \
+	  $(foreach level,eci_slice eci,$(foreach mode,func shift,--sdc $(level)_$(mode)=$(PORT_SDC_$(level)_$(mode)))) eci_slice eci
 
 # Every port of both levels in both modes, setup at SS and hold at FF, in the router on sign-off's
 # own extraction. The router's timer takes an output budget's reference register as a capture

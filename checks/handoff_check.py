@@ -543,6 +543,18 @@ STATUSES = ("timed", "constant", "asynchronous", "unread", "unconstrained")
 LOG_NOTE = "handoff timing: "
 
 
+# a speed grade names its own constraints of a level and mode with --sdc LEVEL_MODE=PATH
+def project_sdc(args, level, mode):
+    return args.sdc.get(f"{level}_{mode}", os.path.join(args.constraints, f"{level}_{mode}.sdc"))
+
+
+def sdc_pair(text):
+    key, separator, path = text.partition("=")
+    if not separator or not re.fullmatch(r"\w+_(func|shift)", key) or not path:
+        raise argparse.ArgumentTypeError(f"'{text}' is not LEVEL_MODE=PATH")
+    return key, path
+
+
 def session(args, job, blocks):
     level, mode, corner, kind = job
     stem = os.path.join(args.tables, f"{level}_{mode}_{corner}.{kind}")
@@ -550,7 +562,7 @@ def session(args, job, blocks):
         if os.path.exists(name):
             os.remove(name)
     sdc = os.path.join(args.dir, sdc_file(level, mode, corner)) if kind == "handoff" \
-        else os.path.join(args.constraints, f"{level}_{mode}.sdc")
+        else project_sdc(args, level, mode)
     environment = dict(os.environ, HANDOFF_LEVEL=level, HANDOFF_MODE=mode, HANDOFF_CORNER=corner,
                        HANDOFF_DIR=os.path.abspath(args.dir), HANDOFF_SDC=os.path.abspath(sdc),
                        HANDOFF_TABLE=os.path.abspath(stem + ".tsv"), HANDOFF_PLAIN=str(int(kind == "handoff")),
@@ -686,7 +698,7 @@ def check_timing(args, fail):
     for level in args.levels:
         for mode in MODES:
             for corner in TIMED:
-                names = (sdc_file(level, mode, corner), os.path.join(args.constraints, f"{level}_{mode}.sdc"))
+                names = (sdc_file(level, mode, corner), project_sdc(args, level, mode))
                 tables = {}
                 for kind, name in zip(KINDS, names):
                     job = (level, mode, corner, kind)
@@ -706,11 +718,16 @@ def main():
     parser.add_argument("--tables", required=True)
     parser.add_argument("--script", default="checks/handoff_timing.tcl")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--sdc", type=sdc_pair, action="append", default=[])
     parser.add_argument("--hide", default="")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
+    args.sdc = dict(args.sdc)
+    unknown = [key for key in args.sdc if key.rsplit("_", 1)[0] not in args.levels]
+    if unknown:
+        parser.error(f"--sdc names no level to check: {' '.join(unknown)}")
 
     failures = []
 

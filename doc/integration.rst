@@ -743,3 +743,328 @@ The M8 straps lie under the M9 supply pins and inside the block, so they
 change nothing at the boundary. The grade builds its slice views in
 ``build/850/eci_slice/views`` as release 1.1 does. The hand-off of the grade
 (``make handoff`` on its levels) has not been run.
+
+850 MHz grade views
+-------------------
+
+``make GRADE=850 handoff`` builds the grade's views into
+``build/850/handoff/``, from the grade's slice and its own routed top (the
+grade has no ECO). The set has the 38 files of release 1.1's hand-off, with
+the same names and in the same order (Views), and the same check. The views
+were built on the layouts of run 28, layout B, and on that run's sign-off
+extraction. The clock, port, power, drop and scan figures below are run 28's.
+The reference registers and the comparisons with release 1.1's files come
+from the grade's hand-off on the same layouts, against release 1.1's files
+as run 25 recorded them.
+
+Clocks at 850 MHz
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 850 MHz (1,176 ps)
+     - 10 ns
+     - 35 ps
+     - 8 ps
+   * - ``egr_clk``
+     - 750 MHz (1,333 ps)
+     - 10 ns
+     - 40 ps
+     - 8 ps
+
+Sign-off measured the mean clock arrival at the top's registers as follows.
+The port budgets count from it, as for release 1.1 (Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 421.7 ps
+     - 325.1 ps
+     - 271.1 ps
+   * - ``egr_clk``
+     - 396.2 ps
+     - 305.9 ps
+     - 253.9 ps
+
+The flat check found ``clk`` at the registers of the whole unit between 402.8
+and 459.4 ps at SS, with a skew of 56.6 ps.
+
+Port figures at 850 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's port budgets, minimum delays, drive, load and
+untimed ports (Port budgets). Only the ``clk`` period is shorter, so every
+``clk`` path from or to a port has 74 ps less, and the slack moves further
+with the grade's own layout. The slacks below are the
+worst of each row's ports at the top, setup at SS and hold at FF, from the
+project's port timing on sign-off's extraction of layout B. The last column
+repeats release 1.1's setup figure of run 24 for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack, SS
+     - Hold slack, FF
+     - Release 1.1 setup slack, SS
+   * - ``req_valid``, ``req_data``
+     - 278.4
+     - 29.7
+     - 342.1
+   * - ``req_ready``
+     - 229.5
+     - 55.0
+     - 348.3
+   * - ``gnt_*``
+     - 89.3
+     - 50.1
+     - 208.3
+   * - ``ack_valid``, ``ack_data``
+     - 343.7
+     - 29.4
+     - 337.8
+   * - ``ack_ready``
+     - 332.1
+     - 45.0
+     - 350.6
+   * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
+     - 93.1
+     - 42.8
+     - 179.1
+   * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
+     - 240.7
+     - 90.8
+     - 380.3
+   * - ``scan_in``, ``scan_out``
+     - 154.7
+     - 29.9
+     - 215.9
+   * - every port above, shift mode
+     - 4,467.1
+     - 29.4
+     - 4,479.1
+
+The least setup slack of the outputs is 89.3 ps at ``gnt_stamp[435]``, and
+of the inputs 93.1 ps at ``cfg_data[14]``. The least hold slack is 29.4 ps at
+``ack_data[17]``, and of the ``clk`` inputs 29.7 ps at ``req_data[419]``.
+Sign-off's own slack check gave the same input figure (+93.2 ps from
+``cfg_data[14]``). Its output figure for ``gnt_stamp[435]`` is +148.3 ps,
+59.0 ps looser than the table, for the reason given under Port budgets, and
+the table stands in for it. On the slice alone the least port slacks are
++155.0 ps of setup at SS (``scan_out[3]``) and +25.4 ps of hold at FF
+(``req_data[7]``).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off put each slice at 66.89 mW at TT on the bench workload at 850 MHz
+and the block at 538.0 mW, about 0.77 A on each rail. Of the block's figure,
+535.1 mW are the eight slices and 2.9 mW the top's own cells. Of each slice's
+66.89 mW, 60.06 mW are its ten register files: 13.0 mW of the
+specification's figures scaled to 850 MHz (1.6 mW a 128x64 and 0.85 mW a
+64x64 macro), which sign-off adds, and 47.06 mW from the register files' own
+typical model. These power figures, and the drop figures below, rest on that
+typical-only model and are estimates.
+
+.. list-table:: Static drop at TT and 0.7 V, estimates
+   :header-rows: 1
+
+   * - Part
+     - Limit
+     - ``VDD``
+     - ``VSS``
+   * - slice, from its M6 pins to its rails
+     - 1%
+     - 0.46% (3.2 mV)
+     - 0.53% (3.7 mV)
+   * - top, from the bumps to the slices' pins and the top's rails
+     - 2%
+     - 1.87% (13.1 mV)
+     - 1.89% (13.2 mV)
+   * - block, both parts added
+     -
+     - 2.33% (16.3 mV)
+     - 2.42% (16.9 mV)
+   * - chip, from its supply to the bumps
+     - the rest of 3%
+     - 0.67% (4.7 mV)
+     - 0.58% (4.0 mV)
+
+The top's worst places are at ``u_slice7`` for ``VDD`` and ``u_slice6`` for
+``VSS``, and the slice's at the throttle macro of lane 0, as in release 1.1.
+The grade's feed points are release 1.1's (Feed points). Against the
+figures of Static drop the chip's share grows by 0.02% on ``VDD`` and shrinks
+by 0.13% on ``VSS``.
+
+Scan of the grade
+~~~~~~~~~~~~~~~~~
+
+The chains keep release 1.1's clocks and ports, the slices' chains keep
+their lengths, and the unit has 41,585 scan flops as before. The scan shift
+check passed on all 43 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Release 1.1
+     - Output
+   * - 5s, 5s+1, 5s+2, 5s+3, slice s
+     - 928, 920, 924, 924
+     - the same
+     - as shifted in
+   * - 5s+4, slice s
+     - 1,284
+     - the same
+     - as shifted in
+   * - 40
+     - 860
+     - 864
+     - as shifted in
+   * - 41
+     - 859
+     - 855
+     - inverted
+   * - 42
+     - 26
+     - 26
+     - as shifted in
+
+The order of the flops in each chain is that of the grade's own netlists. In
+chain 40 the eight ``FLAG_MASK`` flops lie at places 421 to 429 and do not
+start the chain. Patterns must be generated from the grade's netlists.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outlines are release 1.1's: ``eci_slice`` 101.088 by 142.560 um and
+``eci`` 889.974 by 157.140 um. Both levels keep release 1.1's ports, pin
+names, directions, layers, pin shapes and edges, and their supply pins
+(``VDD`` and ``VSS`` on M9 at the top, on M6 in the slice) byte for byte in
+the DEF.
+
+The places of the signal pins on the north and south edges are not release
+1.1's. Compared DEF against DEF, 2,432 of the top's 3,231 signal pins stand
+elsewhere along their edge, at most 23.232 um from release 1.1's place, and
+their order along these edges differs. The west pins are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Moved
+     - Largest move
+   * - north
+     - 1,984
+     - 1,536
+     - 23.232 um
+   * - south
+     - 1,170
+     - 896
+     - 14.688 um
+   * - west
+     - 77
+     - 0
+     -
+
+Each slice's ports stay in their slice's window. On the north edge the
+window is release 1.1's, x = 33.084 + 107.136 s to 131.964 + 107.136 s. On
+the south edge it runs from x = 34.140 + 107.136 s to 116.316 + 107.136 s,
+against 42.012 and 116.220 in release 1.1. In the slice 413 of its 505 signal
+pins moved, by at most 23.904 um. The north and south places given in Pins
+are therefore release 1.1's only, and the chip's routing to the grade must
+take its places from the grade's own DEF or LEF.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+The SDC files name the reference registers below, which the hand-off found
+on the grade's netlist and on sign-off's extraction of layout B. The
+shift-mode files of the top name the same registers.
+
+.. list-table:: Reference registers of the grade's top, function mode
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``egr_clk``
+   * - slow
+     - ``u_class_table.entry_dest[87]``, 421.7 ps
+     - ``u_pipe2.core_rst_egr_n``, 398.6 ps
+   * - typical
+     - ``u_cfg.full_count[16]``, 325.1 ps
+     - ``u_pipe7.core_rst_egr_n``, 306.2 ps
+   * - fast
+     - ``u_cfg.full_count[22]``, 271.1 ps
+     - ``u_pipe6.core_rst_egr_n``, 253.4 ps
+
+The hand-off check compared pins, outline, corners and the manifest of both
+levels and timed every SDC file against the grade's constraints
+(``constraints/eci_slice_func_850.sdc`` and ``constraints/eci_func_850.sdc``
+in function mode, release 1.1's shift constraints in shift mode). All eight
+comparisons agreed to 0.000 ps, no port was left unconstrained, and the worst
+slacks were those of Port figures at 850 MHz. Each damaged copy of the
+hand-off check's cases failed it with its own message.
+
+The register files have a typical timing view only, so slow and fast figures
+that involve them are estimates, as in release 1.1. The limits of release
+1.1's views (Limits of the views) hold for the grade's views too.
+
+Differences from release 1.1's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every file of the set differs from release 1.1's in size and checksum,
+because the grade's layouts and netlists are its own. The SDC files, the
+slice's Liberty views and LEF, both DEF files and both netlists were compared
+with release 1.1's file against file, the SDC files through the constraints
+that they are generated from. Release 1.1's top Liberty views, top LEF, GDS
+and SPEF files were compared by size and checksum alone. The differences
+found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+   * - function-mode SDC files of both levels
+     - ``clk`` period 1,176 ps against 1,250 ps
+   * - function-mode SDC files of the slice
+     - the band ports' budgets, 588 ps against 625 ps
+   * - all SDC files
+     - the reference registers of the port budgets (Views of the grade),
+       which the grade's layouts resolve
+   * - Liberty views of the slice
+     - the same library names, pins, clock pins, supply pins, kinds of arc
+       and conditions, with the arc values of the grade's layout. At the
+       slow corner the largest delay is 736.5 ps (``flag_release``) against
+       730.0 ps (``req_ready``), the largest value of each pin's arcs moves
+       by -141.3 to +52.9 ps on the outputs (``gnt_pace[0]`` the most) and
+       by -36.6 to +58.8 ps in the inputs' setup tables
+   * - Liberty views of the top
+     - the arc values of the grade's top, with 1,071.1 ps the largest delay
+       at the slow corner. Their pins, clock pins and supply pins agree with
+       the grade's netlist, DEF and SDC files (the hand-off check), and the
+       netlist's ports are release 1.1's
+   * - DEF files and the slice's LEF
+     - the places of the north and south signal pins (Outline and pins), and
+       the slice's obstructions
+   * - netlists
+     - the same ports, the grade's cells and scan order (Scan of the grade)
+   * - GDS and SPEF
+     - the grade's layouts and sign-off's extraction of them. The GDS files
+       were not compared shape by shape, and the top's wider M8 straps
+       (:doc:`grade_850`, section Power) lie inside the block
