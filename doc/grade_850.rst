@@ -247,3 +247,59 @@ files byte for byte, gave ``SIGNOFF PASS`` on both with run 28's figures and
 failed only the stage margins. The top's ports read +89.3 ps on the grants,
 +93.1 ps on the configuration input and +97.7 ps on ``rsp_ready`` by the
 project's port check (``check-port-timing``).
+
+Grants
+------
+
+The grants (``gnt_*``) keep the least setup of the top's outputs: +89.3 ps
+at SS on layout B by the port check (``gnt_stamp[435]``), where release
+1.1's +208.3 ps less the 74 ps of period would give about +134 ps. A grant
+launches at the slice's clock pin, runs through the slice's arc, the hold
+cells that the top's repair puts in against the port's hold budget, and the
+port buffer, and is captured at the budget's reference register.
+
+.. list-table:: Worst grant at SS on the router's extraction (ps), run 31
+   :header-rows: 1
+
+   * - Term
+     - Release 1.1, ``gnt_stamp[145]``
+     - Grade, ``gnt_stamp[77]``
+   * - clock at the slice's pin
+     - 222.9
+     - 230.2
+   * - slice arc
+     - 330.5
+     - 336.8
+   * - hold cells
+     - 180.0 (five)
+     - 209.6 (four)
+   * - port buffer
+     - 47.3
+     - 45.7
+   * - reference register's clock, and credit
+     - 384.7, +5.7
+     - 388.0, +5.3
+   * - slack
+     - +199.6
+     - +87.0
+
+About 35 ps of the shortfall are hold cells. With the band's long nets at
+twice the spacing, the global-route estimate clocks the band's registers,
+the reference register among them, about 22 ps later at FF than extraction
+of the routed top does. The global-route stage repairs the grants' hold
+against that late edge and gives their paths 2,296 hold cells, 471 of them
+HB3 and HB4, where the same stage without the spacing gives 1,903 and 89.
+The routed top then keeps at least 54.2 ps of hold at FF on every grant
+on the router's extraction, far over the 20 ps margin. The other 10 ps come from the slices' clock. The
+grade slice's insertion delay is 14.1 ps shorter than release 1.1's, so the
+top's tree clocks the slices' pins later, while the grant registers behind
+the answer gate stay about 200 ps after the pin in both slices.
+
+No setting mends the grants on its own, because the spacing keeps the
+top's wire fit (`Settings by stage`_) and one hold margin serves the tree,
+global-route and ECO stages. The mend belongs to the global-route stage's
+script, which would repair the output ports' hold on routes without the
+band rule or leave it to the ECO stage, which repairs on extraction. It is
+expected to give back up to the 35 ps, and at least the 21.7 ps that the
+stage gains on its own estimate when it runs without the spacing (run 31).
+It has not been tried.

@@ -397,3 +397,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 52.01%; 28 hold buffers in the ECO stage instead of 780; routing egr_clk -38.4 ps; wire fit 17.0 ps
+   * - 31 grade grants
+     - 2192880 (grade), f934152 (release 1.1)
+     - top
+     - port timing, global-route stage replayed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - grants +87.0 ps on the router's extraction (release 1.1 +199.6); band spacing gave them 2,296 hold cells against 1,903, about 35 ps
