@@ -131,8 +131,9 @@ Trial: the ECO stage mends only what misses
 In layout B the ECO stage found 28 endpoints under its 15 ps floor and
 inserted 780 hold buffers and resized 120 cells, because hold repair also
 pads endpoints that meet the margin narrowly. A third copy gave the ECO
-stage's hold repair ``-hold_missed_only``, so that only the 28 endpoints were
-mended, and left every earlier stage as in layout B. The repair then inserted
+stage's hold repair the router's own option that keeps nothing in hand at
+endpoints that meet the margin (tools/README.rst names it), so that only the
+28 endpoints were mended, and left every earlier stage as in layout B. The repair then inserted
 28 hold buffers and resized one cell, hold came to 15.1 ps on both clocks,
 ``clk`` setup stayed at +78.6 ps, the slice's utilization fell to 52.01% and
 its wire fit stayed at 17.0 ps. ``scan_in[4]`` was one of the 28, and its
