@@ -149,6 +149,13 @@ set clock_max_slew 60
 set hold_margin 20
 set hold_floor 20
 set setup_margin 0
+# stages whose hold misses of up to the limit are mended by small changes before hold repair,
+# and the hold that the tree stage puts in hand at the output ports for the global routes
+set hold_mend_stages {}
+set hold_mend_limit 0
+set output_hold_allowance 0
+# the reset pipelines' last registers whose broadcast the global-route stage keeps as placed
+set reset_broadcast_kept {}
 
 # Placement puts in the hold delay of the input ports, as in the slice: the ideal clocks carry
 # the extra uncertainty by which a port register's capture edge at FF follows the launch edge

@@ -12,3 +12,18 @@ set m8_pitch 5.6
 # wires couple more than the per-layer rc holds. Long band nets at twice the spacing brought the
 # wire fit to 21.4 ps.
 set band_net_spacing *2
+
+# hold repair
+# The global-route stage mended hold misses of 1 to 18 ps at the grants and at scan_out[34]
+# with two or three delay cells each, up to 205 ps at SS, which took the grants to +89.3 ps and
+# the egress path to scan_out[34] 93.3 ps below the tree stage's figure. Every stage that repairs
+# hold mends it first by the change of least setup cost, and the output ports get their hold at
+# the tree stage.
+set hold_mend_stages {place cts groute eco}
+set hold_mend_limit 100
+set output_hold_allowance 20
+
+# In run 30 the reset broadcast's far end lost 400 ps on egr_clk in the global-route stage's
+# electrical repair, which sized its buffers down and split its wires with small buffers though
+# no limit was broken on the global routes, so its nets and buffers are kept as placed there.
+set reset_broadcast_kept {^u_reset\.\w+_pipe_\w+\[2\]}

@@ -122,6 +122,9 @@ set macro_tap_buffer BUFx16f_ASAP7_75t_L
 # timing at the top reads hold inside the slice 4 to 6 ps worse than the slice alone.
 set hold_margin 15
 set hold_floor 15
+# stages whose hold misses of up to the limit are mended by small changes before hold repair
+set hold_mend_stages {}
+set hold_mend_limit 0
 
 # Placement puts in the hold delay of the input ports, whose minimum delay of 0 counts from the
 # mean clock arrival. Once the tree is built a port register's capture edge at FF comes about

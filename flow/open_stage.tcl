@@ -50,6 +50,7 @@ read_constraints $sdc_file
 
 source $rc_script
 set_dont_use $dont_use
+source [file join [file dirname [info script]] hold_mend.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -122,12 +123,24 @@ proc report_stage_timing {report {margin ""}} {
 # scan_en is freed for this, because its case analysis would leave the scan inputs untimed
 proc repair_hold {} {
   unset_case_analysis [get_ports $::scan_enable]
-  set other_buffers [get_lib_cells -quiet {*/BUF* */HB*}]
-  set_dont_use $other_buffers
-  unset_dont_use $::kit(hold_buffers)
-  repair_timing -hold -hold_margin $::hold_margin
-  unset_dont_use $other_buffers
-  set_dont_use $::dont_use
+  set stage [dict get {scan place place cts cts route route eco} $::previous_stage]
+  if {$stage in $::hold_mend_stages} {
+    set left [mend_small_hold $::hold_margin $::hold_mend_limit]
+    if {[llength $left]} {
+      set other_buffers [get_lib_cells -quiet {*/BUF* */HB*}]
+      set_dont_use $other_buffers
+      repair_hold_ends $left $::hold_margin
+      unset_dont_use $other_buffers
+      set_dont_use $::dont_use
+    }
+  } else {
+    set other_buffers [get_lib_cells -quiet {*/BUF* */HB*}]
+    set_dont_use $other_buffers
+    unset_dont_use $::kit(hold_buffers)
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_use $other_buffers
+    set_dont_use $::dont_use
+  }
   read_constraints $::sdc_file
 }
 

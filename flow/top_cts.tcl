@@ -30,9 +30,17 @@ report_stage_timing cts_before_repair {slow fast}
 # setup at SS, then hold at SS and FF with the delay cells freed
 repair_design
 repair_timing -setup -setup_margin $stage_margin_cts
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
+repair_top_hold cts
+
+# An output's hold budget counts from the clock arrival at the band's registers. Placement wires
+# read the egress outputs' hold up to 18 ps above extraction, and global routes 20 to 30 ps
+# below it, so the outputs get their hold here, 20 ps over the margin, before the tree stage's
+# figures are taken. The global-route stage then leaves them out, and the ECO stage mends what
+# extraction still finds.
+if {$output_hold_allowance > 0} {
+  set output_margin [expr {$hold_margin + $output_hold_allowance}]
+  mend_small_hold $output_margin $output_margin 0 [all_outputs]
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -40,9 +40,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
+repair_top_hold eco
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

@@ -58,11 +58,26 @@ report_stage_timing groute_before_repair {slow fast}
 # only mends, because resizing for area on paths that met gave away the slack that the earlier
 # stages kept for the wires still to come.
 global_route -start_incremental
+set kept [reset_broadcast $reset_broadcast_kept]
+if {[llength $kept]} {
+  set_dont_touch $kept
+  puts "groute: [llength $kept] nets and buffers of the reset broadcast kept as placed"
+}
 repair_design
 repair_timing -setup -setup_margin $stage_margin_route -skip_size_down -skip_vt_swap
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
+# The global routes clock the band's registers 20 to 30 ps later at FF than extraction does, and
+# those are the registers that the output ports' budgets count from. Where the tree stage has
+# put in the outputs' hold, they are left out here, and the ECO stage mends them on extraction.
+if {$output_hold_allowance > 0} {
+  set_false_path -hold -to [all_outputs]
+}
+repair_top_hold groute
+if {$output_hold_allowance > 0} {
+  unset_path_exceptions -hold -to [all_outputs]
+}
+if {[llength $kept]} {
+  unset_dont_touch $kept
+}
 detailed_placement
 global_route -end_incremental -guide_file $result_dir/route.guide \
   -congestion_report_file $report_dir/groute_congestion.rpt

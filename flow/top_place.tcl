@@ -63,9 +63,7 @@ detailed_placement
 estimate_parasitics -placement
 set_false_path -hold -from [all_registers]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_allowance}] [all_clocks]
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
+repair_top_hold place
 unset_path_exceptions -hold -from [all_registers]
 read_sdc $sdc_file
 unset_case_analysis [get_ports $scan_enable]
