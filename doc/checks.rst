@@ -69,6 +69,20 @@ report, a line that cannot be read, or a tool that stops early).
      - the final DEF files that the ECO starts from are release 1.0.1's,
        by the SHA-256 sums of ``eco/release_1.0.1_def.sha256``
      - ``build/eci/final.def``, ``build/eci_slice/final.def``
+   * - ``check-final-defs``
+     - the final DEF files are those of the last signed layout: release
+       1.1's ECO'd top (``eco/release_1.1_def.sha256``), or with
+       ``GRADE=850`` the grade's two levels (``eco/grade_850_def.sha256``,
+       written by ``make GRADE=850 grade-def-checksums``)
+     - ``build/eco/final.def``, ``build/850/eci_slice/final.def``,
+       ``build/850/eci/final.def``
+   * - ``signoff-summary``
+     - the end of ``make signoff``: names every own check that failed, each
+       as pending or not, and fails on a failed build or sign-off run, on an
+       own check that failed without a row in ``signoff/pending``, and on a
+       failed own check that stands in for a row whose reason starts with
+       ``tool:``
+     - ``build/signoff/results.txt``, ``signoff/pending``
    * - ``signoff-checks-eco``
      - ``checks``, ``check-rc-fit`` and ``check-margins`` on release 1.1's
        ECO'd top with the slice, in ``build/checks_eco`` and
@@ -401,6 +415,16 @@ changed, and passes only if the check fails with ``FAIL a final DEF differs
 from release 1.0.1's``; it did so on 2026-12-21. The equivalence proof of
 the patched synthesis (``make equiv-eco``) has its own failing case,
 ``make equiv-eco-bad``, described in ``tools/README.rst``.
+``make check-final-defs-case`` does the same with
+``tests/cases/final_defs_changed.sha256`` and passes only on ``FAIL a final
+DEF differs``. ``make signoff-summary-cases`` runs the summary on three
+results files of ``tests/cases/`` against a short pending list of its own:
+with ``check-flat-timing-850`` failed and not pending it must fail with
+``FAIL own check check-flat-timing-850 failed and is not a row``, with
+``check-port-timing`` failed against a ``tool:`` row it must fail with
+``FAIL own check check-port-timing failed and stands in``, and with only the
+pending ``check-margins-850`` failed it must pass and name that check as
+pending. All three cases and the DEF case behaved so on 2026-12-22.
 The grade's RTL proof has one too: ``make GRADE=850 equiv-grade-rtl-bad``
 applies ``tests/cases/equiv_grade_pacer_strict.patch``, which makes one
 comparison of the pacer strict, and passes only if the slice's proof ends

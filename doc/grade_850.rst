@@ -138,7 +138,7 @@ Settings by stage
      - threshold voltages
      - all three
      - all three
-     - the SLVT share of the routed slice is 24.4%, inside the 28% limit, so
+     - the SLVT share of the routed slice is 25.0% (run 30), inside the 28% limit, so
        no threshold voltage is barred
    * - Clock tree
      - macro clock lead
@@ -166,6 +166,65 @@ Settings by stage
      - the floors cover the flat-to-level difference, the flow's extraction
        against sign-off's and the spread between builds (design review P3);
        the grade's measured figures are under `Results`_
+   * - Every stage that repairs hold, both levels
+     - hold mend ahead of hold repair (``hold_mend_stages``, limit 10 ps in
+       the slice and 100 ps at the top)
+     - none
+     - placement, tree, routing or global route, ECO
+     - hold repair mended misses of 1 to 18 ps with delay cells of 60 to
+       190 ps at SS, which took 38.3 ps from the slice's worst ``egr_clk``
+       path after routing and 93.3 ps from the top's after the tree, and
+       about 35 ps from the grants (runs 29 to 31); the mend takes the change
+       of least setup cost and hold repair acts on what is left alone
+       (`Hold repair`_, run 30)
+   * - Top clock tree
+     - output ports' hold (``output_hold_allowance``)
+     - none
+     - 20 ps over the margin, on placement wires
+     - placement wires read the egress outputs' hold up to 18 ps above
+       extraction, so the outputs get their hold before the tree stage's
+       figures are taken (run 30)
+   * - Top global route
+     - output ports in hold repair
+     - repaired
+     - left to the ECO stage, which mends them on extraction
+     - the global routes clock the band's registers, which the outputs'
+       budgets count from, 20 to 30 ps later at FF than extraction (runs 30
+       and 31)
+   * - Top global route
+     - reset broadcast (``reset_broadcast_kept``)
+     - repaired
+     - kept as placed
+     - the stage's electrical repair sized its buffers down and split its
+       wires though no limit was broken, and its far end lost 400 ps on
+       ``egr_clk`` (run 30)
+
+Hold repair
+-----------
+
+In the grade every stage that repairs hold first runs the hold mend
+(``flow/hold_mend.tcl``). For each end under the stage's hold margin, by at
+most the setting's limit, the mend times each change alone: a cell of the
+end's worst hold path that drives a single load taken to another threshold
+voltage or drive of the same function, up to 1.5 times its area, and each of
+the kit's hold buffers (``BUFx2`` and ``HB1`` to ``HB4``) before the end. A
+change is taken only if every path through it keeps its clock's worst setup
+slack of the stage, so that the stage's own figures stay, and of the changes
+that cover the miss the one that leaves the most setup stands. A miss that no
+single change covers takes up to three, or none. Hold repair then runs on the
+ends that remain, alone, with every other end within 100 ps of the margin
+held out of it for that call, because it would otherwise pad ends that meet
+the margin. Cells with several loads are not changed, because slowing a
+broadcast's buffers slows its far end too.
+
+At the top, two more settings keep hold work out of the stages after the
+tree. The tree stage mends the output ports' hold to 20 ps over the margin
+on placement wires, which read the egress outputs' hold up to 18 ps above
+extraction. The global-route stage leaves the outputs out of its hold
+repair, because the global routes clock the band's registers, from which
+the outputs' budgets count, 20 to 30 ps later at FF than extraction does,
+and the ECO stage mends what extraction still finds. The global-route
+stage also keeps the reset broadcast's nets and buffers as placed.
 
 Power
 -----
@@ -196,11 +255,13 @@ the utilization target: ``eci_slice`` 101.088 by 142.560 um (524 rows) and
 Results
 -------
 
-The grade's first full pass is run 28, with both levels built from commit
-2192880 (the slice as at 155ff87, the top as at 8b3750d, layout B). The
-slice gave ``SIGNOFF PASS`` on ``signoff/eci_slice_850.toml`` (28 checks)
-and the top on ``signoff/eci_850.toml`` (29 checks). The project's own checks
-all passed except the stage margins.
+Layout C (run 30) is the grade's layout: both levels built at commit afb7c96
+with the hold mend of `Hold repair`_ (slice DEF ``e49ebf53...``, top DEF
+``497f09a9...``, as ``eco/grade_850_def.sha256`` holds them). The slice gave
+``SIGNOFF PASS`` on ``signoff/eci_slice_850.toml`` (28 checks) and the top on
+``signoff/eci_850.toml`` (29 checks), both with ``--record``, and every one
+of the project's own checks passed, the stage margins included. Layout B,
+the first full pass (run 28), had missed two ``egr_clk`` stage margins.
 
 .. list-table::
    :header-rows: 1
@@ -209,44 +270,51 @@ all passed except the stage margins.
      - Slice
      - Top
    * - ``clk`` setup at SS, sign-off
-     - +89.9 ps, bucket loop
-     - +93.2 ps, ``cfg_data[14]`` into ``u_cfg``
+     - +86.5 ps
+     - +140.3 ps
    * - Hold at FF, sign-off
-     - +16.4 ps
-     - +22.0 ps
-   * - Stage slack after placement, tree, routing (``clk``)
-     - +90.4, +86.1, +77.5 ps
-     - +139.5, +118.4, +108.0 ps
-   * - Extracted ``clk`` slack of the finish stage
-     - +78.6 ps
-     - +87.2 ps
+     - +14.4 ps
+     - +18.1 ps
+   * - Stage slack after placement, tree, routing, ``clk``
+     - +90.4, +86.2, +76.3 ps
+     - +172.3, +112.7, +129.4 ps
+   * - the same, ``egr_clk``
+     - +387.1, +363.0, +366.0 ps
+     - +351.0, +298.4, +349.7 ps
+   * - Extracted slack of the finish stage, ``clk`` and ``egr_clk``
+     - +74.2, +361.2 ps
+     - +137.3, +335.1 ps
+   * - Stage margins
+     - 6 of 6
+     - 6 of 6
    * - Wire fit, 1,000 worst endpoints
-     - 17.0 ps
-     - 21.4 ps
+     - 21.5 ps
+     - 16.8 ps
    * - Static drop, ``VDD`` and ``VSS``
      - 0.46%, 0.53%
      - 1.87%, 1.89%
    * - Utilization, SLVT share
-     - 52.31%, 24.4%
-     - 0.2% SLVT
+     - 52.10%, 25.0%
+     - 1.7% SLVT
+   * - Power at TT on the bench workload
+     - 66.88 mW
+     - 538.0 mW, the unit
    * - Flat timing of the unit
-     - setup +76.8 ps at SS, hold +17.0 ps at FF
+     - setup +74.5 ps at SS, hold +3.9 ps at FF
      -
    * - Flat ``clk`` skew
-     - 56.6 ps at SS, 45.4 ps at FF
+     - 76.5 ps at SS, 62.8 ps at FF
      -
 
-Flat hold at FF (17.0 ps) is not below the slice's own figure at sign-off
-(16.4 ps), so the hold floors of 15 ps in the slice and 20 ps at the top stay
-as release 1.1 measured them.
+The top's ports, by the project's port check on sign-off's extraction, keep
++231.2 ps on the grants (``gnt_pace[10]``), +140.3 ps on the configuration
+input (``cfg_data[0]``) and +160.2 ps on ``rsp_ready`` at SS, and at least
++16.5 ps of hold at FF (``scan_out[14]``).
 
-Open: the stage margins on ``egr_clk`` miss twice (``check-margins-850`` in
-``signoff/pending``), and the grade's hand-off views have not been built.
-``make signoff-850`` on a fresh clone of 8c58c19 rebuilt both levels' DEF
-files byte for byte, gave ``SIGNOFF PASS`` on both with run 28's figures and
-failed only the stage margins. The top's ports read +89.3 ps on the grants,
-+93.1 ps on the configuration input and +97.7 ps on ``rsp_ready`` by the
-project's port check (``check-port-timing``).
+Flat hold at FF is 3.9 ps, below the slice's own 14.4 ps at sign-off. Before
+the mend, hold repair left most ends well above the margins and flat timing
+kept that excess (17.0 ps on layout B). The flat check's target is met, but
+the margin inside it is small, and the path that gives it was not traced.
 
 Grants
 ------
@@ -299,7 +367,13 @@ No setting mends the grants on its own, because the spacing keeps the
 top's wire fit (`Settings by stage`_) and one hold margin serves the tree,
 global-route and ECO stages. The mend belongs to the global-route stage's
 script, which would repair the output ports' hold on routes without the
-band rule or leave it to the ECO stage, which repairs on extraction. It is
+band rule or leave it to the ECO stage, which repairs on extraction. It was
 expected to give back up to the 35 ps, and at least the 21.7 ps that the
 stage gains on its own estimate when it runs without the spacing (run 31).
-It has not been tried.
+
+Run 30 made that change with the hold mend (`Hold repair`_): the tree stage
+puts in the outputs' hold on placement wires with the change of least setup
+cost, and the global-route stage leaves the outputs to the ECO stage, which
+mends them on extraction. On layout C the grants keep +231.2 ps at SS
+(``gnt_pace[10]``), 23 ps over release 1.1's +208.3 ps, though the period is
+74 ps shorter, and at least +20.6 ps of hold at FF (``gnt_stamp[286]``).

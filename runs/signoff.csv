@@ -18,19 +18,19 @@ eci,wire_length_um,185575
 eci_850,bench_cycles,8279
 eci_850,bench_grant_latency_cycles,4
 eci_850,bench_slice_gevents_per_s,3.401
-eci_850,cell_area_um2,1814.31
+eci_850,cell_area_um2,1617.87
 eci_850,core_area_um2,137593
 eci_850,die_area_um2,139851
 eci_850,excepted_endpoints,16
 eci_850,exceptions,6
-eci_850,hold_slack_ns,0.02198
+eci_850,hold_slack_ns,0.018063
 eci_850,max_delays_ns,1
 eci_850,period_ns,1.176
-eci_850,power_mw,538.025
-eci_850,setup_slack_ns,0.093172
+eci_850,power_mw,538.049
+eci_850,setup_slack_ns,0.140266
 eci_850,synth_cells,6438
 eci_850,timed_endpoints,13806
-eci_850,wire_length_um,196648
+eci_850,wire_length_um,190158
 eci_eco,bench_cycles,8277
 eci_eco,bench_grant_latency_cycles,4
 eci_eco,bench_slice_gevents_per_s,3.2
@@ -66,16 +66,16 @@ eci_slice,wire_length_um,258217
 eci_slice_850,bench_cycles,8279
 eci_slice_850,bench_grant_latency_cycles,4
 eci_slice_850,bench_slice_gevents_per_s,3.401
-eci_slice_850,cell_area_um2,4687.57
+eci_slice_850,cell_area_um2,4657.86
 eci_slice_850,core_area_um2,14149.1
 eci_slice_850,die_area_um2,14411.1
 eci_slice_850,excepted_endpoints,644
 eci_slice_850,exceptions,10
-eci_slice_850,hold_slack_ns,0.016373
+eci_slice_850,hold_slack_ns,0.014432
 eci_slice_850,max_delays_ns,1
 eci_slice_850,period_ns,1.176
-eci_slice_850,power_mw,66.8857
-eci_slice_850,setup_slack_ns,0.089948
+eci_slice_850,power_mw,66.8829
+eci_slice_850,setup_slack_ns,0.086459
 eci_slice_850,synth_cells,25506
 eci_slice_850,timed_endpoints,23268
-eci_slice_850,wire_length_um,265405
+eci_slice_850,wire_length_um,265338

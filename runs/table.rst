@@ -407,3 +407,23 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - -
      - -
      - grants +87.0 ps on the router's extraction (release 1.1 +199.6); band spacing gave them 2,296 hold cells against 1,903, about 35 ps
+   * - 30 grade hold mend, attempts 1 to 7 (not kept)
+     - copies of 1f5485a and f934152 with the mend's versions
+     - slice, top
+     - finish stage, own checks
+     - +78.6 (slice), +102.4 to +134.4 (top)
+     - 0
+     - +15.0 (slice)
+     - 0
+     - 0
+     - top egr_clk margins fail in 1 to 6 from the reset broadcast and the old hold repair; wire fits 26.5 (slice, 2), 25.9 to 56.0 ps (top)
+   * - 30 grade layout C, sign-off
+     - afb7c96
+     - slice, top
+     - sign-off, own checks
+     - +86.5 (slice), +140.3 (top)
+     - 0
+     - +14.4 (slice), +18.1 (top)
+     - 0
+     - 0
+     - 52.10%; SIGNOFF PASS on both; margins 12 of 12; wire fits 21.5 and 16.8 ps; grants +231.2 ps; flat hold +3.9 ps at FF

@@ -36,8 +36,9 @@ register, made as a functional ECO on release 1.0.1's routed top.**
   `eci_slice` (29), the record of their figures included. A first
   start on a61499a was stopped when its ECO'd top differed from run 24's: the
   patch derivation depended on Python's string hashing, which 648793e fixes.
-- The 850 MHz grade of the same function is at its first full pass and is
-  not signed off (section [850 MHz grade](#850-mhz-grade)).
+- The 850 MHz grade of the same function gives SIGNOFF PASS at both levels
+  with every own check passing on layout C (run 30); its release run has not
+  been made (section [850 MHz grade](#850-mhz-grade)).
 - Release 1.0.1 (run 22): `make signoff` on a fresh clone of `bed4d1d` gave
   SIGNOFF PASS on `eci_slice` (28) and `eci` (29) and every own check passed;
   `signoff run --release` passed on both.
@@ -157,71 +158,62 @@ switches whose port schedulers run at that rate. It builds release 1.1's
 function from synthesis to sign-off at both levels with `make GRADE=850`,
 in `build/850`, with its own constraints, flow settings and sign-off
 configurations ([850 MHz grade](doc/grade_850.rst)). Every register, port
-cycle, outline, pin and M9 supply pin is release 1.1's. The grade is at its
-first full pass and is **not signed off**: both levels give SIGNOFF PASS
-(`eci_slice_850` 28 checks, `eci_850` 29), and every own check passes except
-the stage margins, which miss twice on `egr_clk`. Figures come from run 28:
-both levels built with `make GRADE=850` at 2192880 in an empty build folder,
-which gave the slice of 155ff87 and the top of 8b3750d (layout B) again, and
-signed off there.
+cycle, outline and M9 supply pin is release 1.1's. Layout C (run 30, both
+levels built at afb7c96) gives SIGNOFF PASS on `eci_slice_850` (28 checks)
+and `eci_850` (29), both with the record of their figures, and every own
+check passes, the stage margins of both levels included. The figures below
+are run 30's.
 
 ![The routed top of the 850 MHz grade](doc/images/eci_850.png)
 
 | Target | Limit | Slice `eci_slice` | Top `eci` | Measured by |
 |---|---|---|---|---|
-| Core clock `clk`, setup at SS, both modes | 850 MHz, 0 ps | +89.9 ps | +93.2 ps | sign-off `slack` |
-| Hold at SS and FF, both modes | 0 ps | +16.4 ps (FF) | +22.0 ps (FF) | sign-off `slack` |
-| Flat timing of the unit | 0 ps | setup +76.8 ps, hold +17.0 ps at FF |  | own check |
-| Core-clock skew across slices and top, flat | 100 ps | 56.6 ps at SS, 45.4 ps at FF |  | own check |
-| Ports, worst setup slack at SS | budgets as release 1.1 |  | grants +89.3 ps, configuration +93.1 ps, responses +97.7 ps | own check |
+| Core clock `clk`, setup at SS, both modes | 850 MHz, 0 ps | +86.5 ps | +140.3 ps | sign-off `slack` |
+| Hold at SS and FF, both modes | 0 ps | +14.4 ps (FF) | +18.1 ps (FF) | sign-off `slack` |
+| Flat timing of the unit | 0 ps | setup +74.5 ps, hold +3.9 ps at FF |  | own check |
+| Core-clock skew across slices and top, flat | 100 ps | 76.5 ps at SS, 62.8 ps at FF |  | own check |
+| Ports, worst setup slack at SS | budgets as release 1.1 |  | grants +231.2 ps, configuration +140.3 ps, responses +160.2 ps | own check |
+| Ports, worst hold slack at FF | 0 ps |  | +16.5 ps (`scan_out[14]`) | own check |
 | Static IR, per rail | 1% slice, 2% top | 0.46% VDD, 0.53% VSS | 1.87% VDD, 1.89% VSS | sign-off `ir` |
 | Static IR, levels added | 3% per rail | 2.33% VDD, 2.42% VSS |  | own check |
 | Throughput | 3.4 G events/s a slice | 3.401 |  | bench `workload` |
 | Decision latency | 5 cycles | 4 |  | bench `workload` |
-| Utilization, routed slice | 52% (51.5 to 52.5) | 52.31% |  | own check |
-| SLVT share | 28% | 24.4% | 0.2% | own check |
-| Outline | release 1.1's | 101.088 x 142.560 um | 889.974 x 157.140 um | sign-off `goals` |
-| RC fit, 1,000 worst endpoints | 25 ps | 17.0 ps | 21.4 ps | own check |
-| Stage margins (90, 60, 25 ps) | drift inside the margin | 5 of 6 | 5 of 6 | own check |
+| Utilization, routed slice | 52% (51.5 to 52.5) | 52.10% |  | own check |
+| SLVT share | 28% | 25.0% | 1.7% | own check |
+| Outline | release 1.1's, locked | 101.088 x 142.560 um | 889.974 x 157.140 um | sign-off `goals` |
+| RC fit, 1,000 worst endpoints | 25 ps | 21.5 ps | 16.8 ps | own check |
+| Stage margins (90, 60, 25 ps) | drift inside the margin | 6 of 6 | 6 of 6 | own check |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.35%, 99.43% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | DRC and LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
 
 What the grade changed, each with its reason in the grade's chapter: synthesis
-at high effort and sizing held to 1.2 times a cell's area, which kept the
-routed slice at 52.31% where release 1.1's settings gave 52.62% (run 26); M8
+at high effort and sizing held to 1.2 times a cell's area (run 26); M8
 straps of 1.8 um on a 5.6 um pitch, which took the top's drop on `VDD` from
-2.04% to 1.87% with M9 unchanged (run 27); and twice the spacing on long band
-nets, which took the top's wire fit from 110.0 to 21.4 ps (run 28). No logic
-was restructured: release 1.1's RTL met every `clk` stage margin at 1.176 ns, and
-the grade's RTL is proved equal to it register by register (`make GRADE=850
-equiv-grade-rtl`, in CI).
+2.04% to 1.87% with M9 unchanged (run 27); twice the spacing on long band
+nets, which took the top's wire fit from 110.0 to 21.4 ps (run 28); and hold
+repair that mends each miss with the change of least setup cost in every
+stage of both levels, the outputs' hold put in at the top's tree stage and
+the reset broadcast kept as placed at its global route (run 30). That last
+change closed the two `egr_clk` stage margins that layout B had missed and
+took the grants from +89.3 to +231.2 ps (runs 30 and 31). No logic was
+restructured, and the grade's RTL is proved equal to release 1.1's register
+by register (`make GRADE=850 equiv-grade-rtl`, in CI).
 
 Open for the grade:
 
-- `check-margins-850` in `signoff/pending`: the slice's routing stage loses
-  38.3 ps on `egr_clk` against its 25 ps margin, and the top's clock-tree
-  stage 93.3 ps against 60 ps. Both are scan-port paths timed in function
-  mode, with 269 to 327 ps of slack, that hold repair slowed after the
-  stage (run 29). Three attempts on the slice did not close its fault with
-  both wire fits passing: a hold margin of 18 ps closed it but failed both
-  fits, 18 ps at the routing stage alone and an ECO stage that mends only
-  the missed ends left it at -44.5 and -38.4 ps. None was kept.
 - The port figures are the project's own check. Sign-off's port table reads
-  the grants 59.0 ps looser (`gnt_stamp[435]`, +148.3 against +89.3 ps), the
-  fault that the `tool:` row `check-port-timing` describes.
-- The grade's hand-off views have not been made (`make handoff` serves
-  release 1.1). `make signoff-850` on a fresh clone of 8c58c19, not beside
-  the locked limits, rebuilt both levels' DEF files byte for byte as run
-  28's, gave SIGNOFF PASS on both with the same figures, and failed only
-  the stage margins (59 minutes).
-- The top's wire fit (21.4 ps) is close to its 25 ps limit and went over it
-  with a small change in the slice (run 29). The grants read +89.3 ps, below
-  the plan's estimate of about +134 ps, and the cause was not traced.
+  the grants about 52 ps looser (`gnt_pace[10]`, +283.0 against +231.2 ps),
+  the fault that the `tool:` row `check-port-timing` describes.
+- Flat hold at FF is +3.9 ps, a small margin inside its target, since hold
+  is no longer padded far past the margins; the path was not traced. The
+  top's wire fit moved between 16.8 and 26.2 ps across the trials of run 30,
+  so it stays sensitive to small changes.
+- The release run of the grade (a clean-clone `make signoff`, `signoff run
+  --release` on both levels and the hand-off) has not been made on layout C.
 - `make signoff` includes the grade. Its last lines name every own check
   that failed, marked pending or not. It fails when a build or sign-off run
-  fails or an own check fails without a row in `signoff/pending`, so the
-  grade's stage margins alone do not fail it.
+  fails or an own check fails without a row in `signoff/pending`.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
 sign-off; only SIGNOFF PASS at every level with the project's own checks
