@@ -231,7 +231,9 @@ grade was moved to 850 MHz after S1. :doc:`grade_850` carries the fixes.
      - the slice trial with its path groups (run 26): release 1.1's
        settings met every stage margin at 1.176 ns, so nothing was
        restructured; the grade's stage margins and the RTL proof ``make
-       GRADE=850 equiv-grade-rtl`` (run 28)
+       GRADE=850 equiv-grade-rtl`` (run 28); release 1.2's release run
+       (run 32): the stage margins of both levels pass
+       (``check-margins-850``) and both levels give ``SIGNOFF PASS``
    * - S2
      - A read launches at the macro's clock pin, so a clock lead of L gains
        L on reads and costs L of setup on the paths into the macro while
@@ -244,7 +246,8 @@ grade was moved to 850 MHz after S1. :doc:`grade_850` carries the fixes.
      - the grade's clock-tree report of the lead (49.7 to 65.1 ps), the
        throttle read at 121.3 ps and the worst macro write at 248.6 ps after
        the tree (run 26); the lead stays 60 ps; utilization of the routed
-       slice (run 28)
+       slice (run 28); release 1.2's release run (run 32): the routed slice
+       at 52.10% (``check-slice-utilization-850``)
    * - S3
      - Only ``VDD`` was counted, and wider or denser M9 straps were offered.
        Scaled by 850/800 the top's drop reaches about 2.04% on ``VDD`` and
@@ -257,17 +260,24 @@ grade was moved to 850 MHz after S1. :doc:`grade_850` carries the fixes.
        chip's remaining share.
      - run 27: release 1.1's grid read 2.041% and 1.898% at the grade's
        slice power, and M8 straps of 1.8 um at a 5.6 um pitch 1.874% and
-       1.893%; the grade's sign-off ``ir`` and the IR split check (run 28)
+       1.893%; the grade's sign-off ``ir`` and the IR split check (run 28);
+       release 1.2's release run (run 32): sign-off ``ir`` 1.87% and 1.89%
+       at the top, the levels added 2.33% and 2.42%
+       (``check-ir-split-850``)
    * - S4
      - The delay loop's spare time was given at 900 MHz on a basis without
        OCV, about 60 ps where the plan's own basis gives about 30 ps.
      - low
      - Restated on one basis: at 850 MHz about 1,081 ps are available
        against R9's 985 ps.
-     - the grade's placed timing of the loop, 207.7 ps of slack (run 26)
+     - the grade's placed timing of the loop, 207.7 ps of slack (run 26),
+       and 207.7 ps again in the slice's placed path report of release
+       1.2's release run (run 32)
    * - S5
      - Flat timing, 12.7 ps below the slice alone at 800 MHz, was not among
        the grade's targets.
      - medium
      - The grade's flat check is a target with its own figure.
-     - the grade's flat timing check (run 28)
+     - the grade's flat timing check (run 28); release 1.2's release run
+       (run 32): ``check-flat-timing-850`` passes with setup +74.5 ps at
+       SS and hold +3.9 ps at FF

@@ -311,10 +311,13 @@ The top's ports, by the project's port check on sign-off's extraction, keep
 input (``cfg_data[0]``) and +160.2 ps on ``rsp_ready`` at SS, and at least
 +16.5 ps of hold at FF (``scan_out[14]``).
 
-Flat hold at FF is 3.9 ps, below the slice's own 14.4 ps at sign-off. Before
-the mend, hold repair left most ends well above the margins and flat timing
-kept that excess (17.0 ps on layout B). The flat check's target is met, but
-the margin inside it is small, and the path that gives it was not traced.
+Flat hold at FF is 3.9 ps, on two input ports of the top (``scan_in[42]``
+into the egress reset synchronizer in ``u_reset``, and ``cfg_data[7]`` into
+``u_cfg.wdata[7]`` at 4.0 ps), which the mend takes to the top's 20 ps margin
+and flat timing reads about 16 ps lower (design review P3). Before the mend,
+hold repair left most ends well above the margins and flat timing kept that
+excess (17.0 ps on layout B). The flat check's target is met, with a small
+margin inside it.
 
 Grants
 ------

@@ -741,8 +741,9 @@ the grades. What the chip sees differently:
 
 The M8 straps lie under the M9 supply pins and inside the block, so they
 change nothing at the boundary. The grade builds its slice views in
-``build/850/eci_slice/views`` as release 1.1 does. The hand-off of the grade
-(``make handoff`` on its levels) has not been run.
+``build/850/eci_slice/views`` as release 1.1 does. Its hand-off was built on
+layout C in the release run of release 1.2 (run 32), and the next section
+gives its figures.
 
 850 MHz grade views
 -------------------
@@ -751,11 +752,15 @@ change nothing at the boundary. The grade builds its slice views in
 ``build/850/handoff/``, from the grade's slice and its own routed top (the
 grade has no ECO). The set has the 38 files of release 1.1's hand-off, with
 the same names and in the same order (Views), and the same check. The views
-were built on the layouts of run 28, layout B, and on that run's sign-off
-extraction. The clock, port, power, drop and scan figures below are run 28's.
+are those of layout C, which run 30 built at afb7c96. The release run of
+release 1.2 (run 32) built both levels again byte for byte from a clean
+clone of d075990, signed them off and made the hand-off from them. The
+clock, port, power, drop and scan figures below are run 32's, taken from
+sign-off's reports and the project's own checks on sign-off's extraction.
 The reference registers and the comparisons with release 1.1's files come
-from the grade's hand-off on the same layouts, against release 1.1's files
-as run 25 recorded them.
+from run 32's hand-off, against release 1.1's files as run 25 recorded them
+and against release 1.1's slice views and ECO'd top, whose checksums match
+that record.
 
 Clocks at 850 MHz
 ~~~~~~~~~~~~~~~~~
@@ -790,16 +795,17 @@ The port budgets count from it, as for release 1.1 (Clocks).
      - TT
      - FF
    * - ``clk``
-     - 421.7 ps
-     - 325.1 ps
-     - 271.1 ps
+     - 435.5 ps
+     - 337.5 ps
+     - 282.0 ps
    * - ``egr_clk``
-     - 396.2 ps
-     - 305.9 ps
-     - 253.9 ps
+     - 439.2 ps
+     - 342.7 ps
+     - 287.7 ps
 
-The flat check found ``clk`` at the registers of the whole unit between 402.8
-and 459.4 ps at SS, with a skew of 56.6 ps.
+The flat check found ``clk`` at the registers of the whole unit between 402.0
+and 478.5 ps at SS, with a skew of 76.5 ps, and 62.8 ps of skew at FF,
+against a limit of 100 ps.
 
 Port figures at 850 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -809,8 +815,8 @@ untimed ports (Port budgets). Only the ``clk`` period is shorter, so every
 ``clk`` path from or to a port has 74 ps less, and the slack moves further
 with the grade's own layout. The slacks below are the
 worst of each row's ports at the top, setup at SS and hold at FF, from the
-project's port timing on sign-off's extraction of layout B. The last column
-repeats release 1.1's setup figure of run 24 for comparison.
+project's port timing on sign-off's extraction of layout C in run 32. The
+last column repeats release 1.1's setup figure of run 24 for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -820,59 +826,66 @@ repeats release 1.1's setup figure of run 24 for comparison.
      - Hold slack, FF
      - Release 1.1 setup slack, SS
    * - ``req_valid``, ``req_data``
-     - 278.4
-     - 29.7
+     - 315.0
+     - 19.8
      - 342.1
    * - ``req_ready``
-     - 229.5
-     - 55.0
+     - 351.6
+     - 24.7
      - 348.3
    * - ``gnt_*``
-     - 89.3
-     - 50.1
+     - 231.2
+     - 20.6
      - 208.3
    * - ``ack_valid``, ``ack_data``
-     - 343.7
-     - 29.4
+     - 352.7
+     - 26.9
      - 337.8
    * - ``ack_ready``
-     - 332.1
-     - 45.0
+     - 461.9
+     - 17.1
      - 350.6
    * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
-     - 93.1
-     - 42.8
+     - 140.3
+     - 17.9
      - 179.1
    * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
-     - 240.7
-     - 90.8
+     - 365.0
+     - 43.1
      - 380.3
    * - ``scan_in``, ``scan_out``
-     - 154.7
-     - 29.9
+     - 182.2
+     - 16.5
      - 215.9
    * - every port above, shift mode
-     - 4,467.1
-     - 29.4
+     - 4,514.3
+     - 16.5
      - 4,479.1
 
-The least setup slack of the outputs is 89.3 ps at ``gnt_stamp[435]``, and
-of the inputs 93.1 ps at ``cfg_data[14]``. The least hold slack is 29.4 ps at
-``ack_data[17]``, and of the ``clk`` inputs 29.7 ps at ``req_data[419]``.
-Sign-off's own slack check gave the same input figure (+93.2 ps from
-``cfg_data[14]``). Its output figure for ``gnt_stamp[435]`` is +148.3 ps,
-59.0 ps looser than the table, for the reason given under Port budgets, and
-the table stands in for it. On the slice alone the least port slacks are
-+155.0 ps of setup at SS (``scan_out[3]``) and +25.4 ps of hold at FF
-(``req_data[7]``).
+The least setup slack of the outputs is 194.8 ps at ``scan_out[13]``, and
+of the inputs 140.3 ps at ``cfg_data[0]``. The grants are no longer the
+tightest outputs and keep 231.2 ps at ``gnt_pace[10]``. The least hold slack
+is 16.5 ps at ``scan_out[14]``, and of the inputs 17.9 ps at ``cfg_data[3]``.
+Sign-off's own slack check gave the same input setup figure (+140.3 ps from
+``cfg_data[0]``) and +18.1 ps of input hold from ``cfg_data[3]``. Its least
+output figures are +244.1 ps of setup at ``scan_out[3]`` and +45.5 ps of
+hold at ``ack_ready[27]``, against the table's 194.8 ps for the scan ports
+and 17.1 ps for ``ack_ready[27]``. They are looser for the reason given under Port budgets, and the
+table stands in for them. On the slice alone the least port slacks are
++151.5 ps of setup at SS (``scan_out[3]``) and +15.6 ps of hold at FF
+(``scan_in[4]``).
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-Sign-off put each slice at 66.89 mW at TT on the bench workload at 850 MHz
+Sign-off put each slice at 66.88 mW at TT on the bench workload at 850 MHz
 and the block at 538.0 mW, about 0.77 A on each rail. Of the block's figure,
-535.1 mW are the eight slices and 2.9 mW the top's own cells. Of each slice's
-66.89 mW, 60.06 mW are its ten register files: 13.0 mW of the
+535.1 mW are the eight slices and 2.9 mW the top's own cells. The top's
+committed power settings give each slice 66.89 mW, which is layout B's slice
+figure (66.886 mW, run 28) rounded, where layout C's slice gives 66.883 mW.
+The top's power and drop figures are therefore high by about 0.003 mW a
+slice. Of each slice's
+66.88 mW, 60.06 mW are its ten register files: 13.0 mW of the
 specification's figures scaled to 850 MHz (1.6 mW a 128x64 and 0.85 mW a
 64x64 macro), which sign-off adds, and 47.06 mW from the register files' own
 typical model. These power figures, and the drop figures below, rest on that
@@ -896,7 +909,7 @@ typical-only model and are estimates.
    * - block, both parts added
      -
      - 2.33% (16.3 mV)
-     - 2.42% (16.9 mV)
+     - 2.42% (17.0 mV)
    * - chip, from its supply to the bumps
      - the rest of 3%
      - 0.67% (4.7 mV)
@@ -913,7 +926,8 @@ Scan of the grade
 
 The chains keep release 1.1's clocks and ports, the slices' chains keep
 their lengths, and the unit has 41,585 scan flops as before. The scan shift
-check passed on all 43 chains.
+check of run 32 passed on all 43 chains, with no mismatch in 256 shifted bits
+a chain.
 
 .. list-table::
    :header-rows: 1
@@ -944,14 +958,16 @@ check passed on all 43 chains.
      - as shifted in
 
 The order of the flops in each chain is that of the grade's own netlists. In
-chain 40 the eight ``FLAG_MASK`` flops lie at places 421 to 429 and do not
-start the chain. Patterns must be generated from the grade's netlists.
+chain 40 of layout C's netlists the eight ``FLAG_MASK`` flops lie at places
+421 to 429 and do not start the chain. Patterns must be generated from the
+grade's netlists.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The outlines are release 1.1's: ``eci_slice`` 101.088 by 142.560 um and
-``eci`` 889.974 by 157.140 um. Both levels keep release 1.1's ports, pin
+The outlines are release 1.1's, as layout C's DEF and LEF files of run 32
+give them: ``eci_slice`` 101.088 by 142.560 um and ``eci`` 889.974 by
+157.140 um. Both levels keep release 1.1's ports, pin
 names, directions, layers, pin shapes and edges, and their supply pins
 (``VDD`` and ``VSS`` on M9 at the top, on M6 in the slice) byte for byte in
 the DEF.
@@ -992,8 +1008,8 @@ take its places from the grade's own DEF or LEF.
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
-The SDC files name the reference registers below, which the hand-off found
-on the grade's netlist and on sign-off's extraction of layout B. The
+The SDC files name the reference registers below, which run 32's hand-off
+found on the grade's netlist and on sign-off's extraction of layout C. The
 shift-mode files of the top name the same registers.
 
 .. list-table:: Reference registers of the grade's top, function mode
@@ -1003,22 +1019,25 @@ shift-mode files of the top name the same registers.
      - ``clk``
      - ``egr_clk``
    * - slow
-     - ``u_class_table.entry_dest[87]``, 421.7 ps
-     - ``u_pipe2.core_rst_egr_n``, 398.6 ps
+     - ``u_cfg.flags_count[2]``, 435.6 ps
+     - ``u_pipe5.core_rst_egr_n``, 439.7 ps
    * - typical
-     - ``u_cfg.full_count[16]``, 325.1 ps
-     - ``u_pipe7.core_rst_egr_n``, 306.2 ps
+     - ``u_pipe0.flag_out_dest[9]``, 337.5 ps
+     - ``u_pipe3.core_rst_egr_n``, 339.8 ps
    * - fast
-     - ``u_cfg.full_count[22]``, 271.1 ps
-     - ``u_pipe6.core_rst_egr_n``, 253.4 ps
+     - ``u_pipe0.rsp_out_data[22]``, 282.5 ps
+     - ``u_pipe3.core_rst_egr_n``, 284.3 ps
 
-The hand-off check compared pins, outline, corners and the manifest of both
-levels and timed every SDC file against the grade's constraints
-(``constraints/eci_slice_func_850.sdc`` and ``constraints/eci_func_850.sdc``
-in function mode, release 1.1's shift constraints in shift mode). All eight
+The hand-off check of run 32 compared pins, outline, corners and the
+manifest of both levels and timed every SDC file against the grade's
+constraints (``constraints/eci_slice_func_850.sdc`` and
+``constraints/eci_func_850.sdc`` in function mode, release 1.1's shift
+constraints in shift mode). All eight
 comparisons agreed to 0.000 ps, no port was left unconstrained, and the worst
-slacks were those of Port figures at 850 MHz. Each damaged copy of the
-hand-off check's cases failed it with its own message.
+slacks were those of Port figures at 850 MHz. The check found that the two
+levels agree, and the hand-off run exited 0. Its four damaged copies
+(``make GRADE=850 check-handoff-cases`` on the same hand-off) each failed the
+check with its own message.
 
 The register files have a typical timing view only, so slow and fast figures
 that involve them are estimates, as in release 1.1. The limits of release
@@ -1050,12 +1069,12 @@ found:
    * - Liberty views of the slice
      - the same library names, pins, clock pins, supply pins, kinds of arc
        and conditions, with the arc values of the grade's layout. At the
-       slow corner the largest delay is 736.5 ps (``flag_release``) against
-       730.0 ps (``req_ready``), the largest value of each pin's arcs moves
-       by -141.3 to +52.9 ps on the outputs (``gnt_pace[0]`` the most) and
-       by -36.6 to +58.8 ps in the inputs' setup tables
+       slow corner the largest delay is 742.3 ps (``flag_dest[2]``) against
+       730.0 ps (``req_ready[0]``), the largest value of each pin's arcs
+       moves by -138.4 to +63.0 ps on the outputs (``gnt_pace[0]`` the
+       most) and by -51.0 to +38.3 ps in the inputs' setup tables
    * - Liberty views of the top
-     - the arc values of the grade's top, with 1,071.1 ps the largest delay
+     - the arc values of the grade's top, with 1,009.6 ps the largest delay
        at the slow corner. Their pins, clock pins and supply pins agree with
        the grade's netlist, DEF and SDC files (the hand-off check), and the
        netlist's ports are release 1.1's

@@ -816,3 +816,241 @@ check passed, with all eight comparisons of the constraints at 0.000 ps.
    * - ``eci_shift_fast.sdc``
      - 3,447
      - ``19c3b845100135675c8272136874ed336a8082ebb89f9ead6e3e2dd32c1e74fe``
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``d075990``. It adds the 850 MHz grade of release
+1.1's function (:doc:`grade_850`): both levels built from synthesis with
+``clk`` at 1.176 ns, on release 1.1's outlines, pins by slice, supply pins
+and locked bench, and signed off on their own configurations
+``signoff/eci_slice_850.toml`` and ``signoff/eci_850.toml``. Releases 1.0.1
+and 1.1 are unchanged: ``make signoff`` rebuilds their DEF files byte for
+byte beside the grade.
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The grade itself, selected by ``GRADE=850`` and built in ``build/850``:
+  its copy of the sources (release 1.1's patched RTL, proved equal register
+  by register by ``make GRADE=850 equiv-grade-rtl``), its constraint files
+  and its flow settings by stage (:doc:`grade_850`, Settings by stage).
+* Hold repair in the grade's stages first mends each miss by the change of
+  least setup cost (``flow/hold_mend.tcl``), the top's tree stage puts in the
+  outputs' hold, and the global-route stage keeps the reset broadcast as
+  placed (run 30). This closed the two ``egr_clk`` stage margins that the
+  first full pass missed and took the grants from +89.3 to +231.2 ps. Release
+  1.1's settings leave each of these steps off.
+* ``make signoff`` runs every own check in a make call of its own, ends by
+  naming every own check that failed, pending or not, and fails on a failed
+  build or sign-off run and on a failed own check without a pending row. It
+  holds release 1.1's ECO'd top and the grade's levels to their DEF
+  checksums (``eco/release_1.1_def.sha256``, ``eco/grade_850_def.sha256``)
+  as it holds release 1.0.1's.
+* ``make GRADE=850 handoff`` gathers the grade's views into
+  ``build/850/handoff``; the integration notes give the grade's figures and
+  what differs from release 1.1's views (:doc:`integration`).
+* The ECO stage of release 1.1 stops with the router's message where its
+  detailed route fails, in place of a retry that no run had taken; release
+  1.1's DEF is unchanged.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+::
+
+   git clone REPOSITORY eci && cd eci && git checkout d075990
+   make signoff
+   make GRADE=850 handoff
+
+``make signoff`` needs the tools that release 1.1 needs. ``make GRADE=850
+handoff`` writes the grade's views into ``build/850/handoff/`` with their
+manifest and checks them. ``make handoff`` still hands off release 1.1.
+
+Release run
+~~~~~~~~~~~
+
+The release was made from a fresh clone of d075990 beside the locked
+limits, with an empty build folder (run 32). ``make signoff
+SIGNOFF_RECORD=--record SIGNOFF_JOBS=14`` ran on 2026-12-22 from 05:17 to
+06:44 (5,182 s) and exited 0. It rebuilt release 1.0.1's DEF files, release
+1.1's ECO'd top and the grade's two levels byte for byte against their
+checksums, ``--record`` left ``runs/signoff.csv`` unchanged, and its last
+lines named no failed check:
+
+.. code-block:: text
+
+   SIGNOFF PASS eci_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eci_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS eci_slice_850: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eci_850: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 7 parts, 0 failed; 27 own checks, 0 failed
+   signoff: every part and own check passed
+
+``signoff run --release`` then ran on the same build, each with its own
+``--out``, while a CI run and the hand-off ran beside them:
+
+.. code-block:: text
+
+   signoff run signoff/eci_slice_850.toml --release -j 14 --out build/signoff_release/eci_slice_850
+   SIGNOFF PASS eci_slice_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/eci_850.toml --release -j 14 --out build/signoff_release/eci_850
+   SIGNOFF PASS eci_850: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both add the ``record`` check, which held each level's figures to
+``runs/signoff.csv`` (18 of 18 items at each level). ``make GRADE=850
+handoff`` on the same build gathered 38 files in 75 s, and its check passed,
+with all eight comparisons of the hand-off's constraints at 0.000 ps; its
+four damaged copies each failed the check with its own message.
+
+The grade's final DEF files, which ``eco/grade_850_def.sha256`` holds, are
+``e49ebf539a3393f1e6f4e29692a5b500c524e9dbab0ad4702675210df4725e6d``
+(slice) and ``497f09a91ec3da0b0b06263cb30d76138faeb9a8929b355b20ee37fb952aebef``
+(top).
+
+.. list-table:: Hand-off manifest of release 1.2, the 850 MHz grade (``build/850/handoff/manifest.txt``, run 32)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``eci_slice.gds``
+     - 48,119,482
+     - ``f625788a194a0c5be30a6e2f108cf94dee6840ca609a10a971c18ecb7a47873f``
+   * - ``eci_slice.def``
+     - 40,547,196
+     - ``e49ebf539a3393f1e6f4e29692a5b500c524e9dbab0ad4702675210df4725e6d``
+   * - ``eci_slice.lef``
+     - 121,378
+     - ``c33e4303e5420083ad5fe2486519a888ba174287af1e95479d3e1aa33b1fc4ec``
+   * - ``eci_slice_slow.lib``
+     - 1,223,250
+     - ``5f0b6a3bae7444e885ede1e0983063e6aa8dffa35b4d86dbc42297669de1fba2``
+   * - ``eci_slice_shift_slow.lib``
+     - 1,223,835
+     - ``a04572969d5ba2197ce0f7b27cfcb82d29f93761a92642a03f671c2a080c5073``
+   * - ``eci_slice_slow.spef``
+     - 60,324,167
+     - ``b322952ab922e49f890337a3ea14663f79449364ec3392996b839d722134df07``
+   * - ``eci_slice_typical.lib``
+     - 1,225,959
+     - ``823a7ad7189b005b7a147318a6b20069ad1d80ff80514bda978e167cb479f7ee``
+   * - ``eci_slice_shift_typical.lib``
+     - 1,226,093
+     - ``ca45cdad972a5b81bfebb3827cbe54ef974a369f05391a547dfb67fba086343a``
+   * - ``eci_slice_typical.spef``
+     - 60,324,167
+     - ``b322952ab922e49f890337a3ea14663f79449364ec3392996b839d722134df07``
+   * - ``eci_slice_fast.lib``
+     - 1,238,479
+     - ``bb10c7921287e100d0a0c300abca722c612a30592e6bfa123e056f75f87d485f``
+   * - ``eci_slice_shift_fast.lib``
+     - 1,238,492
+     - ``181309ca6042de2b1e5057a28c78d0bdaa1eff859836459f455d1f5c11f51db5``
+   * - ``eci_slice_fast.spef``
+     - 60,324,167
+     - ``b322952ab922e49f890337a3ea14663f79449364ec3392996b839d722134df07``
+   * - ``eci_slice.v``
+     - 5,978,466
+     - ``7c0c47d2bc5e075ba1e70a1ebb1ae668666d5334150382aeecb8766d494c5b74``
+   * - ``eci.gds``
+     - 75,091,172
+     - ``52621ad18b9ea04f66d89cfb80d9d3d61138c73ac3fa8ca7600b715b713621e5``
+   * - ``eci.def``
+     - 22,145,651
+     - ``497f09a91ec3da0b0b06263cb30d76138faeb9a8929b355b20ee37fb952aebef``
+   * - ``eci.lef``
+     - 871,187
+     - ``9859d2749b0108fafa1716b35c9ecd97d09a47575b4841d7d7480a3378d3e072``
+   * - ``eci_slow.lib``
+     - 8,353,819
+     - ``b1eae4c6497c974a1185f69225bbbeb92a07fa0f3207b9e0f7bd349861857461``
+   * - ``eci_shift_slow.lib``
+     - 8,354,290
+     - ``c8c007901946a8b28e1ff36a5b03fc73ff31f415e94c09d3b64a900590ad975f``
+   * - ``eci_slow.spef``
+     - 22,061,394
+     - ``c2fdef931bfd7b8d3bae156bc22153ee354d1bf8b0b3fef2ac0e8ca01d68a297``
+   * - ``eci_typical.lib``
+     - 8,384,826
+     - ``9e2241f6b2fb53ef0c0616280946384c35a517f22e0e911dc4cee390eb723f7a``
+   * - ``eci_shift_typical.lib``
+     - 8,385,131
+     - ``da339894a051d787402427015ad2e5dd79c78565252a88470aac852fed3107f8``
+   * - ``eci_typical.spef``
+     - 22,061,394
+     - ``c2fdef931bfd7b8d3bae156bc22153ee354d1bf8b0b3fef2ac0e8ca01d68a297``
+   * - ``eci_fast.lib``
+     - 8,146,974
+     - ``ff34168e29fb3f88fc60e28319f40e9a479d1634799b550627e3386271dc7a4a``
+   * - ``eci_shift_fast.lib``
+     - 8,146,988
+     - ``d3ed475f79e23be851571f0f76f2d477a6bcc10a2c11c91c4d827213b424de5e``
+   * - ``eci_fast.spef``
+     - 22,061,394
+     - ``c2fdef931bfd7b8d3bae156bc22153ee354d1bf8b0b3fef2ac0e8ca01d68a297``
+   * - ``eci.v``
+     - 3,671,466
+     - ``4cc1addc894a6805722d358d2ba5f7db5d9164c303c8c246f0b4bdaf09f6b4fd``
+   * - ``eci_slice_func_slow.sdc``
+     - 4,345
+     - ``81d91f5d42bb351a2fbca80300b6be6363e3b46a1508e811050687cbbcd7fb58``
+   * - ``eci_slice_func_typical.sdc``
+     - 4,354
+     - ``f3a7f04628d43ecd0ce1ebf094a47343e09c20f12078408dc1e302a0b6d62a83``
+   * - ``eci_slice_func_fast.sdc``
+     - 4,364
+     - ``412b5540690893ef16032d346db9f9c2f75a9b0fe59abb25ef6b0a7a10ea3210``
+   * - ``eci_slice_shift_slow.sdc``
+     - 3,141
+     - ``103084689f8f5d13e7fa864bb3e7ce70f6b770d9b042f6156af8edb331a4c57b``
+   * - ``eci_slice_shift_typical.sdc``
+     - 3,150
+     - ``04755c56aeff94c0f916acf0d1b4a7c7a861b1cc72e715ee3a8db81c9dd9593c``
+   * - ``eci_slice_shift_fast.sdc``
+     - 3,160
+     - ``3c5819fd503cf547f5b1d5b6a64a915cb3789bfa4a989359c306262f0c23e3bc``
+   * - ``eci_func_slow.sdc``
+     - 4,239
+     - ``cc15116f7965a5a3c5fed5bcc33efa12273a0a3b0b42cb2788dd46efd46ad4bb``
+   * - ``eci_func_typical.sdc``
+     - 4,249
+     - ``10ec06133bb295779fbeccec9ce7f11a4a3be25fa9d690f61de6e6d799b03539``
+   * - ``eci_func_fast.sdc``
+     - 4,240
+     - ``79f9bf765d9bdb6ec059bb7671cdb2850a123fe9081e934fb8804fa13a6a65fd``
+   * - ``eci_shift_slow.sdc``
+     - 3,448
+     - ``503f8fc4047d646cd533001eeff4ece468c27081481efad3c60e08278f477545``
+   * - ``eci_shift_typical.sdc``
+     - 3,458
+     - ``fc065efed7d73787ca073ded8e60f90770649f9c87cae1bc66d9dbb672e3f277``
+   * - ``eci_shift_fast.sdc``
+     - 3,449
+     - ``7796b6755ca6222d87a1e44c05a130ea5a3dd8647dab36e0b995428107262935``
+
+Open items
+~~~~~~~~~~
+
+One row of ``signoff/pending`` is open, ``check-port-timing``, whose reason
+starts with ``tool:``: sign-off's port table reads the grade's grants about
+52 ps looser than the project's port timing (``gnt_pace[10]``, +283.0
+against +231.2 ps), as it does release 1.1's, and the own check stands in.
+These weaknesses stand, none of which fails a check:
+
+* Flat hold at FF is +3.9 ps, on two top inputs that the hold mend takes to
+  the top's 20 ps margin and flat timing reads about 16 ps lower (run 30).
+* The top's wire fit moved between 16.8 and 26.2 ps across the trials of
+  run 30, so it stays sensitive to small changes of either level.
+* The slice's three surviving mutants of release 1.1 survive the grade's
+  draw too (27 of 30).
+* The register files have typical timing only, so slow and fast figures
+  that involve them, and the power and drop figures, are estimates.
+* A make call that builds the slice and then the top hashes the top's
+  stages on the slice views that existed when it started, so a later call
+  rebuilds the top (to the same layout). ``make signoff`` builds each level
+  in a make call of its own and is not affected.
+
+The release commit is not changed by later work, and ``make signoff`` on its
+clone rebuilds it.

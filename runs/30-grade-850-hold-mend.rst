@@ -279,9 +279,13 @@ Figures
 
 Flat hold at FF fell from 17.0 to 3.9 ps and flat skew rose by about 20 ps,
 both inside their limits. Before, hold repair left most ends well above its
-margin, and flat timing, which reads hold inside a slice 4 to 6 ps worse than
-the slice alone, kept that excess. Which path gives 3.9 ps was not traced in
-this run.
+margin, and flat timing kept that excess. A flat session at FF on layout C
+gave the least hold to two input ports of the top: ``scan_in[42]`` into the
+egress reset synchronizer's scan input in ``u_reset`` (3.9 ps) and
+``cfg_data[7]`` into ``u_cfg.wdata[7]`` (4.0 ps), both mended to the top's
+20 ps margin, which flat timing reads about 16 ps lower because the top's
+registers are clocked later there than on the slices' views (design review
+P3 measured 8.8 to 14 ps on ``cfg_data``).
 
 What was not done
 -----------------

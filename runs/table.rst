@@ -427,3 +427,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - 52.10%; SIGNOFF PASS on both; margins 12 of 12; wire fits 21.5 and 16.8 ps; grants +231.2 ps; flat hold +3.9 ps at FF
+   * - 32 release 1.2
+     - d075990, fresh clone
+     - slice, top, both grades
+     - make signoff, signoff --release, hand-off
+     - +86.5 (grade slice), +140.3 (grade top)
+     - 0
+     - +14.4, +18.1
+     - 0
+     - 0
+     - every DEF byte for byte; SIGNOFF PASS on eci_slice, eci_eco, eci_slice_850, eci_850; 27 own checks; --release 29 and 30; 38 hand-off files

@@ -1,7 +1,8 @@
 # Dorsten-ECI
 
 Dorsten-ECI is the endpoint congestion isolation unit of an HPC Ethernet edge
-switch, built on ASAP7 at 800 MHz. For each of the 32 host-facing 200G ports
+switch, built on ASAP7 at 800 MHz (release 1.1) and in a faster grade at
+850 MHz (release 1.2). For each of the 32 host-facing 200G ports
 it counts the packets outstanding to each of 1,024 destinations, averages the
 delay that acknowledgments report, flags a destination whose delay and count
 both pass programmed limits, and paces requests to flagged destinations with
@@ -9,9 +10,91 @@ per-port token buckets while all other traffic passes. The unit `eci` holds
 eight identical hardened slices (`eci_slice`) of four ports each, with 80
 register-file macros in all, and the shared logic at the top.
 
-![The routed top of release 1.1, eight slices in one row over the band](doc/images/eci.png)
+![The routed top of the 850 MHz grade, eight slices in one row over the band](doc/images/eci_850.png)
 
 ## Status
+
+**Release 1.2, commit `d075990`, is the 850 MHz grade of release 1.1's
+function, signed off at both levels.**
+
+- Release run (run 32): `make signoff` on a fresh clone of d075990 beside
+  the locked limits rebuilt release 1.0.1's DEF files, release 1.1's ECO'd
+  top and the grade's two levels byte for byte, gave SIGNOFF PASS on
+  `eci_slice` (28 checks), `eci_eco` (30), `eci_slice_850` (28) and
+  `eci_850` (29), passed all 27 own checks and left the recorded figures
+  unchanged (86 minutes). `signoff run --release` then passed on
+  `eci_slice_850` (29 checks) and `eci_850` (30), the record of their
+  figures included, and `make GRADE=850 handoff`
+  gathered 38 files whose check passed.
+- The grade's layout C (run 30) closes the two `egr_clk` stage margins that
+  its first full pass missed, by hold repair that mends each miss with the
+  change of least setup cost, and takes the grants from +89.3 to +231.2 ps.
+- Releases 1.0.1 and 1.1 stay as released (section [Release
+  1.1](#release-11)).
+
+A faster grade runs `clk` at 850 MHz (1.176 ns) for switches whose port
+schedulers run at that rate. It builds release 1.1's function from synthesis
+to sign-off at both levels with `make GRADE=850`, in `build/850`, with its
+own constraints, flow settings and sign-off configurations ([850 MHz
+grade](doc/grade_850.rst)). Every register, port cycle, outline and M9
+supply pin is release 1.1's. The figures below are run 30's, on layout C
+built at afb7c96; the release run (run 32) rebuilt the same layouts byte for
+byte and gave the same sign-off figures.
+
+| Target | Limit | Slice `eci_slice` | Top `eci` | Measured by |
+|---|---|---|---|---|
+| Core clock `clk`, setup at SS, both modes | 850 MHz, 0 ps | +86.5 ps | +140.3 ps | sign-off `slack` |
+| Hold at SS and FF, both modes | 0 ps | +14.4 ps (FF) | +18.1 ps (FF) | sign-off `slack` |
+| Flat timing of the unit | 0 ps | setup +74.5 ps, hold +3.9 ps at FF |  | own check |
+| Core-clock skew across slices and top, flat | 100 ps | 76.5 ps at SS, 62.8 ps at FF |  | own check |
+| Ports, worst setup slack at SS | budgets as release 1.1 |  | grants +231.2 ps, configuration +140.3 ps, responses +160.2 ps | own check |
+| Ports, worst hold slack at FF | 0 ps |  | +16.5 ps (`scan_out[14]`) | own check |
+| Static IR, per rail | 1% slice, 2% top | 0.46% VDD, 0.53% VSS | 1.87% VDD, 1.89% VSS | sign-off `ir` |
+| Static IR, levels added | 3% per rail | 2.33% VDD, 2.42% VSS |  | own check |
+| Throughput | 3.4 G events/s a slice | 3.401 |  | bench `workload` |
+| Decision latency | 5 cycles | 4 |  | bench `workload` |
+| Utilization, routed slice | 52% (51.5 to 52.5) | 52.10% |  | own check |
+| SLVT share | 28% | 25.0% | 1.7% | own check |
+| Outline | release 1.1's, locked | 101.088 x 142.560 um | 889.974 x 157.140 um | sign-off `goals` |
+| RC fit, 1,000 worst endpoints | 25 ps | 21.5 ps | 16.8 ps | own check |
+| Stage margins (90, 60, 25 ps) | drift inside the margin | 6 of 6 | 6 of 6 | own check |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.35%, 99.43% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
+
+What the grade changed, each with its reason in the grade's chapter: synthesis
+at high effort and sizing held to 1.2 times a cell's area (run 26); M8
+straps of 1.8 um on a 5.6 um pitch, which took the top's drop on `VDD` from
+2.04% to 1.87% with M9 unchanged (run 27); twice the spacing on long band
+nets, which took the top's wire fit from 110.0 to 21.4 ps (run 28); and hold
+repair that mends each miss with the change of least setup cost in every
+stage of both levels, the outputs' hold put in at the top's tree stage and
+the reset broadcast kept as placed at its global route (run 30). That last
+change closed the two `egr_clk` stage margins that layout B had missed and
+took the grants from +89.3 to +231.2 ps (runs 30 and 31). No logic was
+restructured, and the grade's RTL is proved equal to release 1.1's register
+by register (`make GRADE=850 equiv-grade-rtl`, in CI).
+
+Open for the grade:
+
+- The port figures are the project's own check. Sign-off's port table reads
+  the grants about 52 ps looser (`gnt_pace[10]`, +283.0 against +231.2 ps),
+  the fault that the `tool:` row `check-port-timing` describes.
+- Flat hold at FF is +3.9 ps, a small margin inside its target, on two top
+  inputs (`scan_in[42]`, `cfg_data[7]`) that the hold mend takes to the
+  top's 20 ps margin and flat timing reads about 16 ps lower. The
+  top's wire fit moved between 16.8 and 26.2 ps across the trials of run 30,
+  so it stays sensitive to small changes.
+- A make call that builds the slice and then the top hashes the top's
+  stages on the slice views that existed when it started, so a later call
+  rebuilds the top, to the same layout. `make signoff` builds each level in
+  a call of its own and is not affected.
+- `make signoff` includes the grade. Its last lines name every own check
+  that failed, marked pending or not. It fails when a build or sign-off run
+  fails or an own check fails without a row in `signoff/pending`.
+
+
+### Release 1.1
 
 **The block is signed off at release 1.1, commit `648793e`: the `FLAG_MASK`
 register, made as a functional ECO on release 1.0.1's routed top.**
@@ -36,9 +119,6 @@ register, made as a functional ECO on release 1.0.1's routed top.**
   `eci_slice` (29), the record of their figures included. A first
   start on a61499a was stopped when its ECO'd top differed from run 24's: the
   patch derivation depended on Python's string hashing, which 648793e fixes.
-- The 850 MHz grade of the same function gives SIGNOFF PASS at both levels
-  with every own check passing on layout C (run 30); its release run has not
-  been made (section [850 MHz grade](#850-mhz-grade)).
 - Release 1.0.1 (run 22): `make signoff` on a fresh clone of `bed4d1d` gave
   SIGNOFF PASS on `eci_slice` (28) and `eci` (29) and every own check passed;
   `signoff run --release` passed on both.
@@ -144,76 +224,11 @@ Known weaknesses, none of which fails a check:
   the grid stays sized for the larger figure.
 
 CI (`.ci/run`, which calls `make ci`, with an empty HOME) passed all 13
-steps in 20 minutes (1,195 s) on 2192880, from a fresh clone with
-`CI_JOBS=8`, beside the grade's builds of both levels and the slice's
-sign-off run. Its longest step is the top's bench, coverage and mutants
-(461 s), and the grade's three steps took 179 s. It has not been timed on an
-idle machine at its default of 14 jobs since f85bdab (12 minutes, before
+steps in 24 minutes (1,439 s) on d075990, from a fresh clone with
+`CI_JOBS=4`, beside the grade's two release runs (run 32). Its longest step
+is the top's bench, coverage and mutants (681 s). It has not been timed on
+an idle machine at its default of 14 jobs since f85bdab (12 minutes, before
 release 1.1's and the grade's steps).
-
-## 850 MHz grade
-
-A faster grade of the same block runs `clk` at 850 MHz (1.176 ns) for
-switches whose port schedulers run at that rate. It builds release 1.1's
-function from synthesis to sign-off at both levels with `make GRADE=850`,
-in `build/850`, with its own constraints, flow settings and sign-off
-configurations ([850 MHz grade](doc/grade_850.rst)). Every register, port
-cycle, outline and M9 supply pin is release 1.1's. Layout C (run 30, both
-levels built at afb7c96) gives SIGNOFF PASS on `eci_slice_850` (28 checks)
-and `eci_850` (29), both with the record of their figures, and every own
-check passes, the stage margins of both levels included. The figures below
-are run 30's.
-
-![The routed top of the 850 MHz grade](doc/images/eci_850.png)
-
-| Target | Limit | Slice `eci_slice` | Top `eci` | Measured by |
-|---|---|---|---|---|
-| Core clock `clk`, setup at SS, both modes | 850 MHz, 0 ps | +86.5 ps | +140.3 ps | sign-off `slack` |
-| Hold at SS and FF, both modes | 0 ps | +14.4 ps (FF) | +18.1 ps (FF) | sign-off `slack` |
-| Flat timing of the unit | 0 ps | setup +74.5 ps, hold +3.9 ps at FF |  | own check |
-| Core-clock skew across slices and top, flat | 100 ps | 76.5 ps at SS, 62.8 ps at FF |  | own check |
-| Ports, worst setup slack at SS | budgets as release 1.1 |  | grants +231.2 ps, configuration +140.3 ps, responses +160.2 ps | own check |
-| Ports, worst hold slack at FF | 0 ps |  | +16.5 ps (`scan_out[14]`) | own check |
-| Static IR, per rail | 1% slice, 2% top | 0.46% VDD, 0.53% VSS | 1.87% VDD, 1.89% VSS | sign-off `ir` |
-| Static IR, levels added | 3% per rail | 2.33% VDD, 2.42% VSS |  | own check |
-| Throughput | 3.4 G events/s a slice | 3.401 |  | bench `workload` |
-| Decision latency | 5 cycles | 4 |  | bench `workload` |
-| Utilization, routed slice | 52% (51.5 to 52.5) | 52.10% |  | own check |
-| SLVT share | 28% | 25.0% | 1.7% | own check |
-| Outline | release 1.1's, locked | 101.088 x 142.560 um | 889.974 x 157.140 um | sign-off `goals` |
-| RC fit, 1,000 worst endpoints | 25 ps | 21.5 ps | 16.8 ps | own check |
-| Stage margins (90, 60, 25 ps) | drift inside the margin | 6 of 6 | 6 of 6 | own check |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.35%, 99.43% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
-
-What the grade changed, each with its reason in the grade's chapter: synthesis
-at high effort and sizing held to 1.2 times a cell's area (run 26); M8
-straps of 1.8 um on a 5.6 um pitch, which took the top's drop on `VDD` from
-2.04% to 1.87% with M9 unchanged (run 27); twice the spacing on long band
-nets, which took the top's wire fit from 110.0 to 21.4 ps (run 28); and hold
-repair that mends each miss with the change of least setup cost in every
-stage of both levels, the outputs' hold put in at the top's tree stage and
-the reset broadcast kept as placed at its global route (run 30). That last
-change closed the two `egr_clk` stage margins that layout B had missed and
-took the grants from +89.3 to +231.2 ps (runs 30 and 31). No logic was
-restructured, and the grade's RTL is proved equal to release 1.1's register
-by register (`make GRADE=850 equiv-grade-rtl`, in CI).
-
-Open for the grade:
-
-- The port figures are the project's own check. Sign-off's port table reads
-  the grants about 52 ps looser (`gnt_pace[10]`, +283.0 against +231.2 ps),
-  the fault that the `tool:` row `check-port-timing` describes.
-- Flat hold at FF is +3.9 ps, a small margin inside its target, since hold
-  is no longer padded far past the margins; the path was not traced. The
-  top's wire fit moved between 16.8 and 26.2 ps across the trials of run 30,
-  so it stays sensitive to small changes.
-- The release run of the grade (a clean-clone `make signoff`, `signoff run
-  --release` on both levels and the hand-off) has not been made on layout C.
-- `make signoff` includes the grade. Its last lines name every own check
-  that failed, marked pending or not. It fails when a build or sign-off run
-  fails or an own check fails without a row in `signoff/pending`.
 
 The sign-off command (`signoff`, installed on the machine) is the project's
 sign-off; only SIGNOFF PASS at every level with the project's own checks
@@ -235,10 +250,10 @@ the Z3 solver (for the ECO's patch derivation), GNU patch and ImageMagick (for
 | `make slice` | the slice from synthesis to GDS and its views |
 | `make top` | the top on the slice's views, to GDS |
 | `make checks` | the project's own checks (scan shift, four-state reset, flat timing, skew, utilization, channels, SLVT, IR split, table enables, port timing) |
-| `make signoff` | both levels of release 1.0.1 from a clean checkout to GDS (held to release 1.0.1's DEF checksums), the release 1.1 ECO on the top, then `signoff run` on the slice and the ECO'd top and the own checks on the ECO'd top, then the same for the 850 MHz grade (`make signoff-850` alone); `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels of release 1.0.1 from a clean checkout to GDS (held to release 1.0.1's DEF checksums), the release 1.1 ECO on the top (held to release 1.1's), `signoff run` on the slice and the ECO'd top and the own checks on the ECO'd top, then the 850 MHz grade's levels (held to release 1.2's DEF checksums), their sign-off and own checks (`make signoff-850` alone); the last lines name every own check that failed; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make GRADE=850 slice top checks` | the 850 MHz grade's levels and own checks, in `build/850` |
 | `make eco` | the release 1.1 ECO: the patched copy (`make eco-sources`), its synthesis, and the ECO stage on the routed top into `build/eco` |
-| `make handoff` | the hand-off views of the slice and the ECO'd top (`HANDOFF_TOP=eci` for release 1.0.1's top) (GDS, LEF, DEF, Liberty of both modes at three corners, netlist, sign-off's SPEF, an SDC per mode and corner that stands alone) with their manifest, and the check that times each SDC against the project's constraints |
+| `make handoff` | the hand-off views of the slice and the ECO'd top (`HANDOFF_TOP=eci` for release 1.0.1's top, `GRADE=850` for the grade's levels into `build/850/handoff`) (GDS, LEF, DEF, Liberty of both modes at three corners, netlist, sign-off's SPEF, an SDC per mode and corner that stands alone) with their manifest, and the check that times each SDC against the project's constraints |
 | `make check-port-timing` | every port of both levels and modes, setup at SS and hold at FF, on sign-off's extraction (part of `make checks`) |
 | `make ir-spec-power` | sign-off's power and drop checks again with the register files at the specification's 1.5 and 0.8 mW alone |
 | `make rc-fit`, `make check-rc-fit`, `make check-margins` | the wire rc fit, its check, and the stage margins against their drift |
@@ -257,7 +272,7 @@ the Z3 solver (for the ECO's patch derivation), GNU patch and ImageMagick (for
 - [RC fit and stage margins](doc/rc_fit.rst)
 - [Design review](doc/design_review.rst): findings and their cover
 - [Integration notes](doc/integration.rst)
-- [Releases 1.0, 1.0.1 and 1.1](doc/release.rst)
+- [Releases 1.0, 1.0.1, 1.1 and 1.2](doc/release.rst)
 - [850 MHz grade](doc/grade_850.rst): the faster grade's clocks, budgets, settings and results
 - [Runs](runs/table.rst): the run table and the records of the runs that decided something
 - [Tools](tools/README.rst): the synthesis, place-and-route, simulation and equivalence tools, their versions and steps
