@@ -817,6 +817,62 @@ check passed, with all eight comparisons of the constraints at 0.000 ps.
      - 3,447
      - ``19c3b845100135675c8272136874ed336a8082ebb89f9ead6e3e2dd32c1e74fe``
 
+Open items
+~~~~~~~~~~
+
+Every target of release 1.1 is met. The slice's sign-off (run 22) and the
+ECO'd top's (run 24) passed in both modes: bench, gate-level simulation,
+coverage, mutants, equivalence and RTL match, crossings, structure, the frozen
+check, timing at both corners, electrical, grid, IR, routing, DRC, LVS, goals
+and levels. The equivalence proof of the patched synthesis against the
+patched RTL passed, and so did the project's own checks of scan shift,
+four-state reset, flat timing, skew, utilization, channels, pin edges, SLVT,
+the IR split, the register files' enables, port timing, the hand-off and its
+constraints, the wire fit and the stage margins. The ``egr_clk`` setup
+figures of the release are the flow's own extracted timing of the same
+layout, which sign-off's ``slack`` check covers within its worst figures.
+
+One row of ``signoff/pending`` is open, ``check-port-timing``, whose reason
+starts with ``tool:``, as in release 1.0.1. Sign-off's table of every port
+reads the top's outputs up to 51.7 ps looser than the project's port timing
+(run 20), and version 1.6d of the sign-off command read them the same way on
+the ECO'd top (run 24). The sign-off verdict does not depend on that row, and
+the project's port timing stands in for the port figures. These weaknesses
+stand, none of which fails a check:
+
+* Three of the slice's 30 mutants survive sign-off's draw (27 of 30 pass).
+  Two hold a register file's read enable high while idle and change no
+  output. The project's bench build with a checker at the register file pins
+  (``make check-table-pins``) catches both, but the sign-off bench may not
+  look inside the unit. The third cuts the long-reset path of one
+  acknowledgment FIFO and shows only from a four-state start from unknown
+  flops, which sign-off's mutant runs do not make.
+* The wire fit compares two sessions that each pick the port budgets'
+  reference register. On the ECO'd top they picked different ones and the fit
+  read 27.9 ps. The check now gives the global-route sessions the
+  extraction's registers (run 23), which reads release 1.0.1's top at
+  17.2 ps where it read 14.8 ps before.
+* The patched RTL keeps the mask's decode and terms as nets of their own
+  (``(* keep *)``) so that the ECO can add them as terms. The equivalence
+  proof of the patched synthesis holds only from reset. The bench's check
+  that flags sent well before a mask write use the old value is not
+  exercised in its twelve runs, because the specification gives no latency
+  from an acknowledgment to the west end of the flag stream.
+* The register files have typical timing only, so slow and fast figures that
+  involve them are estimates, derated 10% by sign-off.
+* The flow's own stages time the router's extraction, against which
+  sign-off's median net has 9% less capacitance and 8% more resistance
+  (run 20). The wire fit and the stage margins are measured against the
+  router's.
+* The drop and the unit's 507.3 mW rest on sign-off's register-file power,
+  about 4.4 mW a macro from the register files' timing view plus the
+  specification's 1.5 or 0.8 mW. At the specification's figures alone the
+  block draws 152.5 mW and the levels' drops add to 1.14% on ``VDD``
+  (run 21). The grid stays sized for the larger figure.
+
+The release commit is not changed by later work, and ``make signoff`` on its
+clone rebuilds it.
+
 Release 1.2
 -----------
 
@@ -841,6 +897,13 @@ What changed from release 1.1
   placed (run 30). This closed the two ``egr_clk`` stage margins that the
   first full pass missed and took the grants from +89.3 to +231.2 ps. Release
   1.1's settings leave each of these steps off.
+* The grade's settings by stage (:doc:`grade_850`, Settings by stage):
+  synthesis at high effort with sizing held to 1.2 times a cell's area
+  (run 26), M8 straps of 1.8 um on a 5.6 um pitch, which took the top's drop
+  on ``VDD`` from 2.04% to 1.87% with M9 unchanged (run 27), and twice the
+  spacing on long band nets, which took the top's wire fit from 110.0 to
+  21.4 ps (run 28). No logic was restructured, and CI runs the grade's RTL
+  proof.
 * ``make signoff`` runs every own check in a make call of its own, ends by
   naming every own check that failed, pending or not, and fails on a failed
   build or sign-off run and on a failed own check without a pending row. It
@@ -903,6 +966,13 @@ Both add the ``record`` check, which held each level's figures to
 handoff`` on the same build gathered 38 files in 75 s, and its check passed,
 with all eight comparisons of the hand-off's constraints at 0.000 ps; its
 four damaged copies each failed the check with its own message.
+
+CI (``.ci/run``, which calls ``make ci``) ran beside the two release runs on
+a fresh clone of d075990, with an empty HOME and ``CI_JOBS=4``. It passed all
+13 steps in 24 minutes (1,439 s), and its longest step was the top's bench,
+coverage and mutants (681 s). CI has not been timed on an idle machine at its
+default of 14 jobs since f85bdab, where it took 12 minutes before release
+1.1's and the grade's steps were added.
 
 The grade's final DEF files, which ``eco/grade_850_def.sha256`` holds, are
 ``e49ebf539a3393f1e6f4e29692a5b500c524e9dbab0ad4702675210df4725e6d``

@@ -3,8 +3,8 @@ Release 1.2: the release run
 
 Release 1.2 is commit d075990, the 850 MHz grade's layout C of run 30 with
 releases 1.0.1 and 1.1 beside it. The release run was made from a fresh
-clone of d075990 at ``/work/release-1.2``, beside the locked limits so that
-the sign-off command's lock check applied, with an empty build folder.
+clone of d075990 with an empty build folder, beside the locked limits so
+that the sign-off command's lock check applied.
 
 make signoff
 ------------
