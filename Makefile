@@ -2,21 +2,26 @@ BUILD = build
 KIT_BUILD = build/kit
 comma := ,
 
-# Speed grades. GRADE=850 builds the 850 MHz grade in build/850: release 1.1's function, from the
-# frozen sources with the flag-mask patches and the grade's own, under the grade's constraints and
-# flow settings. The default grade is release 1.1's 800 MHz.
+# Grades and releases. GRADE=850 builds the 850 MHz grade in build/850: release 1.1's function,
+# from the frozen sources with the flag-mask patches and the grade's own, under the grade's
+# constraints and flow settings. GRADE=r13 builds release 1.3 in build/r13, the 800 MHz product
+# from the same sources under release 1.1's constraints and its own flow settings. The default is
+# release 1.1.
 GRADE ?= 800
 ifneq ($(GRADE),800)
 BUILD = build/$(GRADE)
 grade_suffix = _$(GRADE)
-CHECK_SDC = constraints/eci_func$(grade_suffix).sdc
-PORT_SDC_eci_func = constraints/eci_func$(grade_suffix).sdc
-PORT_SDC_eci_slice_func = constraints/eci_slice_func$(grade_suffix).sdc
+CHECK_SDC = constraints/eci_func$(sdc_suffix).sdc
+PORT_SDC_eci_func = constraints/eci_func$(sdc_suffix).sdc
+PORT_SDC_eci_slice_func = constraints/eci_slice_func$(sdc_suffix).sdc
 CHECK_SLICE_REPORT = build/signoff/eci_slice$(grade_suffix)/report.json
 CHECK_TOP_REPORT = build/signoff/eci$(grade_suffix)/report.json
 PORT_SIGNOFF_DIR = build/signoff
 PORT_RUN_eci = eci$(grade_suffix)
 PORT_RUN_eci_slice = eci_slice$(grade_suffix)
+endif
+ifeq ($(GRADE),850)
+sdc_suffix = _850
 # At 1176 ps the default synthesis built the bucket loops as ripple adders that met the clock
 # with no slack by its own estimate, and placement bought the margin with larger cells.
 SYNTH_EFFORT = high
@@ -102,13 +107,13 @@ synth-slice: $(BUILD)/eci_slice/synth.v
 synth-top: $(BUILD)/eci/synth.v
 
 $(BUILD)/%/inputs.sha: FORCE $(KIT_BUILD)/kit.tcl $(SYNTH_RTL)
-	$(call refresh,sha256sum $(SYNTH_INPUTS) constraints/$*_func$(grade_suffix).sdc; echo '$(SYNTH_VERSION)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))')
+	$(call refresh,sha256sum $(SYNTH_INPUTS) constraints/$*_func$(sdc_suffix).sdc; echo '$(SYNTH_VERSION)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))')
 
 $(BUILD)/eci_slice/synth.v: $(BUILD)/eci_slice/inputs.sha
-	$(call synth_run,eci_slice,$(BUILD)/eci_slice,$(SYNTH_RTL_DIR),constraints/eci_slice_func$(grade_suffix).sdc)
+	$(call synth_run,eci_slice,$(BUILD)/eci_slice,$(SYNTH_RTL_DIR),constraints/eci_slice_func$(sdc_suffix).sdc)
 
 $(BUILD)/eci/synth.v: $(BUILD)/eci/inputs.sha
-	$(call synth_run,eci,$(BUILD)/eci,$(SYNTH_RTL_DIR),constraints/eci_func$(grade_suffix).sdc)
+	$(call synth_run,eci,$(BUILD)/eci,$(SYNTH_RTL_DIR),constraints/eci_func$(sdc_suffix).sdc)
 
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SRC)/applied

@@ -31,8 +31,8 @@ MARGIN_TOP_SETTINGS ?= flow/eci.tcl
 
 rc_fit_db_slice = $(RC_FIT_SLICE_DB)
 rc_fit_db_top = $(RC_FIT_TOP_DB)
-rc_fit_sdc_slice = constraints/eci_slice_func$(grade_suffix).sdc
-rc_fit_sdc_top = constraints/eci_func$(grade_suffix).sdc
+rc_fit_sdc_slice = constraints/eci_slice_func$(sdc_suffix).sdc
+rc_fit_sdc_top = constraints/eci_func$(sdc_suffix).sdc
 
 # $(call rc_fit_router,LEVEL,MODE,FOLDER,RC,TRIALS), one shell command
 rc_fit_router = mkdir -p $(3) && test -f $(rc_fit_db_$(1)) && \

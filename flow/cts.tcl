@@ -3,6 +3,7 @@ set previous_stage place
 source [file join [file dirname [info script]] open_stage.tcl]
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
+census_begin cts $report_dir/cts_census.tsv
 
 # register file clocks off the tree
 set macro_clocks {}
@@ -181,17 +182,23 @@ estimate_parasitics -placement
 report_stage_timing $report_dir/cts_tree_timing.rpt
 
 # setup and limits; no rebuilt logic, as at placement
+census_step "clock tree" clock
+census_limits
 repair_limits
+census_step "electrical repair" electrical
 repair_timing -setup -setup_margin $stage_margin_cts -skip_remap
+census_step "setup repair" setup
 detailed_placement
 
 estimate_parasitics -placement
 repair_hold
+census_step "hold repair" hold
 detailed_placement
 
 # hold buffers at the ends of long paths take setup slack back, so setup is repaired once more
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $stage_margin_cts -skip_remap
+census_step "setup repair after hold" setup
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check_placement.rpt
 

@@ -132,13 +132,21 @@ set sync_second_stage {\1stage2\2}
 
 # placement
 set place_density 0.45
+set place_global_options {}
 set port_buffer BUFx2_ASAP7_75t_R
+# ports wired straight to a slice pin keep the top's own buffer too
+set port_buffers_to_slices 1
 set min_route_layer M2
 set max_route_layer M7
 set route_adjustment 0.25
 # a non-default spacing for nets longer than this along the band, none when empty
 set band_net_spacing {}
 set band_net_length 50.0
+# census of added cells: every top net longer than the band's threshold runs along the band
+set census_long_net $band_net_length
+set census_long_net_cause "band long nets"
+set census_fanout_limit 32
+set scan_in_pin SI
 
 # clock tree and repair
 set clock_max_skew 30

@@ -105,6 +105,8 @@ set routing_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set place_seed 1
+# further options of the timing-driven global placement
+set place_global_options {}
 # steering of sizing and buffering from placement on, as set_opt_config takes it
 set place_opt_config {}
 
@@ -146,6 +148,13 @@ set port_buffer_skip {scan_en}
 set stage_margin_place 90
 set stage_margin_cts 60
 set stage_margin_route 25
+
+# census of added cells: nets that span more than this count as long, and the constraints'
+# fanout limit
+set census_long_net 60.0
+set census_long_net_cause "long nets"
+set census_fanout_limit 32
+set scan_in_pin SI
 
 # routing
 set signal_layer_adjustment 0.25

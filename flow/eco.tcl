@@ -53,17 +53,21 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_floor && [llength $bare_nets] == 0
   # repair with the extracted wires in place, then route what changed
   remove_fillers
   global_route -start_incremental
+  census_begin eco $report_dir/eco_census.tsv
   foreach net_name $bare_nets {
     [$block findNet $net_name] setDoNotTouch 0
     insert_buffer -buffer_cell $port_buffer_cell -net $net_name -buffer_name port_buffer \
       -net_name port_net
   }
+  census_step "port buffers" ports
   if {$setup_slack < 0} {
     repair_timing -setup
   }
+  census_step "setup repair" setup
   if {$hold_slack < $hold_floor} {
     repair_hold
   }
+  census_step "hold repair" hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -verbose 1

@@ -183,6 +183,9 @@ proc hold_mend_endpoint {end_pin margin group_worst floor buffers} {
     }
     lappend changes $change
   }
+  if {[llength $changes] && [hold_mend_hold $end_pin] >= $margin} {
+    return $changes
+  }
 
   # not covered: every change is taken back
   foreach change [lreverse $changes] {

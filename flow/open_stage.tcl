@@ -51,6 +51,7 @@ read_constraints $sdc_file
 source $rc_script
 set_dont_use $dont_use
 source [file join [file dirname [info script]] hold_mend.tcl]
+source [file join [file dirname [info script]] census.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

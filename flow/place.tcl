@@ -9,10 +9,13 @@ report_worst_slack
 check_constraints $report_dir/check_setup_scan.rpt
 
 # global placement, timing driven
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+census_begin place $report_dir/place_census.tsv
+global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$place_global_options
+census_step "global placement" placement
 
 # a buffer at every port, electrical repair, setup repair, legal placement
 buffer_ports
+census_step buffer_ports ports
 
 # Each port keeps its buffer through every later repair, which may still size it. Repair used to
 # take some away, and the ECO stage put them back once no earlier stage could time them.
@@ -23,7 +26,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 estimate_parasitics -placement
+census_limits
 repair_limits
+census_step "electrical repair" electrical
 detailed_placement
 estimate_parasitics -placement
 # Setup repair sizes and buffers but rebuilds no logic. Its rebuilt cones grew the cell area
@@ -33,6 +38,7 @@ if {[llength $place_opt_config]} {
   set_opt_config {*}$place_opt_config
 }
 repair_timing -setup -setup_margin $stage_margin_place -skip_remap
+census_step "setup repair" setup
 detailed_placement
 
 # hold of the input ports alone, against the tree still to come
@@ -40,6 +46,7 @@ estimate_parasitics -placement
 set_false_path -hold -from [all_registers]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_allowance}] [all_clocks]
 repair_hold
+census_step "input hold repair" hold
 unset_path_exceptions -hold -from [all_registers]
 read_constraints $sdc_file
 detailed_placement

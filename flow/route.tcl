@@ -16,10 +16,16 @@ report_stage_timing $report_dir/route_global_timing.rpt
 # to this stage's own margin, and so gave away the slack that the earlier stages kept for the
 # wires still to come.
 global_route -start_incremental
+census_begin route $report_dir/route_census.tsv
+census_limits
 repair_limits
+census_step "electrical repair" electrical
 repair_timing -setup -setup_margin $stage_margin_route -skip_size_down -skip_vt_swap
+census_step "setup repair" setup
 repair_hold
+census_step "hold repair" hold
 repair_timing -setup -setup_margin $stage_margin_route -skip_size_down -skip_vt_swap
+census_step "setup repair after hold" setup
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

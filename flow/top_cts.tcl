@@ -10,6 +10,7 @@ unset_case_analysis [get_ports $scan_enable]
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+census_begin cts $report_dir/cts_census.tsv
 
 # Each slice's Liberty view gives its own insertion delay as a clock tree path, and the tree
 # builder counts it at the slice's clock pin, so the top's registers are clocked about as late
@@ -28,9 +29,14 @@ estimate_parasitics -placement
 report_stage_timing cts_before_repair {slow fast}
 
 # setup at SS, then hold at SS and FF with the delay cells freed
+census_step "clock tree" clock
+census_limits
 repair_design
+census_step "electrical repair" electrical
 repair_timing -setup -setup_margin $stage_margin_cts
+census_step "setup repair" setup
 repair_top_hold cts
+census_step "hold repair" hold
 
 # An output's hold budget counts from the clock arrival at the band's registers. Placement wires
 # read the egress outputs' hold up to 18 ps above extraction, and global routes 20 to 30 ps
@@ -41,6 +47,7 @@ if {$output_hold_allowance > 0} {
   set output_margin [expr {$hold_margin + $output_hold_allowance}]
   mend_small_hold $output_margin $output_margin 0 [all_outputs]
 }
+census_step "output hold mend" hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -38,9 +38,14 @@ if {$setup_slack >= 0 && $hold_slack * 1e12 >= $hold_floor && !$electrical_fault
 unset_case_analysis [get_ports $scan_enable]
 remove_fillers
 global_route -start_incremental
+census_begin eco $report_dir/eco_census.tsv
+census_limits
 repair_design
+census_step "electrical repair" electrical
 repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
+census_step "setup repair" setup
 repair_top_hold eco
+census_step "hold repair" hold
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

@@ -58,13 +58,17 @@ report_stage_timing groute_before_repair {slow fast}
 # only mends, because resizing for area on paths that met gave away the slack that the earlier
 # stages kept for the wires still to come.
 global_route -start_incremental
+census_begin groute $report_dir/groute_census.tsv
 set kept [reset_broadcast $reset_broadcast_kept]
 if {[llength $kept]} {
   set_dont_touch $kept
   puts "groute: [llength $kept] nets and buffers of the reset broadcast kept as placed"
 }
+census_limits
 repair_design
+census_step "electrical repair" electrical
 repair_timing -setup -setup_margin $stage_margin_route -skip_size_down -skip_vt_swap
+census_step "setup repair" setup
 # The global routes clock the band's registers 20 to 30 ps later at FF than extraction does, and
 # those are the registers that the output ports' budgets count from. Where the tree stage has
 # put in the outputs' hold, they are left out here, and the ECO stage mends them on extraction.
@@ -72,6 +76,7 @@ if {$output_hold_allowance > 0} {
   set_false_path -hold -to [all_outputs]
 }
 repair_top_hold groute
+census_step "hold repair" hold
 if {$output_hold_allowance > 0} {
   unset_path_exceptions -hold -to [all_outputs]
 }

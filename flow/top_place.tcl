@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -instances [get_cells $west_cells] -left 1 -right 1
 
-global_placement -timing_driven -density $place_density
+census_begin place $report_dir/place_census.tsv
+global_placement -timing_driven -density $place_density {*}$place_global_options
+census_step "global placement" placement
 
 # The regions place the logic. Cells added later belong to none, and the legalizer would keep
 # them out of every region, far from the nets that they serve, so the regions end here.
@@ -50,13 +52,50 @@ foreach group [$block getGroups] {
 
 # every port gets a buffer of its own, in the north rows, the band or the west block beside it
 buffer_ports -buffer_cell $port_buffer
+census_step buffer_ports ports
+
+# A port wired straight to a slice pin needs no buffer of the top's own, because the slice buffers
+# every pin at its edge and the wire between the two is a few microns long.
+if {!$port_buffers_to_slices} {
+  set removed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set nets [list [census_input_net $inst] [census_output_net $inst]]
+    set slice_pins 0
+    set other_pins 0
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          incr slice_pins
+        } else {
+          incr other_pins
+        }
+      }
+    }
+    if {$slice_pins == 1 && $other_pins == 0} {
+      lappend removed [$inst getName]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers $removed
+  }
+  puts "place: [llength $removed] port buffers between a port and a slice pin taken out"
+}
 estimate_parasitics -placement
+census_limits
 repair_design
+census_step "electrical repair" electrical
 detailed_placement
 improve_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $stage_margin_place
+census_step "setup repair" setup
 detailed_placement
 
 # hold of the input ports alone, against the tree still to come
@@ -64,6 +103,7 @@ estimate_parasitics -placement
 set_false_path -hold -from [all_registers]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_allowance}] [all_clocks]
 repair_top_hold place
+census_step "input hold repair" hold
 unset_path_exceptions -hold -from [all_registers]
 read_sdc $sdc_file
 unset_case_analysis [get_ports $scan_enable]
