@@ -5,7 +5,7 @@
 PNR_ROOT ?= $(CURDIR)
 PNR_BUILD ?= $(PNR_ROOT)/$(BUILD)/eci_slice
 PNR_NETLIST ?= $(PNR_BUILD)/synth.v
-PNR_SDC ?= $(PNR_ROOT)/constraints/eci_slice_func$(grade_suffix).sdc
+PNR_SDC ?= $(PNR_ROOT)/constraints/eci_slice_func$(sdc_suffix).sdc
 PNR_KIT ?= build/kit
 PNR_TOOL ?= laypnr
 PNR_IMAGER ?= openroad
@@ -15,7 +15,7 @@ pnr_logs := $(PNR_BUILD)/logs
 pnr_stamps := $(PNR_BUILD)/stamps
 pnr_env := PNR_BUILD=$(PNR_BUILD) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_KIT=$(PNR_KIT) PNR_GRADE=$(GRADE)
 pnr_common := $(PNR_ROOT)/flow/eci_slice.tcl $(wildcard $(PNR_ROOT)/flow/eci_slice_$(GRADE).tcl) $(PNR_ROOT)/flow/open_stage.tcl \
-  $(PNR_ROOT)/flow/hold_mend.tcl \
+  $(PNR_ROOT)/flow/hold_mend.tcl $(PNR_ROOT)/flow/census.tcl \
   $(PNR_ROOT)/$(PNR_KIT)/kit.tcl $(PNR_ROOT)/$(PNR_KIT)/layer_rc.tcl $(wildcard $(PNR_ROOT)/$(PNR_KIT)/inputs.sha)
 
 # the default netlist is the synthesis output, which the Makefile names by its relative path

@@ -4,7 +4,7 @@
 ECI_ROOT ?= $(CURDIR)
 ECI_BUILD ?= $(ECI_ROOT)/$(BUILD)/eci
 ECI_NETLIST ?= $(ECI_BUILD)/synth.v
-ECI_SDC ?= $(ECI_ROOT)/constraints/eci_func$(grade_suffix).sdc
+ECI_SDC ?= $(ECI_ROOT)/constraints/eci_func$(sdc_suffix).sdc
 ECI_KIT ?= $(ECI_ROOT)/$(KIT_BUILD)
 
 # the slice's own views; ECI_SLICE=provisional takes the stand-in abstract, which has no GDS
@@ -42,7 +42,7 @@ eci_env = PLATFORM_DIR=$(ECI_PLATFORM_DIR) NETLIST=$(ECI_NETLIST) SDC_FILE=$(ECI
 eci_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | { cat; echo '$(2)'; } | sha256sum))
 eci_views := $(ECI_ROOT)/flow/eci.tcl $(wildcard $(ECI_ROOT)/flow/eci_$(GRADE).tcl) $(ECI_NETLIST) $(ECI_SDC) $(ECI_SLICE_LEF) $(ECI_SLICE_LIB) $(ECI_SLICE_LIB_FAST) \
   $(ECI_KIT)/kit.tcl $(ECI_KIT)/layer_rc.tcl
-eci_common := $(ECI_ROOT)/flow/top_common.tcl $(ECI_ROOT)/flow/hold_mend.tcl
+eci_common := $(ECI_ROOT)/flow/top_common.tcl $(ECI_ROOT)/flow/hold_mend.tcl $(ECI_ROOT)/flow/census.tcl
 ECI_HASH_floorplan := $(call eci_hash,$(eci_views) $(ECI_ROOT)/flow/top_floorplan.tcl,$(ECI_PNR))
 ECI_HASH_pdn := $(call eci_hash,$(ECI_ROOT)/flow/top_pdn.tcl,$(ECI_HASH_floorplan))
 ECI_HASH_pins := $(call eci_hash,$(ECI_ROOT)/flow/top_pins.tcl,$(ECI_HASH_pdn))
