@@ -15,7 +15,7 @@ pnr_logs := $(PNR_BUILD)/logs
 pnr_stamps := $(PNR_BUILD)/stamps
 pnr_env := PNR_BUILD=$(PNR_BUILD) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_KIT=$(PNR_KIT) PNR_GRADE=$(GRADE)
 pnr_common := $(PNR_ROOT)/flow/eci_slice.tcl $(wildcard $(PNR_ROOT)/flow/eci_slice_$(GRADE).tcl) $(PNR_ROOT)/flow/open_stage.tcl \
-  $(PNR_ROOT)/flow/hold_mend.tcl $(PNR_ROOT)/flow/census.tcl \
+  $(PNR_ROOT)/flow/hold_mend.tcl $(PNR_ROOT)/flow/census.tcl $(PNR_ROOT)/flow/spares.tcl \
   $(PNR_ROOT)/$(PNR_KIT)/kit.tcl $(PNR_ROOT)/$(PNR_KIT)/layer_rc.tcl $(wildcard $(PNR_ROOT)/$(PNR_KIT)/inputs.sha)
 
 # the default netlist is the synthesis output, which the Makefile names by its relative path
@@ -134,12 +134,16 @@ $(PNR_BUILD)/place.png: $(PNR_BUILD)/place.def $(PNR_ROOT)/flow/image.tcl
 	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen $(pnr_env) $(PNR_IMAGER) -exit flow/image.tcl \
 	  > $(pnr_logs)/image.log 2>&1 || { tail -20 $(pnr_logs)/image.log; exit 1; }
 
-.PHONY: pnr pnr-force pnr-check pnr-image pnr-views pnr-clean slice $(addprefix pnr-,$(pnr_stages))
+.PHONY: pnr pnr-force pnr-check pnr-image pnr-views pnr-clean slice slice-stages $(addprefix pnr-,$(pnr_stages))
 pnr-force:
 $(foreach stage,$(pnr_stages),$(eval pnr-$(stage): $(or $(pnr_output_$(stage)),$(PNR_BUILD)/$(stage).odb)))
 pnr-views: $(foreach corner,$(pnr_view_corners),$(pnr_views)/eci_slice_$(corner).lib) $(pnr_views)/eci_slice.lef \
   $(pnr_shift_libs)
-slice: pnr-check pnr-finish pnr-views
+# The stages' hashes are listed when make reads this file, so they are taken in a make call of
+# their own once the netlist and the kit set-up stand.
+slice: $(PNR_NETLIST)
+	@$(MAKE) --no-print-directory slice-stages
+slice-stages: pnr-check pnr-finish pnr-views
 pnr-check: $(pnr_stamps)/floorplan_check.passed
 pnr-image: $(PNR_BUILD)/place.png
 pnr: pnr-place pnr-check

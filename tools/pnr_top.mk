@@ -36,13 +36,14 @@ ECI_STAMPS := $(ECI_BUILD)/stamps
 eci_env = PLATFORM_DIR=$(ECI_PLATFORM_DIR) NETLIST=$(ECI_NETLIST) SDC_FILE=$(ECI_SDC) KIT_DIR=$(ECI_KIT) \
   SLICE_LEF=$(ECI_SLICE_LEF) SLICE_LIB=$(ECI_SLICE_LIB) SLICE_LIB_FAST=$(ECI_SLICE_LIB_FAST) \
   SLICE_LIB_TYPICAL=$(ECI_SLICE_LIB_TYPICAL) SLICE_GDS=$(ECI_SLICE_GDS) RESULT_DIR=$(ECI_RESULTS) REPORT_DIR=$(ECI_REPORTS) \
-  GRADE=$(GRADE)
+  GRADE=$(GRADE) PNR_HOOKS=$(ECI_ROOT)/tools/pnr_hooks.tcl
 
 # each stamp is named by a hash of its inputs and of the stage before it
 eci_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | { cat; echo '$(2)'; } | sha256sum))
 eci_views := $(ECI_ROOT)/flow/eci.tcl $(wildcard $(ECI_ROOT)/flow/eci_$(GRADE).tcl) $(ECI_NETLIST) $(ECI_SDC) $(ECI_SLICE_LEF) $(ECI_SLICE_LIB) $(ECI_SLICE_LIB_FAST) \
   $(ECI_KIT)/kit.tcl $(ECI_KIT)/layer_rc.tcl
-eci_common := $(ECI_ROOT)/flow/top_common.tcl $(ECI_ROOT)/flow/hold_mend.tcl $(ECI_ROOT)/flow/census.tcl
+eci_common := $(ECI_ROOT)/flow/top_common.tcl $(ECI_ROOT)/flow/hold_mend.tcl $(ECI_ROOT)/flow/census.tcl \
+  $(ECI_ROOT)/flow/spares.tcl $(ECI_ROOT)/tools/pnr_hooks.tcl
 ECI_HASH_floorplan := $(call eci_hash,$(eci_views) $(ECI_ROOT)/flow/top_floorplan.tcl,$(ECI_PNR))
 ECI_HASH_pdn := $(call eci_hash,$(ECI_ROOT)/flow/top_pdn.tcl,$(ECI_HASH_floorplan))
 ECI_HASH_pins := $(call eci_hash,$(ECI_ROOT)/flow/top_pins.tcl,$(ECI_HASH_pdn))
@@ -150,7 +151,10 @@ eci-finish: $(call eci_stamp,finish)
 eci-ir: $(call eci_stamp,ir)
 eci-images: $(call eci_stamp,images)
 eci-top: eci-finish eci-ir eci-images
-top: eci-top
+# The stages' hashes read the slice's views when make reads this file, so the top is built in a
+# make call of its own once the slice stands.
+top: $(if $(filter provisional,$(ECI_SLICE)),,slice)
+	@$(MAKE) --no-print-directory eci-top
 
 eci-top-clean:
 	rm -rf $(ECI_RESULTS) $(ECI_REPORTS) $(ECI_LOGS) $(ECI_STAMPS) \
