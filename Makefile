@@ -134,7 +134,7 @@ include tools/equiv.mk
 CI_JOBS ?= 14
 CI_LOGS = $(BUILD)/ci
 ci_steps = ci-tools ci-function-eci ci-function-slice ci-function-eco ci-table-pins ci-flow ci-equiv ci-equiv-eco \
-  ci-early-slice ci-early-eci ci-function-850 ci-equiv-850 ci-early-850
+  ci-early-slice ci-early-eci ci-function-850 ci-equiv-850 ci-early-850 ci-equiv-r13 ci-early-r13
 
 # A sign-off run passes here when it exits 0 and its last line is PASS, OPEN or PARTIAL; OPEN
 # means that all that failed is on the pending list.
@@ -195,6 +195,21 @@ ci-equiv-850:
 ci-early-850:
 	@$(MAKE) --no-print-directory -j 2 ci-early-850-slice ci-early-850-eci
 
+# release 1.3: its RTL, release 1.1's patched RTL, proved equal to release 1.1's as the grade's
+# is, and the constraints of both levels on their synthesized netlists
+ci-equiv-r13:
+	$(MAKE) --no-print-directory GRADE=r13 equiv-grade-rtl equiv-grade-rtl-bad
+
+ci-early-r13:
+	@$(MAKE) --no-print-directory -j 2 ci-early-r13-slice ci-early-r13-eci
+
+.PHONY: ci-early-r13-slice ci-early-r13-eci
+ci-early-r13-slice:
+	$(call ci_signoff,signoff/eci_slice_r13.toml --early build/r13/eci_slice/synth.v -j 4,early_eci_slice_r13)
+
+ci-early-r13-eci:
+	$(call ci_signoff,signoff/eci_r13.toml --early build/r13/eci/synth.v -j 4,early_eci_r13)
+
 .PHONY: ci-early-850-slice ci-early-850-eci
 ci-early-850-slice:
 	$(call ci_signoff,signoff/eci_slice_850.toml --early build/850/eci_slice/synth.v -j 4,early_eci_slice_850)
@@ -215,6 +230,7 @@ ci-flow:
 .PHONY: grade-synth
 grade-synth:
 	$(MAKE) --no-print-directory GRADE=850 synth
+	$(MAKE) --no-print-directory GRADE=r13 synth
 
 ci-equiv: equiv-slice equiv-slice-bad
 
@@ -243,13 +259,15 @@ SIGNOFF_RECORD ?=
 # Release 1.1: both levels of release 1.0.1 are rebuilt and held to its DEF files, the ECO is
 # applied to the top and held to release 1.1's DEF, and the slice and the ECO'd top are signed
 # off and checked. The 850 MHz grade follows: both levels built from its sources and held to the
-# grade's DEF files, signed off on its own configurations and checked in build/850.
+# grade's DEF files, signed off on its own configurations and checked in build/850. Release 1.3
+# follows in build/r13 in the same way, with its spare cells checked too.
 signoff_parts = signoff-build check-release-defs check-final-defs signoff-slice check-top-power signoff-eci-eco \
   eco-margin-reports
 grade_signoff_parts = signoff-build-grade check-final-defs signoff-slice check-top-power signoff-eci
 # the targets of checks in checks/checks.mk, to be kept in step with it
 signoff_checks = check-scan check-reset-x check-flat-timing check-clock-skew check-slice-utilization \
   check-top-floorplan check-ir-split check-table-pins check-port-timing check-rc-fit check-margins
+r13_signoff_checks = $(signoff_checks) check-spares
 
 SIGNOFF_RESULTS ?= build/signoff/results.txt
 SIGNOFF_PENDING ?= signoff/pending
@@ -264,13 +282,21 @@ define signoff_each
 	done
 endef
 
-.PHONY: signoff signoff-850 signoff-summary signoff-summary-cases signoff-build-grade $(signoff_parts)
+.PHONY: signoff signoff-850 signoff-r13 signoff-summary signoff-summary-cases signoff-build-grade $(signoff_parts)
 signoff:
 	@rm -f $(SIGNOFF_RESULTS) && mkdir -p $(dir $(SIGNOFF_RESULTS))
 	$(call signoff_each,$(signoff_parts),,)
 	$(call signoff_each,$(signoff_checks),$(ECO_CHECKS),)
 	$(call signoff_each,$(grade_signoff_parts),GRADE=850,-850)
 	$(call signoff_each,$(signoff_checks),GRADE=850,-850)
+	$(call signoff_each,$(grade_signoff_parts),GRADE=r13,-r13)
+	$(call signoff_each,$(r13_signoff_checks),GRADE=r13,-r13)
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-r13:
+	@rm -f $(SIGNOFF_RESULTS) && mkdir -p $(dir $(SIGNOFF_RESULTS))
+	$(call signoff_each,$(grade_signoff_parts),GRADE=r13,-r13)
+	$(call signoff_each,$(r13_signoff_checks),GRADE=r13,-r13)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-850:
@@ -296,7 +322,12 @@ signoff-summary-cases:
 	  || { cat $(CHECK_BUILD)/cases/summary_pending.log; echo "case summary_pending: check-margins-850 not named as pending"; exit 1; }
 	@echo "case summary_pending: signoff-summary passed: $$(tail -1 $(CHECK_BUILD)/cases/summary_pending.log)"
 
-check-cases: signoff-summary-cases check-final-defs-case
+check-cases: signoff-summary-cases check-final-defs-case check-spares-cases-r13
+
+# the spare check reads release 1.3's layouts
+.PHONY: check-spares-cases-r13
+check-spares-cases-r13:
+	$(MAKE) --no-print-directory GRADE=r13 check-spares-cases
 
 signoff-build-grade:
 	$(MAKE) --no-print-directory kit synth
@@ -329,7 +360,7 @@ check-release-defs-case:
 	$(call check_case,check-release-defs,release_defs_changed,RELEASE_DEFS=tests/cases/release_defs_changed.sha256,^FAIL a final DEF differs)
 
 # the ECO'd top is release 1.1's, and a grade's levels are those of its last signed layout
-grade_defs = eco/grade$(grade_suffix)_def.sha256
+grade_defs = eco/$(if $(filter r13,$(GRADE)),release_1.3,grade$(grade_suffix))_def.sha256
 FINAL_DEFS ?= $(if $(grade_suffix),$(grade_defs),eco/release_1.1_def.sha256)
 
 .PHONY: check-final-defs check-final-defs-case grade-def-checksums
@@ -339,7 +370,7 @@ check-final-defs:
 check-final-defs-case:
 	$(call check_case,check-final-defs,final_defs_changed,GRADE=850 FINAL_DEFS=tests/cases/final_defs_changed.sha256,^FAIL a final DEF differs)
 
-# The grade's file is generated by this target from the grade's build, when a new layout has
+# The grade's or release's file is generated by this target from its build, when a new layout has
 # been signed off, and names the run (GRADE_LAYOUT_RUN="run 28, layout B").
 grade-def-checksums:
 	@test -n "$(grade_suffix)" -a -n "$(GRADE_LAYOUT_RUN)" || { echo "grade-def-checksums: give GRADE and GRADE_LAYOUT_RUN"; exit 1; }
@@ -382,7 +413,7 @@ top-power-settings:
 	$(call top_power,write)
 
 check-top-power:
-	$(call top_power,check --tolerance 2)
+	$(call top_power,check --tolerance 0.01)
 
 check-top-power-cases:
 	$(call check_case,check-top-power,top_power_slice_high,TOP_POWER_SLICE_REPORT=tests/cases/top_power_slice_high.json,^FAIL slice power)
@@ -402,6 +433,15 @@ ir-spec-power:
 	$(call ci_signoff,$(SPEC_POWER_DIR)/eci.toml --only power$(comma)ir -j $(SIGNOFF_JOBS) --out $(SPEC_POWER_DIR)/signoff/eci,ir_spec_eci)
 	$(MAKE) --no-print-directory check-ir-split CHECK_SLICE_REPORT=$(SPEC_POWER_DIR)/signoff/eci_slice/report.json \
 	  CHECK_TOP_REPORT=$(SPEC_POWER_DIR)/signoff/eci/report.json
+
+# repair buffers and hold cells by step and cause, release 1.1 against release 1.3, from the
+# census that each stage writes; the unit counts eight slices and the top
+.PHONY: instance-census
+instance-census:
+	python3 checks/instance_census.py --level "slice 1.1" build/eci_slice/final.def build/eci_slice/reports 8 \
+	  --level "slice 1.3" build/r13/eci_slice/final.def build/r13/eci_slice/reports 8 \
+	  --level "top 1.1" build/eco/final.def build/eci/reports 1 \
+	  --level "top 1.3" build/r13/eci/final.def build/r13/eci/reports 1
 
 # instances of each level and of the whole unit by kind, from the netlists and routed layouts
 .PHONY: instance-counts

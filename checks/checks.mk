@@ -251,3 +251,36 @@ check-cases: check-handoff-cases check-table-pins-cases check-release-defs-case
 	$(call check_case,check-top-floorplan,top_slices_moved,CHECK_CASE=tests/cases/top_slices_moved.tcl,^FAIL channel)
 	$(call check_case,check-ir-split,ir_sum,CHECK_SLICE_REPORT=tests/cases/ir_slice_report.json \
 	  CHECK_TOP_REPORT=tests/cases/ir_top_report.json,^FAIL VDD)
+
+# spare cells of the routed levels: counts by type and region, ties and distance, against the
+# level's settings
+SPARES_SLICE_DEF ?= $(BUILD)/eci_slice/final.def
+SPARES_TOP_DEF ?= $(BUILD)/eci/final.def
+SPARES_SLICE_SETTINGS ?= flow/eci_slice$(grade_suffix).tcl
+SPARES_TOP_SETTINGS ?= flow/eci$(grade_suffix).tcl
+SPARES_SLICE_LEF ?= $(BUILD)/eci_slice/views/eci_slice.lef
+spares_lefs = $(foreach flavour,L R SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: check-spares check-spares-slice check-spares-top check-spares-cases
+check-spares: check-spares-slice check-spares-top
+
+check-spares-slice:
+	$(CHECK_PYTHON) checks/spares.py --level eci_slice --def $(SPARES_SLICE_DEF) --settings $(SPARES_SLICE_SETTINGS) \
+	  $(spares_lefs) --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+check-spares-top:
+	$(CHECK_PYTHON) checks/spares.py --level eci --def $(SPARES_TOP_DEF) --settings $(SPARES_TOP_SETTINGS) \
+	  $(spares_lefs) --lef $(SPARES_SLICE_LEF)
+
+# the slice's spare check fails on a spare input untied, on a dense region short of a group and on
+# a cell beyond the distance once a group of the grid is gone
+check-spares-cases:
+	@mkdir -p $(CHECK_BUILD)/cases
+	$(CHECK_PYTHON) tests/cases/spares_damage.py --case untie --def $(SPARES_SLICE_DEF) --output $(CHECK_BUILD)/cases/spares_untied.def
+	$(CHECK_PYTHON) tests/cases/spares_damage.py --case group --region regs --def $(SPARES_SLICE_DEF) \
+	  --output $(CHECK_BUILD)/cases/spares_group_removed.def
+	$(CHECK_PYTHON) tests/cases/spares_damage.py --case group --region grid --pick northwest --def $(SPARES_SLICE_DEF) \
+	  --output $(CHECK_BUILD)/cases/spares_grid_removed.def
+	$(call check_case,check-spares-slice,spares_untied,SPARES_SLICE_DEF=$(CHECK_BUILD)/cases/spares_untied.def,^FAIL spare_[a-z0-9]+_[0-9]+_nand2_0/A is on no net)
+	$(call check_case,check-spares-slice,spares_group_removed,SPARES_SLICE_DEF=$(CHECK_BUILD)/cases/spares_group_removed.def,^FAIL region regs has 3 groups)
+	$(call check_case,check-spares-slice,spares_grid_removed,SPARES_SLICE_DEF=$(CHECK_BUILD)/cases/spares_grid_removed.def,^FAIL [0-9]+ of [0-9]+ cells lie over)

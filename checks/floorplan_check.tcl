@@ -367,9 +367,20 @@ foreach {index clock bit} $scan_chains {
     incr chain_count
   }
 }
+
+# spare flops stay out of the chains
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+  if {[regexp {^SDF} [[$inst getMaster] getName]] && [string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $chained [$inst getName]]} {
+      fail "spare flop [$inst getName] is in a chain"
+    }
+  } elseif {[regexp {^SDF} [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} {
       fail "[$inst getName] is in no chain"
@@ -384,6 +395,9 @@ dict for {name count} $chained {
   }
 }
 puts "chains: $chain_count, $scan_flops scan flops"
+if {$spare_flops > 0} {
+  puts "spare flops: $spare_flops, outside the chains"
+}
 if {$chain_count != [llength $scan_chains] / 3} {
   fail "$chain_count chains, expected [expr {[llength $scan_chains] / 3}]"
 }

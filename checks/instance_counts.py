@@ -5,21 +5,22 @@ import argparse
 import re
 import sys
 
-KINDS = ["logic", "repair", "hold", "clock", "tap", "fill", "macro"]
+KINDS = ["logic", "repair", "hold", "clock", "spare", "tap", "fill", "macro"]
 LABELS = {"logic": "logic", "repair": "repair buffers", "hold": "hold cells", "clock": "clock cells",
-          "tap": "taps", "fill": "fill and decap", "macro": "macros"}
+          "spare": "spare cells", "tap": "taps", "fill": "fill and decap", "macro": "macros"}
 MACROS = r"^(fakeregfile_|eci_slice$)"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", re.M)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
 # kinds of the cells that the layout adds, tried in order
 ADDED = [
+    ("spare", "name", r"^spare_"),
     ("fill", "master", r"^(FILLER|DECAP)"),
     ("tap", "master", r"^TAPCELL"),
     ("hold", "name", r"^hold"),
     ("hold", "master", r"^HB"),
     ("clock", "name", r"^(clkbuf|clkload|macro_clock)"),
-    ("repair", "name", r"^(rebuffer|split|buffer|wire|max_length|gate_clone|load_slew|input|output|port_buffer)"),
+    ("repair", "name", r"^(rebuffer|split|buffer|wire|max_length|gate_clone|load_slew|fanout|band_repeater|input|output|port_buffer)"),
     ("logic", "name", r"^remap"),
 ]
 
@@ -106,8 +107,11 @@ def main():
 
     print(f"{'kind':<16}" + "".join(f"{title + ' synth':>16}{title + ' placed':>16}" for title, _, _ in columns))
     for kind in KINDS:
+        # the spare row stands only where a layout has spares
+        if kind == "spare" and not any(after[kind] for _, _, after in columns):
+            continue
         print(f"{LABELS[kind]:<16}" + "".join(f"{before[kind]:>16,}{after[kind]:>16,}" for _, before, after in columns))
-    cells = ["logic", "repair", "hold", "clock"]
+    cells = ["logic", "repair", "hold", "clock", "spare"]
     for label, kinds in (("cells", cells), ("cells and macros", cells + ["macro"]), ("all", KINDS)):
         print(f"{label:<16}" + "".join(f"{sum(before[k] for k in kinds):>16,}{sum(after[k] for k in kinds):>16,}"
                                        for _, before, after in columns))

@@ -354,7 +354,7 @@ def next_stops(design, net, outputs):
     return stops
 
 
-def trace(design, chains):
+def trace(design, chains, spare_prefix):
     top = design.modules[design.top]
     outputs = {}
     for port, direction in top.directions.items():
@@ -408,10 +408,14 @@ def trace(design, chains):
             problems.append(f"chain {chain}: flops of {len(clocks)} clocks ({', '.join(sorted(map(str, clocks)))})")
         results.append((chain, length, inverters % 2, sorted(map(str, clocks))[0] if clocks else "", end))
     all_flops = {instance for instance, cell in design.cells.items() if SCAN_FLOP.match(cell["master"])}
-    unchained = all_flops - chained
+    # spare flops stay out of the chains
+    spares = {instance for instance in all_flops if instance.rsplit("/", 1)[-1].startswith(spare_prefix)}
+    for instance in sorted(spares & chained):
+        problems.append(f"spare flop {instance} is in a chain")
+    unchained = all_flops - spares - chained
     if unchained:
         problems.append(f"{len(unchained)} scan flops are in no chain, such as {sorted(unchained)[0]}")
-    return results, problems, len(all_flops)
+    return results, problems, len(all_flops - spares), len(spares)
 
 
 def main():
@@ -419,6 +423,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--include", required=True, help="chain table for the bench")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -430,7 +435,7 @@ def main():
             modules.update(Parser(tokens, path).modules())
         design = Design(modules, arguments.top)
         design.index()
-        results, problems, flop_count = trace(design, arguments.chains)
+        results, problems, flop_count, spare_count = trace(design, arguments.chains, arguments.spare_prefix)
     except (OSError, NetlistError, ValueError) as error:
         print(f"scan chains: cannot trace: {error}")
         return 1
@@ -438,6 +443,8 @@ def main():
     for chain, length, inversion, clock, end in results:
         print(f"chain {chain}: {length} flops on {clock or 'no clock'}, {inversion} inverters beyond the flops (mod 2), ends at {end}")
     print(f"scan flops: {flop_count}, chained: {sum(result[1] for result in results)}")
+    if spare_count:
+        print(f"spare flops: {spare_count}, outside the chains")
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:

@@ -142,6 +142,12 @@ set route_adjustment 0.25
 # a non-default spacing for nets longer than this along the band, none when empty
 set band_net_spacing {}
 set band_net_length 50.0
+# planned repeaters of the long band nets, none where the spacing is 0
+set band_repeater_spacing 0
+set band_repeater_cell BUFx4_ASAP7_75t_R
+set band_driver_area_ratio 3.0
+# the router's repair of nets that neighbours may disturb
+set noise_cures 1
 # census of added cells: every top net longer than the band's threshold runs along the band
 set census_long_net $band_net_length
 set census_long_net_cause "band long nets"

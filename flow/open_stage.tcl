@@ -52,6 +52,7 @@ source $rc_script
 set_dont_use $dont_use
 source [file join [file dirname [info script]] hold_mend.tcl]
 source [file join [file dirname [info script]] census.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,6 +62,7 @@ proc check_constraints {report} {
   with_output_to_variable setup_log {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
+  set setup_log [drop_spare_clock_pins $setup_log]
   set channel [open $report w]
   puts -nonewline $channel $setup_log
   close $channel

@@ -13,6 +13,12 @@ census_begin place $report_dir/place_census.tsv
 global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$place_global_options
 census_step "global placement" placement
 
+# spare cells for a metal-only ECO, placed on the global placement and legalized with the rest
+if {[info exists spare_mix] && [llength $spare_mix]} {
+  place_spares
+  census_step spares spares
+}
+
 # a buffer at every port, electrical repair, setup repair, legal placement
 buffer_ports
 census_step buffer_ports ports

@@ -29,6 +29,7 @@ proc report_stage_timing {stage corners} {
 
 source [file join [file dirname [info script]] hold_mend.tcl]
 source [file join [file dirname [info script]] census.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # hold at every corner of the session with the kit's hold buffers freed
 proc repair_top_hold {stage} {
