@@ -524,6 +524,157 @@ parasitics, routes the changes incrementally and writes the final database
 again. It does the same where hold is under 15 ps at SS or FF. Otherwise it
 changes nothing.
 
+Spare cells
+-----------
+
+Release 1.3, the next base layout of the 800 MHz product, places groups of
+spare cells in the slice and at the top, so that a change made after tape-out
+can be wired as a metal-only ECO (:doc:`integration`, Metal-only ECO).
+``make GRADE=r13`` builds it in ``build/r13`` with release 1.1's function and
+constraints and its own flow settings, ``flow/eci_slice_r13.tcl`` and
+``flow/eci_r13.tcl``, and it is signed off on ``signoff/eci_slice_r13.toml``
+and ``signoff/eci_r13.toml``. Releases 1.0.1, 1.1 and 1.2 hold no spare
+cells.
+
+The changes that the block is expected to take after tape-out are a register
+bit, a term in a flag, verdict or pacing condition, and a read-back bit.
+Release 1.1's functional ECO, the ``FLAG_MASK`` register at the top, was such
+a change and serves as the measure. It changed the next state of ten
+registers (the error flag of ``u_cfg``, the read-back bits ``u_cfg.rdata[0]``
+to ``u_cfg.rdata[7]`` and the flag arbiter's ``req_valid``) and added 71
+cells at the top, 8 scan flops and 63 logic cells (19 inverters, 11 OR2,
+9 AND3, 8 AO32, 6 buffers and 10 others). That is one flop and about eight
+logic cells for each register bit with its decode, read-back and arbiter
+term. A group therefore holds one register bit with its load select and
+read-back, and one term.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Sites
+     - Serves
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 25
+     - a register bit, the scan flop that the scan swap uses
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 9
+     - a 2:1 multiplexer for a load or read-back select
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 3
+     - the select's complement, a polarity
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - 6
+     - an AND or OR term
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - 10
+     - two terms merged into one gate
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 11
+     - a compare bit
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 5
+     - drive for a longer new net
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 3, 1
+     - 3
+     - the ties of the group's 25 inputs
+
+A group is 14 cells in 100 sites, 1.458 um2. The kit's Liberty files hold no
+multiplexer cell. ``AO22x1`` with one of the group's inverters on the select
+gives :math:`S A + \bar{S} B` with the data's polarity kept, in 9 sites.
+``OA22x2`` gives the same function in 10 sites, and ``AOI22x1`` inverts the
+data. ``XOR2x2`` is taken over ``XOR2x1`` because it is the smaller of the
+two in this kit (11 sites against 12). All spares are RVT.
+
+Every input of a spare is tied, the flop's clock, data, scan input and scan
+enable included, to a tie cell of its own group that has at most 8 loads.
+Inputs into an AND take the high tie, so that an ECO can use a gate with
+fewer inputs and leave the others in place. ``NAND2`` then serves as an
+inverter, ``AOI22`` and ``AO22`` as ``NAND2`` and ``AND2`` on their A pair,
+and ``OAI22`` as ``NOR2`` on its A pair. All other inputs take the low tie,
+and outputs are left open. The logic cells, the tie cells and the tie nets
+are dont-touch, so repair leaves them as they are, and it warns of the tie
+nets as constant outputs with many loads. The flops are not dont-touch,
+because a dont-touch flop stops the clock tree builder, and their tied clock
+pin keeps them off the tree. Their clock pins are unclocked on purpose, and
+the constraint check of the placement and tree stages takes them out of its
+report. The spares are created after scan stitching, so no spare flop is in
+a chain.
+
+The groups are created right after global placement and legalized with the
+rest of the placement. The core is divided evenly into tiles no wider or
+taller than the pitch, and each tile that holds rows takes a group at the
+free row place nearest the median of its rows. A placement blockage (the pin
+edge channels) takes no group. A further group goes wherever a row still
+lies farther than the stated distance from every group, less 3 um for
+legalization and the group's own size. Dense regions are found by instance
+name and get extra groups, at the medians of the region's cells after global
+placement, split among the groups. Every standard cell other than fill,
+taps, decaps and the spares must lie within the stated distance of the
+middle of its nearest group, measured as x plus y.
+
+.. list-table:: Spare settings of the slice, ``flow/eci_slice_r13.tcl``
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``spare_mix``
+     - the cells of a group above, ties aside
+   * - ``spare_pitch``
+     - 40 um, 3 by 4 tiles over the core
+   * - ``spare_dense``, region ``regs``
+     - 4 groups at ``u_regs``, the configuration block ``eci_slice_regs``
+   * - ``spare_dense``, region ``verdict``
+     - 2 groups at ``u_verdict``
+   * - ``spare_dense``, region ``pacer``
+     - 4 groups at ``u_pacer`` of all four lanes
+   * - ``spare_distance``
+     - 40 um
+   * - ``spare_tie_loads``
+     - 8
+
+The configuration block takes four register bits with their read-back, and
+the verdict unit a term in each of the flag and verdict conditions. A change
+to the pacing condition is made in all four lanes. The lanes' pacer cells
+lie together in the south half of the slice (x 22 to 98 um, y 2 to 72 um in
+release 1.3's build), so their four groups are spread over that area rather
+than set one to a lane column. In release 1.3's build the twelve tiles take
+12 groups of the grid and the rows west of lane 1's stack the thirteenth.
+
+``make GRADE=r13 check-spares`` counts the spares of both routed levels by
+type and region against the settings, and fails on a group whose cells
+differ from the mix, a dense region short of its groups, a spare input off
+its group's tie nets, a tie net named as a cell, a tie cell over its loads, a
+spare output with a load, or a cell beyond the distance. On release 1.3's build it gave the figures
+below for the slice.
+
+.. list-table:: Spares of the slice, release 1.3's build
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Groups
+     - 23, of which 13 on the grid, 4 ``regs``, 2 ``verdict`` and 4 ``pacer``
+   * - Cells
+     - 322, of which 23 flops, 207 logic cells and 92 tie cells
+   * - Area
+     - 33.5 um2, 0.24% of the core of 14,149.1 um2
+   * - Spare inputs
+     - 575, on 92 tie nets of at most 8 loads
+   * - Farthest cell from its nearest group, of 31,596
+     - 33.1 um (``input15593``, group 9)
+   * - Routed utilization, slice utilization check
+     - 52.10%
+
 Stage margins
 -------------
 

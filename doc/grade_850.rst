@@ -319,6 +319,20 @@ hold repair left most ends well above the margins and flat timing kept that
 excess (17.0 ps on layout B). The flat check's target is met, with a small
 margin inside it.
 
+Flat ``clk`` skew rose from 56.6 ps at SS on layout B to the 76.5 ps above
+(run 34). Almost all of the rise is at the late end. Layout C clocks the top's
+west block and ``u_pipe0`` about 25 ps later, and its latest register is
+``u_cfg.header[14]``. The cause is the top's clock tree, which the tree stage
+built on layout C's placement and no later stage changed. It reaches the west
+block through three hops of 138 to 158 um along the band, which extraction
+reads 31 ps slower than the placement estimate on which the tree was balanced.
+The hold mend put no cell on the clock. Through the top's placement stage and
+the slice's new views it moved 1,735 of the top's 1,745 flip-flops, by 1.7 um
+at the median, and the tree builder made a different tree on them. Top builds
+that crossed the two layouts' flows and slice views gave 56.6 to 76.5 ps, so
+the figure can move by about 20 ps with any change that moves the top's
+placement. Layout C keeps 23.5 ps to the check's limit of 100 ps.
+
 Grants
 ------
 

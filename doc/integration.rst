@@ -567,6 +567,58 @@ are those of the scan shift check of run 24 on release 1.1's ECO'd top,
      - west
      - as shifted in
 
+Metal-only ECO
+--------------
+
+Release 1.3's layouts hold groups of spare cells in the slice and at the top
+(:doc:`floorplan`, Spare cells, and :doc:`top_floorplan`, Spare cells), so
+that a change after tape-out can be made by rewiring them. Releases 1.0.1,
+1.1 and 1.2 hold none, so a change to them places new cells, as release 1.1's
+ECO did.
+
+A metal-only ECO changes metal and vias only. Every cell, fill included,
+keeps its master and its place, and no cell is added or removed. Sign-off
+judges such an ECO by its ``[frozen]`` table against the base layout, with
+``base_layers`` among the kept items. Where ``clock_tree`` is kept as well, a
+spare flop joined to a clock net is a new sink of the tree and must be named
+among the table's exceptions, as the ``FLAG_MASK`` flops were in release
+1.1's ECO. A change inside the slice changes all eight slices, which share
+one layout.
+
+Spare cells are named by their group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Name
+     - Example
+   * - spare
+     - ``spare_REGION_GROUP_FUNCTION_N``
+     - ``spare_cfg_48_ao22_0``
+   * - tie cell
+     - ``spare_REGION_GROUP_tielo_N`` or ``spare_REGION_GROUP_tiehi_N``
+     - ``spare_cfg_48_tielo_1``
+
+REGION is ``grid`` or the dense region, GROUP the group's number within the
+level, FUNCTION the cell name's function in lower case and N the count of
+that function within the group. A tie net has the name of its tie cell with
+``_net`` added (``spare_cfg_48_tielo_1_net``). The
+placement stage writes ``spares.rpt`` to the level's reports, with the
+counts by master and region and each group's region, point and cells.
+
+A spare is free while every one of its inputs is on its group's tie nets. An
+ECO script takes the free spare of the wanted function nearest to the logic
+that it joins and clears dont-touch on the spare and on the tie nets that it
+leaves. It then moves the spare's inputs and output to their new nets and
+leaves every unused input on a tie of the group, high or low as the function
+needs (:doc:`floorplan`, Spare cells, gives which inputs of each function are
+tied high). A spare flop also gets its clock and data, and its scan input and
+scan enable stay on their ties, so it is in no chain and the chain lengths
+above do not change. The touched nets are routed incrementally. After an ECO
+``make GRADE=r13 check-spares`` fails on the spares that it used, because
+their inputs have left the ties.
+
 Views
 -----
 

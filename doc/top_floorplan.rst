@@ -537,6 +537,62 @@ ASAP7's technology LEF has no antenna rules, so the antenna check runs and
 must find nothing. An ECO round on the extracted routed layout repairs what is
 left and routes the touched nets again, and is skipped when nothing fails.
 
+Spare cells
+-----------
+
+Release 1.3's top carries groups of the slice's mix, tied and placed as in
+the slice (:doc:`floorplan`, Spare cells), on tiles of 40 um. Releases 1.0.1,
+1.1 and 1.2 have none. The groups are created once the placement regions are
+removed, because the legalizer would keep a cell of no region out of every
+region. The north rows hold port buffers only and take their groups for the
+distance alone. The configuration block ``u_cfg`` takes 4 more groups, four
+register bits with their read-back as in the slice's configuration block.
+The flag arbiter ``u_flag_arb`` takes 2 for terms in its request and release
+conditions, where release 1.1's ECO put the mask's term into ``req_valid``.
+
+.. list-table:: Spare settings of the top, ``flow/eci_r13.tcl``
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``spare_mix``
+     - the slice's
+   * - ``spare_pitch``
+     - 40 um
+   * - ``spare_dense``, region ``cfg``
+     - 4 groups at ``u_cfg``
+   * - ``spare_dense``, region ``flag``
+     - 2 groups at ``u_flag_arb``
+   * - ``spare_distance``
+     - 40 um
+   * - ``spare_tie_loads``
+     - 8
+
+In release 1.3's build the 48 groups of the grid stand 22 along the band,
+22 in the north rows and 4 in the west block. The west block thus holds 10
+groups, with 10 flops and 90 logic cells, more than the 8 flops and 63 logic
+cells of release 1.1's ECO. ``make GRADE=r13 check-spares`` gave the figures
+below for the top.
+
+.. list-table:: Spares of the top, release 1.3's build
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Groups
+     - 54, of which 48 on the grid, 4 ``cfg`` and 2 ``flag``
+   * - Cells
+     - 756, of which 54 flops, 486 logic cells and 216 tie cells
+   * - Area
+     - 78.7 um2, 0.06% of the top's core of 137,593.4 um2
+   * - Spare inputs
+     - 1,350, on 216 tie nets of at most 8 loads
+   * - Farthest cell from its nearest group, of 12,291
+     - 30.6 um (``input11842``, group 24)
+
+With the 23 groups of each of the eight slices, the unit holds 238 groups and
+347.0 um2 of spares.
+
 Results
 -------
 

@@ -437,3 +437,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - every DEF byte for byte; SIGNOFF PASS on eci_slice, eci_eco, eci_slice_850, eci_850; 27 own checks; --release 29 and 30; 38 hand-off files
+   * - 34 grade flat skew
+     - 1ce1a62 (layout B), d075990 (layout C), empty build folders
+     - slice, top
+     - finish stage, flat skew check, four crossed top builds
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every DEF as recorded; flat clk skew 56.6 and 76.5 ps at SS; layout C's west trunk 31 ps slower extracted than at the tree stage; crossed builds 56.9 to 67.9 ps
