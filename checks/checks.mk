@@ -272,15 +272,17 @@ check-spares-top:
 	$(CHECK_PYTHON) checks/spares.py --level eci --def $(SPARES_TOP_DEF) --settings $(SPARES_TOP_SETTINGS) \
 	  $(spares_lefs) --lef $(SPARES_SLICE_LEF)
 
-# the slice's spare check fails on a spare input untied, on a dense region short of a group and on
-# a cell beyond the distance once a group of the grid is gone
+# the slice's spare check fails on a spare input untied, on a tie net named as its cell, on a dense
+# region short of a group and on a cell beyond the distance once a group of the grid is gone
 check-spares-cases:
 	@mkdir -p $(CHECK_BUILD)/cases
 	$(CHECK_PYTHON) tests/cases/spares_damage.py --case untie --def $(SPARES_SLICE_DEF) --output $(CHECK_BUILD)/cases/spares_untied.def
+	$(CHECK_PYTHON) tests/cases/spares_damage.py --case name --def $(SPARES_SLICE_DEF) --output $(CHECK_BUILD)/cases/spares_net_named.def
 	$(CHECK_PYTHON) tests/cases/spares_damage.py --case group --region regs --def $(SPARES_SLICE_DEF) \
 	  --output $(CHECK_BUILD)/cases/spares_group_removed.def
 	$(CHECK_PYTHON) tests/cases/spares_damage.py --case group --region grid --pick northwest --def $(SPARES_SLICE_DEF) \
 	  --output $(CHECK_BUILD)/cases/spares_grid_removed.def
 	$(call check_case,check-spares-slice,spares_untied,SPARES_SLICE_DEF=$(CHECK_BUILD)/cases/spares_untied.def,^FAIL spare_[a-z0-9]+_[0-9]+_nand2_0/A is on no net)
+	$(call check_case,check-spares-slice,spares_net_named,SPARES_SLICE_DEF=$(CHECK_BUILD)/cases/spares_net_named.def,^FAIL spare_[a-z0-9_]+_tie(lo|hi)_[0-9]+: tie net named as a cell)
 	$(call check_case,check-spares-slice,spares_group_removed,SPARES_SLICE_DEF=$(CHECK_BUILD)/cases/spares_group_removed.def,^FAIL region regs has 3 groups)
 	$(call check_case,check-spares-slice,spares_grid_removed,SPARES_SLICE_DEF=$(CHECK_BUILD)/cases/spares_grid_removed.def,^FAIL [0-9]+ of [0-9]+ cells lie over)

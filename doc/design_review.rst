@@ -281,3 +281,90 @@ grade was moved to 850 MHz after S1. :doc:`grade_850` carries the fixes.
      - the grade's flat timing check (run 28); release 1.2's release run
        (run 32): ``check-flat-timing-850`` passes with setup +74.5 ps at
        SS and hold +3.9 ps at FF
+
+Release 1.3: the next base of the 800 MHz product
+-------------------------------------------------
+
+The work on release 1.3 counted release 1.1's repair cells by cause and
+built both levels again with the causes removed and spare cells placed. The
+faults it found, each with the run that covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - The slice's timing-driven global placement kept 3,400 buffers of its
+       own (7.3% of the cell area) on nets that mostly met every limit; the
+       electrical repair after it found 22 nets to mend.
+     - medium
+     - The placement keeps no buffers; electrical and setup repair put in
+       what a limit or a path needs.
+     - census of release 1.1 and 1.3 (run 33); slice stage margins and
+       sign-off of release 1.3 (run 35)
+   * - B2
+     - At the top, the router's own repair against crosstalk put one buffer
+       on each of 1,039 nets into or over the slices at the global-route
+       stage, for edges of about 70 ps that no limit asks for.
+     - medium
+     - Ended for release 1.3 by the router's hook. Crosstalk is then
+       analysed by neither the flow nor sign-off, which the README lists.
+     - run 33, trials 5 and 6; sign-off ``electrical`` and ``slack`` of
+       release 1.3's top (run 35)
+   * - B3
+     - Planned repeaters on the band's long nets alone added buffers: the
+       electrical repair put one behind each weak driver (978).
+     - low
+     - Drivers of planned nets are sized up to three times their area.
+     - run 33, trials 4 and 5
+   * - B4
+     - Removing the top's port buffers beside slice pins moves their delay
+       into hold cells: 1,528 at the inputs and 1,334 at the outputs for
+       3,152 buffers.
+     - low
+     - The buffers stay as the ports' hold delay.
+     - run 33, trial 1
+   * - B5
+     - The hold mend took back an end that its third change covered,
+       because the loop ended and fell through to the take-back.
+     - low
+     - The covered end keeps its changes. Release 1.2's DEF files are
+       unchanged, because no end of it needed a third change.
+     - release 1.2's levels rebuilt with the fix (run 33) and in release
+       1.3's release run (run 36)
+   * - B6
+     - Spare flops with their clock tied low read as unclocked registers
+       and stopped the slice's constraint check; spare tie nets named as
+       their tie cells made the routed netlist unreadable, and eight
+       sign-off checks failed.
+     - high
+     - The check leaves out spare flops by name; tie nets end in ``_net``,
+       and ``check-spares`` fails on a tie net named as a cell.
+     - run 33; ``check-spares`` on the first layout (92 faults); release
+       1.3's sign-off (run 35)
+   * - B7
+     - Eight spare groups at the configuration block crowded the west block,
+       and the class table's lease paths came out 27 ps slower extracted
+       than on global routes, over the wire fit's limit.
+     - medium
+     - Four groups at the configuration block.
+     - ``check-rc-fit`` on release 1.3 (run 33, trials 7 to 10, and run 36)
+   * - B8
+     - A single make call that built the slice and then the top hashed the
+       top's stages on the slice views read before the slice was built.
+     - low
+     - The slice's stages and the top are each built in a make call of
+       their own.
+     - release 1.3's release run (run 36), one ``make signoff`` from an
+       empty build folder
+   * - B9
+     - The grade's top power settings carried layout B's slice power, and
+       the check allowed 2%.
+     - low
+     - Regenerated from layout C's slice sign-off; the check allows 0.01%.
+     - ``check-top-power`` in release 1.3's release run (run 36)

@@ -1139,3 +1139,71 @@ found:
      - the grade's layouts and sign-off's extraction of them. The GDS files
        were not compared shape by shape, and the top's wider M8 straps
        (:doc:`grade_850`, section Power) lie inside the block
+
+Release 1.3
+-----------
+
+Release 1.3 is the next base of the 800 MHz product: release 1.1's function,
+built again from synthesis (:doc:`plan`, Repair cells by cause), with spare
+cells for metal-only ECOs (Metal-only ECO above). Its views are built in
+``build/r13`` and handed off by ``make GRADE=r13 handoff`` into
+``build/r13/handoff``, the same 38 files as release 1.1's.
+
+What the chip sees is release 1.1's: the outline, the pins of both levels
+(compared pin for pin in the DEF files), the pin order, the M9 supply pins and
+bump plan, the clocks, the port budgets and the constraints, which are
+release 1.1's files. The differences from release 1.1's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+   * - netlists
+     - release 1.3's cells and scan order; the ports are release 1.1's. Each
+       level holds spare cells named ``spare_*`` with inputs on tie cells
+       and outputs open; the spare flops are in no scan chain
+   * - DEF files, GDS
+     - release 1.3's layouts, with the same pins; the slice's obstructions
+       in its LEF follow its own routing
+   * - Liberty views
+     - the same library names, pins, clock pins, supply pins and kinds of
+       arc, with the arc values of release 1.3's layouts
+   * - SDC files
+     - release 1.1's constraints, with the reference registers of the port
+       budgets that release 1.3's layouts resolve
+   * - SPEF
+     - sign-off's extraction of release 1.3's layouts
+   * - power for the drop analysis
+     - 63.07 mW a slice against 63.05 mW; the top's drop 1.92% on ``VDD``
+       and 1.79% on ``VSS``, as release 1.1's
+
+The port figures at the top (project's port timing on sign-off's
+extraction, setup at SS then hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.1
+     - Release 1.3
+   * - requests in, ``req_ready`` out
+     - +342.1, +28.8 ps; +348.3, +44.4 ps
+     - +395.7, +19.7 ps; +429.8, +31.2 ps
+   * - grants out
+     - +208.3, +36.6 ps
+     - +285.0, +23.8 ps
+   * - acknowledgments in, ``ack_ready`` out
+     - +337.8, +32.9 ps; +350.6, +26.8 ps
+     - +321.3, +17.1 ps; +455.7, +21.4 ps
+   * - configuration in, ``cfg_ready`` out
+     - +188.0, +51.0 ps; +410.3, +64.1 ps
+     - +243.9, +16.7 ps; +419.3, +59.6 ps
+   * - responses out, ``rsp_ready`` in
+     - +380.3, +50.6 ps; +179.1, +54.9 ps
+     - +389.1, +62.9 ps; +248.8, +16.6 ps
+
+Release 1.3's top keeps less hold in hand at its inputs than release 1.1's
+(16.6 ps at ``rsp_ready`` against 28.8 ps at the requests), because hold is
+mended to the top's 20 ps margin and not padded past it. The chip's own
+hold budget at the block's inputs stays 0 ps at FF.

@@ -94,6 +94,174 @@ repairs the routed top up to the 20 ps hold floor on extracted parasitics,
 which added 1,822 of them, and placement's repair of the input paths added
 39.
 
+Repair cells by cause
+~~~~~~~~~~~~~~~~~~~~~
+
+Every stage of the flow that adds cells writes a census of them, naming the
+step that put each cell in and its cause (``make instance-census``). A buffer
+of electrical repair is put down to the net it serves: a port's net, a net
+longer than 60 um in the slice or 50 um at the top (at the top these all run
+along the band), a net over its fanout, capacitance or slew limit before the
+repair, or else the margin that the router keeps for routing still to come.
+A hold cell is put down to the kind of path it delays. The table counts the
+cells that stand in the routed layouts of release 1.1 (release 1.0.1's slice
+and the ECO'd top, rebuilt with the census) and of release 1.3 (run 33).
+
+.. list-table:: Repair buffers and hold cells by cause, run 33
+   :header-rows: 1
+
+   * - Cause
+     - Slice 1.1
+     - Slice 1.3
+     - Top 1.1
+     - Top 1.3
+   * - input ports
+     - 545
+     - 461
+     - 2,312
+     - 2,192
+   * - output ports
+     - 222
+     - 170
+     - 1,041
+     - 1,037
+   * - long nets (top: the band's)
+     - 1,551
+     - 692
+     - 2,044
+     - 1,181
+   * - fanout
+     - 62
+     - 14
+     - 38
+     - 3
+   * - slew
+     - 1
+     - 351
+     - 0
+     - 39
+   * - routing margin
+     - 9
+     - 219
+     - 303
+     - 28
+   * - slew or capacitance at global placement
+     - 1,493
+     - 0
+     - 261
+     - 0
+   * - setup
+     - 838
+     - 1,609
+     - 118
+     - 189
+   * - **repair buffers**
+     - **4,721**
+     - **3,516**
+     - **6,117**
+     - **4,669**
+   * - hold, input ports
+     - 439
+     - 453
+     - 515
+     - 24
+   * - hold, output ports
+     - 0
+     - 0
+     - 2,561
+     - 463
+   * - hold, register files
+     - 35
+     - 0
+     - 0
+     - 0
+   * - hold, scan chains
+     - 1,872
+     - 1,112
+     - 455
+     - 221
+   * - hold, other registers
+     - 71
+     - 14
+     - 88
+     - 84
+   * - **hold cells**
+     - **2,417**
+     - **1,579**
+     - **3,619**
+     - **792**
+
+Over the unit (eight slices and the top) the repair buffers fall from 43,885
+to 32,797 and the hold cells from 22,955 to 13,424, so release 1.3 has
+20,619 fewer added cells than release 1.1. Its placed cells, spares
+included, come to 268,391 (``make instance-counts``), 26.6% over the plan's
+estimate of 212,000 against 33% before.
+
+The classes were removed at their cause, as follows.
+
+* The slice's timing-driven global placement kept 3,400 buffers of its own
+  (7.3% of the cell area), most of them on nets that met every limit; the
+  electrical repair after it then found 22 nets to mend. In release 1.3 the
+  placement keeps none, and electrical and setup repair put buffers only
+  where a limit or a path needs one. Setup repair now buffers more (1,609
+  against 838), and the slow nets that the placement had buffered show up
+  as slew and routing-margin repairs.
+* At the top, the global-route stage of release 1.1 added 1,045 buffers on
+  nets into or over the slices, one a net, for the router's own repair
+  against crosstalk, which sharpens those edges to about 70 ps. No limit of
+  the constraints asks for it and sign-off times no crosstalk, so release
+  1.3 ends it (a weakness that the README lists).
+* The band's long nets, hops of about 110 um between pipe stages, took one
+  to three buffers each (1,199 nets, 1,971 buffers in a trial with the old
+  repair). Release 1.3 plans their repeaters at placement, one every 60 um
+  towards the loads with the driver sized up to three times its area
+  (``band_repeater_spacing``), which leaves 1,181.
+* Hold is mended first by the change of least setup cost at every stage that
+  repairs it (``hold_mend_stages``), as in the 850 MHz grade, and the top's
+  outputs get their hold at the tree stage.
+
+Three classes stay, each limited as stated.
+
+* Port buffers: every top port wired straight to a slice pin keeps its
+  buffer, because that buffer is the port's hold delay. A trial without them
+  (run 33, trial 1) took out 3,152 buffers and needed 1,528 delay cells at
+  the inputs and 1,334 at the outputs instead.
+* Scan chains: 1,112 hold cells in each slice delay scan inputs fed straight
+  by the neighbouring flop's output, which also drives logic, so only a cell
+  before the scan input mends the 15 ps hold margin. Stitching the chains by
+  clock-tree leaf after the tree would remove most of them; it was not tried.
+* Setup buffers in the slice's bucket and table loops, which the stage
+  margins need.
+
+Sign-off's cell area and power of each level:
+
+.. list-table:: Cell area and power at sign-off
+   :header-rows: 1
+
+   * - Level
+     - ``cell_area_um2``, release 1.1
+     - ``cell_area_um2``, release 1.3
+     - ``power_mw``, release 1.1
+     - ``power_mw``, release 1.3
+   * - slice
+     - 4,679.2
+     - 4,657.6
+     - 63.05
+     - 63.07
+   * - top, own cells
+     - 1,800.2
+     - 1,638.0
+     - 507.32 (with eight slices)
+     - 507.32 (with eight slices)
+
+Release 1.1's figures are those of its sign-off runs (runs 22 and 24),
+release 1.3's those of run 35. Release 1.3's cell area includes its spares
+(33.5 um2 in the slice, 78.7 um2 at the top): without them the slice's cells
+take 55 um2 (1.2%) less than release 1.1's and the top's 240 um2 (13%) less.
+Power barely moves, because the cells that went are buffers and delay cells
+on nets that switch little, and the spares leak. The unit's power is
+dominated by the slices' register files, as sign-off prices them.
+
 Clocks and modes
 ----------------
 

@@ -817,6 +817,145 @@ check passed, with all eight comparisons of the constraints at 0.000 ps.
      - 3,447
      - ``19c3b845100135675c8272136874ed336a8082ebb89f9ead6e3e2dd32c1e74fe``
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures, as the README gave them while release 1.1 was the
+800 MHz product. The slice's come from run 22 and the ECO'd top's from run 24,
+as each row names; release run 25 rebuilt both layouts byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 800 MHz product (release 1.1)
+     - Measured by
+   * - Core clock ``clk``, setup at SS, both modes
+     - 800 or 850 MHz, 0 ps
+     - slice +91.9 ps (run 22), top +179.1 ps (run 24)
+     - sign-off ``slack``
+   * - Egress clock ``egr_clk``, setup at SS
+     - 750 MHz, 0 ps
+     - slice +314.5 ps (run 22), top +305.9 ps (run 24)
+     - flow, extracted
+   * - Scan shift, setup at SS in shift mode
+     - 100 MHz, 0 ps
+     - slice +684.5 ps (run 22), top +892.8 ps (run 24)
+     - sign-off ``slack``, shift mode
+   * - Hold at SS and FF, both modes
+     - 0 ps
+     - slice +15.5 ps at FF (run 22), top +21.3 ps at FF (run 24)
+     - sign-off ``slack``
+   * - Uncertainty
+     - setup 35 ps ``clk``, 40 ps ``egr_clk``; hold 8 ps
+     - held at 3 corners, slice (run 22) and top (run 24)
+     - sign-off ``sdc``
+   * - Requests: ``req_valid``, ``req_data`` in, ``req_ready`` out
+     - 500 ps
+     - top in +342.1, +28.8 ps; out +348.3, +44.4 ps (run 24)
+     - own check, per port
+   * - Grants out
+     - 625 ps
+     - top +208.3, +36.6 ps (run 24)
+     - own check, per port
+   * - Acknowledgments on ``egr_clk``: ``ack_valid``, ``ack_data`` in, ``ack_ready`` out
+     - 600 ps
+     - top in +337.8, +32.9 ps; out +350.6, +26.8 ps (run 24)
+     - own check, per port
+   * - Configuration: ``cfg_valid``, ``cfg_data`` in, ``cfg_ready`` out
+     - 550 ps
+     - top in +188.0, +51.0 ps; out +410.3, +64.1 ps (run 24)
+     - own check, per port
+   * - Responses: ``rsp_valid``, ``rsp_data`` out, ``rsp_ready`` in
+     - 550 ps
+     - top out +380.3, +50.6 ps; in +179.1, +54.9 ps (run 24)
+     - own check, per port
+   * - Ports, worst hold at FF
+     - 0 ps
+     - 
+     - own check
+   * - Port registers' skew about the mean arrival, SS
+     - 62.5 ps ``clk``, 66.7 ps ``egr_clk``
+     - slice 9.7, 4.1 ps (run 22), top 4.9, 2.4 ps (run 24)
+     - sign-off ``clocks``
+   * - Core-clock skew across slices and top, flat
+     - 100 ps
+     - 58.3 ps at SS, 48.2 ps at FF (run 24)
+     - own check
+   * - Flat timing of the unit
+     - 0 ps
+     - setup +79.2, hold +12.8 ps at FF (run 24)
+     - own check
+   * - SLVT share
+     - 28%
+     - slice 23.5% (run 22), top 1.2% (run 24)
+     - own check
+   * - Outline
+     - strip of about 6:1, locked, the grade on release 1.1's
+     - slice 101.088 x 142.560 um (run 22), top 889.974 x 157.140 um, 5.7:1 (run 24)
+     - sign-off ``goals``
+   * - Utilization, routed slice
+     - 52% (51.5 to 52.5)
+     - 52.26% (run 22)
+     - own check
+   * - Channels between slices
+     - 10 um
+     - 6.048 um (run 24)
+     - own check
+   * - Pin edges
+     - requests and grants north, acknowledgments south, configuration west
+     - slice as planned (run 22), top 1,984 north, 1,170 south, 77 west (run 24)
+     - own checks
+   * - Layers
+     - slice M1 to M6, top M7, power M8 and M9
+     - slice no net above M6 (run 22), top no net above M7, supply to M9 (run 24)
+     - sign-off ``routing``
+   * - Static IR, per rail
+     - 1% slice, 2% top
+     - slice 0.43% VDD, 0.50% VSS (run 22), top 1.92% VDD, 1.79% VSS (run 24)
+     - sign-off ``ir``
+   * - Static IR, levels added
+     - 3% per rail
+     - 2.35% VDD, 2.29% VSS (run 24)
+     - own check
+   * - Throughput, decision latency
+     - 3.2 or 3.4 G events/s a slice, 5 cycles
+     - 3.2, 4 (run 22)
+     - bench ``workload``
+   * - RC fit, 1,000 worst endpoints
+     - 25 ps
+     - slice 10.8 ps (run 22), top 13.0 ps (run 24)
+     - own check
+   * - Stage margins (90, 60, 25 ps)
+     - drift inside the margin
+     - slice 6 of 6 (run 22), top 6 of 6 (run 24)
+     - own check
+   * - Coverage, lines and branches
+     - 90%
+     - top 99.3%, 99.4%, patched bench (run 24)
+     - sign-off ``coverage``
+   * - Mutants caught
+     - 85% of 30, 70% of 20 control
+     - slice 27 of 30 (run 22), top 30 of 30, 20 of 20, patched RTL (run 24)
+     - sign-off ``mutants``
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - pass, slice (run 22) and top (run 24)
+     - sign-off ``drc``, ``lvs``
+   * - ECO: cells added, removed, moved; nets rerouted
+     - 90, 20, 0; 200 (derived before the first run)
+     - 71, 0, 0; 120 (run 24)
+     - sign-off ``frozen``, ``goals``
+   * - Cells, synthesized
+     - ceiling 75,000 and 36,000
+     - slice 26,380 (run 22), top 6,639 of its own, patched (run 24)
+     - sign-off ``size``
+   * - Placed instances
+     - 212,000 estimated for the unit
+     - slice 33,304 and 10 macros (run 22), top 16,441 of its own (run 24)
+     - sign-off ``placement``
+
 Open items
 ~~~~~~~~~~
 
@@ -1124,3 +1263,59 @@ These weaknesses stand, none of which fails a check:
 
 The release commit is not changed by later work, and ``make signoff`` on its
 clone rebuilds it.
+
+Release 1.3
+-----------
+
+Release 1.3 is the next base of the 800 MHz product. It builds release 1.1's
+function (the frozen RTL with the flag-mask patch, so that ``FLAG_MASK`` is
+native) from synthesis at 800 MHz, on release 1.1's constraints, outlines,
+pins, M9 supply pins and IR shares, with the repair cells of release 1.1
+removed at their cause and spare cells placed for metal-only ECOs. It is
+selected by ``GRADE=r13``, built in ``build/r13`` and signed off on
+``signoff/eci_slice_r13.toml`` and ``signoff/eci_r13.toml``, on the locked
+limits ``eci_slice`` and ``eci``. Releases 1.0.1, 1.1 and 1.2 are unchanged:
+``make signoff`` rebuilds their DEF files byte for byte beside it.
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every stage writes a census of the cells it adds, by step and cause, and
+  ``make instance-census`` counts them in the routed layouts (:doc:`plan`,
+  Repair cells by cause). Over the unit the repair buffers fall from 43,885
+  to 32,797 and the hold cells from 22,955 to 13,424 (run 33).
+* The slice's global placement keeps no buffering of its own; electrical and
+  setup repair put in what a limit or a path needs.
+* The top's band nets get planned repeaters, one every 60 um, with their
+  drivers sized up, and the router's repair against crosstalk is ended at
+  the top (its hook in ``tools/``).
+* The hold mend of the 850 MHz grade runs at every stage of both levels that
+  repairs hold, and the top's outputs get their hold at the tree stage. The
+  mend keeps an end that its third change covers; release 1.2's DEF files do
+  not change with that fix.
+* Spare cells: 23 groups (322 cells) a slice and 54 groups (756 cells) at the
+  top, within 40 um of every cell (:doc:`floorplan`, Spare cells;
+  :doc:`top_floorplan`, Spare cells; :doc:`integration`, Metal-only ECO),
+  checked by ``make GRADE=r13 check-spares``.
+* The base's RTL is release 1.1's patched RTL, proved equal to it by ``make
+  GRADE=r13 equiv-grade-rtl`` in CI, which also runs early sign-off of both
+  levels of release 1.3.
+* The top's picture shows M1 to M3, where the slices, the band and the west
+  block can be told apart; the straps above hid them.
+* The slice's stages and the top are built in make calls of their own, so
+  that one make call builds the slice and the top on current inputs.
+* The 850 MHz grade's top power settings are regenerated from layout C's
+  slice sign-off (66.88 mW against layout B's 66.89 mW), and
+  ``check-top-power`` holds a committed figure to its report within 0.01%.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+::
+
+   git clone REPOSITORY eci && cd eci && git checkout COMMIT
+   make signoff
+   make GRADE=r13 handoff
+
+``make GRADE=r13 handoff`` writes release 1.3's views into
+``build/r13/handoff/`` with their manifest and checks them.

@@ -47,6 +47,22 @@ eci_eco,setup_slack_ns,0.179085
 eci_eco,synth_cells,6639
 eci_eco,timed_endpoints,13806
 eci_eco,wire_length_um,187747
+eci_r13,bench_cycles,8277
+eci_r13,bench_grant_latency_cycles,4
+eci_r13,bench_slice_gevents_per_s,3.2
+eci_r13,cell_area_um2,1637.96
+eci_r13,core_area_um2,137593
+eci_r13,die_area_um2,139851
+eci_r13,excepted_endpoints,16
+eci_r13,exceptions,6
+eci_r13,hold_slack_ns,0.01578
+eci_r13,max_delays_ns,1
+eci_r13,period_ns,1.25
+eci_r13,power_mw,507.323
+eci_r13,setup_slack_ns,0.242367
+eci_r13,synth_cells,6639
+eci_r13,timed_endpoints,13806
+eci_r13,wire_length_um,183968
 eci_slice,bench_cycles,8277
 eci_slice,bench_grant_latency_cycles,4
 eci_slice,bench_slice_gevents_per_s,3.2
@@ -79,3 +95,19 @@ eci_slice_850,setup_slack_ns,0.086459
 eci_slice_850,synth_cells,25506
 eci_slice_850,timed_endpoints,23268
 eci_slice_850,wire_length_um,265338
+eci_slice_r13,bench_cycles,8277
+eci_slice_r13,bench_grant_latency_cycles,4
+eci_slice_r13,bench_slice_gevents_per_s,3.2
+eci_slice_r13,cell_area_um2,4657.64
+eci_slice_r13,core_area_um2,14149.1
+eci_slice_r13,die_area_um2,14411.1
+eci_slice_r13,excepted_endpoints,644
+eci_slice_r13,exceptions,10
+eci_slice_r13,hold_slack_ns,0.013934
+eci_slice_r13,max_delays_ns,1
+eci_slice_r13,period_ns,1.25
+eci_slice_r13,power_mw,63.0663
+eci_slice_r13,setup_slack_ns,0.080618
+eci_slice_r13,synth_cells,26380
+eci_slice_r13,timed_endpoints,23268
+eci_slice_r13,wire_length_um,261032

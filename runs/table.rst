@@ -437,6 +437,16 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - every DEF byte for byte; SIGNOFF PASS on eci_slice, eci_eco, eci_slice_850, eci_850; 27 own checks; --release 29 and 30; 38 hand-off files
+   * - 33 release 1.3 recovery
+     - e753bf6 to c3eba32, working build
+     - slice, top, releases 1.0.1 to 1.2 rebuilt
+     - census of every stage, ten top trials
+     - +67.7 (slice), +240.1 (top), flow extracted
+     - 0
+     - -
+     - 0
+     - 0
+     - repair buffers and hold cells over the unit 66,840 (release 1.1) to 46,221; wire fits 22.9 and 19.9 ps; margins 12 of 12; 52.10%
    * - 34 grade flat skew
      - 1ce1a62 (layout B), d075990 (layout C), empty build folders
      - slice, top
@@ -447,3 +457,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - -
      - -
      - every DEF as recorded; flat clk skew 56.6 and 76.5 ps at SS; layout C's west trunk 31 ps slower extracted than at the tree stage; crossed builds 56.9 to 67.9 ps
+   * - 35 release 1.3 sign-off
+     - c3eba32, working build
+     - slice, top
+     - sign-off, own checks, hand-off
+     - +80.6 (slice), +242.4 (top)
+     - 0
+     - +13.9 (slice), +15.8 (top)
+     - 0
+     - 0
+     - SIGNOFF PASS eci_slice_r13 (28) and eci_r13 (29) with --record after a first slice run failed on tie nets named as cells; every own check; cell area 4,657.6 and 1,638.0 um2

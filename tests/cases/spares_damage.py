@@ -7,7 +7,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", required=True, choices=["untie", "group"])
+    parser.add_argument("--case", required=True, choices=["untie", "name", "group"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--region", default="regs")
@@ -35,6 +35,20 @@ def main():
             print(f"spares case: {targets[0]}/A is on no net in {arguments.def_path}")
             return 1
         print(f"spares case: {targets[0]}/A untied")
+    elif arguments.case == "name":
+        # a tie net renamed as its tie cell, which a netlist cannot hold
+        section = None
+        for index, line in enumerate(lines):
+            if line.startswith(("COMPONENTS ", "NETS ", "END ")):
+                section = line.split()[0] if not line.startswith("END ") else None
+            match = re.match(rf"    - ({re.escape(arguments.prefix)}\S+_tie(lo|hi)_[0-9]+)_net ", line)
+            if section == "NETS" and match:
+                lines[index] = line.replace(f"{match.group(1)}_net ", f"{match.group(1)} ", 1)
+                print(f"spares case: tie net {match.group(1)}_net renamed {match.group(1)}")
+                break
+        else:
+            print(f"spares case: no spare tie net in {arguments.def_path}")
+            return 1
     else:
         places = {}
         for line in lines:
