@@ -6,10 +6,10 @@ import argparse
 import collections
 import glob
 import os
-import re
 import sys
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+from instance_counts import placed as layout_cells
+
 CLASSES = [
     ("input ports", "repair"), ("output ports", "repair"), ("long nets", "repair"), ("band long nets", "repair"),
     ("fanout", "repair"), ("capacitance", "repair"), ("slew", "repair"), ("slew margin", "repair"),
@@ -18,26 +18,6 @@ CLASSES = [
     ("hold, register files", "hold"), ("hold, scan chains", "hold"), ("hold, registers", "hold"),
 ]
 KNOWN = {name for name, _ in CLASSES} | {"clock", "spares"}
-
-
-def layout_cells(path):
-    cells = {}
-    inside = False
-    expected = None
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                expected = int(line.split()[1])
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            match = COMPONENT.match(line) if inside else None
-            if match:
-                cells[match.group(1).replace("\\", "")] = match.group(2)
-    if expected is None or len(cells) != expected:
-        raise ValueError(f"{path}: read {len(cells)} components of {expected}")
-    return cells
 
 
 def census(folder):
