@@ -1267,7 +1267,7 @@ clone rebuilds it.
 Release 1.3
 -----------
 
-Release 1.3 is the next base of the 800 MHz product. It builds release 1.1's
+Release 1.3 is commit ``a7814cf``, the next base of the 800 MHz product. It builds release 1.1's
 function (the frozen RTL with the flag-mask patch, so that ``FLAG_MASK`` is
 native) from synthesis at 800 MHz, on release 1.1's constraints, outlines,
 pins, M9 supply pins and IR shares, with the repair cells of release 1.1
@@ -1313,9 +1313,201 @@ Rebuilding it
 
 ::
 
-   git clone REPOSITORY eci && cd eci && git checkout COMMIT
+   git clone REPOSITORY eci && cd eci && git checkout a7814cf
    make signoff
    make GRADE=r13 handoff
 
 ``make GRADE=r13 handoff`` writes release 1.3's views into
 ``build/r13/handoff/`` with their manifest and checks them.
+
+Release run
+~~~~~~~~~~~
+
+The release was made from a fresh clone of a7814cf beside the locked limits,
+with an empty build folder (run 36). ``make signoff SIGNOFF_RECORD=--record
+SIGNOFF_JOBS=14`` ran on 2026-12-22 from 15:15 to 17:00 (6,005 s) and exited
+0. It rebuilt release 1.0.1's DEF files, release 1.1's ECO'd top, the
+grade's two levels and release 1.3's two levels byte for byte against their
+checksums, and its last lines named no failed check:
+
+.. code-block:: text
+
+   SIGNOFF PASS eci_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eci_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS eci_slice_850: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eci_850: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS eci_slice_r13: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eci_r13: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 10 parts, 0 failed; 41 own checks, 0 failed
+   signoff: every part and own check passed
+
+``--record`` changed one figure of ``runs/signoff.csv``: the grade's top power
+read 537.969 mW against 538.049 mW, because its power settings now carry
+layout C's slice power (66.88 mW); the layouts are unchanged. Every other
+figure of the six configurations was as recorded, release 1.3's those of
+run 35.
+
+``signoff run --release`` then ran on the same build on both configurations
+of release 1.3, one at a time, each with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/eci_slice_r13.toml --release -j 14 --out build/signoff_release/eci_slice_r13
+   SIGNOFF PASS eci_slice_r13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/eci_r13.toml --release -j 14 --out build/signoff_release/eci_r13
+   SIGNOFF PASS eci_r13: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both add the ``record`` check, which held each level's figures to
+``runs/signoff.csv``. ``make GRADE=r13 handoff`` on the same build gathered
+38 files in 52 s, and its check passed, with all eight comparisons of the
+hand-off's constraints at 0.000 ps; its four damaged copies each failed the
+check with its own message.
+
+CI (``.ci/run``, which calls ``make ci``) ran beside the release run on a
+fresh clone of a7814cf, with an empty HOME and ``CI_JOBS=4``. It passed all
+15 steps in 20 minutes (1,228 s); its longest step was the top's bench,
+coverage and mutants (565 s). It has not been timed on an idle machine.
+
+Release 1.3's final DEF files, which ``eco/release_1.3_def.sha256`` holds,
+are ``5d761c4b32942583155d5fa9f6df3436a2fb8c62690a73c9605b997f037cf154``
+(slice) and ``f6e5d3ed2472f2f231def003cd43bae44fc35b42963da536b45653974f29d86c``
+(top).
+
+.. list-table:: Hand-off manifest of release 1.3 (``build/r13/handoff/manifest.txt``, run 36)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``eci_slice.gds``
+     - 49,094,542
+     - ``4f85f4ecde8f896613ab27c87d0c499b1d5536a487b0fd7d3deae7ddfe21b7df``
+   * - ``eci_slice.def``
+     - 40,919,833
+     - ``5d761c4b32942583155d5fa9f6df3436a2fb8c62690a73c9605b997f037cf154``
+   * - ``eci_slice.lef``
+     - 129,453
+     - ``4389b142553e78efd16505805f983194310c247974a4fe6d69706a5c8a31c3a3``
+   * - ``eci_slice_slow.lib``
+     - 1,285,394
+     - ``aaaf78cc8edf65812a10d2a7963f6d976e4cc36c1c913b96ebb04b8c73773bae``
+   * - ``eci_slice_shift_slow.lib``
+     - 1,285,282
+     - ``a1480fd1d84515e32c55b5bc3456d78bbfe75f9698660466a4b883edb15862ca``
+   * - ``eci_slice_slow.spef``
+     - 61,158,896
+     - ``212e8a5aee020a4135257585989e2fa3549dd675f40a627e0bcf120482e99da6``
+   * - ``eci_slice_typical.lib``
+     - 1,251,296
+     - ``15ed2448c43b6041d93b6e9137ec0e1e879179a5810847b7171a4695cf564523``
+   * - ``eci_slice_shift_typical.lib``
+     - 1,251,575
+     - ``d2a379c14a0e0d47f04fe2816cbf0659b1da295eb8df8007549a7e9ec0ece58e``
+   * - ``eci_slice_typical.spef``
+     - 61,158,896
+     - ``212e8a5aee020a4135257585989e2fa3549dd675f40a627e0bcf120482e99da6``
+   * - ``eci_slice_fast.lib``
+     - 1,280,668
+     - ``3fd2b10c1aa6048c7afc78c9cd31b07fd1a08aa09a8e55b15f6551bec875330d``
+   * - ``eci_slice_shift_fast.lib``
+     - 1,280,684
+     - ``74526ee98f58ae83f2092b058213d5e6a4f4dd837bba4072bdf4b95618c50a01``
+   * - ``eci_slice_fast.spef``
+     - 61,158,896
+     - ``212e8a5aee020a4135257585989e2fa3549dd675f40a627e0bcf120482e99da6``
+   * - ``eci_slice.v``
+     - 5,949,795
+     - ``c899c410eaa35d40426bb20843af19d0c7df2082444701f5fd5e81fbb2d517c7``
+   * - ``eci.gds``
+     - 75,394,740
+     - ``578a0870bbc8eb67dfab4030069e5aead7fbe07f997b0634f6bfece4175ffb60``
+   * - ``eci.def``
+     - 21,363,462
+     - ``f6e5d3ed2472f2f231def003cd43bae44fc35b42963da536b45653974f29d86c``
+   * - ``eci.lef``
+     - 857,030
+     - ``23282b7f050e57cb7fcb625c30b3a9f9e418895602bfd0e79c8ae7b746b5ab15``
+   * - ``eci_slow.lib``
+     - 8,434,160
+     - ``c67b58bdcdb7a9ecf18fd415feb70b3ee2bdf9bb668640b8cfa38aba4a669503``
+   * - ``eci_shift_slow.lib``
+     - 8,432,633
+     - ``fa5f50d0554cbc8b5f44e9da7cfec65da93993be593bcca9b5e25f46e1e451da``
+   * - ``eci_slow.spef``
+     - 21,214,099
+     - ``3d754d1d21523e36efa8ca0c7c2005ff27c044e996b56833f73208a3bb3d471f``
+   * - ``eci_typical.lib``
+     - 8,481,558
+     - ``3ffaaaa10a63c6ca5337347275eb53fe9497f80c317dddf0fd9ba2647dbdde35``
+   * - ``eci_shift_typical.lib``
+     - 8,480,989
+     - ``fd4124e1166464346f291e08fb9c8a5eeb450ccbb8e496d63e0ccc4b279c8844``
+   * - ``eci_typical.spef``
+     - 21,214,099
+     - ``3d754d1d21523e36efa8ca0c7c2005ff27c044e996b56833f73208a3bb3d471f``
+   * - ``eci_fast.lib``
+     - 8,199,127
+     - ``edd1c926ed41f755e0e08ddef795b14672b860b4657b000fc1d380102ef2f446``
+   * - ``eci_shift_fast.lib``
+     - 8,198,993
+     - ``09438671cfe632e3766935f9cf6f5617d98cbf0bc98d3318461c66df7117eee5``
+   * - ``eci_fast.spef``
+     - 21,214,099
+     - ``3d754d1d21523e36efa8ca0c7c2005ff27c044e996b56833f73208a3bb3d471f``
+   * - ``eci.v``
+     - 3,703,537
+     - ``e5da64491ad9ed8e23d23d0147d182b34d9a089d29e6d4456276e62d0c040b1d``
+   * - ``eci_slice_func_slow.sdc``
+     - 4,357
+     - ``bb2cce0e4a0dcce29629b8dfbcd04924a56698ea2ecd3241a05b9004a935307b``
+   * - ``eci_slice_func_typical.sdc``
+     - 4,369
+     - ``4f576dacee0103fffa1b2bf9087650328c55ec211801e4dabd29b409b65541d4``
+   * - ``eci_slice_func_fast.sdc``
+     - 4,355
+     - ``f2bab4c8978506dcc68d6f1bfa952086a299e24fecb1212b6f3e1bc497a5bd15``
+   * - ``eci_slice_shift_slow.sdc``
+     - 3,157
+     - ``642338c741488955679779e6cf3e78d9d32f0ba4b11576c96ab78e6b7cd8775e``
+   * - ``eci_slice_shift_typical.sdc``
+     - 3,169
+     - ``8dc026fe54eb9826129e5b998c2e68fd7cba8755204b12880b267f9ef178510b``
+   * - ``eci_slice_shift_fast.sdc``
+     - 3,155
+     - ``b7206a19a1f7639d58b257f5deabbeb951d578fa0cc848cfb0504cd859f8e646``
+   * - ``eci_func_slow.sdc``
+     - 4,239
+     - ``56b5bf295a603317c347fcb77d9a03287e62beb5a9eb20795663f95b8509abc3``
+   * - ``eci_func_typical.sdc``
+     - 4,253
+     - ``035f2e09193ff1995632d2abf39561986605e9b18e48e7bdf66ebe9a23a8f944``
+   * - ``eci_func_fast.sdc``
+     - 4,237
+     - ``5ebc6fc314fad0c0aa5c7a3d33fce59df4de5d41840b23b04f1bc5496bde48cd``
+   * - ``eci_shift_slow.sdc``
+     - 3,452
+     - ``f22c51865b7a381e2a97f7df3275db33dfdb7e44cfe3d572873486b27cb65965``
+   * - ``eci_shift_typical.sdc``
+     - 3,466
+     - ``402bc04a0944cfdd49a3acd6a00ba40889661fecb8bda6439e6a250a25e574b7``
+   * - ``eci_shift_fast.sdc``
+     - 3,450
+     - ``0fcac036537bbc72618de9b8e90206421cb4c8897676bce14e8da60b22dd59be``
+
+Open items
+~~~~~~~~~~
+
+* The ``tool:`` row ``check-port-timing`` stays: sign-off reads release
+  1.3's grants at +331.6 ps where the project's port timing reads +285.0 ps.
+* The top's wire fit moved between 19.9 and 31.3 ps over the trials of run
+  33, so a small change to the top can take it over its limit.
+* Crosstalk is analysed neither by the flow, now that the router's repair is
+  ended at the top, nor by sign-off.
+* Flat hold at FF keeps +4.2 ps.
+* The slice keeps 1,112 hold cells on scan inputs, and setup repair buffers
+  more than before (1,609 against 838 cells a slice).
+* The slice's three surviving mutants, typical-only register-file timing and
+  the flow's stages on the router's extraction are as in release 1.1.
+* The next job is a metal-only ECO on this base, judged by sign-off's
+  ``[frozen]`` table with ``base_layers`` kept.

@@ -1,5 +1,5 @@
 Release 1.3: repair cells recovered at their cause
-=================================================
+==================================================
 
 Release 1.1's layouts (release 1.0.1's slice and the ECO'd top) carry the
 repair of before the hold mend, 66,840 repair buffers and hold cells over the

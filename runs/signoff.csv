@@ -26,7 +26,7 @@ eci_850,exceptions,6
 eci_850,hold_slack_ns,0.018063
 eci_850,max_delays_ns,1
 eci_850,period_ns,1.176
-eci_850,power_mw,538.049
+eci_850,power_mw,537.969
 eci_850,setup_slack_ns,0.140266
 eci_850,synth_cells,6438
 eci_850,timed_endpoints,13806

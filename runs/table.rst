@@ -467,3 +467,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - SIGNOFF PASS eci_slice_r13 (28) and eci_r13 (29) with --record after a first slice run failed on tie nets named as cells; every own check; cell area 4,657.6 and 1,638.0 um2
+   * - 36 release 1.3
+     - a7814cf, fresh clone
+     - slice, top, every release
+     - make signoff, signoff --release, hand-off
+     - +80.6 (slice 1.3), +242.4 (top 1.3)
+     - 0
+     - +13.9, +15.8
+     - 0
+     - 0
+     - every DEF byte for byte; SIGNOFF PASS on six configurations; 41 own checks; --release on eci_slice_r13 (29) and eci_r13 (30); 38 hand-off files; CI 15 of 15 in 1,228 s

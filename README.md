@@ -22,16 +22,16 @@ The slices' and the other releases' layouts are in [doc/images](doc/images).
   1.0.1's routed top and is signed off with the slice.
 - Release 1.2, commit `d075990` (run 32), the 850 MHz grade of release 1.1's
   function, is signed off on `eci_slice_850` and `eci_850`.
-- Release 1.3, the next base of the 800 MHz product, builds release 1.1's
-  function from synthesis with 20,619 fewer repair buffers and hold cells over
-  the unit and with spare cells for metal-only ECOs, and is signed off on
-  `eci_slice_r13` and `eci_r13` (run 35). Its release run is not yet recorded.
+- Release 1.3, commit `a7814cf` (run 36), the next base of the 800 MHz
+  product, builds release 1.1's function from synthesis with 20,619 fewer
+  repair buffers and hold cells over the unit and with spare cells for
+  metal-only ECOs, and is signed off on `eci_slice_r13` and `eci_r13`.
 
 ## Targets and results
 
-The 800 MHz column gives release 1.3's build of c3eba32 (run 35),
-the 850 MHz column release 1.2's layout C (run 30), which release run 32
-rebuilt byte for byte.
+The 800 MHz column gives release 1.3's layouts (run 35, flow of c3eba32),
+the 850 MHz column release 1.2's layout C (run 30). Release runs 36 and 32
+rebuilt them byte for byte and gave the same figures.
 
 | Target | Limit | 800 MHz product (release 1.3) | 850 MHz grade (release 1.2) | Measured by |
 |---|---|---|---|---|
@@ -103,8 +103,9 @@ The details are in [Releases](doc/release.rst).
 
 ## Use
 
-`.ci/run` runs the test command, `make ci`, with an empty HOME. On d075990 it
-passed all 13 steps in 24 minutes with `CI_JOBS=4` (run 32).
+`.ci/run` runs the test command, `make ci`, with an empty HOME. On a7814cf it
+passed all 15 steps in 20 minutes with `CI_JOBS=4`, beside the release run
+(run 36).
 
 | Command | What it does |
 |---|---|
