@@ -54,7 +54,8 @@ report, a line that cannot be read, or a tool that stops early).
      -
    * - ``check-top-power``
      - the top's power settings against the slice's sign-off power (within
-       2%) and the feed points that the top's ir stage writes
+       0.01%, the settings' rounding) and the feed points that the top's ir
+       stage writes
      - ``signoff/eci.power.toml``, the slice's sign-off report
    * - ``check-handoff``
      - pins, outline, corners and checksums of the gathered hand-off views,
@@ -76,6 +77,16 @@ report, a line that cannot be read, or a tool that stops early).
        written by ``make GRADE=850 grade-def-checksums``)
      - ``build/eco/final.def``, ``build/850/eci_slice/final.def``,
        ``build/850/eci/final.def``
+   * - ``check-final-defs``, with ``GRADE=r13``
+     - release 1.3's two levels against ``eco/release_1.3_def.sha256``
+     - ``build/r13/eci_slice/final.def``, ``build/r13/eci/final.def``
+   * - ``check-spares``, with ``GRADE=r13``
+     - spare cells of both routed levels by type and region against the
+       settings, their ties (every input on a tie net of its group that
+       loads only spare inputs, no tie net named as a cell, outputs open)
+       and the greatest distance from a cell to its nearest group
+       (:doc:`floorplan`, Spare cells)
+     - the final DEF and the settings file of each level, the cells' LEF
    * - ``signoff-summary``
      - the end of ``make signoff``: names every own check that failed, each
        as pending or not, and fails on a failed build or sign-off run, on an
@@ -98,7 +109,18 @@ report, a line that cannot be read, or a tool that stops early).
 With ``GRADE=850`` every check above reads the 850 MHz grade: its routed
 levels and views in ``build/850``, its constraint files, and its sign-off
 runs ``eci_slice_850`` and ``eci_850``. It writes under ``build/850/checks``
-and ``build/850/rcfit``. The checks and their limits are the same.
+and ``build/850/rcfit``. With ``GRADE=r13`` they read release 1.3 in
+``build/r13`` under release 1.1's constraint files and the sign-off runs
+``eci_slice_r13`` and ``eci_r13``. The checks and their limits are the same.
+The scan check leaves release 1.3's spare flops out of the chains and fails
+if one is in a chain.
+
+``make instance-census`` is a count, not a check: it gives the repair
+buffers and hold cells of release 1.1's and release 1.3's routed layouts by
+step and cause from the census that every stage writes, and stops on a
+census line that it cannot read. Its classes of electrical buffers rest on
+the net's span and on the limits that the timer reported before the repair
+(:doc:`plan`, Repair cells by cause).
 
 The routed databases are ``build/eci_slice/final.odb`` and
 ``build/eci/final.odb``. Another database is named on the command line, for

@@ -213,6 +213,16 @@ On build 3 the slice keeps 14.2 ps and the top 10.2 ps below the 25 ps
 bound. Between builds of the same flow the worst endpoint of a level has moved
 by up to 10 ps, so the top's margin is about one build's variation.
 
+Release 1.3's layouts, built from synthesis with the planned band repeaters
+and spare cells, read 22.9 ps on the slice and 19.9 ps on the top (run 35).
+Across its trials the top moved between 19.9 and 31.3 ps (run 33): the class
+table's lease paths through the west block came out up to 27 ps slower
+extracted with eight spare groups at the configuration block, about 10% more
+load on every net of those paths, and the reset broadcast's far end 31 ps
+faster without the top's spares. Four spare groups at the configuration block
+keep the top at 19.9 ps. The table was not changed, since it serves releases
+1.0.1 to 1.2 too.
+
 Three causes limit the fits, seen in the paths that set the worst figures:
 
 * The worst endpoints on the slice are the bucket update loops of the pacers.
