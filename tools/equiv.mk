@@ -1,6 +1,7 @@
-# equivalence in eqcheck of the placed slice with its RTL, of the patched top's netlist with the
-# patched RTL, and of a speed grade's RTL with release 1.1's; included by the Makefile after the
-# lists of RTL and the patched sources
+# equivalence in eqcheck of the placed slice with its RTL (the frozen RTL, or a grade's or
+# release's patched copy), of the patched top's netlist with the patched RTL, and of a speed
+# grade's RTL with release 1.1's; included by the Makefile after the lists of RTL and the patched
+# sources
 
 EQUIV_TOOL ?= eqcheck
 EQUIV_REF_TOOL ?= gatesyn
@@ -12,7 +13,8 @@ EQUIV_BAD_CASE ?= tests/cases/equiv_gate_swap.tcl
 equiv_top := eci_slice
 equiv_name := $(equiv_top)$(if $(EQUIV_CASE),_$(basename $(notdir $(EQUIV_CASE))))
 equiv_dir := $(BUILD)/equiv/$(equiv_name)
-equiv_sources := $(filter %.v,$(RTL))
+# the frozen RTL, or a grade's or release's patched copy
+equiv_rtl_dir := $(if $(SYNTH_RTL_DIR),$(SYNTH_RTL_DIR),rtl)
 equiv_scan_outputs := scan_out
 equiv_tap_cells := TAPCELL_ASAP7_75t_R
 
@@ -70,11 +72,11 @@ $(equiv_dir)/in/compared.v: $(PNR_BUILD)/place.odb $(PNR_ROOT)/flow/equiv_netlis
 	@test -s $@
 
 # reference of the RTL as synthesis reads it, without the scan outputs that the RTL ties to 0
-$(equiv_dir)/in/reference.v: $(RTL) $(KIT_BUILD)/kit.tcl
+$(equiv_dir)/in/reference.v: $(SYNTH_RTL) $(KIT_BUILD)/kit.tcl
 	@mkdir -p $(@D)
-	$(EQUIV_REF_TOOL) ref --top $(equiv_top) $$(for lib in $(equiv_libs); do echo --lib $$lib; done) -I rtl \
+	$(EQUIV_REF_TOOL) ref --top $(equiv_top) $$(for lib in $(equiv_libs); do echo --lib $$lib; done) -I $(equiv_rtl_dir) \
 	  $(addprefix --remove-port ,$(equiv_scan_outputs)) -o $@ --findings $(equiv_dir)/in/reference.findings \
-	  $(equiv_sources) > $(equiv_dir)/reference.log 2>&1 \
+	  $(equiv_rtl_dir)/*.v > $(equiv_dir)/reference.log 2>&1 \
 	  || { rm -f $@; tail -20 $(equiv_dir)/reference.log; exit 1; }
 
 $(equiv_dir)/equivalent: $(equiv_dir)/in/compared.v $(equiv_dir)/in/reference.v $(BUILD)/$(equiv_top)/synth.v
