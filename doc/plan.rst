@@ -9,7 +9,11 @@ structure behind them, the clocking and the sizes. The floorplan is in
 :doc:`floorplan`.
 
 The RTL is frozen at commit f05fffe. A later change to it needs a reason
-from a report, a review or a failing test. The outline is frozen with it and
+from a report, a review or a failing test, and is kept as a patch in
+``eco/`` that make applies to a copy. The delivered function, release 1.4,
+is the frozen RTL with the ``FLAG_MASK`` patch of release 1.1 and the patch
+of release 1.4 (the core reset hold, the bucket headroom and the delay
+update's ``SHIFT`` described below). The outline is frozen with it and
 locked as a limit of each level: at most 14,412 um2 for the slice die
 (101.088 by 142.560 um) and 139,851 um2 for the top die (889.974 by
 157.140 um). Sign-off's goals check holds each die to it.
@@ -383,7 +387,11 @@ event two ahead of it, so the count bypass holds the last two results, with
 their full destinations, and the newer one wins. The throttle table has the
 same two-deep bypass for class writes: a lookup compares its destination with
 the write being presented in its decision cycle and the write taken on the
-edge of its read. The bucket update is a one-cycle loop in stage 2.
+edge of its read. The bucket update is a one-cycle loop in stage 2. To keep
+an adder out of that loop, ``eci_slice_regs`` holds ``BURST[k] * 256 -
+RATE[k]`` of every bucket in a register of its own, loaded on the edge that
+loads ``RATE[k]`` or ``BURST[k]`` from the value that the write leaves, so
+the pacer always reads the three together.
 
 Delay pipeline
 ~~~~~~~~~~~~~~
@@ -407,7 +415,9 @@ The update ``a - (a >> SHIFT) + (x >> SHIFT)`` is one three-input addition,
 ``a + ~(a >> SHIFT) + (x >> SHIFT) + 1``, reduced by one row of full adders
 and one 17-bit carry-propagate adder, whose carry-out is dropped. A
 subtraction, shift and addition in series would not fit the cycle (design
-review R9).
+review R9). D1 shifts the sample and registers the ``SHIFT`` it used beside
+it, and D2 shifts the average by that registered value, so a ``SHIFT`` write
+that lands between the two stages cannot split one update.
 
 Resets
 ------
@@ -448,7 +458,7 @@ these states:
    * - drain
      - 12 cycles
      - ``req_ready`` low, no new event selected but those queued, answers of
-       accepted requests still sent
+       accepted requests still sent; the verdict unit held clear
    * - clear
      - while ``core_rst_clk_n`` is low, at least 1 cycle
      - all core state of the slice reset
@@ -461,6 +471,13 @@ these states:
    * - run
      -
      - normal operation
+
+The verdict unit (slot register, local class table, renewals) is held clear
+from the first cycle in which the slice sees the core reset until the clear
+state ends. After a pulse shorter than the drain the top leaves reset while
+the lanes still drain, and the band's flag and broadcast stages have been
+reset meanwhile, so no flag request and no broadcast from before the reset
+reaches the class table or a local table after it.
 
 Each side of an acknowledgment FIFO stops moving its pointer as soon as it
 sees either reset in its own clock, waits 16 cycles, so that the other side
@@ -660,8 +677,8 @@ to 6,536 (runs 16 and 19). Nothing was added or removed to meet an estimate.
 Speed grades
 ------------
 
-Release 1.1 runs ``clk`` at 800 MHz. The 850 MHz grade builds the same
-function at 1.176 ns with its own constraints, flow settings and sign-off
+Release 1.4 runs ``clk`` at 800 MHz (``GRADE=r14``, with release 1.3's flow
+settings). The 850 MHz grade builds the same function at 1.176 ns with its own constraints, flow settings and sign-off
 configurations, and keeps every register, port cycle and outline. Its
 outlines were fixed at its first full pass (run 28): ``eci_slice`` 101.088 by
 142.560 um and ``eci`` 889.974 by 157.140 um, release 1.1's. It is described
