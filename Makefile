@@ -2,11 +2,11 @@ BUILD = build
 KIT_BUILD = build/kit
 comma := ,
 
-# Grades and releases. GRADE=850 builds the 850 MHz grade in build/850: release 1.1's function,
-# from the frozen sources with the flag-mask patches and the grade's own, under the grade's
-# constraints and flow settings. GRADE=r13 builds release 1.3 in build/r13, the 800 MHz product
-# from the same sources under release 1.1's constraints and its own flow settings. The default is
-# release 1.1.
+# Grades and releases. GRADE=r14 builds release 1.4 in build/r14, the 800 MHz product: the frozen
+# sources with the flag-mask patches and release 1.4's, under release 1.1's constraints and its
+# own flow settings. GRADE=850 builds the 850 MHz grade of release 1.4 in build/850 from the same
+# sources under the grade's constraints and flow settings. The default is the frozen design,
+# release 1.0.1, with release 1.1's ECO on its top.
 GRADE ?= 800
 ifneq ($(GRADE),800)
 BUILD = build/$(GRADE)
@@ -83,9 +83,13 @@ ECO_SRC = $(BUILD)/eco/src
 ECO_PATCHES = eco/flag_mask_rtl.patch $(wildcard eco/flag_mask_bench.patch)
 $(eval $(call patched_sources,$(ECO_SRC),$(ECO_PATCHES)))
 
-# a speed grade: the flag-mask change and the grade's own restructured logic
+# release 1.4: the core reset held until the slices have cleared, bucket headroom loaded with
+# its settings, and the delay update's SHIFT carried with its sample
+RELEASE_PATCHES = eco/release_1.4_rtl.patch $(wildcard eco/release_1.4_bench.patch)
+
+# a grade or release: the flag-mask change, release 1.4's and the grade's own restructured logic
 GRADE_SRC = $(BUILD)/src
-GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PATCHES = $(ECO_PATCHES) $(RELEASE_PATCHES) $(sort $(wildcard grade/$(GRADE)/*.patch))
 $(eval $(call patched_sources,$(GRADE_SRC),$(GRADE_PATCHES)))
 
 .PHONY: grade-sources
@@ -133,8 +137,8 @@ include tools/equiv.mk
 # continuous integration
 CI_JOBS ?= 14
 CI_LOGS = $(BUILD)/ci
-ci_steps = ci-tools ci-function-eci ci-function-slice ci-function-eco ci-table-pins ci-flow ci-equiv ci-equiv-eco \
-  ci-early-slice ci-early-eci ci-function-850 ci-equiv-850 ci-early-850 ci-equiv-r13 ci-early-r13
+ci_steps = ci-tools ci-function-eci ci-function-slice ci-function-850 ci-table-pins ci-flow ci-equiv ci-early-r14 \
+  ci-early-850
 
 # A sign-off run passes here when it exits 0 and its last line is PASS, OPEN or PARTIAL; OPEN
 # means that all that failed is on the pending list.
@@ -167,48 +171,36 @@ ci-tools:
 	@command -v signoff > /dev/null || { echo "ci: signoff is not installed"; exit 1; }
 	@echo "ci: $(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION)"
 
-# function: lock, design, benches, coverage and mutants of the top, and the slice's own bench
+# Every step checks release 1.4, the delivered product, at 800 MHz unless it names the 850 MHz
+# grade; the table-pin bench alone runs on the frozen sources.
+# function: lock, design, benches, coverage and mutants of both levels
 ci-function-eci:
-	$(call ci_signoff,signoff/eci.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),function_eci)
+	$(MAKE) --no-print-directory GRADE=r14 grade-sources
+	$(call ci_signoff,signoff/eci_r14.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),function_eci_r14)
 
 ci-function-slice:
-	$(call ci_signoff,signoff/eci_slice.toml --only lock$(comma)design$(comma)bench -j 4,function_eci_slice)
+	$(MAKE) --no-print-directory GRADE=r14 grade-sources
+	$(call ci_signoff,signoff/eci_slice_r14.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),function_eci_slice_r14)
 
-# release 1.1: lock, design and bench of the patched copy, and the patched top's synthesis proved
-# equal to the patched RTL
-ci-function-eco:
-	$(MAKE) --no-print-directory eco-sources
-	$(call ci_signoff,signoff/eci_eco.toml --only lock$(comma)design$(comma)bench -j $(CI_JOBS),function_eci_eco)
-
-ci-equiv-eco: equiv-eco
-
-# the 850 MHz grade: lock, design and bench of its sources at 1176 ps, its RTL proved equal to
-# release 1.1's, and the constraints of both levels on their synthesized netlists
+# the 850 MHz grade: lock, design and bench of its sources at 1176 ps
 ci-function-850:
 	$(MAKE) --no-print-directory GRADE=850 grade-sources
 	$(call ci_signoff,signoff/eci_850.toml --only lock$(comma)design$(comma)bench -j $(CI_JOBS),function_eci_850)
 
-ci-equiv-850:
-	$(MAKE) --no-print-directory GRADE=850 equiv-grade-rtl equiv-grade-rtl-bad
+# constraints of both levels, the slice on its placement and the top on its netlist
+ci-early-r14:
+	@$(MAKE) --no-print-directory -j 2 ci-early-r14-slice ci-early-r14-eci
+
+.PHONY: ci-early-r14-slice ci-early-r14-eci
+ci-early-r14-slice:
+	$(call ci_signoff,signoff/eci_slice_r14.toml --early build/r14/eci_slice/place.def -j 4,early_eci_slice_r14)
+
+ci-early-r14-eci:
+	$(call ci_signoff,signoff/eci_r14.toml --early build/r14/eci/synth.v -j 4,early_eci_r14)
 
 # the grade's levels side by side, on the netlists that ci-flow synthesized
 ci-early-850:
 	@$(MAKE) --no-print-directory -j 2 ci-early-850-slice ci-early-850-eci
-
-# release 1.3: its RTL, release 1.1's patched RTL, proved equal to release 1.1's as the grade's
-# is, and the constraints of both levels on their synthesized netlists
-ci-equiv-r13:
-	$(MAKE) --no-print-directory GRADE=r13 equiv-grade-rtl equiv-grade-rtl-bad
-
-ci-early-r13:
-	@$(MAKE) --no-print-directory -j 2 ci-early-r13-slice ci-early-r13-eci
-
-.PHONY: ci-early-r13-slice ci-early-r13-eci
-ci-early-r13-slice:
-	$(call ci_signoff,signoff/eci_slice_r13.toml --early build/r13/eci_slice/synth.v -j 4,early_eci_slice_r13)
-
-ci-early-r13-eci:
-	$(call ci_signoff,signoff/eci_r13.toml --early build/r13/eci/synth.v -j 4,early_eci_r13)
 
 .PHONY: ci-early-850-slice ci-early-850-eci
 ci-early-850-slice:
@@ -224,22 +216,16 @@ ci-table-pins: check-table-pins
 # floorplan check
 ci-flow:
 	$(MAKE) --no-print-directory kit
-	$(MAKE) --no-print-directory -j 2 synth grade-synth
-	$(MAKE) --no-print-directory pnr
+	$(MAKE) --no-print-directory -j 2 grade-synth
+	$(MAKE) --no-print-directory GRADE=r14 pnr
 
 .PHONY: grade-synth
 grade-synth:
 	$(MAKE) --no-print-directory GRADE=850 synth
-	$(MAKE) --no-print-directory GRADE=r13 synth
+	$(MAKE) --no-print-directory GRADE=r14 synth
 
-ci-equiv: equiv-slice equiv-slice-bad
-
-# constraints of every level, the slice on its placement and the top on its netlist
-ci-early-slice:
-	$(call ci_signoff,signoff/eci_slice.toml --early $(BUILD)/eci_slice/place.def -j 4,early_eci_slice)
-
-ci-early-eci:
-	$(call ci_signoff,signoff/eci.toml --early $(BUILD)/eci/synth.v -j 4,early_eci)
+ci-equiv:
+	$(MAKE) --no-print-directory GRADE=r14 equiv-slice equiv-slice-bad
 
 # pictures of the routed levels for the README, scaled from the finish stages' images
 .PHONY: images
@@ -256,18 +242,18 @@ images: $(image_top) $(BUILD)/eci_slice/final.png
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD=--record writes each level's main figures to runs/signoff.csv, to be committed
 SIGNOFF_RECORD ?=
-# Release 1.1: both levels of release 1.0.1 are rebuilt and held to its DEF files, the ECO is
-# applied to the top and held to release 1.1's DEF, and the slice and the ECO'd top are signed
-# off and checked. The 850 MHz grade follows: both levels built from its sources and held to the
-# grade's DEF files, signed off on its own configurations and checked in build/850. Release 1.3
-# follows in build/r13 in the same way, with its spare cells checked too.
+# Release 1.4: both levels of the 800 MHz product are built from their sources in build/r14, held
+# to release 1.4's DEF files, signed off on their own configurations and checked, spare cells
+# included. The 850 MHz grade follows in build/850 in the same way. The parts of release 1.1 (the
+# rebuild of release 1.0.1 and the ECO on its top) are kept for that release and run on their own
+# with make signoff-1.1.
 signoff_parts = signoff-build check-release-defs check-final-defs signoff-slice check-top-power signoff-eci-eco \
   eco-margin-reports
 grade_signoff_parts = signoff-build-grade check-final-defs signoff-slice check-top-power signoff-eci
 # the targets of checks in checks/checks.mk, to be kept in step with it
 signoff_checks = check-scan check-reset-x check-flat-timing check-clock-skew check-slice-utilization \
   check-top-floorplan check-ir-split check-table-pins check-port-timing check-rc-fit check-margins
-r13_signoff_checks = $(signoff_checks) check-spares
+r14_signoff_checks = $(signoff_checks) check-spares
 
 SIGNOFF_RESULTS ?= build/signoff/results.txt
 SIGNOFF_PENDING ?= signoff/pending
@@ -282,21 +268,26 @@ define signoff_each
 	done
 endef
 
-.PHONY: signoff signoff-850 signoff-r13 signoff-summary signoff-summary-cases signoff-build-grade $(signoff_parts)
+.PHONY: signoff signoff-1.1 signoff-850 signoff-r14 signoff-summary signoff-summary-cases signoff-build-grade \
+  $(signoff_parts)
 signoff:
+	@rm -f $(SIGNOFF_RESULTS) && mkdir -p $(dir $(SIGNOFF_RESULTS))
+	$(call signoff_each,$(grade_signoff_parts),GRADE=r14,-r14)
+	$(call signoff_each,$(r14_signoff_checks),GRADE=r14,-r14)
+	$(call signoff_each,$(grade_signoff_parts),GRADE=850,-850)
+	$(call signoff_each,$(signoff_checks),GRADE=850,-850)
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-1.1:
 	@rm -f $(SIGNOFF_RESULTS) && mkdir -p $(dir $(SIGNOFF_RESULTS))
 	$(call signoff_each,$(signoff_parts),,)
 	$(call signoff_each,$(signoff_checks),$(ECO_CHECKS),)
-	$(call signoff_each,$(grade_signoff_parts),GRADE=850,-850)
-	$(call signoff_each,$(signoff_checks),GRADE=850,-850)
-	$(call signoff_each,$(grade_signoff_parts),GRADE=r13,-r13)
-	$(call signoff_each,$(r13_signoff_checks),GRADE=r13,-r13)
 	@$(MAKE) --no-print-directory signoff-summary
 
-signoff-r13:
+signoff-r14:
 	@rm -f $(SIGNOFF_RESULTS) && mkdir -p $(dir $(SIGNOFF_RESULTS))
-	$(call signoff_each,$(grade_signoff_parts),GRADE=r13,-r13)
-	$(call signoff_each,$(r13_signoff_checks),GRADE=r13,-r13)
+	$(call signoff_each,$(grade_signoff_parts),GRADE=r14,-r14)
+	$(call signoff_each,$(r14_signoff_checks),GRADE=r14,-r14)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-850:
@@ -322,12 +313,12 @@ signoff-summary-cases:
 	  || { cat $(CHECK_BUILD)/cases/summary_pending.log; echo "case summary_pending: check-margins-850 not named as pending"; exit 1; }
 	@echo "case summary_pending: signoff-summary passed: $$(tail -1 $(CHECK_BUILD)/cases/summary_pending.log)"
 
-check-cases: signoff-summary-cases check-final-defs-case check-spares-cases-r13
+check-cases: signoff-summary-cases check-final-defs-case check-spares-cases-r14
 
-# the spare check reads release 1.3's layouts
-.PHONY: check-spares-cases-r13
-check-spares-cases-r13:
-	$(MAKE) --no-print-directory GRADE=r13 check-spares-cases
+# the spare check reads release 1.4's layouts
+.PHONY: check-spares-cases-r14
+check-spares-cases-r14:
+	$(MAKE) --no-print-directory GRADE=r14 check-spares-cases
 
 signoff-build-grade:
 	$(MAKE) --no-print-directory kit synth
@@ -360,7 +351,7 @@ check-release-defs-case:
 	$(call check_case,check-release-defs,release_defs_changed,RELEASE_DEFS=tests/cases/release_defs_changed.sha256,^FAIL a final DEF differs)
 
 # the ECO'd top is release 1.1's, and a grade's levels are those of its last signed layout
-grade_defs = eco/$(if $(filter r13,$(GRADE)),release_1.3,grade$(grade_suffix))_def.sha256
+grade_defs = eco/$(if $(filter r14,$(GRADE)),release_1.4,grade$(grade_suffix))_def.sha256
 FINAL_DEFS ?= $(if $(grade_suffix),$(grade_defs),eco/release_1.1_def.sha256)
 
 .PHONY: check-final-defs check-final-defs-case grade-def-checksums
@@ -434,14 +425,14 @@ ir-spec-power:
 	$(MAKE) --no-print-directory check-ir-split CHECK_SLICE_REPORT=$(SPEC_POWER_DIR)/signoff/eci_slice/report.json \
 	  CHECK_TOP_REPORT=$(SPEC_POWER_DIR)/signoff/eci/report.json
 
-# repair buffers and hold cells by step and cause, release 1.1 against release 1.3, from the
+# repair buffers and hold cells by step and cause, release 1.1 against release 1.4, from the
 # census that each stage writes; the unit counts eight slices and the top
 .PHONY: instance-census
 instance-census:
 	python3 checks/instance_census.py --level "slice 1.1" build/eci_slice/final.def build/eci_slice/reports 8 \
-	  --level "slice 1.3" build/r13/eci_slice/final.def build/r13/eci_slice/reports 8 \
+	  --level "slice 1.4" build/r14/eci_slice/final.def build/r14/eci_slice/reports 8 \
 	  --level "top 1.1" build/eco/final.def build/eci/reports 1 \
-	  --level "top 1.3" build/r13/eci/final.def build/r13/eci/reports 1
+	  --level "top 1.4" build/r14/eci/final.def build/r14/eci/reports 1
 
 # instances of each level and of the whole unit by kind, from the netlists and routed layouts
 .PHONY: instance-counts

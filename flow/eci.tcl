@@ -79,6 +79,8 @@ set slice_count 8
 set slice_pattern u_slice%d
 set pipe_pattern {^u_pipe([0-7])[./]}
 set west_patterns {^u_cfg[./] ^u_flag_arb[./] ^u_class_table[./] ^u_reset[./] ^u_west[./]}
+# free sites on each side of every west-block cell
+set west_padding 1
 set slice_grid_x 0.432
 set slice_halo_x 3.0
 set slice_halo_y 0.54

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_placement_padding -instances [get_cells $west_cells] -left 1 -right 1
+set_placement_padding -instances [get_cells $west_cells] -left $west_padding -right $west_padding
 
 # The router's own repair of nets that neighbours may disturb sharpens the edges of every net into
 # or over a slice to about 70 ps. No limit of the constraints asks for it and sign-off times no

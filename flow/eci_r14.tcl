@@ -8,6 +8,13 @@ set place_global_options {-keep_resize_below_overflow 0}
 set band_repeater_spacing 60.0
 set noise_cures 0
 
+# The wire fit of this top moved with small changes elsewhere, up to 83 ps on the reset
+# broadcast's far end and 47 ps on the register read-back into u_cfg (run 37), both from coupling
+# that the per-layer rc does not hold. The band's long nets take twice the spacing, as in the
+# 850 MHz grade, and the west block keeps two free sites beside each cell.
+set band_net_spacing *2
+set west_padding 2
+
 # spare cells for a metal-only ECO, as in the slice, with extra groups at the configuration block
 # and the flag arbiter. Eight groups at the configuration block crowded the west block, and the
 # class table's lease paths through it came out 27 ps slower extracted than on global routes,

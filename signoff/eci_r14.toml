@@ -1,11 +1,11 @@
-include = ["signoff/eci.limits.toml", "signoff/eci_r13.power.toml"]
-design = "designs/eci_r13.json"
+include = ["signoff/eci.limits.toml", "signoff/eci_r14.power.toml"]
+design = "designs/eci_r14.json"
 patience = 4
 
 [files]
-synth = "build/r13/eci/synth.v"
-def = "build/r13/eci/final.def"
-gds = "build/r13/eci/final.gds"
+synth = "build/r14/eci/synth.v"
+def = "build/r14/eci/final.def"
+gds = "build/r14/eci/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,11 +25,11 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "eci_slice"
-lef = "build/r13/eci_slice/views/eci_slice.lef"
-gds = "build/r13/eci_slice/final.gds"
-lib = { slow = "build/r13/eci_slice/views/eci_slice_slow.lib", typical = "build/r13/eci_slice/views/eci_slice_typical.lib", fast = "build/r13/eci_slice/views/eci_slice_fast.lib" }
-# release 1.3's slice is signed off under its own name
-report = "build/signoff/eci_slice_r13/report.json"
+lef = "build/r14/eci_slice/views/eci_slice.lef"
+gds = "build/r14/eci_slice/final.gds"
+lib = { slow = "build/r14/eci_slice/views/eci_slice_slow.lib", typical = "build/r14/eci_slice/views/eci_slice_typical.lib", fast = "build/r14/eci_slice/views/eci_slice_fast.lib" }
+# release 1.4's slice is signed off under its own name
+report = "build/signoff/eci_slice_r14/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,21 +1,21 @@
 {
   "top": "eci_slice",
   "files": [
-    "build/r13/src/rtl/eci_sync.v",
-    "build/r13/src/rtl/eci_clock_gate.v",
-    "build/r13/src/rtl/eci_ram_128x64.v",
-    "build/r13/src/rtl/eci_ram_64x64.v",
-    "build/r13/src/rtl/eci_stamp.v",
-    "build/r13/src/rtl/eci_pacer.v",
-    "build/r13/src/rtl/eci_lane.v",
-    "build/r13/src/rtl/eci_ack_fifo.v",
-    "build/r13/src/rtl/eci_delay.v",
-    "build/r13/src/rtl/eci_verdict.v",
-    "build/r13/src/rtl/eci_slice_regs.v",
-    "build/r13/src/rtl/eci_slice.v"
+    "build/r14/src/rtl/eci_sync.v",
+    "build/r14/src/rtl/eci_clock_gate.v",
+    "build/r14/src/rtl/eci_ram_128x64.v",
+    "build/r14/src/rtl/eci_ram_64x64.v",
+    "build/r14/src/rtl/eci_stamp.v",
+    "build/r14/src/rtl/eci_pacer.v",
+    "build/r14/src/rtl/eci_lane.v",
+    "build/r14/src/rtl/eci_ack_fifo.v",
+    "build/r14/src/rtl/eci_delay.v",
+    "build/r14/src/rtl/eci_verdict.v",
+    "build/r14/src/rtl/eci_slice_regs.v",
+    "build/r14/src/rtl/eci_slice.v"
   ],
   "inc": [
-    "build/r13/src/rtl"
+    "build/r14/src/rtl"
   ],
   "clocks": [
     {
@@ -54,17 +54,17 @@
   "bench": {
     "top": "eci_tb",
     "files": [
-      "build/r13/src/rtl/eci_reset.v",
-      "build/r13/src/rtl/eci_pipe.v",
-      "build/r13/src/rtl/eci_flag_arb.v",
-      "build/r13/src/rtl/eci_class_table.v",
-      "build/r13/src/rtl/eci_cfg.v",
-      "build/r13/src/rtl/eci.v",
-      "build/r13/src/tb/eci_tb.sv"
+      "build/r14/src/rtl/eci_reset.v",
+      "build/r14/src/rtl/eci_pipe.v",
+      "build/r14/src/rtl/eci_flag_arb.v",
+      "build/r14/src/rtl/eci_class_table.v",
+      "build/r14/src/rtl/eci_cfg.v",
+      "build/r14/src/rtl/eci.v",
+      "build/r14/src/tb/eci_tb.sv"
     ],
     "inc": [
-      "build/r13/src/rtl",
-      "build/r13/src/tb"
+      "build/r14/src/rtl",
+      "build/r14/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -85,7 +85,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/r13/src/tb/eci_ref.sv",
+  "model": "build/r14/src/tb/eci_ref.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64"

@@ -1,11 +1,11 @@
 include = "signoff/eci_slice.limits.toml"
-design = "designs/eci_slice_r13.json"
+design = "designs/eci_slice_r14.json"
 patience = 4
 
 [files]
-synth = "build/r13/eci_slice/synth.v"
-def = "build/r13/eci_slice/final.def"
-gds = "build/r13/eci_slice/final.gds"
+synth = "build/r14/eci_slice/synth.v"
+def = "build/r14/eci_slice/final.def"
+gds = "build/r14/eci_slice/final.gds"
 
 # port budgets of the slice, derived from the top's in doc/constraints.rst
 [[timing.port]]
