@@ -130,6 +130,17 @@ Clocks
 The clocks are asynchronous to each other. The block was closed with the
 uncertainties above, which must also cover the jitter of the chip's clocks.
 
+``egr_clk`` may run slower than 750 MHz, down to two thirds of the ``clk``
+frequency (534 MHz with ``clk`` at 800 MHz, 567 MHz in the 850 MHz grade).
+The limit comes from the reset handshake of the acknowledgment FIFOs. After
+a reset each side of a FIFO stops, clears its pointer 16 cycles of its own
+clock later and opens again 16 cycles after that at the earliest. The ``clk``
+side must not open before the ``egr_clk`` side has cleared its write pointer,
+or it reads entries from before the reset. Counted from the reset's fall
+through the synchronizers, the write pointer is cleared by the 26th
+``egr_clk`` edge and the read side samples it first on the 41st ``clk`` edge,
+so the ``egr_clk`` period must stay below 1.5 times the ``clk`` period.
+
 The port budgets count from the mean clock arrival at the top's registers, as
 the sign-off method defines it (the slices are left out of the mean). Sign-off
 of run 19 measured that mean after the clock pin as follows.
@@ -160,8 +171,8 @@ Resets and power-up
 
 ``rst_n`` and ``egr_rst_n`` are active low and asynchronous. They may be
 asserted and released at any time, and both clocks must run while either of
-them is low. The bounds below are in cycles of the named clock, and the times
-are those at the nominal frequencies.
+them is low. The bounds below are in cycles of the named clock, and hold in
+both grades. The times are those at 800 MHz and 750 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -182,23 +193,33 @@ are those at the nominal frequencies.
      - from the 30th ``clk`` edge after the reset falls
      - 37.5 ns
    * - ``cfg_ready`` high after ``rst_n`` rises
-     - within 150 ``clk`` cycles
-     - 187.5 ns
+     - 142 to 143 ``clk`` cycles
+     - 178.8 ns
+   * - ``ack_ready`` high after ``rst_n`` rises
+     - from 4 ``egr_clk`` cycles before ``cfg_ready`` rises to 8 after
+     - 5.3 ns before to 10.7 ns after
    * - ``req_ready`` high after ``rst_n`` rises
-     - within 4,250 ``clk`` cycles
-     - 5.31 us
+     - 4,091 to 4,101 ``clk`` cycles after ``cfg_ready``, 4,233 to 4,243
+       cycles after ``rst_n``
+     - 5.29 to 5.30 us
    * - ``ack_ready`` high after ``egr_rst_n`` alone rises
      - within 40 ``egr_clk`` cycles
      - 53.3 ns
 
 After every core reset the configuration sender starts with three sync words
 (``0xFFFFFFFF``), and the receiver of the response stream skips the three sync
-words that precede the first response. Acknowledgments that arrive in the
-4,096 cycles before ``req_ready`` rises are taken and discarded. An egress
-reset alone loses the acknowledgments held in the FIFOs, and software then
-restores the counts with a count clear to all slices. The sequences themselves
-are given in :doc:`interface`, sections Resets, Core reset alone, Egress reset
-alone and Framing after reset.
+words that precede the first response. The sender waits with them until
+``cfg_ready`` has fallen, which it does by the 10th ``clk`` edge after
+``rst_n`` falls. A word taken earlier is cleared with the stream before the
+reset, so after a pulse shorter than 6 cycles a sender that starts when ``rst_n``
+rises loses a sync word, and the decoder discards its first packet as
+unframed and never answers it. Acknowledgments that arrive from the rise of
+``ack_ready`` until 5 to 8 cycles before ``req_ready`` rises are taken and
+discarded. An egress reset alone loses the acknowledgments held in the FIFOs
+and those taken until ``ack_ready`` falls, which can be after ``egr_rst_n``
+has risen, and software then restores the counts with a count clear to all
+slices. The sequences themselves are given in :doc:`interface`, sections
+Resets, Core reset alone, Egress reset alone and Framing after reset.
 
 Power
 -----

@@ -25,7 +25,7 @@ Parameters
      - Value
      - Meaning
    * - ``BUCKETS``
-     - 8 (4 to 12)
+     - 12 (4 to 12)
      - token buckets per port, and entries of the class table
    * - ``S``
      - 43
@@ -51,7 +51,8 @@ Ports
      - 1
      - in
      -
-     - egress clock, 750 MHz, asynchronous to ``clk``
+     - egress clock, asynchronous to ``clk``, 534 to 750 MHz (567 to
+       750 MHz in the 850 MHz grade)
    * - ``rst_n``
      - 1
      - in
@@ -242,15 +243,18 @@ Acknowledgments
 
 An acknowledgment transfer on ``egr_clk`` enters the port's FIFO (8
 entries). The lane applies it in its turn: the count of ``D`` becomes
-``max(count - n, 0)`` for the packet count ``n``. It gives a delay sample
-``(stamp_now - stamp) mod 65536``, where ``stamp_now`` is the slice's stamp
-counter in the cycle that computes the new count.
+``max(count - n, 0)`` for the packet count ``n``. An acknowledgment that
+finds its FIFO empty is applied in a cycle that starts 5 to 8 cycles after
+its transfer. It gives a delay sample ``(stamp_now - stamp) mod 65536``,
+where ``stamp_now`` is the slice's stamp counter in the cycle that computes
+the new count.
 
-The stamp counter of each slice counts ``clk`` cycles from 0 after reset and
-wraps at 65,536. A grant carries the counter's value of the cycle that
-decides the new count, so an acknowledgment that returns through the same
-slice after ``T`` cycles gives a sample of ``T``. Grants of the four ports of
-a slice that are decided in one cycle carry the same stamp.
+The stamp counter of each slice is 0 in the first cycle of the sweep, on the
+same cycle in every slice, counts ``clk`` cycles and wraps at 65,536. A grant
+carries the counter's value of the cycle that decides the new count, so an
+acknowledgment that returns through the same slice after ``T`` cycles gives a
+sample of ``T``. Grants of the four ports of a slice that are decided in one
+cycle carry the same stamp.
 
 Delay averages
 ~~~~~~~~~~~~~~
@@ -301,6 +305,8 @@ next sample of ``D`` repeats it. Software keeps ``RENEW`` at
 most half of ``LEASE``.
 
 A slice holds one request at a time, and sends it in its slot toward the top.
+The slot of slice s comes once in every 8 cycles, and a request reaches the
+class table ``2 + s`` to ``9 + s`` cycles after it enters the slot register.
 A new request that finds the slot register full is dropped and counted in
 ``FLAG_DROPS``. The next sample of the same destination repeats it.
 
@@ -338,12 +344,15 @@ It takes one request per cycle.
      - entry freed if valid
      - ``(D, 0, 0)``
 
-A lease is ``LEASE`` units of 1,024 cycles. It runs out between
+A lease is ``LEASE`` units of 1,024 cycles. A lease runs with the value that
+``LEASE`` had when the lease was last started. It runs out between
 ``(LEASE-1)*1024 + 1`` and ``LEASE*1024`` cycles after it was last started.
 At most one broadcast leaves the table per cycle. A broadcast for a request
 goes first. A lease that runs out, or a software release, waits for a cycle
 without one; a flag of that destination in the meantime restarts the lease
-and the entry stays.
+and the entry stays. When no request broadcast is in its way, every request
+accepted 10 cycles or more after the edge that takes the first word of a
+``CT_RELEASE`` write's response gets class 0.
 
 Flag mask
 ~~~~~~~~~
@@ -402,7 +411,10 @@ An injection whose decision is made in the cycle after the broadcast reaches
 the slice uses the new class. An injection decided earlier uses the old one.
 At the ports this order is free: a request accepted before the broadcast's
 effect is seen may get either class, and every request accepted 16 cycles or
-more after a class change leaves the table gets the new class.
+more after a class change leaves the table gets the new class. A request
+accepted 38 cycles or more after the transfer of the acknowledgment whose
+sample flags or releases its destination gets the new class, when the slot
+register of the sample's slice is free.
 
 Events meeting on one resource
 ------------------------------
@@ -430,8 +442,9 @@ Events meeting on one resource
      - as in Class table; a flag first restarts the lease
    * - a broadcast that refills a bucket, and a decision by that bucket in
        the same cycle
-     - the decision sees the refilled bucket, and a grant takes its length
-       from the burst
+     - the decision sees the refilled bucket, and a grant leaves
+       ``BURST[k] * 256 - length * 256``, with no ``RATE[k]`` added in that
+       cycle
    * - a configuration write during traffic
      - events decided after the write's response leaves ``rsp_data`` use the
        new value; earlier ones use either value
@@ -453,7 +466,9 @@ selecting again. Events selected before the command reaches the slice use and
 keep the old counts until the clear overwrites them; events selected after it
 start from 0. Requests and acknowledgments wait meanwhile in their input
 queues, so ``req_ready`` and ``ack_ready`` may fall. ``STATUS`` bit 0 reads 1
-while the clear runs. It takes 136 cycles at most. A count clear written
+while the clear runs. It takes 136 cycles at most. The response to the
+``CMD`` write is sent once the clear has started in every slice that it
+addresses, and ``STATUS`` bit 0 shows when it ends. A count clear written
 while the slice is in reset, in its sweep or in its quiet time is ignored,
 because the counts are zero then.
 
@@ -499,8 +514,9 @@ Configuration
 
 Configuration arrives as packets on ``cfg_valid``/``cfg_data``. Each packet
 gives one register access and gets one response packet of two words on
-``rsp_valid``/``rsp_data``. One access is in flight at a time: the decoder
-takes no new packet until the previous response has been sent.
+``rsp_valid``/``rsp_data``. One access is in flight at a time, so
+``cfg_ready`` is low from the edge that takes the last word of a packet with
+a response until the edge that takes the last word of that response.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -541,13 +557,18 @@ Framing after reset
 After a core reset the decoder does not know where a packet starts, because
 the sender was not reset. It discards words until it has seen three sync
 words in a row, and takes the next word that is not a sync word as a header.
-A sender therefore starts with three sync words, after reset and whenever it
-wants to be sure of framing. Before its first response after reset the
-encoder sends three sync words on ``rsp_data``, so the receiver can find the
-frame in the same way.
+A word taken before ``cfg_ready`` falls in a core reset belongs to the stream
+before the reset. A sender therefore starts with three sync words once
+``cfg_ready`` has fallen after ``rst_n`` falls, which it has by the 10th
+``clk`` edge, and whenever it wants to be sure of framing. Before its first
+response after reset the encoder sends three sync words on ``rsp_data``, so
+the receiver can find the frame in the same way.
 
 Registers
 ---------
+
+A write ignores the bits above the register's width, and a read returns them
+as 0.
 
 Slice registers (targets 0 to 7; writes also with target 8):
 
@@ -710,7 +731,8 @@ Top registers (target 15):
      - RO
      - 32
      - 0
-     - flag and release requests taken
+     - flag and release requests that reach the class table, those that
+       ``FLAG_FULL`` counts included
    * - 0x06
      - ``FLAG_FULL``
      - RO
@@ -737,8 +759,7 @@ Top registers (target 15):
      - bit s set: flag requests of slice s are taken (from release 1.1)
 
 ``FLAG_MASK`` exists from release 1.1. In release 1.0.1 top address 0x09 is
-not listed, so any access to it is an error there. Bits ``[31:8]`` of a write
-to ``FLAG_MASK`` are ignored and read as 0.
+not listed, so any access to it is an error there.
 
 An address not listed for the target, or a ``CT_INDEX`` at or above
 ``BUCKETS`` when ``CT_ENTRY`` is read, is an error. ``CT_INDEX`` takes any
@@ -769,26 +790,30 @@ transfer.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` clears all core state: counts, averages, throttle classes, the
-class table, buckets, registers, counters and the stamp counters.
+A core reset of any allowed length clears all core state: counts, averages,
+throttle classes, the class table, the local tables, flag requests and
+broadcasts on their way, buckets, registers, counters and the stamp counters.
 
 1. ``req_ready`` and ``cfg_ready`` are low from the 10th ``clk`` edge after
    ``rst_n`` falls at the latest. Every request accepted before then is
-   answered, within 12 cycles after ``req_ready`` falls, and no answer follows
-   until requests are accepted again. A configuration packet cut by the reset
-   gets no response, and ``rsp_valid`` is low during the reset.
+   answered, within 12 cycles after ``req_ready`` falls or after the reset
+   reaches the slices (during a count clear), whichever is later, and no
+   answer follows until requests are accepted again. A configuration packet
+   cut by the reset gets no response. ``rsp_valid`` is low from the 10th
+   ``clk`` edge after ``rst_n`` falls at the latest until the first response
+   after the reset, and a response that the reset cuts is not finished.
 2. ``ack_ready`` is low from the 10th ``egr_clk`` edge after ``rst_n`` falls
    at the latest. Acknowledgments held in the FIFOs are discarded.
-3. After ``rst_n`` rises, the slices clear their tables in a sweep of 128
-   cycles. ``cfg_ready`` rises when the sweep ends, at most 150 cycles after
-   ``rst_n`` rises, and the decoder then looks for framing.
-4. ``ack_ready`` rises a few ``egr_clk`` cycles after the sweep ends. For the
-   next 4,096 cycles acknowledgments are accepted and discarded, because they
-   belong to packets granted before the reset, whose counts and stamps are
-   gone.
-5. ``req_ready`` rises 4,096 cycles after the sweep ends, at most 4,250 cycles
-   after ``rst_n`` rises. A request offered then is accepted on that first
-   edge.
+3. After the reset, the slices clear their tables in a sweep of 128 cycles.
+   ``cfg_ready`` rises 142 to 143 cycles after ``rst_n`` rises, and the
+   decoder then looks for framing.
+4. ``ack_ready`` rises between 4 ``egr_clk`` cycles before and 8 after
+   ``cfg_ready`` rises. Acknowledgments taken from then until 5 to 8 cycles
+   before ``req_ready`` rises are discarded, because they belong to packets
+   granted before the reset, whose counts and stamps are gone.
+5. ``req_ready`` rises 4,091 to 4,101 cycles after ``cfg_ready``, 4,233 to
+   4,243 cycles after ``rst_n`` rises. A request offered then is accepted on
+   that first edge.
 
 Egress reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -798,7 +823,9 @@ else. ``ack_ready`` is low from the 10th ``egr_clk`` edge after
 ``egr_rst_n`` falls at the latest, and rises again at most 40 ``egr_clk``
 cycles after ``egr_rst_n`` rises. Acknowledgments held in a FIFO are lost and
 their counts are not decremented; software restores the counts with the
-count clear. Injections go on throughout.
+count clear. Acknowledgments taken before ``ack_ready`` falls can be lost
+with the FIFO, also after ``egr_rst_n`` has risen. Injections go on
+throughout.
 
 Scan
 ----
