@@ -26,7 +26,49 @@
    longint egr_fall_cyc = 0;
    bit egr_reset_active = 0;
    longint egr_accept_during[32];
-@@ -587,6 +593,7 @@
+@@ -187,7 +193,7 @@
+   int samples[16];
+ 
+   // enables seen at the macro pins, and the events that allow them, counted from the last rise of rst_n
+-  longint ren_n[MACROS], wen_n[MACROS];
++  longint ren_n[MACROS], wen_n[MACROS], wen_carry[MACROS];
+   longint acc_n[32], ans_n[32], pace_n[32], ack_n[32], ack_bank_n[16];
+   longint clear_n[8];
+   longint release_n;
+@@ -319,8 +325,11 @@
+     foreach (seen[i]) if (seen[i] != 1) table_fault(i, $sformatf("found %0d times", seen[i]));
+   endfunction
+ 
++  // A sample read in the drain of a short core reset may write its delay bank after the counts restart here, so
++  // the writes still owed are carried over. Outside a sweep a bank is written once for each read.
+   function automatic void tables_zero();
+     for (int i = 0; i < TABLES * (ports / 4); i++) begin
++      wen_carry[i] = tables_on && i % TABLES >= 8 ? ((ren_n[i] + wen_carry[i] - wen_n[i]) % 128 + 128) % 128 : 0;
+       ren_n[i] = 0;
+       wen_n[i] = 0;
+     end
+@@ -354,7 +363,7 @@
+       p = 4 * s + t / 2;
+       if (t >= 8) begin
+         ren_most = ack_bank_n[2 * s + t - 8];
+-        wen_most = ren_n[i] + 128;
++        wen_most = ren_n[i] + 128 + wen_carry[i];
+       end else begin
+         taken = acc_n[p] + (req_valid[p] && s_req_ready[p] === 1'b1);
+         ren_most = t % 2 ? taken + ack_n[p] : taken;
+@@ -437,9 +446,9 @@
+       if (t >= 8) begin
+         ren_lo = m.samples_lo[s][t - 8];
+         ren_hi = m.samples_hi[s][t - 8];
+-        wen_lo = r + 128;
++        wen_lo = r + 128 + wen_carry[i];
+         wen_hi = wen_lo;
+-        events = "the samples and the sweep";
++        events = $sformatf("the samples, %0d writes owed from the reset and the sweep", wen_carry[i]);
+       end else if (t % 2) begin
+         ren_lo = ans_n[p] + m.port_acks_lo[p];
+         ren_hi = ans_n[p] + m.port_acks_hi[p];
+@@ -587,6 +596,7 @@
                       w[27] ? "pace" : "grant", pace ? "pace" : "grant"));
      if (w[29]) rate_probe(p, e, len, pace);
      if (w[30]) drain_edge[p] = e;
@@ -34,7 +76,7 @@
      if (log_on) begin
        ans_at[p].push_back(at);
        ans_edge[p].push_back(e);
-@@ -857,7 +864,7 @@
+@@ -857,7 +867,7 @@
      rh = rsp_q.pop_front();
      t_response = rsp_time.pop_front();
      rdata = rsp_q.pop_front();
@@ -43,7 +85,7 @@
      if (rh[31:16] !== header[31:16] || rh[15:1] !== 0)
        fail($sformatf("response header %h to header %h", rh, header));
      if (rh[0] !== expect_error)
-@@ -3122,9 +3129,326 @@
+@@ -3122,9 +3132,363 @@
      log_clear();
    endtask
  
@@ -51,6 +93,7 @@
 +  // core reset pulses
 +
 +  bit churn = 0;
++  bit pressed = 0;
 +
 +  // every port with nothing pending offers now and then a long or a short sample of one of 24 destinations
 +  task automatic churn_acks();
@@ -60,6 +103,17 @@
 +      for (int p = 0; p < ports; p++)
 +        if (churn && aq[p].size() == 0 && !ack_valid[p] && urange(1, 4) == 1)
 +          ack_delay(p, 10'h180 + urange(0, 23), urange(1, 10) <= 6 ? 16'hc000 : 16'h1000);
++    end
++  endtask
++
++  // every port keeps two acknowledgments waiting, each a sample above AVG_ON for one of 24 destinations, so the
++  // class table stays full and every slice keeps flagging
++  task automatic press_acks();
++    while (pressed) begin
++      @(posedge egr_clk);
++      #0.1;
++      for (int p = 0; p < ports; p++)
++        if (pressed && aq[p].size() < 2) ack_delay(p, 10'h180 + urange(0, 23), 16'hc000);
 +    end
 +  endtask
 +
@@ -138,8 +192,31 @@
 +        @(posedge egr_clk);
 +        waited++;
 +      end
-+      @(posedge clk);
++
++      // Requests taken in turn with acknowledgments fill every FIFO, and the last of them is taken as rst_n falls.
++      // The lanes then apply an acknowledgment on every cycle until the reset reaches them, so after the shortest
++      // pulse their samples still reach the verdict while the slice drains.
++      pressed = 1;
++      fork
++        press_acks();
++      join_none
++      wait_cycles(20);
++      for (int p = 0; p < ports; p++) send(p, 10'h3ff, 24, 0, 1);
++      waited = 0;
++      while (waited < 200) begin
++        bit busy;
++        busy = 0;
++        for (int p = 0; p < ports; p++) if (rq[p].size() > 0) busy = 1;
++        if (!busy) break;
++        @(posedge clk);
++        waited++;
++      end
++      if (waited == 200) fail("requests before the reset still not taken after 200 cycles");
 +      core_reset_pulse(pulses[i]);
++      pressed = 0;
++
++      // an acknowledgment still offered is no longer queued, so its transfer must not take a later entry
++      for (int p = 0; p < ports; p++) if (ack_valid[p]) cur_ack_auto[p] = 1;
 +      wait_run();
 +      $display("NOTE pulse of %0d cycles: cfg_ready rose %0d and req_ready %0d cycles after rst_n", pulses[i],
 +               cfg_rise_at - rst_rise_at, req_rise_at - rst_rise_at);
@@ -328,9 +405,11 @@
 +    for (int k = 0; k < NB; k++) check_entry(k, 0, 0, 0);
 +
 +    // every slice owns the destination, then SHIFT 8 to 1 with the averages above AVG_OFF
-+    flood_start(d, x);
-+    wait_cycles(100);
++
++    // AVG_ON is lowered before the samples resume, because a flag decided while the write executes may be
++    // broadcast before its response, and so before the model counts it.
 +    wr(8, 0, 16'h7000);
++    flood_start(d, x);
 +    wait_cycles(FLAG_LATENCY + CAST_SETTLE);
 +    check_entry(0, 1, d, 8'hff);
 +    wr(8, 0, 16'ha000);
@@ -365,14 +444,14 @@
 +    wait_run();
 +  endtask
 +
-+  // watchdog, above the 66 us that corerst and shortrst take together at 1.25 ns
++  // watchdog, above the 68 us that corerst and shortrst take together at 1.25 ns
    initial begin
 -    #60000;
 +    #80000;
      finish_fail("watchdog: the run did not end");
    end
  
-@@ -3165,12 +3489,36 @@
+@@ -3165,12 +3529,36 @@
        "incast2": fork run_two_slice_incast(); join
        "saturate": fork run_saturation(); join
        "expire": fork run_expiry(); join
