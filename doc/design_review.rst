@@ -368,3 +368,117 @@ faults it found, each with the run that covers it:
      - low
      - Regenerated from layout C's slice sign-off; the check allows 0.01%.
      - ``check-top-power`` in release 1.3's release run (run 36)
+
+Release 1.4: two functional mends
+---------------------------------
+
+Release 1.4 mends two faults of the delivered function and every place found
+with the same cause, and builds both grades again. The mends were then
+reviewed by working cycle-level cases through the patched RTL and the
+documents. The faults, and what the work and the review found, each with its
+cover:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - A core reset of 4 to 14 cycles during flag traffic left valid
+       class-table entries and a nonzero ``FLAGS``. The slices drain for 12
+       cycles before they clear, so the top left reset first and took their
+       flag requests from samples before the reset; a destination held by a
+       stale entry was then never paced by its slice.
+     - high
+     - Each slice's verdict unit is held clear from the first cycle that it
+       sees the core reset until its clear state ends; the drain stays.
+     - bench run ``corerst`` (pulses of 4, 5, 7, 10 and 14 cycles, then
+       every entry and counter read and new flags paced), failing on the
+       unmended sources (run 37)
+   * - F2
+     - A ``BURST[k]`` write raised a bucket at its old cap to the new cap in
+       one cycle (256 to 16,384 bytes), because the headroom was registered
+       a cycle after ``RATE`` and ``BURST``; a raised ``RATE`` could carry a
+       bucket over its cap.
+     - high
+     - The headroom is loaded on the edge that loads ``RATE[k]`` or
+       ``BURST[k]``, from the value that the write leaves.
+     - bench run ``pacing`` (raise, lower then raise, ``RATE`` raise at a
+       full bucket), failing on the unmended sources (run 37)
+   * - F3
+     - The same cause in the delay unit: a ``SHIFT`` write between stages D1
+       and D2 updated an average with the old ``SHIFT`` on the sample and the
+       new one on the average (0xFF7F where only 0xBFFF or 0x807F is allowed).
+     - medium
+     - The sample carries its ``SHIFT`` into D2.
+     - bench run ``delay`` (``SHIFT`` 1 to 8 and 8 to 1 under continuous
+       samples), failing on the unmended sources (run 37)
+   * - F4
+     - Holding the top's core reset for 20 cycles, the first mend of F1,
+       raised ``cfg_ready`` 157 cycles after a 4-cycle pulse, over the
+       specification's 150.
+     - medium
+     - Replaced by the mend in the slices, which leaves every ready's timing
+       as it was.
+     - bench run ``corerst``, its ``cfg_ready`` monitor (run 37)
+   * - F5
+     - The chapter's ready figures after a short core reset did not hold:
+       ``ack_ready`` rose up to 8 ``egr_clk`` cycles after ``cfg_ready`` and
+       ``req_ready`` 4,091 to 4,101 cycles after it, because the slices'
+       timing follows their drain.
+     - low
+     - :doc:`interface` gives the ranges measured over pulses of 4 to 100
+       cycles at both grades.
+     - probe simulations of release 1.4 (run 37); bench run ``corerst``
+   * - F6
+     - A request held in a lane's queue through a count clear was answered
+       64 cycles after ``req_ready`` fell when a core reset arrived during
+       the clear, against the chapter's 12.
+     - low
+     - :doc:`interface` counts the 12 cycles from the later of the two.
+     - slice simulation of the review (run 37)
+   * - F7
+     - With the reset mend the verdict unit's clear has a term for the drain
+       that the bench did not need: a mutant without it survived sign-off.
+     - medium
+     - The ``corerst`` run applies flagging acknowledgments up to the reset,
+       so that samples leave the pipelines after the reset ends.
+     - sign-off ``mutants`` of ``eci_slice_r14`` (run 37)
+   * - F8
+     - Release 1.3's top settings gave release 1.4's top a wire fit of
+       83.2 ps on the reset broadcast's far end and 47.3 ps on the read-back
+       into ``u_cfg``, from coupling that the per-layer rc does not hold.
+     - medium
+     - The band's long nets take twice the spacing and the west block keeps
+       two free sites beside each cell: 17.2 ps.
+     - ``check-rc-fit`` and ``check-margins`` of release 1.4 (run 37)
+   * - F9
+     - The 850 MHz grade's slice reaches 87.0 ps at its placement stage
+       against a margin of 90 ps: synthesis builds the lanes' delay-sample
+       subtract as a ripple of full adders.
+     - low
+     - None that kept the SLVT share and utilization; pending with its
+       three attempts.
+     - ``check-margins`` of the grade (run 37), ``signoff/pending``
+   * - F10
+     - The comment in ``eci_cfg`` says that the slices leave reset with the
+       decoder; after a pulse shorter than the drain their sweep ends up to
+       3 cycles after ``cfg_ready`` rises. The first slice access needs four
+       more words, so no access meets a sweep.
+     - low
+     - No change to the frozen RTL; listed among the open items.
+     - probe simulations of the review (run 37)
+   * - F11
+     - With the register-file pin checker bound, the ``delay`` run failed:
+       a limit write met the sample flood and a slice flagged before the
+       write's response, which the specification allows; the ``corerst`` run
+       failed on a drain sample that wrote its delay bank after the bench
+       reset its counts.
+     - low
+     - The bench issues that write before the flood, and counts the writes
+       still owed at a reset of its counts.
+     - the twelve runs with the pin checker on release 1.4's sources (run 37)

@@ -18,19 +18,19 @@ eci,wire_length_um,185575
 eci_850,bench_cycles,8279
 eci_850,bench_grant_latency_cycles,4
 eci_850,bench_slice_gevents_per_s,3.401
-eci_850,cell_area_um2,1617.87
+eci_850,cell_area_um2,1633.19
 eci_850,core_area_um2,137593
 eci_850,die_area_um2,139851
 eci_850,excepted_endpoints,16
 eci_850,exceptions,6
-eci_850,hold_slack_ns,0.018063
+eci_850,hold_slack_ns,0.015281
 eci_850,max_delays_ns,1
 eci_850,period_ns,1.176
-eci_850,power_mw,537.969
-eci_850,setup_slack_ns,0.140266
+eci_850,power_mw,535.747
+eci_850,setup_slack_ns,0.191001
 eci_850,synth_cells,6438
 eci_850,timed_endpoints,13806
-eci_850,wire_length_um,190158
+eci_850,wire_length_um,196289
 eci_eco,bench_cycles,8277
 eci_eco,bench_grant_latency_cycles,4
 eci_eco,bench_slice_gevents_per_s,3.2
@@ -63,6 +63,22 @@ eci_r13,setup_slack_ns,0.242367
 eci_r13,synth_cells,6639
 eci_r13,timed_endpoints,13806
 eci_r13,wire_length_um,183968
+eci_r14,bench_cycles,8277
+eci_r14,bench_grant_latency_cycles,4
+eci_r14,bench_slice_gevents_per_s,3.2
+eci_r14,cell_area_um2,1630.2
+eci_r14,core_area_um2,137593
+eci_r14,die_area_um2,139851
+eci_r14,excepted_endpoints,16
+eci_r14,exceptions,6
+eci_r14,hold_slack_ns,0.016065
+eci_r14,max_delays_ns,1
+eci_r14,period_ns,1.25
+eci_r14,power_mw,505.008
+eci_r14,setup_slack_ns,0.219567
+eci_r14,synth_cells,6639
+eci_r14,timed_endpoints,13806
+eci_r14,wire_length_um,189762
 eci_slice,bench_cycles,8277
 eci_slice,bench_grant_latency_cycles,4
 eci_slice,bench_slice_gevents_per_s,3.2
@@ -82,19 +98,19 @@ eci_slice,wire_length_um,258217
 eci_slice_850,bench_cycles,8279
 eci_slice_850,bench_grant_latency_cycles,4
 eci_slice_850,bench_slice_gevents_per_s,3.401
-eci_slice_850,cell_area_um2,4657.86
+eci_slice_850,cell_area_um2,4647.4
 eci_slice_850,core_area_um2,14149.1
 eci_slice_850,die_area_um2,14411.1
 eci_slice_850,excepted_endpoints,644
 eci_slice_850,exceptions,10
-eci_slice_850,hold_slack_ns,0.014432
+eci_slice_850,hold_slack_ns,0.014031
 eci_slice_850,max_delays_ns,1
 eci_slice_850,period_ns,1.176
-eci_slice_850,power_mw,66.8829
-eci_slice_850,setup_slack_ns,0.086459
-eci_slice_850,synth_cells,25506
-eci_slice_850,timed_endpoints,23268
-eci_slice_850,wire_length_um,265338
+eci_slice_850,power_mw,66.6168
+eci_slice_850,setup_slack_ns,0.063061
+eci_slice_850,synth_cells,24659
+eci_slice_850,timed_endpoints,23308
+eci_slice_850,wire_length_um,275325
 eci_slice_r13,bench_cycles,8277
 eci_slice_r13,bench_grant_latency_cycles,4
 eci_slice_r13,bench_slice_gevents_per_s,3.2
@@ -111,3 +127,19 @@ eci_slice_r13,setup_slack_ns,0.080618
 eci_slice_r13,synth_cells,26380
 eci_slice_r13,timed_endpoints,23268
 eci_slice_r13,wire_length_um,261032
+eci_slice_r14,bench_cycles,8277
+eci_slice_r14,bench_grant_latency_cycles,4
+eci_slice_r14,bench_slice_gevents_per_s,3.2
+eci_slice_r14,cell_area_um2,4706.23
+eci_slice_r14,core_area_um2,14149.1
+eci_slice_r14,die_area_um2,14411.1
+eci_slice_r14,excepted_endpoints,644
+eci_slice_r14,exceptions,10
+eci_slice_r14,hold_slack_ns,0.014318
+eci_slice_r14,max_delays_ns,1
+eci_slice_r14,period_ns,1.25
+eci_slice_r14,power_mw,62.7687
+eci_slice_r14,setup_slack_ns,0.084476
+eci_slice_r14,synth_cells,26061
+eci_slice_r14,timed_endpoints,23308
+eci_slice_r14,wire_length_um,274294
