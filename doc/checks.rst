@@ -56,12 +56,13 @@ report, a line that cannot be read, or a tool that stops early).
      - the top's power settings against the slice's sign-off power (within
        0.01%, the settings' rounding) and the feed points that the top's ir
        stage writes
-     - ``signoff/eci.power.toml``, the slice's sign-off report
+     - ``signoff/eci.power.toml`` (``eci_r14.power.toml`` or
+       ``eci_850.power.toml`` with ``GRADE``), the slice's sign-off report
    * - ``check-handoff``
      - pins, outline, corners and checksums of the gathered hand-off views,
        and each hand-off SDC file timed on the hand-off's own files against
        the project's constraints
-     - ``build/handoff/``
+     - ``handoff/`` in the build folder
    * - ``check-cases``
      - every check on its bad input in ``tests/cases/``, each of which must
        fail with its own message
@@ -70,17 +71,17 @@ report, a line that cannot be read, or a tool that stops early).
      - the final DEF files that the ECO starts from are release 1.0.1's,
        by the SHA-256 sums of ``eco/release_1.0.1_def.sha256``
      - ``build/eci/final.def``, ``build/eci_slice/final.def``
+   * - ``check-final-defs``, with ``GRADE=r14``
+     - release 1.4's two levels against ``eco/release_1.4_def.sha256``
+     - ``build/r14/eci_slice/final.def``, ``build/r14/eci/final.def``
+   * - ``check-final-defs``, with ``GRADE=850``
+     - the grade's two levels, which carry release 1.4's function, against
+       ``eco/grade_850_def.sha256``
+     - ``build/850/eci_slice/final.def``, ``build/850/eci/final.def``
    * - ``check-final-defs``
-     - the final DEF files are those of the last signed layout: release
-       1.1's ECO'd top (``eco/release_1.1_def.sha256``), or with
-       ``GRADE=850`` the grade's two levels (``eco/grade_850_def.sha256``,
-       written by ``make GRADE=850 grade-def-checksums``)
-     - ``build/eco/final.def``, ``build/850/eci_slice/final.def``,
-       ``build/850/eci/final.def``
-   * - ``check-final-defs``, with ``GRADE=r13``
-     - release 1.3's two levels against ``eco/release_1.3_def.sha256``
-     - ``build/r13/eci_slice/final.def``, ``build/r13/eci/final.def``
-   * - ``check-spares``, with ``GRADE=r13``
+     - release 1.1's ECO'd top against ``eco/release_1.1_def.sha256``
+     - ``build/eco/final.def``
+   * - ``check-spares``, with ``GRADE=r14``
      - spare cells of both routed levels by type and region against the
        settings, their ties (every input on a tie net of its group that
        loads only spare inputs, no tie net named as a cell, outputs open)
@@ -100,23 +101,32 @@ report, a line that cannot be read, or a tool that stops early).
        ``build/rcfit_eco``; the stage margins take the frozen top's stage
        reports and the ECO'd top's extracted slack
      - ``build/eco/``, the ``eci_eco`` sign-off run
-
    * - ``equiv-grade-rtl``, with ``GRADE=850``
-     - the 850 MHz grade's RTL equal to release 1.1's patched RTL at both
-       levels, register by register (:doc:`grade_850`)
+     - a grade's RTL against release 1.1's patched RTL at both levels,
+       register by register
      - ``build/850/src/rtl``, ``build/eco/src/rtl``
 
-With ``GRADE=850`` every check above reads the 850 MHz grade: its routed
-levels and views in ``build/850``, its constraint files, and its sign-off
-runs ``eci_slice_850`` and ``eci_850``. It writes under ``build/850/checks``
-and ``build/850/rcfit``. With ``GRADE=r13`` they read release 1.3 in
-``build/r13`` under release 1.1's constraint files and the sign-off runs
-``eci_slice_r13`` and ``eci_r13``. The checks and their limits are the same.
-The scan check leaves release 1.3's spare flops out of the chains and fails
-if one is in a chain.
+With ``GRADE=r14`` every check above reads release 1.4, the 800 MHz
+product: its routed levels and views in ``build/r14``, release 1.1's
+constraint files and the sign-off runs ``eci_slice_r14`` and ``eci_r14``.
+With ``GRADE=850`` they read the 850 MHz grade in ``build/850``, its own
+constraint files and the sign-off runs ``eci_slice_850`` and ``eci_850``.
+Each writes under ``checks`` and ``rcfit`` of its build folder. The checks and
+their limits are the same. The scan check leaves release 1.4's spare flops
+out of the chains and fails if one is in a chain. ``make signoff`` runs
+``checks``, ``check-rc-fit``, ``check-margins``, ``check-top-power`` and
+``check-final-defs`` on both grades, ``check-spares`` on release 1.4 alone,
+because the grade holds no spare cells, and ends with ``signoff-summary``.
+Release 1.1's checks (``check-release-defs``, ``check-final-defs`` without
+``GRADE`` and ``signoff-checks-eco``) run in ``make signoff-1.1``.
+
+The 850 MHz grade's RTL is release 1.4's, built with the same patches, so
+``equiv-grade-rtl`` no longer compares like with like: it proves a grade
+equal to release 1.1's function, which release 1.4's mends change. Neither
+sign-off nor CI runs it.
 
 ``make instance-census`` is a count, not a check: it gives the repair
-buffers and hold cells of release 1.1's and release 1.3's routed layouts by
+buffers and hold cells of release 1.1's and release 1.4's routed layouts by
 step and cause from the census that every stage writes, and stops on a
 census line that it cannot read. Its classes of electrical buffers rest on
 the net's span and on the limits that the timer reported before the repair
@@ -340,9 +350,9 @@ Bad inputs
 ``make check-cases`` runs each check on a bad input kept in ``tests/cases/``
 and fails unless the check fails with the message given below. The database
 cases change the database in memory, before its netlist is written or the
-check reads it. The failures below were seen on the routed levels of the
-run in the next section, where every check but the reset check, flat hold at
-FF and the slice utilization passes on the unchanged input.
+check reads it. The failures below were seen on an early routed pass of
+release 1.0, where every check but the reset check, flat hold at FF and the
+slice utilization passed on the unchanged input.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +465,79 @@ as not equivalent. It did so on 2026-12-21, at
 
 Results
 -------
+
+Release 1.4's levels at both grades were checked in the working build of
+run 37 (668fee1), with ``make GRADE=r14`` and ``make GRADE=850`` on the
+layouts that ``eco/release_1.4_def.sha256`` and ``eco/grade_850_def.sha256``
+hold and on their sign-off runs. Every check passed at 800 MHz. The grade
+passed every check but ``check-margins``, whose slice placement stage
+reaches 87.0 ps on ``clk`` against its margin of 90 ps, a row of
+``signoff/pending`` (:doc:`grade_850`, Results). ``make handoff`` was not
+run on either grade in run 37.
+
+.. list-table:: Release 1.4, run 37
+   :header-rows: 1
+
+   * - Check
+     - 800 MHz
+     - 850 MHz grade
+   * - scan shift, slice
+     - chains of 929, 921, 925, 925 and 1,284 flops, no mismatch in 256
+       bits each; the 23 spare flops in no chain
+     - chains of 925, 925, 921, 929 and 1,284 flops, no mismatch
+   * - scan shift, top
+     - 43 chains, 41,617 flops, chains 40 to 42 of 860, 859 and 26, no
+       mismatch; the 238 spare flops of the unit in no chain
+     - 43 chains, 41,617 flops, chains 40 to 42 as at 800 MHz, no mismatch
+   * - reset from unknown, all four netlists
+     - nothing unknown after reset; ``req_ready`` rises after 4,229 cycles
+       at the slice and 4,235 at the top
+     - the same
+   * - flat timing
+     - SS setup 72.6 ps, SS hold 23.5 ps, FF hold 9.7 ps
+     - SS setup 51.5 ps, SS hold 22.3 ps, FF hold 6.8 ps
+   * - clock skew, 31,319 registers
+     - 65.2 ps at SS, 40.8 ps at FF
+     - 58.8 ps at SS, 54.2 ps at FF
+   * - slice utilization
+     - 52.45% of a core of 14,149.1 um2; SLVT 26.5% (8,484 of 32,025 cells)
+     - 52.03%; SLVT 27.6% (8,852 of 32,081 cells)
+   * - top floorplan
+     - widest channel 6.048 um, 1,984 north, 1,170 south and 77 west pins
+       where they belong, SLVT 2.2%
+     - the same channel and pins, SLVT 1.5%
+   * - IR split, limit 3%
+     - VDD 0.433% + 1.913% = 2.346%, VSS 0.502% + 1.778% = 2.280%
+     - VDD 0.481% + 1.863% = 2.344%, VSS 0.533% + 1.882% = 2.415%
+   * - table enables
+     - all 12 bench runs with the checker at the register file pins
+     - the same
+   * - port timing, function mode
+     - least setup at SS +219.2 ps at the top (``cfg_data[4]``), +206.9 ps
+       on the slice (``scan_out[2]``); least hold at FF +18.3 ps
+       (``cfg_data[29]``) and +15.8 ps (``req_data[81]``)
+     - +190.9 ps (``cfg_data[0]``) and +160.0 ps (``gnt_valid[0]``); +16.9 ps
+       (``gnt_stamp[193]``) and +14.4 ps (``req_data[25]``)
+   * - port timing, shift mode
+     - over 4,519 ps of setup on every port but the resets, the same hold
+     - over 4,555 ps, the same hold
+   * - wire fit, 1,000 worst endpoints
+     - slice 12.6 ps, top 17.2 ps
+     - slice 12.7 ps, top 23.2 ps
+   * - stage margins
+     - 12 of 12
+     - 11 of 12
+   * - spares
+     - slice 23 groups, 322 cells, every cell within 34.0 um of a group;
+       top 54 groups, 756 cells, 30.7 um
+     - no spare cells
+   * - top power settings
+     - slice power 62.77 mW in its sign-off run and in the settings; 720 and
+       756 feed points unchanged
+     - 66.62 mW; the same feed points
+
+Release 1.0.1
+~~~~~~~~~~~~~
 
 The figures below come from the project's checks in ``make signoff`` on a
 fresh clone of bed4d1d, release 1.0.1 (run 22): the slice's ``final.odb`` and

@@ -109,8 +109,10 @@ about 0.1 points, so the outline is now frozen while runs keep within the
 check's half point. A refit of the wire rc grew the same netlist to 52.87%,
 so the figure must be read again after any change to the estimate. With the
 port registers held at their pins and no logic rebuilt by setup repair at
-placement and the tree, the routed slice reads 52.26% (run 18). Tables below
-marked 528 rows come from the runs before that cut.
+placement and the tree, the routed slice reads 52.26% (run 18). Release
+1.4's routed slice, with its spare cells and the mends' cells, reads 52.45%
+and the 850 MHz grade's 52.03% (run 37). Tables below marked 528 rows come
+from the runs before that cut.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -527,14 +529,15 @@ changes nothing.
 Spare cells
 -----------
 
-Release 1.3, the next base layout of the 800 MHz product, places groups of
-spare cells in the slice and at the top, so that a change made after tape-out
-can be wired as a metal-only ECO (:doc:`integration`, Metal-only ECO).
-``make GRADE=r13`` builds it in ``build/r13`` with release 1.1's function and
-constraints and its own flow settings, ``flow/eci_slice_r13.tcl`` and
-``flow/eci_r13.tcl``, and it is signed off on ``signoff/eci_slice_r13.toml``
-and ``signoff/eci_r13.toml``. Releases 1.0.1, 1.1 and 1.2 hold no spare
-cells.
+Release 1.4, the 800 MHz product, places groups of spare cells in the slice
+and at the top, so that a change made after tape-out can be wired as a
+metal-only ECO (:doc:`integration`, Metal-only ECO). ``make GRADE=r14``
+builds it in ``build/r14`` from the frozen RTL with the flag-mask and
+release 1.4 patches, under release 1.1's constraints and its own flow
+settings, ``flow/eci_slice_r14.tcl`` and ``flow/eci_r14.tcl``, and it is
+signed off on ``signoff/eci_slice_r14.toml`` and ``signoff/eci_r14.toml``.
+Release 1.3 holds the same groups. Releases 1.0.1, 1.1 and 1.2 and the
+850 MHz grade hold no spare cells.
 
 The changes that the block is expected to take after tape-out are a register
 bit, a term in a flag, verdict or pacing condition, and a read-back bit.
@@ -622,7 +625,7 @@ placement, split among the groups. Every standard cell other than fill,
 taps, decaps and the spares must lie within the stated distance of the
 middle of its nearest group, measured as x plus y.
 
-.. list-table:: Spare settings of the slice, ``flow/eci_slice_r13.tcl``
+.. list-table:: Spare settings of the slice, ``flow/eci_slice_r14.tcl``
    :header-rows: 1
 
    * - Setting
@@ -645,19 +648,20 @@ middle of its nearest group, measured as x plus y.
 The configuration block takes four register bits with their read-back, and
 the verdict unit a term in each of the flag and verdict conditions. A change
 to the pacing condition is made in all four lanes. The lanes' pacer cells
-lie together in the south half of the slice (x 22 to 98 um, y 2 to 72 um in
-release 1.3's build), so their four groups are spread over that area rather
-than set one to a lane column. In release 1.3's build the twelve tiles take
-12 groups of the grid and the rows west of lane 1's stack the thirteenth.
+lie together in the south half of the slice (x 22 to 98 um, y 0 to 71 um in
+release 1.4's build of run 37), so their four groups are spread over that
+area rather than set one to a lane column. In that build the twelve tiles
+take 12 groups of the grid, and a row that still lay beyond the distance
+takes the thirteenth (x 34.6, y 108.7 um).
 
-``make GRADE=r13 check-spares`` counts the spares of both routed levels by
+``make GRADE=r14 check-spares`` counts the spares of both routed levels by
 type and region against the settings, and fails on a group whose cells
 differ from the mix, a dense region short of its groups, a spare input off
 its group's tie nets, a tie net named as a cell, a tie cell over its loads, a
-spare output with a load, or a cell beyond the distance. On release 1.3's build it gave the figures
-below for the slice.
+spare output with a load, or a cell beyond the distance. On release 1.4's
+build of run 37 it gave the figures below for the slice.
 
-.. list-table:: Spares of the slice, release 1.3's build
+.. list-table:: Spares of the slice, release 1.4, run 37
    :header-rows: 1
 
    * - Item
@@ -670,10 +674,10 @@ below for the slice.
      - 33.5 um2, 0.24% of the core of 14,149.1 um2
    * - Spare inputs
      - 575, on 92 tie nets of at most 8 loads
-   * - Farthest cell from its nearest group, of 31,596
-     - 33.1 um (``input15593``, group 9)
+   * - Farthest cell from its nearest group, of 31,703
+     - 34.0 um (``hold_mend28457``, group 4)
    * - Routed utilization, slice utilization check
-     - 52.10%
+     - 52.45%
 
 Stage margins
 -------------
@@ -684,7 +688,7 @@ timed with ideal clocks, the clock tree stage on the placement estimate with
 propagated clocks, routing on the global routes. The drift is the extracted
 slack less the stage's own.
 
-.. list-table:: Margins and drift, ``clk`` at SS, run of record on 528 rows
+.. list-table:: Margins and drift, ``clk`` at SS, release 1.4, run 37
    :header-rows: 1
 
    * - Stage
@@ -693,30 +697,31 @@ slack less the stage's own.
      - Extracted slack (ps)
      - Drift (ps)
    * - Placement
-     - 60
-     - 92.6
-     - 47.0
-     - -45.6
+     - 90
+     - 118.8
+     - 72.6
+     - -46.2
    * - Clock tree
-     - 30
-     - 71.5
-     - 47.0
-     - -24.5
+     - 60
+     - 90.2
+     - 72.6
+     - -17.6
    * - Routing
-     - 15
-     - 36.6
-     - 47.0
-     - +10.4
+     - 25
+     - 66.8
+     - 72.6
+     - +5.8
 
-``egr_clk`` keeps over 300 ps at every stage. Hold is held to 15 ps at SS
+``egr_clk`` keeps over 330 ps at every stage. Hold is held to 15 ps at SS
 and FF from the clock tree stage on, and setup is repaired once more after
 hold repair, because hold buffers at the ends of long paths take setup
-slack back. Extracted after routing, the worst hold slack was 11.6 ps, so
-the ECO stage repaired it: the final slice has 16.9 ps at FF on ``clk`` and
-19.6 ps on ``egr_clk``, with setup at 47.0 ps at SS. The other run on this
-outline had 72.2 ps of setup. Each drift stays inside
+slack back. Extracted after routing, the worst hold slack was 13.1 ps at FF,
+so the ECO stage repaired it: the final slice has 15.1 ps at FF on ``clk``
+and 15.0 ps on ``egr_clk``, with setup at 72.6 ps at SS. Each drift stays inside
 the margin of its stage, and each stage aims its own setup repair at its
-margin and reports whether it met it.
+margin and reports whether it met it. In the 850 MHz grade the placement
+stage stops at 87.0 ps, 3 ps short of its margin (:doc:`grade_850`,
+Results).
 
 Views
 -----

@@ -1,12 +1,12 @@
 850 MHz grade
 =============
 
-The 850 MHz grade is a faster build of release 1.1 for switches whose port
-schedulers run at 850 MHz. It implements release 1.1's function, the frozen
-RTL with the flag-mask patch, from synthesis to sign-off at both levels. Every
-register, every port cycle and the testbench stay as they are, and the modules
-keep their names ``eci_slice`` and ``eci``. Only ``clk`` in function mode
-changes, from 1.25 to 1.176 ns.
+The 850 MHz grade is a faster build of release 1.4 for switches whose port
+schedulers run at 850 MHz. It implements release 1.4's function, the frozen
+RTL with the flag-mask and release 1.4 patches, from synthesis to sign-off at
+both levels. Every register, every port cycle and the testbench stay as they
+are, and the modules keep their names ``eci_slice`` and ``eci``. Only ``clk``
+in function mode changes, from 1.25 to 1.176 ns.
 
 ``make GRADE=850`` builds the grade in ``build/850``. The variable selects the
 grade's constraint files (``constraints/eci_slice_func_850.sdc`` and
@@ -16,9 +16,10 @@ settings of each level) and its synthesis effort. The grade has its own design
 descriptions (``designs/eci_slice_850.json``, ``designs/eci_850.json``), so
 the testbench runs at 1.176 ns and prints its figures for 850 MHz, and its own
 sign-off configurations (``signoff/eci_slice_850.toml``,
-``signoff/eci_850.toml``) on the specification's limits of the grade. Release
-1.1 builds as before, and ``make signoff`` rebuilds both releases and then the
-grade.
+``signoff/eci_850.toml``) on the specification's limits of the grade.
+``make signoff`` builds and signs off release 1.4 at 800 MHz
+(``GRADE=r14``) and then the grade, and ``make signoff-850`` the grade
+alone.
 
 Clocks
 ------
@@ -138,8 +139,8 @@ Settings by stage
      - threshold voltages
      - all three
      - all three
-     - the SLVT share of the routed slice is 25.0% (run 30), inside the 28% limit, so
-       no threshold voltage is barred
+     - the SLVT share of the routed slice is 27.6% (run 37), inside the 28%
+       limit, so no threshold voltage is barred
    * - Clock tree
      - macro clock lead
      - 60 ps
@@ -236,9 +237,9 @@ The 3% static IR limit keeps its split, 1% in a slice and 2% at the top, on
 each rail. The M9 straps are the block's supply pins and the chip's bump
 plan (:doc:`integration`, section Power), so they do not move.
 
-At the grade's slice power, 66.89 mW from the slice's sign-off, release 1.1's
-grid put the top's drop at about 2.04% on ``VDD``, over the top's 2% share
-(design review S3). The M8 straps therefore widen from 1.6 to 1.8 um, and
+At the grade's slice power, 66.89 mW from release 1.2's slice sign-off
+(66.62 mW in release 1.4's, run 37), release 1.1's grid put the top's drop
+at about 2.04% on ``VDD``, over the top's 2% share (design review S3). The M8 straps therefore widen from 1.6 to 1.8 um, and
 their pair pitch grows from 5.4 to 5.6 um to keep the 1.0 um that the
 technology asks between straps over 1 um wide. Straps of 1.805 um and more
 would need two cuts in every nearby via, so the width stops at 1.8 um. The
@@ -255,83 +256,86 @@ the utilization target: ``eci_slice`` 101.088 by 142.560 um (524 rows) and
 Results
 -------
 
-Layout C (run 30) is the grade's layout: both levels built at commit afb7c96
-with the hold mend of `Hold repair`_ (slice DEF ``e49ebf53...``, top DEF
-``497f09a9...``, as ``eco/grade_850_def.sha256`` holds them). The slice gave
-``SIGNOFF PASS`` on ``signoff/eci_slice_850.toml`` (28 checks) and the top on
-``signoff/eci_850.toml`` (29 checks), both with ``--record``, and every one
-of the project's own checks passed, the stage margins included. Layout B,
-the first full pass (run 28), had missed two ``egr_clk`` stage margins.
+The grade's layouts are release 1.4's, built at both levels from synthesis
+in the working build of run 37 (668fee1) with the hold mend of
+`Hold repair`_. ``eco/grade_850_def.sha256`` holds their DEF checksums
+(slice ``78336a1e...``, top ``20c2de11...``). The slice gave ``SIGNOFF PASS``
+on ``signoff/eci_slice_850.toml`` (28 checks) and the top on
+``signoff/eci_850.toml`` (29 checks). Every one of the project's own checks
+passed but the stage margins: the slice's placement stage reaches 87.0 ps
+on ``clk`` against its margin of 90 ps, and ``check-margins-850`` stands in
+``signoff/pending``. The grade is therefore not signed off.
 
-.. list-table::
+.. list-table:: Release 1.4 at 850 MHz, run 37
    :header-rows: 1
 
    * - Quantity
      - Slice
      - Top
    * - ``clk`` setup at SS, sign-off
-     - +86.5 ps
-     - +140.3 ps
+     - +63.1 ps
+     - +191.0 ps
    * - Hold at FF, sign-off
-     - +14.4 ps
-     - +18.1 ps
+     - +14.0 ps
+     - +15.3 ps
    * - Stage slack after placement, tree, routing, ``clk``
-     - +90.4, +86.2, +76.3 ps
-     - +172.3, +112.7, +129.4 ps
+     - +87.0, +63.8, +47.7 ps
+     - +187.8, +168.9, +179.8 ps
    * - the same, ``egr_clk``
-     - +387.1, +363.0, +366.0 ps
-     - +351.0, +298.4, +349.7 ps
+     - +382.9, +359.2, +362.0 ps
+     - +358.9, +332.2, +357.3 ps
    * - Extracted slack of the finish stage, ``clk`` and ``egr_clk``
-     - +74.2, +361.2 ps
-     - +137.3, +335.1 ps
+     - +51.5, +359.8 ps
+     - +180.1, +360.8 ps
    * - Stage margins
-     - 6 of 6
+     - 5 of 6
      - 6 of 6
    * - Wire fit, 1,000 worst endpoints
-     - 21.5 ps
-     - 16.8 ps
+     - 12.7 ps
+     - 23.2 ps
    * - Static drop, ``VDD`` and ``VSS``
-     - 0.46%, 0.53%
-     - 1.87%, 1.89%
+     - 0.48%, 0.53%
+     - 1.86%, 1.88%
    * - Utilization, SLVT share
-     - 52.10%, 25.0%
-     - 1.7% SLVT
+     - 52.03%, 27.6%
+     - 1.5% SLVT
    * - Power at TT on the bench workload
-     - 66.88 mW
-     - 538.0 mW, the unit
+     - 66.62 mW
+     - 535.75 mW, the unit
    * - Flat timing of the unit
-     - setup +74.5 ps at SS, hold +3.9 ps at FF
+     - setup +51.5 ps at SS, hold +6.8 ps at FF
      -
    * - Flat ``clk`` skew
-     - 76.5 ps at SS, 62.8 ps at FF
+     - 58.8 ps at SS, 54.2 ps at FF
      -
 
+The slice's placement stage misses its margin because synthesis of release
+1.4's slice builds the lanes' delay-sample subtract as a ripple of 16 full
+adders, and placement repair stops at 87.0 ps by its own area-for-period
+trade-off. A tenfold area price for the repair reached 94.8 ps at 32.4%
+SLVT, synthesis aimed at 93% of the period 122.3 ps at 52.78% utilization
+and 29.2% SLVT, and at 97% it gave 87.3 ps, so none of them was kept
+(run 37).
+
 The top's ports, by the project's port check on sign-off's extraction, keep
-+231.2 ps on the grants (``gnt_pace[10]``), +140.3 ps on the configuration
-input (``cfg_data[0]``) and +160.2 ps on ``rsp_ready`` at SS, and at least
-+16.5 ps of hold at FF (``scan_out[14]``).
++215.6 ps on the grants (``gnt_valid[16]``), +190.9 ps on the configuration
+input (``cfg_data[0]``) and +221.5 ps on ``rsp_ready`` at SS, and at least
++16.9 ps of hold at FF (``gnt_stamp[193]``).
 
-Flat hold at FF is 3.9 ps, on two input ports of the top (``scan_in[42]``
-into the egress reset synchronizer in ``u_reset``, and ``cfg_data[7]`` into
-``u_cfg.wdata[7]`` at 4.0 ps), which the mend takes to the top's 20 ps margin
-and flat timing reads about 16 ps lower (design review P3). Before the mend,
-hold repair left most ends well above the margins and flat timing kept that
-excess (17.0 ps on layout B). The flat check's target is met, with a small
-margin inside it.
+Flat hold at FF is 6.8 ps. Hold is mended to each level's own margin on
+that level's extraction, and flat timing of the whole unit reads some ends
+lower (design review P3), so the flat check's target is met with a small
+margin inside it. Flat ``clk`` skew depends on the top's clock tree as
+the tree stage builds it on each placement: builds of the grade have given
+56.6 to 76.5 ps at SS (runs 28 to 34) and 58.8 ps in run 37, against the
+check's limit of 100 ps.
 
-Flat ``clk`` skew rose from 56.6 ps at SS on layout B to the 76.5 ps above
-(run 34). Almost all of the rise is at the late end. Layout C clocks the top's
-west block and ``u_pipe0`` about 25 ps later, and its latest register is
-``u_cfg.header[14]``. The cause is the top's clock tree, which the tree stage
-built on layout C's placement and no later stage changed. It reaches the west
-block through three hops of 138 to 158 um along the band, which extraction
-reads 31 ps slower than the placement estimate on which the tree was balanced.
-The hold mend put no cell on the clock. Through the top's placement stage and
-the slice's new views it moved 1,735 of the top's 1,745 flip-flops, by 1.7 um
-at the median, and the tree builder made a different tree on them. Top builds
-that crossed the two layouts' flows and slice views gave 56.6 to 76.5 ps, so
-the figure can move by about 20 ps with any change that moves the top's
-placement. Layout C keeps 23.5 ps to the check's limit of 100 ps.
+Release 1.2 is the grade's layout C of run 30 on release 1.1's function,
+rebuilt byte for byte in run 32 and built by ``make signoff`` at commit
+6f58fc4. It gave +86.5 and +140.3 ps of setup and +14.4 and +18.1 ps of hold
+at sign-off, and met all twelve stage margins, with a flat hold of 3.9 ps and
+a flat skew of 76.5 ps. The sections below that name layouts B and C
+describe release 1.2.
 
 Grants
 ------
@@ -394,3 +398,4 @@ cost, and the global-route stage leaves the outputs to the ECO stage, which
 mends them on extraction. On layout C the grants keep +231.2 ps at SS
 (``gnt_pace[10]``), 23 ps over release 1.1's +208.3 ps, though the period is
 74 ps shorter, and at least +20.6 ps of hold at FF (``gnt_stamp[286]``).
+Release 1.4's grade keeps +215.6 ps (`Results`_).

@@ -10,6 +10,12 @@ its signals on M1 to M7 and keeps M8 and M9 for its grid. Its abstract blocks
 all layers over the whole die, and chip wires go around it. It has one supply
 pair, ``VDD`` and ``VSS``, at 0.7 V nominal.
 
+The delivered function is release 1.4's, at 800 MHz and in the 850 MHz
+grade. The layout figures from Pins to Limits of the views are those of
+release 1.1's hand-off, whose outline, pin names, clocks, port budgets and
+constraints release 1.4 keeps. The sections 850 MHz grade and Release 1.4
+give what differs, with release 1.4's figures.
+
 Pins
 ----
 
@@ -591,11 +597,11 @@ are those of the scan shift check of run 24 on release 1.1's ECO'd top,
 Metal-only ECO
 --------------
 
-Release 1.3's layouts hold groups of spare cells in the slice and at the top
-(:doc:`floorplan`, Spare cells, and :doc:`top_floorplan`, Spare cells), so
-that a change after tape-out can be made by rewiring them. Releases 1.0.1,
-1.1 and 1.2 hold none, so a change to them places new cells, as release 1.1's
-ECO did.
+Release 1.4's layouts at 800 MHz hold groups of spare cells in the slice and
+at the top (:doc:`floorplan`, Spare cells, and :doc:`top_floorplan`, Spare
+cells), so that a change after tape-out can be made by rewiring them, and so
+do release 1.3's. Releases 1.0.1, 1.1 and 1.2 and the 850 MHz grade hold
+none, so a change to them places new cells, as release 1.1's ECO did.
 
 A metal-only ECO changes metal and vias only. Every cell, fill included,
 keeps its master and its place, and no cell is added or removed. Sign-off
@@ -637,7 +643,7 @@ needs (:doc:`floorplan`, Spare cells, gives which inputs of each function are
 tied high). A spare flop also gets its clock and data, and its scan input and
 scan enable stay on their ties, so it is in no chain and the chain lengths
 above do not change. The touched nets are routed incrementally. After an ECO
-``make GRADE=r13 check-spares`` fails on the spares that it used, because
+``make GRADE=r14 check-spares`` fails on the spares that it used, because
 their inputs have left the ties.
 
 Views
@@ -785,16 +791,16 @@ signed off at release 1.1.
 850 MHz grade
 -------------
 
-The 850 MHz grade (:doc:`grade_850`) is a separate build of the same block.
-Its outlines, pins, pin order and M9 supply pins are release 1.1's, so the
-chip's floorplan, bump plan and routing to the block do not change between
-the grades. What the chip sees differently:
+The 850 MHz grade (:doc:`grade_850`) is a separate build of release 1.4's
+function. Its outlines, pin names, pin edges and M9 supply pins are release
+1.1's, so the chip's floorplan, bump plan and routing to the block do not
+change between the grades. What the chip sees differently:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1
+     - Release 1.4, 800 MHz
      - 850 MHz grade
    * - ``clk`` in function mode
      - 1.25 ns
@@ -809,31 +815,32 @@ the grades. What the chip sees differently:
      - 1.5 and 0.8 mW a macro
      - 1.6 and 0.85 mW a macro
    * - Slice power in the top's drop analysis
-     - 63.05 mW
-     - 66.89 mW
+     - 62.77 mW
+     - 66.62 mW
+   * - Spare cells
+     - in both levels
+     - none
 
 The M8 straps lie under the M9 supply pins and inside the block, so they
 change nothing at the boundary. The grade builds its slice views in
-``build/850/eci_slice/views`` as release 1.1 does. Its hand-off was built on
-layout C in the release run of release 1.2 (run 32), and the next section
-gives its figures.
+``build/850/eci_slice/views`` and its hand-off with ``make GRADE=850
+handoff``, and the next section gives its figures.
 
 850 MHz grade views
 -------------------
 
 ``make GRADE=850 handoff`` builds the grade's views into
-``build/850/handoff/``, from the grade's slice and its own routed top (the
-grade has no ECO). The set has the 38 files of release 1.1's hand-off, with
-the same names and in the same order (Views), and the same check. The views
-are those of layout C, which run 30 built at afb7c96. The release run of
-release 1.2 (run 32) built both levels again byte for byte from a clean
-clone of d075990, signed them off and made the hand-off from them. The
-clock, port, power, drop and scan figures below are run 32's, taken from
-sign-off's reports and the project's own checks on sign-off's extraction.
-The reference registers and the comparisons with release 1.1's files come
-from run 32's hand-off, against release 1.1's files as run 25 recorded them
-and against release 1.1's slice views and ECO'd top, whose checksums match
-that record.
+``build/850/handoff/``, from the grade's slice and its own routed top. The
+set has the 38 files of release 1.1's hand-off, with the same names and in
+the same order (Views), and the same check. The grade's layouts are those of
+run 37, whose DEF checksums ``eco/grade_850_def.sha256`` holds. The clock,
+port, power, drop, scan and pin figures below are run 37's, taken from
+sign-off's reports, the project's own checks on sign-off's extraction and the
+DEF files. No hand-off was built from these layouts in run 37, so the
+reference registers and the comparison of the views with release 1.1's files
+(Views of the grade, Differences from release 1.1's views) are release 1.2's,
+from its hand-off of layout C (run 32), and must be read again from the
+grade's next hand-off.
 
 Clocks at 850 MHz
 ~~~~~~~~~~~~~~~~~
@@ -868,16 +875,16 @@ The port budgets count from it, as for release 1.1 (Clocks).
      - TT
      - FF
    * - ``clk``
-     - 435.5 ps
-     - 337.5 ps
-     - 282.0 ps
+     - 406.6 ps
+     - 312.8 ps
+     - 259.7 ps
    * - ``egr_clk``
-     - 439.2 ps
-     - 342.7 ps
-     - 287.7 ps
+     - 407.6 ps
+     - 313.2 ps
+     - 258.9 ps
 
-The flat check found ``clk`` at the registers of the whole unit between 402.0
-and 478.5 ps at SS, with a skew of 76.5 ps, and 62.8 ps of skew at FF,
+The flat check found ``clk`` at the registers of the whole unit between 390.7
+and 449.5 ps at SS, with a skew of 58.8 ps, and 54.2 ps of skew at FF,
 against a limit of 100 ps.
 
 Port figures at 850 MHz
@@ -886,10 +893,10 @@ Port figures at 850 MHz
 The grade keeps release 1.1's port budgets, minimum delays, drive, load and
 untimed ports (Port budgets). Only the ``clk`` period is shorter, so every
 ``clk`` path from or to a port has 74 ps less, and the slack moves further
-with the grade's own layout. The slacks below are the
-worst of each row's ports at the top, setup at SS and hold at FF, from the
-project's port timing on sign-off's extraction of layout C in run 32. The
-last column repeats release 1.1's setup figure of run 24 for comparison.
+with the grade's own layout. The slacks below are the worst of each row's
+ports at the top, setup at SS and hold at FF, from the project's port timing
+on sign-off's extraction in run 37. The last column repeats release 1.1's
+setup figure of run 24 for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -899,72 +906,66 @@ last column repeats release 1.1's setup figure of run 24 for comparison.
      - Hold slack, FF
      - Release 1.1 setup slack, SS
    * - ``req_valid``, ``req_data``
-     - 315.0
-     - 19.8
+     - 340.6
+     - 21.8
      - 342.1
    * - ``req_ready``
-     - 351.6
-     - 24.7
+     - 343.9
+     - 30.4
      - 348.3
    * - ``gnt_*``
-     - 231.2
-     - 20.6
+     - 215.6
+     - 16.9
      - 208.3
    * - ``ack_valid``, ``ack_data``
-     - 352.7
-     - 26.9
+     - 369.6
+     - 36.9
      - 337.8
    * - ``ack_ready``
-     - 461.9
-     - 17.1
+     - 456.1
+     - 18.7
      - 350.6
    * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
-     - 140.3
-     - 17.9
+     - 190.9
+     - 18.3
      - 179.1
    * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
-     - 365.0
-     - 43.1
+     - 342.3
+     - 53.4
      - 380.3
    * - ``scan_in``, ``scan_out``
-     - 182.2
-     - 16.5
+     - 209.8
+     - 19.3
      - 215.9
    * - every port above, shift mode
-     - 4,514.3
-     - 16.5
+     - 4,564.9
+     - 16.9
      - 4,479.1
 
-The least setup slack of the outputs is 194.8 ps at ``scan_out[13]``, and
-of the inputs 140.3 ps at ``cfg_data[0]``. The grants are no longer the
-tightest outputs and keep 231.2 ps at ``gnt_pace[10]``. The least hold slack
-is 16.5 ps at ``scan_out[14]``, and of the inputs 17.9 ps at ``cfg_data[3]``.
-Sign-off's own slack check gave the same input setup figure (+140.3 ps from
-``cfg_data[0]``) and +18.1 ps of input hold from ``cfg_data[3]``. Its least
-output figures are +244.1 ps of setup at ``scan_out[3]`` and +45.5 ps of
-hold at ``ack_ready[27]``, against the table's 194.8 ps for the scan ports
-and 17.1 ps for ``ack_ready[27]``. They are looser for the reason given under Port budgets, and the
-table stands in for them. On the slice alone the least port slacks are
-+151.5 ps of setup at SS (``scan_out[3]``) and +15.6 ps of hold at FF
-(``scan_in[4]``).
+The least setup slack of the outputs is 215.6 ps at ``gnt_valid[16]``, and
+of the inputs 190.9 ps at ``cfg_data[0]``. The least hold slack is 16.9 ps
+at ``gnt_stamp[193]``, and of the inputs 18.3 ps at ``cfg_valid``.
+Sign-off's own slack check gave +191.0 ps of input setup from
+``cfg_data[0]``, and as its least output figures +267.7 ps of setup at
+``gnt_valid[16]`` and +42.9 ps of hold at ``gnt_stamp[193]``. They are
+looser for the reason given under Port budgets, and the table stands in for
+them. On the slice alone the least port slacks are +160.0 ps of setup at SS
+(``gnt_valid[0]``) and +14.4 ps of hold at FF (``req_data[25]``).
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-Sign-off put each slice at 66.88 mW at TT on the bench workload at 850 MHz
-and the block at 538.0 mW, about 0.77 A on each rail. Of the block's figure,
-535.1 mW are the eight slices and 2.9 mW the top's own cells. The top's
-committed power settings give each slice 66.89 mW, which is layout B's slice
-figure (66.886 mW, run 28) rounded, where layout C's slice gives 66.883 mW.
-The top's power and drop figures are therefore high by about 0.003 mW a
-slice. Of each slice's
-66.88 mW, 60.06 mW are its ten register files: 13.0 mW of the
+Sign-off put each slice at 66.62 mW at TT on the bench workload at 850 MHz
+and the block at 535.75 mW, about 0.77 A on each rail. Of the block's
+figure, 532.96 mW are the eight slices and 2.79 mW the top's own cells. The
+top's committed power settings give each slice the slice's figure. Of each
+slice's 66.62 mW, 60.06 mW are its ten register files: 13.0 mW of the
 specification's figures scaled to 850 MHz (1.6 mW a 128x64 and 0.85 mW a
 64x64 macro), which sign-off adds, and 47.06 mW from the register files' own
 typical model. These power figures, and the drop figures below, rest on that
 typical-only model and are estimates.
 
-.. list-table:: Static drop at TT and 0.7 V, estimates
+.. list-table:: Static drop at TT and 0.7 V, estimates, run 37
    :header-rows: 1
 
    * - Part
@@ -973,34 +974,36 @@ typical-only model and are estimates.
      - ``VSS``
    * - slice, from its M6 pins to its rails
      - 1%
-     - 0.46% (3.2 mV)
+     - 0.48% (3.4 mV)
      - 0.53% (3.7 mV)
    * - top, from the bumps to the slices' pins and the top's rails
      - 2%
-     - 1.87% (13.1 mV)
-     - 1.89% (13.2 mV)
+     - 1.86% (13.0 mV)
+     - 1.88% (13.2 mV)
    * - block, both parts added
      -
-     - 2.33% (16.3 mV)
-     - 2.42% (17.0 mV)
+     - 2.34% (16.4 mV)
+     - 2.42% (16.9 mV)
    * - chip, from its supply to the bumps
      - the rest of 3%
-     - 0.67% (4.7 mV)
-     - 0.58% (4.0 mV)
+     - 0.66% (4.6 mV)
+     - 0.58% (4.1 mV)
 
 The top's worst places are at ``u_slice7`` for ``VDD`` and ``u_slice6`` for
-``VSS``, and the slice's at the throttle macro of lane 0, as in release 1.1.
-The grade's feed points are release 1.1's (Feed points). Against the
-figures of Static drop the chip's share grows by 0.02% on ``VDD`` and shrinks
-by 0.13% on ``VSS``.
+``VSS``, as in release 1.1. The slice's worst place on ``VSS`` is the
+throttle macro of lane 0 and on ``VDD`` the buffer that drives the register
+files' clock pins at (14.2, 127.2 um). The grade's feed points are release
+1.1's (Feed points). Against the figures of Static drop the chip's share
+grows by 0.01% on ``VDD`` and shrinks by 0.13% on ``VSS``.
 
 Scan of the grade
 ~~~~~~~~~~~~~~~~~
 
-The chains keep release 1.1's clocks and ports, the slices' chains keep
-their lengths, and the unit has 41,585 scan flops as before. The scan shift
-check of run 32 passed on all 43 chains, with no mismatch in 256 shifted bits
-a chain.
+The chains keep release 1.1's clocks and ports. Release 1.4's slice holds
+4,984 scan flops, four more than release 1.1's, and the unit 41,617. The scan
+shift check of run 37 passed on all 43 chains, with no mismatch in 256
+shifted bits a chain. A chain of odd length returns its pattern inverted
+(Scan).
 
 .. list-table::
    :header-rows: 1
@@ -1010,9 +1013,9 @@ a chain.
      - Release 1.1
      - Output
    * - 5s, 5s+1, 5s+2, 5s+3, slice s
+     - 925, 925, 921, 929
      - 928, 920, 924, 924
-     - the same
-     - as shifted in
+     - inverted
    * - 5s+4, slice s
      - 1,284
      - the same
@@ -1030,25 +1033,24 @@ a chain.
      - 26
      - as shifted in
 
-The order of the flops in each chain is that of the grade's own netlists. In
-chain 40 of layout C's netlists the eight ``FLAG_MASK`` flops lie at places
-421 to 429 and do not start the chain. Patterns must be generated from the
-grade's netlists.
+The order of the flops in each chain is that of the grade's own netlists,
+and patterns must be generated from them.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The outlines are release 1.1's, as layout C's DEF and LEF files of run 32
-give them: ``eci_slice`` 101.088 by 142.560 um and ``eci`` 889.974 by
-157.140 um. Both levels keep release 1.1's ports, pin
-names, directions, layers, pin shapes and edges, and their supply pins
-(``VDD`` and ``VSS`` on M9 at the top, on M6 in the slice) byte for byte in
-the DEF.
+The outlines are release 1.1's, as the DEF files of run 37 give them:
+``eci_slice`` 101.088 by 142.560 um and ``eci`` 889.974 by 157.140 um. Both
+levels keep release 1.1's ports, pin names, directions, layers, pin shapes
+and edges, and their supply pins (``VDD`` and ``VSS`` on M9 at the top, on
+M6 in the slice).
 
 The places of the signal pins on the north and south edges are not release
-1.1's. Compared DEF against DEF, 2,432 of the top's 3,231 signal pins stand
-elsewhere along their edge, at most 23.232 um from release 1.1's place, and
-their order along these edges differs. The west pins are unchanged.
+1.1's. Compared DEF against DEF with release 1.3's, whose pins are release
+1.1's, 2,504 of the top's 3,231 signal pins stand elsewhere along their
+edge, at most 23.136 um from release 1.1's place, and their order along
+these edges differs. The west pins are unchanged. In the slice 421 of its
+505 signal pins moved, by at most 23.136 um.
 
 .. list-table::
    :header-rows: 1
@@ -1059,31 +1061,28 @@ their order along these edges differs. The west pins are unchanged.
      - Largest move
    * - north
      - 1,984
-     - 1,536
-     - 23.232 um
+     - 1,632
+     - 23.136 um
    * - south
      - 1,170
-     - 896
-     - 14.688 um
+     - 872
+     - 6.816 um
    * - west
      - 77
      - 0
      -
 
-Each slice's ports stay in their slice's window. On the north edge the
-window is release 1.1's, x = 33.084 + 107.136 s to 131.964 + 107.136 s. On
-the south edge it runs from x = 34.140 + 107.136 s to 116.316 + 107.136 s,
-against 42.012 and 116.220 in release 1.1. In the slice 413 of its 505 signal
-pins moved, by at most 23.904 um. The north and south places given in Pins
-are therefore release 1.1's only, and the chip's routing to the grade must
-take its places from the grade's own DEF or LEF.
+The north and south places given in Pins are therefore release 1.1's only,
+and the chip's routing to the grade must take its places from the grade's
+own DEF or LEF.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
-The SDC files name the reference registers below, which run 32's hand-off
-found on the grade's netlist and on sign-off's extraction of layout C. The
-shift-mode files of the top name the same registers.
+The SDC files name the reference registers of the port budgets, which the
+hand-off finds on the grade's netlist and on sign-off's extraction. Release
+1.2's hand-off (run 32) named those below on layout C. The shift-mode files
+of the top name the same registers.
 
 .. list-table:: Reference registers of the grade's top, function mode
    :header-rows: 1
@@ -1119,7 +1118,10 @@ that involve them are estimates, as in release 1.1. The limits of release
 Differences from release 1.1's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every file of the set differs from release 1.1's in size and checksum,
+The comparison below was made on release 1.2's hand-off of run 32, the
+grade's layout C on release 1.1's function. Release 1.4's grade differs from
+release 1.1's views in the same kinds of item, and its netlists in function
+too. Every file of the set differs from release 1.1's in size and checksum,
 because the grade's layouts and netlists are its own. The SDC files, the
 slice's Liberty views and LEF, both DEF files and both netlists were compared
 with release 1.1's file against file, the SDC files through the constraints
@@ -1161,19 +1163,28 @@ found:
        were not compared shape by shape, and the top's wider M8 straps
        (:doc:`grade_850`, section Power) lie inside the block
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is the next base of the 800 MHz product: release 1.1's function,
-built again from synthesis (:doc:`plan`, Repair cells by cause), with spare
-cells for metal-only ECOs (Metal-only ECO above). Its views are built in
-``build/r13`` and handed off by ``make GRADE=r13 handoff`` into
-``build/r13/handoff``, the same 38 files as release 1.1's.
+Release 1.4 is the 800 MHz product: release 1.1's function with the mends of
+release 1.4, built from synthesis with spare cells for metal-only ECOs
+(Metal-only ECO above). Its views are built in ``build/r14`` and handed off
+by ``make GRADE=r14 handoff`` into ``build/r14/handoff``, the same 38 files
+as release 1.1's. No hand-off was built from release 1.4's layouts in run 37,
+so the figures below come from sign-off's reports, the project's own checks
+and the DEF files of run 37, whose checksums ``eco/release_1.4_def.sha256``
+holds.
 
-What the chip sees is release 1.1's: the outline, the pins of both levels
-(compared pin for pin in the DEF files), the pin order, the M9 supply pins and
-bump plan, the clocks, the port budgets and the constraints, which are
-release 1.1's files. The differences from release 1.1's views:
+The outline, pin names, directions, layers and shapes, the west pins, the M9
+supply pins and bump plan, the clocks, the port budgets and the constraints
+are release 1.1's. The north and south signal pins stand elsewhere along
+their edges. Compared DEF against DEF with release 1.3's, whose pins are
+release 1.1's, 1,672 of the top's 1,984 north pins and 896 of its 1,170
+south pins moved, by at most 23.232 um, and their order along these edges
+differs. In the slice 427 of 505 signal pins moved, by at most 23.232 um.
+The places given in Pins are therefore release 1.1's only, and the chip's
+routing must take them from release 1.4's DEF or LEF. The differences from
+release 1.1's views:
 
 .. list-table::
    :header-rows: 1
@@ -1181,50 +1192,57 @@ release 1.1's files. The differences from release 1.1's views:
    * - View
      - Difference
    * - netlists
-     - release 1.3's cells and scan order; the ports are release 1.1's. Each
+     - release 1.4's cells and scan order; the ports are release 1.1's. Each
        level holds spare cells named ``spare_*`` with inputs on tie cells
        and outputs open; the spare flops are in no scan chain
+   * - scan chains
+     - the slice's chains hold 929, 921, 925, 925 and 1,284 flops and the
+       top's own 860, 859 and 26, 41,617 in the unit, so chains 5s to 5s+3
+       and 41 return their pattern inverted
    * - DEF files, GDS
-     - release 1.3's layouts, with the same pins; the slice's obstructions
-       in its LEF follow its own routing
+     - release 1.4's layouts, with the north and south pins moved as above;
+       the slice's obstructions in its LEF follow its own routing
    * - Liberty views
      - the same library names, pins, clock pins, supply pins and kinds of
-       arc, with the arc values of release 1.3's layouts
+       arc, with the arc values of release 1.4's layouts
    * - SDC files
      - release 1.1's constraints, with the reference registers of the port
-       budgets that release 1.3's layouts resolve
+       budgets that release 1.4's layouts resolve
    * - SPEF
-     - sign-off's extraction of release 1.3's layouts
+     - sign-off's extraction of release 1.4's layouts
    * - power for the drop analysis
-     - 63.07 mW a slice against 63.05 mW; the top's drop 1.92% on ``VDD``
-       and 1.79% on ``VSS``, as release 1.1's
+     - 62.77 mW a slice against 63.05 mW; the top's drop 1.91% on ``VDD``
+       and 1.78% on ``VSS``, against 1.92% and 1.79%
 
 The port figures at the top (project's port timing on sign-off's
-extraction, setup at SS then hold at FF):
+extraction, setup at SS then hold at FF), release 1.4's of run 37:
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Release 1.1
-     - Release 1.3
+     - Release 1.4
    * - requests in, ``req_ready`` out
      - +342.1, +28.8 ps; +348.3, +44.4 ps
-     - +395.7, +19.7 ps; +429.8, +31.2 ps
+     - +380.8, +25.6 ps; +439.4, +37.8 ps
    * - grants out
      - +208.3, +36.6 ps
-     - +285.0, +23.8 ps
+     - +268.5, +19.7 ps
    * - acknowledgments in, ``ack_ready`` out
      - +337.8, +32.9 ps; +350.6, +26.8 ps
-     - +321.3, +17.1 ps; +455.7, +21.4 ps
+     - +367.8, +19.6 ps; +450.0, +21.4 ps
    * - configuration in, ``cfg_ready`` out
      - +188.0, +51.0 ps; +410.3, +64.1 ps
-     - +243.9, +16.7 ps; +419.3, +59.6 ps
+     - +219.2, +18.3 ps; +450.0, +54.3 ps
    * - responses out, ``rsp_ready`` in
      - +380.3, +50.6 ps; +179.1, +54.9 ps
-     - +389.1, +62.9 ps; +248.8, +16.6 ps
+     - +433.6, +43.1 ps; +231.4, +20.2 ps
 
-Release 1.3's top keeps less hold in hand at its inputs than release 1.1's
-(16.6 ps at ``rsp_ready`` against 28.8 ps at the requests), because hold is
-mended to the top's 20 ps margin and not padded past it. The chip's own
-hold budget at the block's inputs stays 0 ps at FF.
+Release 1.4's top keeps less hold in hand at its inputs than release 1.1's
+(18.3 ps at ``cfg_data[29]`` against 28.8 ps at the requests), because hold
+is mended to the top's 20 ps margin and not padded past it. The chip's own
+hold budget at the block's inputs stays 0 ps at FF. Sign-off's port table
+reads the grants at +321.6 ps (``gnt_valid[19]``), looser for the reason
+given under Port budgets. Release 1.3's views, with release 1.1's pin
+places, are built at commit 6f58fc4.

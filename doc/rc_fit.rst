@@ -213,15 +213,19 @@ On build 3 the slice keeps 14.2 ps and the top 10.2 ps below the 25 ps
 bound. Between builds of the same flow the worst endpoint of a level has moved
 by up to 10 ps, so the top's margin is about one build's variation.
 
-Release 1.3's layouts, built from synthesis with the planned band repeaters
-and spare cells, read 22.9 ps on the slice and 19.9 ps on the top (run 35).
-Across its trials the top moved between 19.9 and 31.3 ps (run 33): the class
-table's lease paths through the west block came out up to 27 ps slower
-extracted with eight spare groups at the configuration block, about 10% more
-load on every net of those paths, and the reset broadcast's far end 31 ps
-faster without the top's spares. Four spare groups at the configuration block
-keep the top at 19.9 ps. The table was not changed, since it serves releases
-1.0.1 to 1.2 too.
+Release 1.4's layouts read 12.6 ps on the slice and 17.2 ps on the top, and
+the 850 MHz grade's 12.7 and 23.2 ps (run 37). The top's figure rests on two
+settings of ``flow/eci_r14.tcl``: nets longer than 50 um along the band at
+twice the layer's spacing, and two free sites beside each west-block cell
+(:doc:`top_floorplan`, Regions and Routing). On release 1.3's top settings
+the same top read 83.2 ps at the reset broadcast's far end and 47.3 ps on
+the register read-back into ``u_cfg``, from coupling that the per-layer rc
+does not hold (run 37). Release 1.3's layouts read 22.9 ps on the slice and
+19.9 ps on the top (run 35). Spare cells move the top's figure too: with
+eight spare groups at the configuration block the class table's lease paths
+through the west block came out up to 27 ps slower extracted, about 10% more
+load on every net of those paths (run 33), so the block takes four. The
+table was not changed, since it serves every release.
 
 Three causes limit the fits, seen in the paths that set the worst figures:
 
@@ -524,8 +528,12 @@ levels' own ``final.odb``.
 Open points
 -----------
 
-Both results hold on the layouts of run 18 and on release 1.1's ECO'd top
-(run 24: top 13.0 ps, stage margins 6 of 6, the frozen top's stages against
-the ECO'd top's extracted slack). The fit is checked again on every routed
+Both results hold on release 1.4's layouts (run 37: slice 12.6 ps, top
+17.2 ps, stage margins 12 of 12), on the layouts of run 18 and on release
+1.1's ECO'd top (run 24: top 13.0 ps, stage margins 6 of 6, the frozen top's
+stages against the ECO'd top's extracted slack). In the 850 MHz grade the
+wire fit holds (slice 12.7 ps, top 23.2 ps) and the slice's placement stage
+reaches 87.0 ps on ``clk`` against its margin of 90 ps, the one stage of
+twelve that misses (run 37, :doc:`grade_850`). The fit is checked again on every routed
 layout, since a new layout can move single endpoints by 10 ps or more, and
 the top's margin to the bound is about that.

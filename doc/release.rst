@@ -1511,3 +1511,80 @@ Open items
   the flow's stages on the router's extraction are as in release 1.1.
 * The next job is a metal-only ECO on this base, judged by sign-off's
   ``[frozen]`` table with ``base_layers`` kept.
+
+Release 1.4
+-----------
+
+Release 1.4 is the delivered function of both grades. It is release 1.3's
+function with two faults mended, built again from synthesis at both levels of
+both grades: ``GRADE=r14`` at 800 MHz on release 1.3's flow settings and
+release 1.1's constraints, signed off on ``signoff/eci_slice_r14.toml`` and
+``signoff/eci_r14.toml`` (the locked limits ``eci_slice`` and ``eci``), and
+``GRADE=850`` on the grade's own settings, signed off on its configurations.
+Outlines, pin names and edges, M9 supply pins, clocks, budgets and every
+target are unchanged; the north and south pins moved along their edges. The sources are the frozen RTL and bench with the flag-mask
+patches and ``eco/release_1.4_rtl.patch`` and ``eco/release_1.4_bench.patch``.
+
+What changed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A core reset of any allowed length clears the flag path. Each slice holds
+  its verdict unit clear from the first cycle that it sees the reset until
+  its clear state ends, so no flag request or broadcast from before the
+  reset reaches the class table or a local table (:doc:`plan`, Resets). The
+  readies keep their timing.
+* Each bucket's headroom is loaded with its ``RATE`` or ``BURST`` write, and
+  a delay sample carries its ``SHIFT`` through the update, so neither a
+  bucket nor an average ever sees two settings at once (:doc:`plan`, Lane
+  pipeline and Delay pipeline).
+* The bench runs ``corerst``, ``pacing`` and ``delay`` test these three
+  causes; they fail on release 1.3's sources and pass on release 1.4's
+  (run 37).
+* The top's long band nets take twice the spacing and the west block keeps
+  two free sites beside each cell, for the wire fit (run 37).
+* :doc:`interface` and :doc:`integration` give the readies after a core reset
+  at the ports, the framing after a short reset and the bounds from an
+  acknowledgment to the class that it sets.
+* ``make signoff`` builds and signs off release 1.4 at both grades only; CI
+  checks release 1.4's function, placement and placed netlist.
+
+A metal-only ECO on release 1.3's spares was not used: the headroom alone
+needs twelve clock gates and a shared subtractor, and the spares hold no
+clock gate.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+::
+
+   git clone REPOSITORY eci && cd eci
+   make signoff
+   make GRADE=r14 handoff
+
+Release run
+~~~~~~~~~~~
+
+The release run is run 38.
+
+Open items
+~~~~~~~~~~
+
+* ``check-margins-850``: the 850 MHz grade's slice reaches 87.0 ps on
+  ``clk`` at its placement stage against a margin of 90 ps, so the grade is
+  not signed off. Synthesis builds the lanes' delay-sample subtract as a
+  ripple of full adders; three attempts met the margin only by going over the
+  SLVT share or the utilization (run 37).
+* The ``tool:`` row ``check-port-timing`` stays: sign-off reads the grants at
+  +321.6 ps where the project's port timing reads +268.5 ps.
+* The top's wire fit moved from 19.9 ps (release 1.3) to 83.2 ps with the
+  same top netlist on release 1.4's slice views, and to 17.2 ps with the
+  spacing and free sites; it stays sensitive to small changes.
+* The slice's utilization is 52.45%, 0.05 points under its limit, and it keeps
+  1,390 hold cells on scan inputs.
+* The north and south pins of both levels moved along their edges from
+  release 1.1's places (:doc:`integration`, Release 1.4); a pin plan from
+  release 1.3's slice would restore them and was not made.
+* The top's global-route check counts no overflow that the router reports
+  without a layer (4 tracks at 800 MHz, 7 in the grade, all in the band).
+* Crosstalk, typical-only register-file timing and the flow's stages on the
+  router's extraction are as in release 1.3.

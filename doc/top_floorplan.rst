@@ -106,11 +106,15 @@ moved to the trunk rows, up to 400 um from its net, as it was in a trial run.
 Cells added after global placement are legalized next to the place that the
 repair or the tree builder gave them.
 
-Every cell of the west block keeps one free site on each side during
-placement. Packed, the block's upper part sent the detailed route of the
-register read-back multiplexer up to M7 through via stacks where the global
-route had kept it low, and those paths came out 30 to 42 ps slower extracted
-than estimated, over the wire fit's bound (:doc:`rc_fit`, run 18).
+Every cell of the west block keeps free sites on each side during
+placement (``west_padding``), one by default and two in release 1.4's top
+(``flow/eci_r14.tcl``). Packed, the block's upper part sent the detailed
+route of the register read-back multiplexer up to M7 through via stacks
+where the global route had kept it low, and those paths came out 30 to
+42 ps slower extracted than estimated, over the wire fit's bound
+(:doc:`rc_fit`, run 18). With one site and the band spacing of Routing,
+release 1.4's top still read a wire fit of 25.8 ps on the read-back into
+``u_cfg``, and with two sites 17.2 ps (run 37).
 
 Band height
 -----------
@@ -308,10 +312,11 @@ top adds the figure to each slice as it stands, so all eight draw the power of
 ``u_slice0``.
 
 ``make top-power-settings`` writes the slice power and the feed points into
-``signoff/eci.power.toml``, which is committed and which the top's
-configuration includes. ``make signoff`` runs ``make check-top-power`` between
-the slice's sign-off and the top's. It fails when the slice's report is not of
-a whole run on the slice's current GDS, when the slice's power is more than 2%
+``signoff/eci.power.toml`` (``eci_r14.power.toml`` and ``eci_850.power.toml``
+with ``GRADE``), which is committed and which the top's configuration
+includes. ``make signoff`` runs ``make check-top-power`` between the slice's
+sign-off and the top's. It fails when the slice's report is not of a whole
+run on the slice's current GDS, when the slice's power is more than 0.01%
 off the committed figure, or when the feed points of the ``ir`` stage differ
 from the committed ones. The copy that the configuration held before was
 taken on a die 1.08 um taller and lay 0.54 um above the present points. Run 16
@@ -399,8 +404,7 @@ VDD the four rows in the middle of the die balances the two rails best.
      - VDD
      - VSS
      - Worst place
-   * - flow ``ir`` stage, earlier grid and bumps, run of record under
-       `Results`_
+   * - flow ``ir`` stage, earlier grid and bumps, slice of 143.640 um
      - 78.7 mW, typical view at the default activity
      - 3.30%
      - 3.68%
@@ -436,14 +440,15 @@ the band's top rows, just under the slices, where 2.8 mW for the whole top
 already gives 3.8 mV, so the rails there are fed poorly and will add to the
 slices' share.
 
-In sign-off each slice draws 63.05 mW, of which 56.55 mW is in its register
-files, because sign-off adds the specification's macro power to the register
-files' own Liberty power. With the register files at the specification's 1.5
+In release 1.4's sign-off (run 37) each slice draws 62.77 mW, of which
+56.55 mW is in its register files, because sign-off adds the specification's
+macro power to the register files' own Liberty power. With the register files at the specification's 1.5
 and 0.8 mW alone (``make ir-spec-power``, run 21) each slice draws 18.7 mW and
 the unit 152.5 mW. The top's drop is then 0.79% on VDD and 0.53% on VSS, and
-with the slice's own the levels add to 1.14% and 0.92%. Sign-off judges the
-figures of run 19, 1.92% and 1.79% at the top and 2.35% and 2.29% added, and
-the grid is sized and kept for them.
+with the slice's own the levels add to 1.14% and 0.92% (release 1.0's
+layouts). Sign-off judges release 1.4's figures of run 37, 1.91% and 1.78%
+at the top and 2.35% and 2.28% added, and the grid is sized and kept for
+them.
 
 The ``ir`` stage now writes the feed points only, and the drop is sign-off's
 alone. The flow's estimate gave each slice its power as an instance power, and
@@ -463,8 +468,8 @@ The top built with this grid (``make eci-top``, 2026-12-20 19:06) routed with
 no violation and no global route overflow. At the band's busiest cut M4
 carried 92 of its 247 tracks (37.2%) and M6 53 of 185 (28.6%), and M7 took
 2.9 mm of wire. At the finish stage ``clk`` had 145.7 ps of setup at SS and
-15.5 ps of hold at FF, and ``egr_clk`` 311.0 and 19.9 ps. The tables under
-`Results`_ are of the run before, on the earlier grid.
+15.5 ps of hold at FF, and ``egr_clk`` 311.0 and 19.9 ps. Release 1.4's
+top is given under `Results`_.
 
 Scan
 ----
@@ -529,10 +534,21 @@ Routing
 
 Signals route on M2 to M7 and the clock tree on M4 to M7, with every layer
 held to 75% of its tracks at global route. M8 and M9 carry the grid alone.
-Global route is judged before detailed routing: overflow anywhere, or a band
-layer over 75% at its busiest cut, stops the flow. Repair at the global-route
-parasitics follows, then fillers of all three threshold flavours fill every
-row ahead of the detailed route, so that the router sees the final rows.
+Global route is judged before detailed routing: a band layer over 75% at its
+busiest cut, or overflow that the router reports on a named layer, stops the
+flow. Overflow that the router reports without a layer is not counted, and
+release 1.4's top ended global route with 4 tracks of it, all in the band (y
+9.1 to 11.4 um), and the 850 MHz grade's top with 7 (run 37). Repair at the
+global-route parasitics follows, then fillers of all three threshold flavours
+fill every row ahead of the detailed route, so that the router sees the final
+rows.
+
+Nets longer than 50 um along the band take twice the layer's spacing
+(``band_net_spacing``) in release 1.4's top and in the 850 MHz grade's.
+Packed, the band's wires couple more than the per-layer rc holds, and on the
+layer's own spacing release 1.4's top read a wire fit of 83.2 ps at the reset
+broadcast's far end (:doc:`rc_fit`, run 37).
+
 ASAP7's technology LEF has no antenna rules, so the antenna check runs and
 must find nothing. An ECO round on the extracted routed layout repairs what is
 left and routes the touched nets again, and is skipped when nothing fails.
@@ -540,17 +556,18 @@ left and routes the touched nets again, and is skipped when nothing fails.
 Spare cells
 -----------
 
-Release 1.3's top carries groups of the slice's mix, tied and placed as in
-the slice (:doc:`floorplan`, Spare cells), on tiles of 40 um. Releases 1.0.1,
-1.1 and 1.2 have none. The groups are created once the placement regions are
-removed, because the legalizer would keep a cell of no region out of every
-region. The north rows hold port buffers only and take their groups for the
-distance alone. The configuration block ``u_cfg`` takes 4 more groups, four
-register bits with their read-back as in the slice's configuration block.
-The flag arbiter ``u_flag_arb`` takes 2 for terms in its request and release
-conditions, where release 1.1's ECO put the mask's term into ``req_valid``.
+Release 1.4's top carries groups of the slice's mix, tied and placed as in the
+slice (:doc:`floorplan`, Spare cells), on tiles of 40 um, and so does release
+1.3's. Releases 1.0.1, 1.1 and 1.2 and the 850 MHz grade have none. The groups
+are created once the placement regions are removed, because the legalizer
+would keep a cell of no region out of every region. The north rows hold port
+buffers only and take their groups for the distance alone. The configuration
+block ``u_cfg`` takes 4 more groups, four register bits with their read-back
+as in the slice's configuration block. The flag arbiter ``u_flag_arb`` takes 2
+for terms in its request and release conditions, where release 1.1's ECO put
+the mask's term into ``req_valid``.
 
-.. list-table:: Spare settings of the top, ``flow/eci_r13.tcl``
+.. list-table:: Spare settings of the top, ``flow/eci_r14.tcl``
    :header-rows: 1
 
    * - Setting
@@ -568,13 +585,13 @@ conditions, where release 1.1's ECO put the mask's term into ``req_valid``.
    * - ``spare_tie_loads``
      - 8
 
-In release 1.3's build the 48 groups of the grid stand 22 along the band,
-22 in the north rows and 4 in the west block. The west block thus holds 10
-groups, with 10 flops and 90 logic cells, more than the 8 flops and 63 logic
-cells of release 1.1's ECO. ``make GRADE=r13 check-spares`` gave the figures
-below for the top.
+In release 1.4's build of run 37 the 48 groups of the grid stand 22 along
+the band, 22 in the north rows and 4 in the west block. The west block thus
+holds 10 groups, with 10 flops and 90 logic cells, more than the 8 flops and
+63 logic cells of release 1.1's ECO. ``make GRADE=r14 check-spares`` gave
+the figures below for the top.
 
-.. list-table:: Spares of the top, release 1.3's build
+.. list-table:: Spares of the top, release 1.4, run 37
    :header-rows: 1
 
    * - Item
@@ -587,8 +604,8 @@ below for the top.
      - 78.7 um2, 0.06% of the top's core of 137,593.4 um2
    * - Spare inputs
      - 1,350, on 216 tie nets of at most 8 loads
-   * - Farthest cell from its nearest group, of 12,291
-     - 30.6 um (``input11842``, group 24)
+   * - Farthest cell from its nearest group, of 12,057
+     - 30.7 um (``input11466``, group 24)
 
 With the 23 groups of each of the eight slices, the unit holds 238 groups and
 347.0 um2 of spares.
@@ -596,13 +613,14 @@ With the 23 groups of each of the eight slices, the unit holds 238 groups and
 Results
 -------
 
-The figures below come from one run of ``make eci-top`` at 4 threads on the
-synthesized top netlist (6,544 cells), with the slice's views at 101.088 by
-143.640 um. Setup is read at SS and hold at FF, in function mode. Placement
-is timed with ideal clocks, the tree and global route on estimated wires,
-and the later stages on extracted parasitics.
+The figures below come from release 1.4's top in the working build of
+run 37, ``make GRADE=r14 top`` on the synthesized top netlist (6,639 cells)
+with the slice's views at 101.088 by 142.560 um. Setup is read at SS and
+hold at SS after placement and at FF from the tree on, in function mode.
+Placement is timed with ideal clocks, the tree and global route on
+estimated wires, and the later stages on extracted parasitics.
 
-.. list-table:: Worst slack by stage (ps)
+.. list-table:: Worst slack by stage (ps), release 1.4, run 37
    :header-rows: 1
 
    * - Stage
@@ -611,41 +629,40 @@ and the later stages on extracted parasitics.
      - ``egr_clk`` setup
      - ``egr_clk`` hold
    * - place
-     - 135.5
-     - 40.9 (SS)
-     - 219.5
-     - 47.5 (SS)
+     - 257.1
+     - 37.0 (SS)
+     - 381.0
+     - 43.2 (SS)
    * - cts
-     - 98.5
-     - 10.2
-     - 303.3
-     - 18.8
+     - 199.5
+     - 20.0
+     - 364.1
+     - 20.4
    * - groute
-     - 188.4
-     - 11.9
-     - 169.9
-     - 10.5
+     - 198.2
+     - 2.6
+     - 349.9
+     - 10.4
    * - route
-     - 193.1
-     - 10.0
-     - 316.4
-     - 9.3
+     - 199.3
+     - 10.9
+     - 360.7
+     - 8.0
    * - eco, finish
-     - 193.1
-     - 7.4
-     - 309.5
-     - 15.0
+     - 217.1
+     - 20.0
+     - 358.4
+     - 20.1
 
-Nothing failed after routing, so the ECO round changed nothing. Global route
-ended without overflow on every layer. At the busiest cut of the band M4
-carried 91 of its 247 tracks (36.8%) and M6 52 of 185 (28.1%). The detailed
-route ended with no violation, and so did the router's checker after fill.
+The ECO round repaired hold at FF on extraction to the top's 20 ps floor.
+At the busiest cut of the band M4 carried 87 of its 247 tracks (35.2%) and
+M6 57 of 185 (30.8%). The detailed route ended with no violation, and
+sign-off found none.
 
-The project's own checks on this layout and the slice's (``make checks``)
-timed the unit flat. Setup was 47.0 ps at SS, inside a slice, and hold
-1.6 ps at FF, on a west input (``cfg_data`` to ``u_cfg``), while hold inside
-the slices kept at least 16.2 ps. Core-clock skew over the top and all eight
-slices was 59.8 ps at SS and 48.0 ps at FF.
+The project's own checks on this layout and the slice's
+(``make GRADE=r14 checks``) timed the unit flat at +72.6 ps of setup at SS
+and +9.7 ps of hold at FF, with a core-clock skew over the top and all eight
+slices of 65.2 ps at SS and 40.8 ps at FF (:doc:`checks`, Results).
 
 Before the slice's abstract opened its edges, the detailed route of the top
 left 6,583 violations, all but a few dozen on the slices' south edges: every

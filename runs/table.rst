@@ -477,3 +477,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - every DEF byte for byte; SIGNOFF PASS on six configurations; 41 own checks; --release on eci_slice_r13 (29) and eci_r13 (30); 38 hand-off files; CI 15 of 15 in 1,228 s
+   * - 37 release 1.4
+     - d774441 to 668fee1, working build
+     - slice, top, both grades
+     - sign-off, own checks, six top trials, three grade attempts
+     - +84.5 (slice), +219.6 (top); 850: +63.1, +191.0
+     - 0
+     - +14.3, +16.1; 850: +14.0, +15.3
+     - 0
+     - 0
+     - SIGNOFF PASS eci_slice_r14 (28), eci_r14 (29), eci_slice_850 (28), eci_850 (29); wire fits 12.6 and 17.2 ps; grade's slice placement margin 87.0 of 90 ps (pending); cell area 4,706.2 and 1,630.2 um2
