@@ -1515,7 +1515,8 @@ Open items
 Release 1.4
 -----------
 
-Release 1.4 is the delivered function of both grades. It is release 1.3's
+Release 1.4 is commit ``668fee1``, the delivered function of both grades.
+It is release 1.3's
 function with two faults mended, built again from synthesis at both levels of
 both grades: ``GRADE=r14`` at 800 MHz on release 1.3's flow settings and
 release 1.1's constraints, signed off on ``signoff/eci_slice_r14.toml`` and
@@ -1564,7 +1565,38 @@ Rebuilding it
 Release run
 ~~~~~~~~~~~
 
-The release run is run 38.
+The release was made from a fresh clone of 668fee1 beside the locked limits,
+with an empty build folder (run 38). ``make signoff SIGNOFF_RECORD=--record
+SIGNOFF_JOBS=10`` ran on 2026-12-23 from 03:16 to 04:55 (5,915 s) and exited
+0. It rebuilt both levels of both grades byte for byte against their
+checksums, ``--record`` changed no figure, and its last lines named the one
+own check that failed, on its pending row:
+
+.. code-block:: text
+
+   SIGNOFF PASS eci_slice_r14: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eci_r14: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS eci_slice_850: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eci_850: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: check-margins-850 FAILED, pending
+   signoff: 6 parts, 0 failed; 27 own checks, 1 failed
+
+``make GRADE=r14 handoff`` on that build wrote 38 files and their manifest
+into ``build/r14/handoff`` and its check passed.
+
+.. list-table:: Release 1.4's DEF checksums (``eco/release_1.4_def.sha256`` and ``eco/grade_850_def.sha256``)
+   :header-rows: 1
+
+   * - Level
+     - SHA-256 of the final DEF
+   * - ``eci_slice``, 800 MHz
+     - ``6c61d7223ddcda34027b4f06ce2967004c87f06f4c90bcd80f738b7970c8d75e``
+   * - ``eci``, 800 MHz
+     - ``9bcd896b399c80d746918f005962338c5fb7203ae2828e2d92bf8afc480b8be6``
+   * - ``eci_slice``, 850 MHz
+     - ``78336a1e2f857ed5d6e3ca2f16f353cdd2f2659ff80baf40f9ca853f44cbedc0``
+   * - ``eci``, 850 MHz
+     - ``20c2de111bc71d8e4822dbe492b8311a6a30bbc0a7c3f9c2dad21739d4fc3dd7``
 
 Open items
 ~~~~~~~~~~

@@ -487,3 +487,13 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - 0
      - 0
      - SIGNOFF PASS eci_slice_r14 (28), eci_r14 (29), eci_slice_850 (28), eci_850 (29); wire fits 12.6 and 17.2 ps; grade's slice placement margin 87.0 of 90 ps (pending); cell area 4,706.2 and 1,630.2 um2
+   * - 38 release 1.4
+     - 668fee1, fresh clone
+     - slice, top, both grades
+     - make signoff, signoff --release, hand-off
+     - +84.5 (slice), +219.6 (top); 850: +63.1, +191.0
+     - 0
+     - +14.3, +16.1; 850: +14.0, +15.3
+     - 0
+     - 0
+     - every DEF byte for byte; SIGNOFF PASS on four configurations; 26 of 27 own checks, check-margins-850 pending; mutants 27 of 30 in the slice; 38 hand-off files; CI 9 of 9 in 1,410 s

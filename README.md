@@ -22,8 +22,8 @@ The slices' and the other releases' layouts are in [doc/images](doc/images).
   bucket at its cap take the new cap at once. Both levels of both grades are
   built again from synthesis (`GRADE=r14` at 800 MHz, `GRADE=850`) and signed
   off on `eci_slice_r14`, `eci_r14`, `eci_slice_850` and `eci_850`. The
-  figures below are from run 37 (working build of 668fee1); the release run
-  is run 38.
+  figures below are from run 37 (working build of 668fee1), repeated by the
+  release run on a fresh clone of 668fee1 (run 38).
 - Release 1.3, commit `a7814cf` (run 36), release 1.2, commit `d075990` (run
   32), release 1.1, commit `648793e` (run 25), and release 1.0.1, commit
   `bed4d1d` (run 22), carry the two faults. Their layouts, release 1.1's ECO
@@ -62,7 +62,7 @@ Both columns are release 1.4 (run 37, flow of 668fee1).
 | RC fit, 1,000 worst endpoints | 25 ps | slice 12.6 ps, top 17.2 ps | slice 12.7 ps, top 23.2 ps | own check |
 | Stage margins (90, 60, 25 ps) | drift inside the margin | slice 6 of 6, top 6 of 6 | slice 5 of 6 (placement 87.0 ps, pending), top 6 of 6 | own check |
 | Coverage, lines and branches | 90% | slice 100%, 100%, top 99.36%, 99.45% | the same | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 26 of 30, 20 of 20, top 30 of 30, 20 of 20 | the same | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 27 of 30, 20 of 20, top 30 of 30, 20 of 20 | the same | sign-off `mutants` |
 | DRC and LVS | no error beyond a stock block's | pass, slice and top | pass, slice and top | sign-off `drc`, `lvs` |
 | Cells, synthesized | ceiling 75,000 and 36,000 | slice 26,061, top 6,639 of its own | slice 24,659, top 6,438 | sign-off `size` |
 | Placed instances | 212,000 estimated for the unit | 269,013 with 3,332 spares; slice 32,025, top 12,813 of its own | slice 32,081, top 13,376 | sign-off `placement` |
@@ -72,15 +72,16 @@ Both columns are release 1.4 (run 37, flow of 668fee1).
 Port rows give the worst setup slack at SS, then hold slack at FF, of each
 interface at the top by the project's port timing on sign-off's extraction,
 against budgets that are the same in ps at both clocks. The figures of
-earlier releases are in [Releases](doc/release.rst). The mutant and the
-sign-off figures above come from runs on the bench before its last change
-(run 37); the release run repeats them on the final bench.
+earlier releases are in [Releases](doc/release.rst). The release run (run 38,
+a fresh clone of 668fee1) rebuilt every level byte for byte and gave the same
+figures; its mutant counts, on the final bench, are the ones above.
 
 ## Open
 
-Release 1.4 at 800 MHz is signed off at both levels with every own check
-passing in the working build (run 37). The 850 MHz grade is not signed off:
-one own check misses.
+Release 1.4 at 800 MHz is signed off: SIGNOFF PASS at both levels and every
+own check passing in the release run from a clean checkout (run 38). The
+850 MHz grade is not signed off: both levels pass sign-off and one own check
+misses.
 
 - `signoff/pending` holds two rows. `check-margins-850`: the grade's slice
   reaches 87.0 ps on `clk` at its placement stage against a margin of 90 ps.
@@ -90,10 +91,9 @@ one own check misses.
   reason starts `tool:`: sign-off's port table reads the grants of release
   1.4 at +321.6 ps where the project's port timing reads +268.5 ps, and the
   own check stands in.
-- Four of the slice's 30 mutants survived sign-off's draw in run 37. Two are
-  caught only by `make check-table-pins`, one only from a four-state start,
-  and the fourth (the verdict's clear during the drain) is caught by the
-  bench since 8fc7aec, which the release run confirms or not.
+- Three of the slice's 30 mutants survive sign-off's draw at both grades.
+  Two are caught only by `make check-table-pins`, one only from a four-state
+  start.
 - The top's wire fit depends on small changes: on release 1.3's settings
   release 1.4's top read 83.2 ps with a netlist equal to release 1.3's, which
   read 19.9 ps. Twice the spacing on the band's long nets and two free sites
@@ -131,8 +131,11 @@ The details are in [Releases](doc/release.rst) and [run 37](runs/37-release-1.4.
 
 ## Use
 
-`.ci/run` runs the test command, `make ci`, with an empty HOME (timing in
-run 38).
+`.ci/run` runs the test command, `make ci`, with an empty HOME. On 668fee1,
+from a fresh clone with `CI_JOBS=4` beside the release run (run 38), it passed
+all 9 steps in 1,410 s, over the 20-minute aim: the coverage and mutant runs
+of the two levels of release 1.4 take 604 and 407 s. It was not timed on an
+idle machine.
 
 | Command | What it does |
 |---|---|
