@@ -1581,8 +1581,9 @@ own check that failed, on its pending row:
    signoff: check-margins-850 FAILED, pending
    signoff: 6 parts, 0 failed; 27 own checks, 1 failed
 
-``make GRADE=r14 handoff`` on that build wrote 38 files and their manifest
-into ``build/r14/handoff`` and its check passed.
+On that build ``signoff run --release`` passed on ``eci_slice_r14`` (29
+checks) and ``eci_r14`` (30 checks), and ``make GRADE=r14 handoff`` wrote 38
+files and their manifest into ``build/r14/handoff`` and its check passed.
 
 .. list-table:: Release 1.4's DEF checksums (``eco/release_1.4_def.sha256`` and ``eco/grade_850_def.sha256``)
    :header-rows: 1

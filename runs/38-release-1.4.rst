@@ -26,7 +26,9 @@ them; the three survivors are those of release 1.1. Release 1.4 at 800 MHz
 passed every own check (14); the 850 MHz grade passed 13 of 14, and
 ``check-margins-850`` fails on its pending row (87.0 against 90 ps).
 
-On the same build ``make GRADE=r14 handoff`` gathered 38 files and their
+On the same build ``signoff run --release`` passed on ``eci_slice_r14`` (29
+checks, record 18 of 18) and ``eci_r14`` (30 checks, record 18 of 18), one at
+a time. ``make GRADE=r14 handoff`` gathered 38 files and their
 manifest in 69 s; its check agreed with the constraints to 0.000 ps in all
 eight comparisons, and its four damaged cases failed as they should.
 

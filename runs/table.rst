@@ -496,4 +496,4 @@ Slack is the worst over the clocks, setup at SS and hold at FF, in ps.
      - +14.3, +16.1; 850: +14.0, +15.3
      - 0
      - 0
-     - every DEF byte for byte; SIGNOFF PASS on four configurations; 26 of 27 own checks, check-margins-850 pending; mutants 27 of 30 in the slice; 38 hand-off files; CI 9 of 9 in 1,410 s
+     - every DEF byte for byte; SIGNOFF PASS on four configurations; --release on eci_slice_r14 (29) and eci_r14 (30); 26 of 27 own checks, check-margins-850 pending; mutants 27 of 30 in the slice; 38 hand-off files; CI 9 of 9 in 1,410 s

@@ -79,7 +79,8 @@ figures; its mutant counts, on the final bench, are the ones above.
 ## Open
 
 Release 1.4 at 800 MHz is signed off: SIGNOFF PASS at both levels and every
-own check passing in the release run from a clean checkout (run 38). The
+own check passing in the release run from a clean checkout, and `signoff
+run --release` passes on both levels (run 38). The
 850 MHz grade is not signed off: both levels pass sign-off and one own check
 misses.
 
