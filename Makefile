@@ -83,7 +83,7 @@ ECO_SRC = $(BUILD)/eco/src
 ECO_PATCHES = eco/flag_mask_rtl.patch $(wildcard eco/flag_mask_bench.patch)
 $(eval $(call patched_sources,$(ECO_SRC),$(ECO_PATCHES)))
 
-# release 1.4: the core reset held until the slices have cleared, bucket headroom loaded with
+# release 1.4: the flag path held clear through a core reset, bucket headroom loaded with
 # its settings, and the delay update's SHIFT carried with its sample
 RELEASE_PATCHES = eco/release_1.4_rtl.patch $(wildcard eco/release_1.4_bench.patch)
 

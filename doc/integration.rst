@@ -214,11 +214,11 @@ both grades. The times are those at 800 MHz and 750 MHz.
 
 After every core reset the configuration sender starts with three sync words
 (``0xFFFFFFFF``), and the receiver of the response stream skips the three sync
-words that precede the first response. The sender waits with them until
-``cfg_ready`` has fallen, which it does by the 10th ``clk`` edge after
-``rst_n`` falls. A word taken earlier is cleared with the stream before the
-reset, so after a pulse shorter than 6 cycles a sender that starts when ``rst_n``
-rises loses a sync word, and the decoder discards its first packet as
+words that precede the first response. The sender sends them from the 10th
+``clk`` edge after ``rst_n`` falls, because ``cfg_ready`` stays low from that
+edge until the sweep ends. A word taken earlier can be cleared with the
+stream before the reset, even after ``cfg_ready`` has fallen and risen for a
+packet taken in those edges. The decoder then discards the first packet as
 unframed and never answers it. Acknowledgments that arrive from the rise of
 ``ack_ready`` until 5 to 8 cycles before ``req_ready`` rises are taken and
 discarded. An egress reset alone loses the acknowledgments held in the FIFOs

@@ -557,12 +557,12 @@ Framing after reset
 After a core reset the decoder does not know where a packet starts, because
 the sender was not reset. It discards words until it has seen three sync
 words in a row, and takes the next word that is not a sync word as a header.
-A word taken before ``cfg_ready`` falls in a core reset belongs to the stream
-before the reset. A sender therefore starts with three sync words once
-``cfg_ready`` has fallen after ``rst_n`` falls, which it has by the 10th
-``clk`` edge, and whenever it wants to be sure of framing. Before its first
-response after reset the encoder sends three sync words on ``rsp_data``, so
-the receiver can find the frame in the same way.
+A word taken in a core reset before the reset reaches the decoder belongs to
+the stream before the reset. A sender therefore starts with three sync words
+from the 10th ``clk`` edge after ``rst_n`` falls, from which ``cfg_ready``
+stays low until the sweep ends, and whenever it wants to be sure of framing.
+Before its first response after reset the encoder sends three sync words on
+``rsp_data``, so the receiver can find the frame in the same way.
 
 Registers
 ---------

@@ -12,8 +12,8 @@ The RTL is frozen at commit f05fffe. A later change to it needs a reason
 from a report, a review or a failing test, and is kept as a patch in
 ``eco/`` that make applies to a copy. The delivered function, release 1.4,
 is the frozen RTL with the ``FLAG_MASK`` patch of release 1.1 and the patch
-of release 1.4 (the core reset hold, the bucket headroom and the delay
-update's ``SHIFT`` described below). The outline is frozen with it and
+of release 1.4 (the flag path held clear through a core reset, the bucket
+headroom and the delay update's ``SHIFT`` described below). The outline is frozen with it and
 locked as a limit of each level: at most 14,412 um2 for the slice die
 (101.088 by 142.560 um) and 139,851 um2 for the top die (889.974 by
 157.140 um). Sign-off's goals check holds each die to it.
